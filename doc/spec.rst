@@ -1,0 +1,496 @@
+Lemgo-DAQ specification
+=======================
+
+Lemgo-DAQ captures sixteen DDR converter lanes, buffers the samples per
+channel in eight single-port SRAMs and streams them to a host FPGA as
+1,044-byte blocks on a 16-bit source-synchronous port. The chip is built in
+IHP SG13G2 with the kit's standard cells, its RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM and its I/O cells. It is implemented flat as one sign-off level,
+``lemgo_daq``, with the pad ring in its netlist. This document is the plan of
+record. The register and port behaviour that verification needs is in the
+interface description, which this document does not repeat.
+
+Data flow
+---------
+
+Each of the sixteen lane receivers delays its DDR data pin through a tapped
+delay line, captures it on both edges of the lane clock, deserializes it into
+16-bit words and writes one word per word strobe into a four-word lane FIFO.
+A single word strobe, one lane clock cycle in eight, is shared by all lanes, so
+the lanes of a channel always deliver words of the same converter frame.
+
+The channel assembler reads the lane FIFOs in the core clock domain, reorders
+the bytes of a channel's lanes into the channel's sample stream, packs them
+into 64-bit words and marks each block with a tag word. The buffer manager
+admits each word into the channel's ring in one of eight SRAM banks, or drops
+it when the ring is full. The packetizer serves the channels that hold a
+complete block in round-robin order, builds the block header from the tag
+word, appends a CRC-32 and sends the block through the output port.
+
+A lane carries 80 Mb/s (40 MHz DDR), so each lane delivers one word every
+200 ns, which is 20 core cycles. The sixteen lanes together deliver 160 MB/s.
+The output port carries 1,024 payload bytes per 522 core cycles, 196 MB/s.
+
+Units
+-----
+
+============  =================  ==========================================================
+module        clock              function
+============  =================  ==========================================================
+pad_ring      none               I/O cells and supply pads
+lane_rx       lane, core         delay line, DDR capture, deserializer, bit slip, eye scan,
+                                 lane FIFO (x16)
+delay_line    none               lead-in, ``LANE_TAPS`` tap cells and a balanced tap
+                                 multiplexer
+lane_fifo     lane to core       four 16-bit words, Gray pointers through two-stage
+                                 synchronizers
+lane_ctrl     lane               word strobe, training sequence, channel alignment, FIFO
+                                 write release
+chan_asm      core               channel service, byte reorder, 64-bit packing, tag words
+ts_counter    core               48-bit timestamp, loadable
+buf_mgr       core               ring pointers, overflow decision, lost-block counters,
+                                 bank arbitration
+sram_bank     core               SRAM macro with its request staging and read capture
+                                 registers (x8)
+packetizer    core               block selection, header, payload, CRC-32, read-ahead
+out_port      core               output registers, forwarded clock, ready synchronizer
+spi_regs      core               SPI mode 0 target oversampled by the core clock, registers
+dp_ctrl       core               flush, channel reset and training sequences
+jtag_tap      tck                IEEE 1149.1 controller, IDCODE, BYPASS, SCAN_MODE
+clk_gate      any                clock gate wrapper (sg13g2_slgcp_1)
+clk_mux       any                clock multiplexer wrapper (sg13g2_mux2_1)
+sync_2ff      any                two-stage synchronizer wrapper
+rst_sync      any                reset synchronizer with test bypass
+============  =================  ==========================================================
+
+``lane_ctrl`` and ``dp_ctrl`` are not in the architecture plan's unit list.
+The plan puts the shared word strobe in the lane domain and the flush and
+channel resets under register control without naming an owner, and these two
+units hold that logic so that ``lane_rx`` and ``spi_regs`` stay single-purpose.
+The pad ring holds the I/O cells and supply pads only. Corner and I/O filler
+cells carry no signal and are inserted by the floorplan script from the
+ring's geometry.
+
+Clocks
+------
+
+=========  ==============  ============================  =================================
+clock      source          period                        use
+=========  ==============  ============================  =================================
+clk        pad ``clk``     10 ns (func), 40 ns (shift)   core, all scan shifting
+lane_clk   pad ``lane_clk``  25 ns, both edges           lane capture, FIFO write side
+tck        pad ``tck``     50 ns                         TAP
+out_clk    port ``out_clk``  10 ns, generated from clk   forwarded clock of the output port
+=========  ==============  ============================  =================================
+
+The lane clock reaches the lane domain through ``clk_mux``, which selects clk
+while the TAP holds test mode. lane_clk and tck are asynchronous to clk. Every
+crossing uses a two-stage synchronizer, a Gray-coded FIFO pointer or a signal
+that is static while it is read, as listed under Crossings.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and is released through ``rst_sync`` in the
+core and lane domains. It also resets the TAP, which has no TRST pin. In test
+mode the outputs of both ``rst_sync`` instances are held inactive, because
+rst_n resets the TAP and cannot be pulsed during test.
+
+=====================  =====================  ==============================================
+reset                  source                 clears
+=====================  =====================  ==============================================
+power-on reset         ``rst_n`` low          everything, including training results and the
+                                              TAP
+channel reset          CHAN_RESET bit c       the lane words of channel c, both sides of its
+                                              lane FIFOs, its assembler state and its ring
+datapath flush         CTRL.FLUSH             the assembler, all rings and lost-block
+                                              counters, the buffer manager, the packetizer
+                                              and both sides of every lane FIFO
+TAP reset              TMS high for 5 tck     the TAP, which leaves test mode
+test mode change       TAP entering or        the core and lane domains, asynchronously
+                       leaving SCAN_MODE
+=====================  =====================  ==============================================
+
+A lane FIFO is never cleared on one side only. Clearing uses a handshake per
+channel. The core side drops the channel's run request, the lane side stops
+writing and clears its write side, and reports the cleared state back through
+a synchronizer. The core then clears the read side. When the core raises the
+run request again, all lanes of the channel see it through one synchronizer
+and start writing at the same word strobe. That strobe is the first word of a
+three-word frame at which the word of at least one lane of the channel
+differs from T0, so assembly restarts on a sample boundary in both sample
+widths, and nothing is captured while the converters send the training
+pattern. A data frame whose first word equals T0 on every lane of the channel
+is skipped at such a start, once in 65,536 starts for a one-lane channel, and
+capture then begins with the next frame.
+
+A channel reset stops the channel's input at once. Its ring is cleared only
+when the packetizer holds no block of that channel in progress or in its
+read-ahead buffer, and no new block of the channel is started meanwhile. The
+block on the wire therefore ends intact, and the ring restarts empty.
+
+A flush stops all input at once, lets the block on the wire finish with its
+CRC, clears the datapath, copies the MODE register into the active mode and
+releases the lanes. A mode change takes effect only through a flush.
+
+Minimum lengths are set by the lane clock. rst_n must stay low for at least
+4 lane_clk cycles and 4 clk cycles (100 ns with both clocks running). The
+CHAN_RESET and FLUSH sequences time themselves and have no minimum. While the
+lane clock is stopped, the lane side cannot acknowledge a clear, so a channel
+reset, flush or training request stays busy until the lane clock runs again.
+The core side and the output port are unaffected.
+
+A test mode change is sequenced by the TAP on tck. The TAP first asserts the
+mode reset for two tck cycles, then changes test mode, then holds the reset
+for two more tck cycles. ``clk_mux`` therefore switches only while both
+domains behind it are held in reset.
+
+Lane receiver
+-------------
+
+Delay line
+~~~~~~~~~~
+
+Each lane's data pin passes through a lead-in of ``LEAD_CELLS`` delay cells
+(sg13g2_dlygate4sd3_1) and then a chain of ``LANE_TAPS`` delay cells of the
+same kind. Tap t is the output of chain cell t. A balanced tree of
+sg13g2_mux2_1 cells, six levels deep, selects the tap, so every tap passes
+through the same number of multiplexer stages. Unused tree inputs repeat the
+last tap.
+
+The lead-in makes tap 0 meet hold against a transition 2.0 ns before the
+capturing edge at the fast corner. The chain must span one 12.5 ns bit at the
+fast corner with the 5% early derate, and each step must be under 0.8 ns at
+the slow corner with the 5% late derate.
+
+=====================  ==========  ==========  ===============================
+figure                 fast        slow        rule
+=====================  ==========  ==========  ===============================
+step, loaded           0.256 ns    0.62 ns     kit Liberty, estimate
+span, 53 steps         12.9 ns     32.9 ns     fast with 5% early derate
+step with 5% derate    0.243 ns    0.65 ns     under 0.8 ns at slow
+=====================  ==========  ==========  ===============================
+
+``LANE_TAPS`` is 54 and ``LEAD_CELLS`` is 10. The figures above are Liberty
+estimates. The span and step on routed parasitics are measured by the
+project's own script per corner.
+
+Capture and deserializer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The selected tap is captured on the falling and on the rising lane clock edge.
+On each rising edge a 64-bit shift register takes two bits, the falling-edge
+bit as the older one. Bit 0 of the shift register is the newest bit. A lane
+transmits each word most significant bit first.
+
+The word strobe comes from a three-bit counter in ``lane_ctrl`` and is high
+in one lane clock cycle in eight. At the strobe the lane takes the word
+``shift[slip+15:slip]``, where the slip lies between 0 and 31.
+
+Training pattern
+~~~~~~~~~~~~~~~~
+
+During training the converter repeats three words in order, most significant
+bit first:
+
+======  ==========
+word    value
+======  ==========
+T0      0x22ED
+T1      0xD3A9
+T2      0x6473
+======  ==========
+
+The 48-bit sequence has no other 16-bit window that equals one of the three
+words, and every such window differs from each word in at least four bits, so
+the slip search finds one position only. T0 starts a three-word frame. After
+training, the converter's data continues in the same frame, so the first data
+word follows a T2 and every third word after it starts a 24-bit sample group.
+The host keeps the converters sending the pattern until STATUS.TRAINED reads 1.
+
+Eye scan
+~~~~~~~~
+
+Training runs on all sixteen lanes at once. For each tap from 0 to
+``LANE_TAPS`` minus 1 a lane waits 32 lane clock cycles for the delay line and
+the shift register to settle, then compares each new pair of bits with the
+pair captured 48 bits earlier for 96 lane clock cycles. The tap passes when no
+pair differs. Because the pattern has a period of 48 bits, a tap inside the
+eye never differs, and a tap on a transition differs as soon as the
+transition's jitter moves it across the sampling point.
+
+The lane then picks the centre of a run of passing taps. It takes the first
+run of at least four passing taps that has a failing tap on both sides, which
+is the first complete eye, and keeps the total delay and its drift small. If
+no run is complete, it takes the widest run, where a run that touches tap 0
+or the last tap counts as bounded there, and the earlier of two equal runs.
+The centre is the run's first tap plus half its length, rounded down. A lane
+with no passing tap reports a training error and uses tap 0.
+
+A centred complete eye of 5.5 ns leaves 2.6 ns of margin to each edge at the
+fast corner and 2.4 ns at the slow corner, less half a tap step. A run that touches the end of the range gives at least half its length in
+margin on its inner side only. The testbench checks that each chosen tap
+leaves at least 0.5 ns to both edges of the lane's own band of transitions at
+the delays of the corner it models, with lane offsets spread over the whole
+input window.
+
+Slip and alignment
+~~~~~~~~~~~~~~~~~~
+
+At the chosen tap each lane tries slips 0 to 15, one per strobe, until the
+word at the strobe equals T0, T1 or T2, and records the slip and the word
+index j. A lane whose data is delayed by more than the others can find its
+word one strobe later than its neighbours, as index j minus 1 with a slip near
+15. Within a channel, ``lane_ctrl`` therefore takes the latest index (the
+smaller one, modulo 3) as the channel's reference, and every lane that found
+the next index adds 16 to its slip, which selects the previous word. A
+channel whose lanes found three different indices reports an alignment
+error. After alignment every lane of a channel delivers the same frame word
+at each strobe, and a per-lane phase counter, loaded from the reference index,
+marks the first word of each three-word group.
+
+Retraining
+~~~~~~~~~~
+
+CTRL.TRAIN flushes the datapath, trains every lane and releases the lanes,
+which start capturing when the converters move from the pattern to data.
+It is the retraining command. A lane centred in its first eye at about 11 ns
+of total delay drifts by 1.7 to 2.2 ns between the cold and hot delays of one
+corner, which stays inside the margin of a centred complete eye. The drift
+budget is therefore 2.2 ns, and retraining is needed after a lane error or a
+supply change, not for temperature alone.
+
+Channel modes and byte map
+--------------------------
+
+MODE.LANES sets 1, 2 or 4 lanes per channel, which gives 16, 8 or 4
+channels. Channel c owns lanes c·L to c·L+L−1, where L is the lane count. MODE.WIDE
+selects 24-bit samples. At each strobe a channel receives 2L bytes. Byte p of
+those, for p from 0 to 2L−1, is byte ⌊p/L⌋ of lane c·L + (p mod L), where
+byte 0 is bits 15 to 8 of the lane word. The bytes of successive strobes form
+the channel's byte stream, in which samples follow each other most
+significant byte first.
+
+=======  ==========================================================
+lanes    byte order of one strobe
+=======  ==========================================================
+1        lane0[15:8], lane0[7:0]
+2        lane0[15:8], lane1[15:8], lane0[7:0], lane1[7:0]
+4        lane0[15:8], lane1[15:8], lane2[15:8], lane3[15:8],
+         lane0[7:0], lane1[7:0], lane2[7:0], lane3[7:0]
+=======  ==========================================================
+
+Lane numbers in the table are relative to the channel's first lane. A block
+carries 1,024 stream bytes with 16-bit samples (512 samples), or 1,023 stream
+bytes and one pad byte of zero with 24-bit samples (341 samples). A block
+therefore always starts on a sample boundary. With 24-bit samples the last
+stream byte of a block and the first of the next can share one lane word.
+
+Rings
+-----
+
+The eight banks form one address space of 8,192 64-bit words, bank = address
+bits 12 to 10. Channel c's ring is the R words from c·R, where R is 8,192
+divided by the channel count (512, 1,024 or 2,048 words). A block occupies
+129 consecutive ring words, one tag word and 128 payload words, and blocks
+follow each other around the ring with no gap.
+
+The tag word holds the block's timestamp in bits 47 to 0 and the channel's
+lost-block count in bits 63 to 48. The timestamp is the timestamp counter's
+value in the cycle the assembler reads the lane word that holds the block's
+first stream byte (for several lanes, the channel's first lane). A payload
+word holds eight stream bytes, the first in bits 63 to 56.
+
+The assembler issues the tag request of a block before any of its payload
+words. When a lane word ends one block and starts the next, the assembler
+keeps the carried bytes and the timestamp, writes the old block's last
+payload word, and issues the new block's tag in a later cycle. The buffer
+manager takes one request per cycle.
+
+Overflow
+~~~~~~~~
+
+A ring is full when it holds R words that the packetizer has not yet read.
+Words are admitted until the ring is full. A tag or payload word that finds
+the ring full rewinds the write pointer to the tag of its own block, the
+channel drops every later word up to the next tag request, and the channel's
+lost-block counter increments by one. A tag request that finds the ring full
+drops that block too, with its own increment. Blocks in a ring are therefore
+always whole. The decision and the pointer update finish in the cycle the
+request reaches the buffer manager, from the channel's registered write and
+read pointers alone.
+
+The first loss comes when all 8,192 words are in use, which is 65,024
+payload bytes over the channels, or 0.406 ms at 160 MB/s in every mode. A
+stall of the output that starts with every ring empty therefore lasts up to
+0.406 ms without loss. Each whole block still waiting in a ring at the start
+shortens it by the time the channel takes to fill 129 words.
+
+================  ========  ==========  ======================
+lanes per channel channels  ring words  time per waiting block
+================  ========  ==========  ======================
+1                 16        512         103 µs
+2                 8         1,024       52 µs
+4                 4         2,048       26 µs
+================  ========  ==========  ======================
+
+Packetizer and block format
+---------------------------
+
+The packetizer starts a block only when all 129 of its ring words are
+written. It serves channels round robin, starting after the channel it served
+last. While ready is high and another block is complete, blocks follow each
+other with no idle cycle. A block is 522 words of 16 bits.
+
+=========  ===================================================================
+word       content
+=========  ===================================================================
+0          sync code 0xA5 in bits 15 to 8, channel in bits 7 to 4, lanes code
+           in bits 3 to 2, MODE.WIDE in bit 1, bit 0 zero
+1          channel sequence number, counting this channel's blocks sent since
+           the last power-on reset, flush or channel reset
+2 to 4     timestamp, bits 47 to 32, 31 to 16 and 15 to 0
+5          lost-block count from the tag word
+6          stream bytes in the payload, 1,024 or 1,023
+7          zero
+8 to 519   payload, two stream bytes a word, the first in bits 15 to 8
+520, 521   CRC-32, bits 31 to 16 and 15 to 0
+=========  ===================================================================
+
+The CRC covers words 0 to 519 as a byte stream, bits 15 to 8 of each word
+first. It uses the polynomial 0x04C11DB7, starts from 0xFFFFFFFF, shifts most
+significant bit first with no reflection and inverts the result (the
+CRC-32/BZIP2 parameters, whose check value for the ASCII string 123456789 is
+0xFC891918).
+
+Output port
+-----------
+
+out_d and out_valid leave output registers at the pads on the rising edge of
+clk. A word is transferred on every out_clk rising edge at which out_valid is
+high. out_ready is synchronized by two registers, and the output stops within
+8 clk cycles of out_ready falling at its pin, so at most 8 words follow the
+falling edge. The host must accept those words. The port resumes within 8
+cycles of out_ready rising.
+
+out_clk is clk forwarded in phase through the same pad type as the data, so
+the pad delays cancel. The data path to the pads carries a delay so that the
+data lags out_clk at the pins by 1.0 to 6.0 ns at both corners, which meets
+the output delay of 4.0 ns and hold of 1.0 ns against out_clk.
+
+Register port
+-------------
+
+The SPI target works in mode 0. The three pins are sampled by clk through
+two-stage synchronizers, so SCLK must stay high and low for at least 40 ns
+each (12.5 MHz at the most; the requirement is 10 MHz). An access is 24 bits,
+a read/write bit (1 for read), a 7-bit address, and 16 data bits, all most
+significant bit first. Registers, fields and conflicts are in the interface
+description.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDI and TMS
+are sampled on the rising edge of TCK, and TDO changes on the falling edge.
+
+===========  ======  =====================================================
+instruction  code    function
+===========  ======  =====================================================
+IDCODE       0001    32-bit identification register, selected after reset
+SCAN_MODE    1000    bypass register, holds the chip in test mode
+BYPASS       1111    one-bit bypass register
+===========  ======  =====================================================
+
+Any other code selects the bypass register. The IDCODE is 0x14C44001
+(version 1, part 0x4C44, manufacturer field zero until the chip is assigned
+one at integration). Test mode is held from the Update-IR that loads
+SCAN_MODE until an Update-IR that loads another instruction, a TAP reset or
+rst_n.
+
+In test mode ``clk_mux`` feeds clk to the lane domain, the resets of both
+domains are held inactive, and scan_en enables every clock gate. Four scan
+chains run from scan_in[3:0] to scan_out[3:0], balanced within 5%, with
+falling-edge registers first and no chain ending on a synchronizer's first
+stage. The TAP's registers are not scanned because they hold test mode.
+Shift runs at 25 MHz from the clk pad. Capture runs at the shift frequency
+and has no mode of its own. Until the chains are stitched, scan_out is tied
+low.
+
+Timing budgets
+--------------
+
+==========================  ================================================================
+path                        budget
+==========================  ================================================================
+lane_d at the pin           transitions within −2.0 to +5.0 ns of each lane_clk edge, an
+                            eye of 5.5 ns in the 12.5 ns bit
+delay line lead-in          tap 0 meets hold against −2.0 ns at the fast corner
+delay line taps             setup through the longer taps is relaxed by a multicycle path
+                            whose proof is the eye-scan testbench
+out_d, out_valid            lag out_clk at the pins by 1.0 to 6.0 ns into 10 pF
+SRAM read                   registered at DOUT, about 1.5 ns left at the slow corner
+overflow decision           one cycle inside ``buf_mgr``
+tdi, tms, tdo               20 ns inside the chip each, an input delay of 30 ns and an
+                            output delay of 5 ns against TCK rising
+spi_*, out_ready            synchronized, bounded by one clk period
+lane FIFO pointers          Gray code, bounded by one clk period
+==========================  ================================================================
+
+Crossings
+---------
+
+====================================  ==============  ==========================================
+signal                                scheme          reason
+====================================  ==============  ==========================================
+lane FIFO write and read pointers     synchronizer    Gray code, one bit changes at a time
+lane FIFO words                       qualified       read only behind the synchronized pointer
+run request, train request (core to   synchronizer    levels held until acknowledged
+lane)
+held and trained flags (lane to       synchronizer    levels
+core)
+active mode (core to lane)            static          changes only while every lane is held
+tap, slip and error (lane to core)    static          read after STATUS.TRAINED
+spi_sclk, spi_cs_n, spi_mosi,         synchronizer    outside pins
+out_ready
+test mode, mode reset (tck to core)   static, reset   change only while both domains are reset
+rst_n                                 reset           released through ``rst_sync``
+====================================  ==============  ==========================================
+
+Floorplan
+---------
+
+The die is set by the south edge, which holds 36 signal pads and 8 I/O supply
+pads of 80 µm between two 180 µm corners, in the order of the pinout table in
+the interface description. That gives a die width of 4,000 µm with I/O
+fillers beside the supply pads. The height follows from 52% utilization,
+(cell area + macro area) / core area, at RTL freeze.
+
+The SRAMs stand in two rows of four in the north of the core. The north row
+is in R0 against the core's north edge with its pins facing south, and the
+south row is in MX with its pins facing north. The band between them, the
+memory spine, holds the ``sram_bank`` registers, ``buf_mgr`` and
+``packetizer``. Gaps of at least 80 µm between macros carry the assembler's
+write bus and the packetizer's read bus across the south row. The region
+between the south row and the south pads holds the lane receivers, each in a
+fixed column above its pad with its delay line placed by script in one
+relative pattern, the lane FIFOs, ``chan_asm`` along the centre line, and the
+output registers at their pads. ``spi_regs`` and ``jtag_tap`` sit near the
+east pads, and the scan and clock pads are on the west.
+
+Signals route on Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2
+(horizontal) carry the core ring, the pad straps, the grid and the clock
+trunks. Metal5 straps cross the SRAM supply pins. The south region, farthest
+from every core supply pad, gets the densest TopMetal1 stripes. TopMetal2
+lines wider than 5 µm keep 5 µm from parallel neighbours over 50 µm.
+
+Power
+-----
+
+Static IR drop is limited to 2% per rail at 1.25 times the power of the
+workload. Static drop scales with current, so the limit at the workload's
+own power is 1.6%. The workload is full-rate capture on all 16 lanes with
+pseudo-random samples and ready held high, at the typical corner. Every core
+supply wire and via must carry under 50% of the technology LEF's DC current
+density at 1.25 times that load, and each clock trunk segment's C·V·f current
+must stay under the same limit.
