@@ -138,8 +138,8 @@ flush while a block is on the wire      the block ends with its CRC, then the fl
                                         clears the datapath
 flush or TRAIN written while one is     ignored
 busy
-CHAN_RESET bit set while the packetizer the block ends intact, then the ring is cleared
-sends a block of that channel           and the channel restarts empty
+CHAN_RESET set while a block of that    the block ends intact, then the ring is cleared
+channel is on the wire                  and the channel restarts empty
 CHAN_RESET bit set during a flush       the flush completes, the channel stays held
                                         until its bit is cleared
 MODE written during a flush             takes effect at that flush if written before

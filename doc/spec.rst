@@ -74,14 +74,14 @@ ring's geometry.
 Clocks
 ------
 
-=========  ==============  ============================  =================================
-clock      source          period                        use
-=========  ==============  ============================  =================================
-clk        pad ``clk``     10 ns (func), 40 ns (shift)   core, all scan shifting
-lane_clk   pad ``lane_clk``  25 ns, both edges           lane capture, FIFO write side
-tck        pad ``tck``     50 ns                         TAP
-out_clk    port ``out_clk``  10 ns, generated from clk   forwarded clock of the output port
-=========  ==============  ============================  =================================
+=========  ================  ============================  ==================================
+clock      source            period                        use
+=========  ================  ============================  ==================================
+clk        pad ``clk``       10 ns (func), 40 ns (shift)   core, all scan shifting
+lane_clk   pad ``lane_clk``  25 ns, both edges             lane capture, FIFO write side
+tck        pad ``tck``       50 ns                         TAP
+out_clk    port ``out_clk``  10 ns, generated from clk     forwarded clock of the output port
+=========  ================  ============================  ==================================
 
 The lane clock reaches the lane domain through ``clk_mux``, which selects clk
 while the TAP holds test mode. lane_clk and tck are asynchronous to clk. Every
@@ -327,7 +327,7 @@ stall of the output that starts with every ring empty therefore lasts up to
 shortens it by the time the channel takes to fill 129 words.
 
 ================  ========  ==========  ======================
-lanes per channel channels  ring words  time per waiting block
+lanes             channels  ring words  time per waiting block
 ================  ========  ==========  ======================
 1                 16        512         103 µs
 2                 8         1,024       52 µs

@@ -1,0 +1,70 @@
+Lemgo-DAQ design review
+=======================
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix now in the specification and the test or run that covers it. Rows R1 to
+R12 come from the first review of the plan and rows S1 to S6 from a second.
+Coverage names a testbench run (``+test=``) or a flow or sign-off step.
+
+========  ========  ==================================================  ==================================================  ===========================
+finding   severity  failing case                                        fix                                                 covered by
+========  ========  ==================================================  ==================================================  ===========================
+R1        high      In 16-channel mode a 512-word ring holds tags at    Words are admitted until the ring is full. A word   ``+test=overflow``, a stall
+                    0, 129, 258 and 387. A word dropped at 406 µs       that finds it full rewinds the write pointer to     of 0.41 ms in each lane
+                    leaves a 125-word block that the packetizer reads   its block's tag, input is dropped to the next       count
+                    into the next tag. Reserving whole blocks instead   block start and the lost-block counter
+                    caps storage at 0.31 to 0.38 ms.                    increments. Storage is 0.406 ms in every mode.
+R2        high      A 4-lane channel with one lane at −2.0 ns and       One word strobe for all lanes, a three-word         ``+test=eye`` at both
+                    another at +5.0 ns centres one lane a bit later,    training pattern whose index shows a word-late      corners
+                    and a repeating training word cannot show that it   lane, alignment to the channel's latest index,
+                    is a word late.                                     and centring in the first complete eye.
+R3        medium    A tap centred in a second eye at 24 ns drifts by    Centre in the first complete eye, a drift budget    ``+test=drift``, delays
+                    3.6 to 4.8 ns with temperature and leaves a 5.5 ns  of 2.2 ns, and a retraining command.                scaled by 20%
+                    eye too narrow.
+R4        high      Resetting one side of a lane FIFO gives a false     Both sides are cleared by a handshake, the write    ``+test=resets``, swept
+                    occupancy of 3 or 5 in a depth of 4 and reads       side stays held until the read side is clear,       over the 20 cycles of a
+                    stale words.                                        and each reset's minimum length is stated.          lane word
+R5        high      A flush at word 300 of 522 leaves the host out of   A mode change takes effect only through a flush,    ``+test=flush``
+                    frame, and a mode change remaps rings under old     a flush waits for the CRC of the block on the
+                    pointers.                                           wire, and header word 0 carries a sync code.
+R6        high      A scanned ``rst_sync`` stage that shifts a 0        In test mode the resets of scanned registers are    scan shift simulation of
+                    clears every register it resets, so chains unload   held inactive.                                      every chain on the final
+                    zeros, and rst_n also resets the TAP.                                                                   netlist
+R7        medium    Entering or leaving scan switches the lane clock    A test mode change resets both domains, and         ``+test=tap``, four-state
+                    mux asynchronously and leaves scan state in the     ``clk_mux`` switches only while they are held.      simulation after reset
+                    core.
+R8        high      lane_d keeps its hold check, and tap 0 fails it     A lead-in ahead of tap 0 makes hold pass at the     sign-off timing in func at
+                    by about 2 ns at the fast corner. No single tap     fast corner, and setup through longer taps is       both corners, ``+test=eye``
+                    passes both corners.                                relaxed by a multicycle path proved by the eye
+                                                                        scan.
+R9        high      TDO read as a 20 ns outside delay leaves 3.5 ns     Each TAP pin gets 20 ns inside the chip, an input   sign-off timing of the TAP
+                    for a 5.7 ns path when TDO changes on TCK falling.  delay of 30 ns and an output delay of 5 ns.         ports in both modes
+R10       high      44 taps of 0.256 ns span 11.0 ns at the fast        54 taps, inside the accepted 40 to 56.              the project's span and step
+                    corner with the early derate, short of 12.5 ns.                                                         script on routed parasitics
+R11       medium    No output pad drives 10 pF within its Liberty       30 mA pads on the output port with their pad pins   sign-off electrical check
+                    limit (2.63 pF slow, 9.69 pF fast), and the draft   listed as macro pins, and 10 pF only on out_d,
+                    limits put 10 pF on every output.                   out_valid and out_clk.
+R12       medium    A cell ceiling of 66,000 lets synthesis reach       None in the limits, which are a ceiling. The        cell count at first
+                    99,000 cells, and 60,000 cells give 62%             planned size is held by the sizing parameter, the   synthesis, floorplan check
+                    utilization in a core sized for 33,000.             floorplan check and the die-area goal at freeze.    in CI
+S1        high      A flush clears the assembler but not the lane       A flush clears both sides of every lane FIFO, and   ``+test=flush``,           
+                    FIFOs, so lanes 2 and 3 of a channel keep word n    a channel's lanes restart from one synchronizer     modes``
+                    while lanes 0 and 1 go on with word n+1.            at a common strobe.
+S2        high      After a flush with 24-bit samples nothing marks     A phase counter per lane, loaded at training,       ``+test=flush``,
+                    which lane word starts a sample, so two of three    marks the first word of each three-word group,      ``+test=modes``
+                    restart positions misalign every sample.            and capture restarts only on such a word.
+S3        high      A channel reset clears the ring while the           The channel's input stops at once, its ring is      ``+test=resets``
+                    packetizer sends one of its blocks, so the block    cleared only when the packetizer holds no block of
+                    ends with stale words under a good CRC and the      the channel, and no new block of it starts
+                    ring's occupancy turns false.                       meanwhile.
+S4        high      At the fast corner 54 taps span 13.5 ns, so for     The first complete eye if there is one, else the    ``+test=eye`` at the fast
+                    most offsets no eye is complete inside the tap      widest passing run with the range's ends counted    corner
+                    range and training fails.                           as bounds. The testbench checks 0.5 ns of margin.
+S5        high      In scan capture clk drives both domains, but no     In mode shift the constraints leave the functional  sign-off timing in shift at
+                    mode checks hold on paths between them, so capture  paths between the domains timed at 40 ns for        both corners
+                    can fail on good silicon.                           setup and hold.
+S6        medium    With 24-bit samples one lane word holds the last    The carried byte and its timestamp are kept, the    ``+test=modes``
+                    byte of one block and the first of the next, so a   old block's last word is written, and the new tag
+                    tag and a payload write fall in one cycle.          follows in a later cycle.
+========  ========  ==================================================  ==================================================  ===========================
