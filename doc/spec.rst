@@ -219,20 +219,30 @@ pair differs. Because the pattern has a period of 48 bits, a tap inside the
 eye never differs, and a tap on a transition differs as soon as the
 transition's jitter moves it across the sampling point.
 
-The lane then picks the centre of a run of passing taps. It takes the first
-run of at least four passing taps that has a failing tap on both sides, which
-is the first complete eye, and keeps the total delay and its drift small. If
-no run is complete, it takes the widest run, where a run that touches tap 0
-or the last tap counts as bounded there, and the earlier of two equal runs.
-The centre is the run's first tap plus half its length, rounded down. A lane
-with no passing tap reports a training error and uses tap 0.
+A clean lane can have a band of transitions narrower than one tap step at the
+slow corner, so no tap fails between two eyes. Each lane therefore also keeps
+a 48-bit snapshot of its shift register, taken at the end of each tap's
+check at a strobe whose count modulo 3 is zero. Two neighbouring taps inside
+one eye give the same snapshot, and a tap that has crossed a bit boundary
+gives the snapshot shifted by one bit. A tap whose snapshot differs from the
+previous passing tap's therefore starts a new run, as a failing tap does.
 
-A centred complete eye of 5.5 ns leaves 2.6 ns of margin to each edge at the
-fast corner and 2.4 ns at the slow corner, less half a tap step. A run that touches the end of the range gives at least half its length in
-margin on its inner side only. The testbench checks that each chosen tap
-leaves at least 0.5 ns to both edges of the lane's own band of transitions at
-the delays of the corner it models, with lane offsets spread over the whole
-input window.
+The lane then picks the centre of a run of passing taps. A run is bounded by a
+failing tap, by a snapshot change or by an end of the tap range. The lane takes
+the first run of at least four taps that is bounded on both sides by a
+failing tap or a snapshot change, which is the first complete eye, and keeps
+the total delay and its drift small. If no run is complete, it takes the
+widest run, where a run that touches tap 0 or the last tap counts as bounded
+there, and the earlier of two equal runs. The centre is the run's first tap
+plus half its length, rounded down. A lane with no passing tap reports a
+training error and uses tap 0.
+
+A centred complete eye of 5.5 ns leaves about 2.6 ns of margin to each edge
+at the fast corner and 2.4 ns at the slow corner. A run that touches the end
+of the range gives at least half its length in margin on its inner side only.
+The testbench checks that each chosen tap leaves at least 0.5 ns to both
+edges of the lane's own band of transitions at the delays of the corner it
+models, with lane offsets spread over the whole input window.
 
 Slip and alignment
 ~~~~~~~~~~~~~~~~~~
@@ -241,8 +251,9 @@ At the chosen tap each lane tries slips 0 to 15, one per strobe, until the
 word at the strobe equals T0, T1 or T2, and records the slip and the word
 index j. A lane whose data is delayed by more than the others can find its
 word one strobe later than its neighbours, as index j minus 1 with a slip near
-15. Within a channel, ``lane_ctrl`` therefore takes the latest index (the
-smaller one, modulo 3) as the channel's reference, and every lane that found
+15. Within a channel, ``lane_ctrl`` therefore takes the latest index as the
+channel's reference, which is the index that precedes the other modulo 3
+(2 when the lanes found 2 and 0), and every lane that found
 the next index adds 16 to its slip, which selects the previous word. A
 channel whose lanes found three different indices reports an alignment
 error. After alignment every lane of a channel delivers the same frame word
@@ -324,13 +335,13 @@ The first loss comes when all 8,192 words are in use, which is 65,024
 payload bytes over the channels, or 0.406 ms at 160 MB/s in every mode. A
 stall of the output that starts with every ring empty therefore lasts up to
 0.406 ms without loss. Each whole block still waiting in a ring at the start
-shortens it by the time the channel takes to fill 129 words.
+shortens it by the time the channel takes to deliver its 1,024 stream bytes.
 
 ================  ========  ==========  ======================
 lanes             channels  ring words  time per waiting block
 ================  ========  ==========  ======================
-1                 16        512         103 µs
-2                 8         1,024       52 µs
+1                 16        512         102 µs
+2                 8         1,024       51 µs
 4                 4         2,048       26 µs
 ================  ========  ==========  ======================
 
