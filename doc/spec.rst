@@ -102,7 +102,8 @@ reset                  source                 clears
 power-on reset         ``rst_n`` low          everything, including training results and the
                                               TAP
 channel reset          CHAN_RESET bit c       the lane words of channel c, both sides of its
-                                              lane FIFOs, its assembler state and its ring
+                                              lane FIFOs, its assembler state, its ring and
+                                              its lost-block counter
 datapath flush         CTRL.FLUSH             the assembler, all rings and lost-block
                                               counters, the buffer manager, the packetizer
                                               and both sides of every lane FIFO
