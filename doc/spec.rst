@@ -222,8 +222,10 @@ transition's jitter moves it across the sampling point.
 
 A clean lane can have a band of transitions narrower than one tap step at the
 slow corner, so no tap fails between two eyes. Each lane therefore also keeps
-a 48-bit snapshot of its shift register, taken at the end of each tap's
-check at a strobe whose count modulo 3 is zero. Two neighbouring taps inside
+a snapshot of the newest 48 bits of its shift register, taken at the last
+strobe inside each tap's compare cycles whose count modulo 3 is zero. The
+strobe count is the free-running count of ``lane_ctrl``, so the snapshot
+falls at the same point of the 48-bit pattern for every tap. Two neighbouring taps inside
 one eye give the same snapshot, and a tap that has crossed a bit boundary
 gives the snapshot shifted by one bit. A tap whose snapshot differs from the
 previous passing tap's therefore starts a new run, as a failing tap does.

@@ -15,6 +15,7 @@ LANE_COUNT = 16
 LANE_TAPS = 54
 LEAD_CELLS = 10
 BIT_PS = 12500
+WORD_NS = 200
 CELL_PS = {"fast": 256, "slow": 620}
 MINIMUM_EYE_TAPS = 4
 SETTLE_CYCLES = 32
@@ -55,6 +56,11 @@ def ring_words(lanes):
 
 def block_stream_bytes(wide):
     return PAYLOAD_BYTES - 1 if wide else PAYLOAD_BYTES
+
+
+def block_delivery_ns(lanes, stream_bytes=PAYLOAD_BYTES):
+    # two stream bytes per lane word
+    return stream_bytes * WORD_NS // (2 * lanes)
 
 
 def strobe_bytes(lane_words, channel, lanes):
@@ -195,21 +201,30 @@ def passing_taps(offset_ps, jitter_ps, cell_ps, scale=1.0, extra_ps=0):
             for tap in range(LANE_TAPS)]
 
 
-def passing_runs(passing):
+def sampled_bits(offset_ps, cell_ps, scale=1.0, extra_ps=0):
+    # the sampled bit stands for the snapshot
+    return [latency_bits(tap_delay_ps(tap, cell_ps, scale, extra_ps), offset_ps) for tap in range(LANE_TAPS)]
+
+
+def passing_runs(passing, snapshots=None):
     runs = []
     start = None
+    previous = None
     for tap, passes in enumerate(list(passing) + [False]):
-        if passes and start is None:
-            start = tap
-        elif not passes and start is not None:
+        snapshot = snapshots[tap] if passes and snapshots is not None else None
+        if start is not None and (not passes or snapshot != previous):
             runs.append((start, tap - start))
             start = None
+        if passes:
+            if start is None:
+                start = tap
+            previous = snapshot
     return runs
 
 
-def choose_tap(passing):
+def choose_tap(passing, snapshots=None):
     last = len(passing) - 1
-    runs = passing_runs(passing)
+    runs = passing_runs(passing, snapshots)
     if not runs:
         return 0, True
 
@@ -223,10 +238,12 @@ def choose_tap(passing):
 
 def eye_scan(offset_ps, jitter_ps, cell_ps, scale=1.0, extra_ps=0):
     passing = passing_taps(offset_ps, jitter_ps, cell_ps, scale, extra_ps)
-    tap, error = choose_tap(passing)
+    snapshots = sampled_bits(offset_ps, cell_ps, scale, extra_ps)
+    tap, error = choose_tap(passing, snapshots)
     delay = tap_delay_ps(tap, cell_ps, scale, extra_ps)
     return {
         "passing": passing,
+        "snapshots": snapshots,
         "tap": tap,
         "error": error,
         "delay_ps": delay,
@@ -276,12 +293,15 @@ def captured_bit(waveform, edge, delay_ps):
     return pin_level(waveform, edge * BIT_PS - delay_ps)
 
 
-def captured_word(waveform, strobe, slip, delay_ps):
-    newest = strobe * EDGES_PER_STROBE - slip
+def captured_bits(waveform, newest, count, delay_ps):
     value = 0
-    for edge in range(newest - WORD_BITS + 1, newest + 1):
+    for edge in range(newest - count + 1, newest + 1):
         value = value << 1 | captured_bit(waveform, edge, delay_ps)
     return value
+
+
+def captured_word(waveform, strobe, slip, delay_ps):
+    return captured_bits(waveform, strobe * EDGES_PER_STROBE - slip, WORD_BITS, delay_ps)
 
 
 def training_waveform(frame_phase, offset_ps, jitter_ps, rng, bit_count):
@@ -289,16 +309,29 @@ def training_waveform(frame_phase, offset_ps, jitter_ps, rng, bit_count):
     return serialize(list(TRAINING_WORDS) * frames, offset_ps, jitter_ps, rng, frame_phase)
 
 
-def scan_waveform(waveform, cell_ps, start_edge, scale=1.0, extra_ps=0):
+def snapshot_edge(compare_end):
+    # the last strobe of the check whose count is zero modulo 3
+    period = FRAME_WORDS * EDGES_PER_STROBE
+    return (compare_end - 1) // period * period
+
+
+def scan_lane(waveform, cell_ps, start_edge, scale=1.0, extra_ps=0):
     edges_per_tap = 2 * (SETTLE_CYCLES + COMPARE_CYCLES)
     passing = []
+    snapshots = []
     for tap in range(LANE_TAPS):
         delay = tap_delay_ps(tap, cell_ps, scale, extra_ps)
         compare_start = start_edge + tap * edges_per_tap + 2 * SETTLE_CYCLES
+        compare_end = compare_start + 2 * COMPARE_CYCLES
         passes = all(captured_bit(waveform, edge, delay) == captured_bit(waveform, edge - PATTERN_BITS, delay)
-                     for edge in range(compare_start, compare_start + 2 * COMPARE_CYCLES))
+                     for edge in range(compare_start, compare_end))
         passing.append(passes)
-    return passing
+        snapshots.append(captured_bits(waveform, snapshot_edge(compare_end), PATTERN_BITS, delay))
+    return passing, snapshots
+
+
+def scan_waveform(waveform, cell_ps, start_edge, scale=1.0, extra_ps=0):
+    return scan_lane(waveform, cell_ps, start_edge, scale, extra_ps)[0]
 
 
 def search_slip_waveform(waveform, delay_ps, start_strobe):
@@ -322,8 +355,8 @@ def scan_trials(offset_ps, jitter_ps, cell_ps, trials, seed, scale=1.0, extra_ps
     for _ in range(trials):
         frame_phase = rng.randrange(PATTERN_BITS)
         waveform = training_waveform(frame_phase, offset_ps, jitter_ps, rng, bit_count)
-        passing = scan_waveform(waveform, cell_ps, start_edge, scale, extra_ps)
-        taps[choose_tap(passing)[0]] += 1
+        passing, snapshots = scan_lane(waveform, cell_ps, start_edge, scale, extra_ps)
+        taps[choose_tap(passing, snapshots)[0]] += 1
     return taps
 
 
@@ -471,12 +504,24 @@ def command_blocks(arguments):
             print("\n".join(f"{word:04x}" for word in shown))
 
 
+def run_pattern(passing, snapshots):
+    marks = []
+    for tap, passes in enumerate(passing):
+        if not passes:
+            marks.append(".")
+        elif tap > 0 and passing[tap - 1] and snapshots[tap] != snapshots[tap - 1]:
+            marks.append("|")
+        else:
+            marks.append("+")
+    return "".join(marks)
+
+
 def command_eye(arguments):
     cell = CELL_PS[arguments.corner]
     print("lane  offset_ps  tap  delay_ps  margin_ps  error  passing")
     for lane, offset in enumerate(parse_offsets(arguments.offsets)):
         scan = eye_scan(offset, arguments.jitter, cell, arguments.scale, arguments.extra)
-        pattern = "".join("+" if passes else "." for passes in scan["passing"])
+        pattern = run_pattern(scan["passing"], scan["snapshots"])
         print(f"{lane:4d}  {offset:9d}  {scan['tap']:3d}  {scan['delay_ps']:8d}  {scan['margin_ps']:9d}  "
               f"{int(scan['error']):5d}  {pattern}")
 

@@ -181,7 +181,54 @@ class EyeRuleTest(unittest.TestCase):
 
     def test_hidden_band(self):
         self.assertEqual(model.hidden_bands(-1970, 300, model.CELL_PS["slow"]), [(26670, 27270)])
-        self.assertEqual(model.eye_scan(-1970, 300, model.CELL_PS["slow"])["margin_ps"], 10)
+
+    def test_snapshot_change_bounds_a_run(self):
+        passing = pattern("P" * 54)
+        snapshots = [0] * 10 + [1] * 20 + [2] * 24
+        self.assertEqual(model.passing_runs(passing, snapshots), [(0, 10), (10, 20), (30, 24)])
+        self.assertEqual(model.choose_tap(passing, snapshots), (20, False))
+        self.assertEqual(model.choose_tap(passing), (27, False))
+
+    def test_short_run_between_snapshot_changes(self):
+        passing = pattern("P" * 54)
+        snapshots = [0] * 5 + [1] * 3 + [2] * 46
+        self.assertEqual(model.passing_runs(passing, snapshots), [(0, 5), (5, 3), (8, 46)])
+        self.assertEqual(model.choose_tap(passing, snapshots), (31, False))
+
+    def test_zero_width_band_splits_eyes(self):
+        cell = model.CELL_PS["slow"]
+        self.assertTrue(model.hidden_bands(0, 0, cell))
+        scan = model.eye_scan(0, 0, cell)
+        self.assertTrue(all(scan["passing"]))
+        self.assertEqual(model.passing_runs(scan["passing"], scan["snapshots"]), [(0, 10), (10, 20), (30, 20), (50, 4)])
+        self.assertEqual((scan["tap"], scan["margin_ps"]), (20, 5780))
+
+    def test_hidden_band_bounds_the_eye(self):
+        scan = model.eye_scan(-1970, 300, model.CELL_PS["slow"])
+        self.assertEqual(scan["tap"], 23)
+        self.assertGreaterEqual(scan["margin_ps"], 500)
+        self.assertNotEqual(scan["snapshots"][32], scan["snapshots"][33])
+
+    def test_bit_level_snapshot(self):
+        cell = model.CELL_PS["slow"]
+        waveform = model.training_waveform(17, -1970, 300, random.Random(5), 14200)
+        passing, snapshots = model.scan_lane(waveform, cell, 96)
+        self.assertTrue(passing[31] and passing[32] and passing[33])
+        self.assertEqual(snapshots[31], snapshots[32])
+        rotated = snapshots[32] >> 1 | (snapshots[32] & 1) << (model.PATTERN_BITS - 1)
+        self.assertEqual(snapshots[33], rotated)
+        tap = model.choose_tap(passing, snapshots)[0]
+        self.assertLessEqual(abs(tap - model.eye_scan(-1970, 300, cell)["tap"]), 2)
+        self.assertGreaterEqual(model.tap_margin_ps(model.tap_delay_ps(tap, cell), -1970, 300), 500)
+
+    def test_bit_level_scan_with_snapshots_agrees(self):
+        rng = random.Random(9)
+        for corner, offset in (("slow", -1970), ("slow", 3600), ("slow", 1733), ("fast", 2200)):
+            with self.subTest(corner=corner, offset=offset):
+                cell = model.CELL_PS[corner]
+                waveform = model.training_waveform(rng.randrange(model.PATTERN_BITS), offset, 300, rng, 14200)
+                tap = model.choose_tap(*model.scan_lane(waveform, cell, 96))[0]
+                self.assertLessEqual(abs(tap - model.eye_scan(offset, 300, cell)["tap"]), 2)
 
 
 class TrainingTest(unittest.TestCase):
@@ -207,6 +254,12 @@ class TrainingTest(unittest.TestCase):
     def test_alignment_wraps_modulo_three(self):
         self.assertEqual(model.align_channel([2, 0], [15, 1]), (2, [15, 17], False))
         self.assertEqual(model.align_channel([0, 1, 2, 0], [1, 2, 3, 4])[2], True)
+
+    def test_reference_precedes_the_other(self):
+        for index in range(model.FRAME_WORDS):
+            following = (index + 1) % model.FRAME_WORDS
+            with self.subTest(index=index):
+                self.assertEqual(model.align_channel([following, index], [1, 15]), (index, [17, 15], False))
 
     def test_bit_level_alignment(self):
         rng = random.Random(11)
@@ -267,6 +320,11 @@ class OverflowTest(unittest.TestCase):
                 tags = -(-ring // model.RING_BLOCK_WORDS)
                 payload_bytes = (ring - tags) * 8 * model.channel_count(lanes)
                 self.assertEqual(payload_bytes, 65024)
+
+    def test_time_per_waiting_block(self):
+        times = [round(model.block_delivery_ns(lanes) / 1000) for lanes in (1, 2, 4)]
+        self.assertEqual(times, [102, 51, 26])
+        self.assertEqual(model.block_delivery_ns(1), 102400)
 
     def test_sequence_counts_sent_blocks(self):
         takes = model.stall_takes(12, 300, 1200)
