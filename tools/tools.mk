@@ -1,0 +1,32 @@
+SYNTH_THREADS = 8
+PNR_THREADS = 8
+EQUIV_THREADS = 8
+EQUIV_WALL_S = 1800
+
+SYNTH = nice gatesyn
+PNR = nice laypnr -threads $(PNR_THREADS) -no_splash -exit
+EQCHECK = nice eqcheck
+
+# synthesis
+# gatesyn runs its Tcl script from the repository root and reads the design from the environment
+define run_synth
+	RTL_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) FLOW_DIR=$(FLOW_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH) tools/synth.tcl
+endef
+
+# place and route
+define run_pnr
+	FLOW_DIR=$(FLOW_DIR) FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) SDC_FILE=$(abspath $(SDC)) \
+	  $(PNR) $(3)
+endef
+
+# equivalence
+define run_equiv
+	cd $(1) && $(EQCHECK) --config job.yaml
+endef
+
+# cells by unit
+define run_unit_counts
+	UNIT_COUNTS=1 RTL_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) FLOW_DIR=$(FLOW_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH) tools/synth.tcl
+endef
