@@ -134,7 +134,8 @@ tag request of a channel whose ring is  the new block is dropped and counted, th
 full                                    ring keeps its whole blocks
 payload word and the next tag of one    never in one cycle; the tag follows in a
 channel due together (24-bit samples)   later cycle, before the new block's payload
-flush while a block is on the wire      the block ends with its CRC, then the flush
+flush while a block is on the wire      the block ends with its CRC, and so does a
+                                        block already read ahead, then the flush
                                         clears the datapath
 flush or TRAIN written while one is     ignored
 busy

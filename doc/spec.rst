@@ -127,11 +127,14 @@ capture then begins with the next frame.
 
 A channel reset stops the channel's input at once. Its ring is cleared only
 when the packetizer holds no block of that channel in progress or in its
-read-ahead buffer, and no new block of the channel is started meanwhile. The
+read-ahead buffer, and no new block of the channel is started meanwhile. A
+block already taken into the read-ahead buffer is sent whole, so a channel
+reset can wait for up to two blocks. The
 block on the wire therefore ends intact, and the ring restarts empty.
 
 A flush stops all input at once, lets the block on the wire finish with its
-CRC, clears the datapath, copies the MODE register into the active mode and
+CRC, together with the next block if the packetizer has already started to
+read it ahead, clears the datapath, copies the MODE register into the active mode and
 releases the lanes. A mode change takes effect only through a flush.
 
 Minimum lengths are set by the lane clock. rst_n must stay low for at least
