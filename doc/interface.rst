@@ -9,8 +9,10 @@ Pins
 ----
 
 All signal pins are 3.3 V I/O cells. Inputs use sg13g2_IOPadIn, the output port
-(out_d, out_valid, out_clk) uses sg13g2_IOPadOut30mA, and the other outputs use
-sg13g2_IOPadOut16mA.
+(out_d, out_valid, out_clk) uses sg13g2_IOPadOut30mA into 10 pF, and the other
+outputs use sg13g2_IOPadOut16mA into at most 2 pF, the pad's limit at the slow
+corner. rst_n also resets the TAP without a synchronizer, so TMS must be high
+or TCK stopped while rst_n rises.
 
 ================  =========  ==========  ====================================================
 pin               direction  clock       function

@@ -391,9 +391,23 @@ falling edge. The host must accept those words. The port resumes within 8
 cycles of out_ready rising.
 
 out_clk is clk forwarded in phase through the same pad type as the data, so
-the pad delays cancel. The data path to the pads carries a delay so that the
-data lags out_clk at the pins by 1.0 to 6.0 ns at both corners, which meets
-the output delay of 4.0 ns and hold of 1.0 ns against out_clk.
+the pad delays cancel. The data path to the pads carries eight delay cells so
+that the data lags out_clk at the pins by 1.0 to 6.0 ns at both corners, which
+meets the output delay of 4.0 ns and hold of 1.0 ns against out_clk. The pad
+falls about 0.56 ns faster than it rises into 10 pF, so the fast corner's
+lower bound is the tight one.
+
+==================  ======================  ======================
+delay cells         lag, fast corner        lag, slow corner
+==================  ======================  ======================
+7                   1.06 to 2.11 ns         3.15 to 4.88 ns
+8                   1.30 to 2.37 ns         3.71 to 5.46 ns
+==================  ======================  ======================
+
+The figures are Liberty estimates with the 5% derates and equal clock
+arrival at the output registers and at the out_clk multiplexer. Eight cells
+leave 0.30 ns at the lower bound and 0.37 ns at the upper. The lag is measured
+again by sign-off timing on the routed layout.
 
 Register port
 -------------

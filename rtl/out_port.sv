@@ -14,7 +14,7 @@ module out_port (
   // the pins inside the window of the specification's Output port section at
   // both corners, 5% derates included. The fast corner's lower bound has the
   // least margin.
-  localparam int DELAY_CELLS = 7;
+  localparam int DELAY_CELLS = 8;
 
   logic [15:0] out_data_q;
   logic        out_valid_q;
