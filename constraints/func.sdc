@@ -74,7 +74,7 @@ set_output_delay -clock tck -max 5.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # synchronized pins
-set_input_delay 0.0 [get_ports {spi_sclk spi_cs_n spi_mosi out_ready}]
+set_input_delay -clock clk 0.0 [get_ports {spi_sclk spi_cs_n spi_mosi out_ready}]
 # These pins are asynchronous and enter through two-stage synchronizers, so a
 # bound of one clk period stands in for a clocked budget.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {spi_sclk spi_cs_n spi_mosi out_ready}]
@@ -82,7 +82,7 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports {spi_sclk spi_c
 set_false_path -hold -from [get_ports {spi_sclk spi_cs_n spi_mosi out_ready}]
 
 # reset pin
-set_input_delay 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n asserts asynchronously and is released through rst_sync in each domain.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # asynchronous assertion, no hold relation

@@ -36,8 +36,32 @@ if {[llength [$block getTrackGrids]] > 0} {
 set setup_report $flow_dir/reports/[file rootname [file tail $::env(FLOW_OUTPUT)]].check_setup.txt
 file mkdir [file dirname $setup_report]
 check_setup -verbose > $setup_report
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend clock_ports [get_property $source full_name]
+    }
+  }
+}
+
+# findings and their objects
+# A forwarded clock's port carries its generated clock, not an output delay,
+# so it is the one object that may stand in a finding.
 set channel [open $setup_report]
-set findings [regexp -all -inline -line {^Warning: .*$} [read $channel]]
+set findings {}
+set warning ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^Warning: } $line]} {
+    set warning $line
+  } elseif {[regexp {^\s+(\S+)} $line -> object] && $warning ne ""} {
+    if {$object ni $clock_ports} {
+      lappend findings "$warning $object"
+    }
+  } elseif {$warning ne "" && [string trim $line] ne ""} {
+    lappend findings $line
+  }
+}
 close $channel
 if {[llength $findings] > 0} {
   error "check_setup, in $setup_report:\n[join $findings \n]"
