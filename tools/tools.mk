@@ -30,3 +30,11 @@ define run_unit_counts
 	UNIT_COUNTS=1 RTL_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) FLOW_DIR=$(FLOW_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH) tools/synth.tcl
 endef
+
+# tools that the flow and its checks need on the machine
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy verilator openroad klayout signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present"
+.PHONY: tools-present
