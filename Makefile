@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+.DEFAULT_GOAL := place
 
 TOP := lemgo_daq
 FLOW_DIR := build/flow
@@ -112,3 +113,25 @@ unit-counts: $(STAMPS)/synth.sha
 
 clean-flow:
 	rm -rf $(filter-out $(FLOW_DIR)/stub,$(wildcard $(FLOW_DIR)/*))
+
+# reference model
+model:
+	python3 model/gen_cases.py
+	python3 model/test_model.py
+	git diff --exit-code --stat -- tests/cases
+
+# sign-off groups of a landing
+SIGNOFF_CONFIG := signoff/lemgo_daq.toml
+CI_DIR := build/ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
+
+# every check of a landing, counted
+ci:
+	bash scripts/ci_checks.sh model bench place equiv early check-floorplan
+
+.PHONY: model bench early ci

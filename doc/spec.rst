@@ -493,8 +493,9 @@ Floorplan
 
 The die is set by the south edge, which holds 36 signal pads and 8 I/O supply
 pads of 80 µm between two 180 µm corners, in the order of the pinout table in
-the interface description. That gives a die width of 4,000 µm with I/O
-fillers beside the supply pads. The height follows from 52% utilization,
+the interface description. With 120 µm of I/O fillers beside the supply pads
+and the kit's 70 µm bond pads outside the ring on both sides, that gives a die
+width of 4,140 µm. The height follows from 52% utilization,
 (cell area + macro area) / core area, at RTL freeze.
 
 The SRAMs stand in two rows of four in the north of the core. The north row

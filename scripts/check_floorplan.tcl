@@ -31,9 +31,9 @@ fconfigure $channel -encoding utf-8
 set spec [read $channel]
 close $channel
 foreach {key pattern} {
-  die_width {die width of ([0-9,]+) \u00b5m}
-  utilization {follows from ([0-9]+)% utilization}
-  macro_gap {Gaps of at least ([0-9]+) \u00b5m between macros}
+  die_width {die\s+width\s+of\s+([0-9,]+)\s+\u00b5m}
+  utilization {follows\s+from\s+([0-9]+)%\s+utilization}
+  macro_gap {Gaps\s+of\s+at\s+least\s+([0-9]+)\s+\u00b5m\s+between\s+macros}
 } {
   if {![regexp $pattern $spec -> value]} {
     error "the specification states no $key"
