@@ -315,7 +315,11 @@ follow each other around the ring with no gap.
 The tag word holds the block's timestamp in bits 47 to 0 and the channel's
 lost-block count in bits 63 to 48. The timestamp is the timestamp counter's
 value in the cycle the assembler reads the lane word that holds the block's
-first stream byte (for several lanes, the channel's first lane). A payload
+first stream byte (for several lanes, the channel's first lane). Because the
+assembler serves the channels in turn, that read can follow the lane word's
+strobe by up to one lane word period of 20 core cycles, so the timestamps of
+two blocks of a channel differ by the time between their first lane words
+within 20 cycles either way. A payload
 word holds eight stream bytes, the first in bits 63 to 56.
 
 The assembler issues the tag request of a block before any of its payload
