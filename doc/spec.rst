@@ -120,8 +120,9 @@ run request again, all lanes of the channel see it through one synchronizer
 and start writing at the same word strobe. That strobe is the first word of a
 three-word frame at which the word of at least one lane of the channel
 differs from T0, so assembly restarts on a sample boundary in both sample
-widths, and nothing is captured while the converters send the training
-pattern. A data frame whose first word equals T0 on every lane of the channel
+widths, and nothing is captured while the converters still send the training
+pattern at the restart. Once capture has started, every word is data, the
+training pattern included. A data frame whose first word equals T0 on every lane of the channel
 is skipped at such a start, once in 65,536 starts for a one-lane channel, and
 capture then begins with the next frame.
 
