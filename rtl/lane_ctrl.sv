@@ -118,9 +118,15 @@ module lane_ctrl (
 
   // channel of each lane
   for (genvar i = 0; i < 16; i++) begin : g_lane_channel
-    assign lane_run[i] = four_lanes ? run_sync[i/4] : two_lanes ? run_sync[i/2] : run_sync[i];
-    assign channel_first_word[i] = four_lanes ? lane_first_word[i&~3] : two_lanes ? lane_first_word[i&~1] : lane_first_word[i];
-    assign channel_pattern_word[i] = four_lanes ? &lane_pattern_word[i&~3 +: 4] : two_lanes ? &lane_pattern_word[i&~1 +: 2] : lane_pattern_word[i];
+    assign lane_run[i] = four_lanes ? run_sync[i/4]
+                       : two_lanes ? run_sync[i/2]
+                       : run_sync[i];
+    assign channel_first_word[i] = four_lanes ? lane_first_word[i&~3]
+                                 : two_lanes ? lane_first_word[i&~1]
+                                 : lane_first_word[i];
+    assign channel_pattern_word[i] = four_lanes ? &lane_pattern_word[i&~3 +: 4]
+                                   : two_lanes ? &lane_pattern_word[i&~1 +: 2]
+                                   : lane_pattern_word[i];
   end
 
   // training sequence
@@ -226,9 +232,9 @@ module lane_ctrl (
   end
 
   // reference, the latest index present
-  // Of two neighbouring indices the smaller one modulo 3 is the reference, and
-  // lanes that found the other take the previous word. Three indices cannot
-  // be aligned.
+  // Of two indices the one that precedes the other modulo 3 is the reference
+  // (2 for 2 and 0), and lanes that found the other take the previous word.
+  // Three indices cannot be aligned.
   always_ff @(posedge align_clock or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       for (int i = 0; i < 16; i++) begin
