@@ -23,24 +23,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "lane_clk", "period_ns": 25, "target_ns": 25},
-    {"port": "tck", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 25,
+      "target_ns": 25
+    },
+    {
+      "port": "tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lemgo_daq_tb",
-    "files": ["tb/lemgo_daq_tb.sv"],
+    "files": [
+      "tb/lemgo_daq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=eye +corner=fast +seed=2",
+      "+test=drift +corner=slow +delay_scale_pct=120 +drift_at_ns=240000 +seed=3",
+      "+test=modes +seed=4",
+      "+test=overflow +seed=5",
+      "+test=ready +seed=6",
+      "+test=resets +seed=7",
+      "+test=spi +seed=9",
+      "+test=tap +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lemgo_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2235 @@
+`timescale 1ns/1ps
+
+module lemgo_daq_tb;
+
+  localparam logic [15:0] T0 = 16'h22ED;
+  localparam logic [15:0] T1 = 16'hD3A9;
+  localparam logic [15:0] T2 = 16'h6473;
+  localparam int BLOCK_WORDS = 522;
+  localparam int CHANNELS_MAX = 16;
+  localparam int LANES = 16;
+  localparam int CASE_COUNT = 6;
+  localparam int CASE_LINES_MAX = 1200;
+  localparam int CASE_WORDS_MAX = 16640;
+  localparam logic [31:0] IDCODE = 32'h14C44001;
+
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h01;
+  localparam logic [6:0] REG_MODE = 7'h02;
+  localparam logic [6:0] REG_ACTIVE = 7'h03;
+  localparam logic [6:0] REG_CHAN_RESET = 7'h04;
+  localparam logic [6:0] REG_STATUS = 7'h05;
+  localparam logic [6:0] REG_CHAN_BUSY = 7'h06;
+  localparam logic [6:0] REG_LANE_ERROR = 7'h07;
+  localparam logic [6:0] REG_TS_LOAD0 = 7'h08;
+  localparam logic [6:0] REG_TS0 = 7'h0C;
+  localparam logic [6:0] REG_LANE_TAP = 7'h10;
+  localparam logic [6:0] REG_LOST = 7'h20;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SCAN_MODE = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // chip pins
+  logic clk = 0;
+  logic rst_n = 1;
+  logic lane_clk = 0;
+  logic [15:0] lane_d = '0;
+  wire out_clk;
+  wire [15:0] out_d;
+  wire out_valid;
+  logic out_ready = 0;
+  logic spi_sclk = 0;
+  logic spi_cs_n = 1;
+  logic spi_mosi = 0;
+  wire spi_miso;
+  logic tck = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  wire tdo;
+  logic scan_en = 0;
+  logic [3:0] scan_in = '0;
+  wire [3:0] scan_out;
+
+  lemgo_daq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lane_clk(lane_clk),
+    .lane_d(lane_d),
+    .out_clk(out_clk),
+    .out_d(out_d),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 10.0;
+  string corner = "";
+  bit delay_cells = 0;
+  bit tick_grid = 0;
+  int tick_ps = 0;
+  int base_step_ps = 0;
+  int unsigned scale_pct = 100;
+  longint unsigned drift_at_ns = 0;
+  string inject = "";
+  bit anchor_search = 0;
+  bit trace_epochs = 0;
+  realtime watchdog_ns = 3_000_000.0;
+  realtime lane_t0 = 0.0;
+
+  // results
+  int errors = 0;
+  string failures[$];
+  int block_count = 0;
+  int block_cycles_max = 0;
+  int block_cycles_samples = 0;
+  realtime steady_start_ns = 0.0;
+  bit steady_started = 0;
+
+  // checks and random numbers
+
+  function automatic void fail(string check, string message);
+    string line;
+    realtime t;
+    t = $realtime;
+    line = $sformatf("%s at %0.3f ns: %s", check, t, message);
+    errors++;
+    if (failures.size() < 200)
+      failures.push_back(line);
+    $display("FAILED %s", line);
+  endfunction
+
+  function automatic void note(string message);
+    realtime t;
+    t = $realtime;
+    $display("[%0.3f ns] %s", t, message);
+  endfunction
+
+  longint unsigned prng_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random_word();
+    prng_state ^= prng_state << 13;
+    prng_state ^= prng_state >> 7;
+    prng_state ^= prng_state << 17;
+    return prng_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic realtime time_now();
+    realtime t;
+    t = $realtime;
+    return t;
+  endfunction
+
+  // CRC-32/BZIP2
+
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [7:0] data);
+    crc ^= {data, 24'h0};
+    for (int i = 0; i < 8; i++)
+      crc = crc[31] ? ((crc << 1) ^ 32'h04C11DB7) : (crc << 1);
+    return crc;
+  endfunction
+
+
+  function automatic void check_crc_function();
+    logic [31:0] crc;
+    string text;
+    text = "123456789";
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < text.len(); i++)
+      crc = crc_step(crc, text[i]);
+    crc = ~crc;
+    if (crc !== 32'hFC891918)
+      fail("crc_function", $sformatf("check value %08h, expected FC891918", crc));
+  endfunction
+
+  // reference cases
+
+  string case_names[CASE_COUNT] = '{"l1_w16", "l1_w24", "l2_w16", "l2_w24", "l4_w16", "l4_w24"};
+  bit case_loaded[CASE_COUNT];
+  logic [15:0] case_params[CASE_COUNT][4];
+  logic [255:0] case_lanes[CASE_COUNT][CASE_LINES_MAX];
+  logic [15:0] case_expected[CASE_COUNT][CASE_WORDS_MAX];
+  logic [255:0] lanes_buffer[CASE_LINES_MAX];
+  logic [15:0] expected_buffer[CASE_WORDS_MAX];
+  logic [15:0] params_buffer[4];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic int case_index(int mode);
+    for (int i = 0; i < CASE_COUNT; i++)
+      if (case_loaded[i] && case_params[i][0][2:0] == mode[2:0])
+        return i;
+    return -1;
+  endfunction
+
+  task automatic load_case(int index);
+    string folder;
+    int lines;
+    int words;
+    folder = {"tests/cases/", case_names[index], "/"};
+    if (!file_exists({folder, "params.hex"}) || !file_exists({folder, "lanes.hex"}) || !file_exists({folder, "expected.hex"})) begin
+      fail("case_files", {"missing files in ", folder});
+      return;
+    end
+    $readmemh({folder, "params.hex"}, params_buffer);
+    for (int i = 0; i < 4; i++)
+      case_params[index][i] = params_buffer[i];
+    lines = case_params[index][1];
+    words = case_params[index][2] * case_params[index][3] * 520;
+    if (lines > CASE_LINES_MAX || words > CASE_WORDS_MAX || lines == 0 || words == 0) begin
+      fail("case_files", $sformatf("%s: %0d lines and %0d words do not fit", case_names[index], lines, words));
+      return;
+    end
+    $readmemh({folder, "lanes.hex"}, lanes_buffer, 0, lines - 1);
+    $readmemh({folder, "expected.hex"}, expected_buffer, 0, words - 1);
+    for (int i = 0; i < lines; i++)
+      case_lanes[index][i] = lanes_buffer[i];
+    for (int i = 0; i < words; i++)
+      case_expected[index][i] = expected_buffer[i];
+    for (int i = 0; i < lines; i++)
+      if ($isunknown(case_lanes[index][i]))
+        fail("case_files", $sformatf("%s lanes line %0d unreadable", case_names[index], i));
+    case_loaded[index] = 1;
+  endtask
+
+  // clocks
+
+  initial begin
+    realtime phase;
+    wait (period_ns > 0.0 && lane_t0 > 0.0);
+    phase = 1.0 + (random_word() % 1000) / 1000.0 * period_ns;
+    #(phase);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (lane_t0 > 0.0);
+    #(lane_t0);
+    forever begin
+      lane_clk = ~lane_clk;
+      #12.5;
+    end
+  end
+
+  // converter model
+
+  // Bit slot k of every lane belongs to lane_clk edge k, at lane_t0 + 12.5 k.
+  // Word w holds slots 16 w to 16 w + 15, most significant bit first, and
+  // words with w divisible by 3 start a converter frame.
+
+  logic [255:0] word_log[$];
+  realtime word_time[$];
+  bit word_is_data[$];
+  bit conv_data = 0;
+  bit request_data = 0;
+  bit request_pattern = 0;
+  int request_case = -1;
+  int segment_start = -1;
+  int segment_case = -1;
+  int segment_count = 0;
+  int segments_started = 0;
+  int patterns_started = 0;
+  logic [15:0] lane_stuck = '0;
+  int lane_offset_ps[LANES];
+  int lane_band_low_ps[LANES];
+  int lane_band_high_ps[LANES];
+  int measured_low_ps[LANES];
+  int measured_high_ps[LANES];
+  int common_offset_ps = 2000;
+  bit jitter_on = 0;
+
+  function automatic logic [255:0] random_lane_words(bit segment_first);
+    logic [255:0] words;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] value;
+      value = random_word();
+      if (segment_first)
+        while (value == T0)
+          value = random_word();
+      words[16*lane +: 16] = value;
+    end
+    return words;
+  endfunction
+
+  function automatic void ensure_word(int w);
+    while (word_log.size() <= w) begin
+      int index;
+      logic [255:0] words;
+      index = word_log.size();
+      if (index % 3 == 0) begin
+        if (request_data) begin
+          request_data = 0;
+          conv_data = 1;
+          segment_start = index;
+          segment_case = request_case;
+          segment_count = 0;
+          segments_started++;
+        end else if (request_pattern) begin
+          request_pattern = 0;
+          conv_data = 0;
+          patterns_started++;
+        end
+      end
+      if (!conv_data) begin
+        logic [15:0] value;
+        value = (index % 3 == 0) ? T0 : (index % 3 == 1) ? T1 : T2;
+        words = {LANES{value}};
+      end else if (segment_case >= 0 && segment_count < int'(case_params[segment_case][1])) begin
+        words = case_lanes[segment_case][segment_count];
+      end else begin
+        words = random_lane_words(segment_count == 0);
+      end
+      if (conv_data && segment_case >= 0 && segment_count == int'(case_params[segment_case][1]) - 1)
+        request_pattern = 1;
+      if (conv_data)
+        segment_count++;
+      word_log.push_back(words);
+      word_time.push_back(lane_t0 + 200.0 * index);
+      word_is_data.push_back(conv_data);
+    end
+  endfunction
+
+  function automatic logic [15:0] lane_word(int w, int lane);
+    logic [255:0] words;
+    words = word_log[w];
+    return words[16*lane +: 16];
+  endfunction
+
+  // effective transition instant of one lane relative to its edge, in ps
+  function automatic int transition_offset_ps(int lane, realtime edge_ns);
+    int offset;
+    longint edge_ps;
+    longint instant;
+    longint tick;
+    if (!jitter_on)
+      return common_offset_ps;
+    offset = random_range(lane_band_low_ps[lane], lane_band_high_ps[lane]);
+    if (!tick_grid)
+      return offset;
+    // effective instants lie on the tick grid, inside the band where it holds one
+    edge_ps = longint'(edge_ns * 1000.0);
+    instant = edge_ps + offset;
+    tick = (instant + tick_ps / 2) / tick_ps;
+    if (tick * tick_ps < edge_ps + lane_band_low_ps[lane])
+      tick++;
+    if (tick * tick_ps > edge_ps + lane_band_high_ps[lane])
+      tick--;
+    if (tick * tick_ps < edge_ps - 2000)
+      tick++;
+    if (tick * tick_ps > edge_ps + 5000)
+      tick--;
+    return int'(tick * tick_ps - edge_ps);
+  endfunction
+
+  initial begin
+    int slot;
+    realtime edge_ns;
+    realtime start_ns[LANES];
+    bit value[LANES];
+    bit pending[LANES];
+    wait (lane_t0 > 0.0);
+    slot = 0;
+    forever begin
+      int w;
+      int bit_index;
+      edge_ns = lane_t0 + 12.5 * slot;
+      w = slot / 16;
+      bit_index = 15 - slot % 16;
+      if (slot % 16 == 0)
+        ensure_word(w);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int offset;
+        logic [15:0] word;
+        word = lane_word(w, lane);
+        value[lane] = lane_stuck[lane] ? 1'b0 : word[bit_index];
+        pending[lane] = (value[lane] !== lane_d[lane]);
+        if (pending[lane]) begin
+          offset = transition_offset_ps(lane, edge_ns);
+          if (offset < measured_low_ps[lane])
+            measured_low_ps[lane] = offset;
+          if (offset > measured_high_ps[lane])
+            measured_high_ps[lane] = offset;
+          start_ns[lane] = edge_ns + offset / 1000.0;
+          if (tick_grid)
+            start_ns[lane] += tick_ps / 2000.0;
+        end
+      end
+      forever begin
+        realtime earliest;
+        bit any;
+        any = 0;
+        earliest = 0.0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (pending[lane] && (!any || start_ns[lane] < earliest)) begin
+            earliest = start_ns[lane];
+            any = 1;
+          end
+        if (!any)
+          break;
+        if (earliest > time_now())
+          #(earliest - time_now());
+        for (int lane = 0; lane < LANES; lane++)
+          if (pending[lane] && start_ns[lane] <= earliest) begin
+            lane_d[lane] = value[lane];
+            pending[lane] = 0;
+          end
+      end
+      slot++;
+      if (time_now() < lane_t0 + 12.5 * slot - 3.0)
+        #(lane_t0 + 12.5 * slot - 3.0 - time_now());
+    end
+  end
+
+  // the converter model checked at the pins, in the middle of each bit
+  int monitor_errors = 0;
+  int stuck_changed_slot = 0;
+  always @(lane_stuck)
+    stuck_changed_slot = int'((time_now() - lane_t0) / 12.5);
+  initial begin
+    int slot;
+    wait (lane_t0 > 0.0);
+    if (!jitter_on) begin
+      #(lane_t0 + common_offset_ps / 1000.0 + 6.25);
+      slot = 0;
+      forever begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [15:0] word;
+          word = lane_word(slot / 16, lane);
+          if (lane_d[lane] !== (lane_stuck[lane] ? 1'b0 : word[15 - slot % 16]) && slot > stuck_changed_slot + 2 && monitor_errors < 3) begin
+            fail("bench_converter", $sformatf("lane %0d slot %0d shows %b", lane, slot, lane_d[lane]));
+            monitor_errors++;
+          end
+        end
+        slot++;
+        #12.5;
+      end
+    end
+  end
+
+  task automatic converters_to_data(int case_id, output int start_word);
+    int started_count;
+    started_count = segments_started;
+    request_case = case_id;
+    request_pattern = 0;
+    request_data = 1;
+    wait (segments_started != started_count);
+    start_word = segment_start;
+  endtask
+
+  task automatic converters_to_pattern();
+    int started_count;
+    started_count = patterns_started;
+    request_data = 0;
+    request_pattern = 1;
+    wait (patterns_started != started_count);
+    #1000;
+  endtask
+
+  // SPI master, mode 0 at 10 MHz
+
+  realtime spi_free_at = 0.0;
+  realtime spi_last_edge = 0.0;
+  bit spi_check_miso = 1;
+
+  task automatic spi_access(input bit read, input logic [6:0] address, input logic [15:0] write_data, output logic [15:0] read_data);
+    logic [23:0] frame;
+    frame = {read, address, write_data};
+    read_data = '0;
+    if (time_now() < spi_free_at)
+      #(spi_free_at - time_now());
+    spi_cs_n = 0;
+    spi_mosi = frame[23];
+    for (int i = 1; i <= 24; i++) begin
+      #50;
+      spi_sclk = 1;
+      if (i == 24)
+        spi_last_edge = time_now();
+      if (read && i >= 9)
+        read_data[24 - i] = spi_miso;
+      else if (spi_check_miso && spi_miso !== 1'b0)
+        fail("spi_miso_idle", $sformatf("MISO %b at SCLK rising edge %0d of an access to %02h", spi_miso, i, address));
+      if (read && i >= 9 && $isunknown(spi_miso))
+        fail("spi_miso_known", $sformatf("MISO unknown in the data phase of a read of %02h", address));
+      #50;
+      spi_sclk = 0;
+      if (i < 24)
+        spi_mosi = frame[23 - i];
+    end
+    #50;
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    #100;
+    if (spi_check_miso && spi_miso !== 1'b0)
+      fail("spi_miso_idle", $sformatf("MISO %b 100 ns after an access to %02h", spi_miso, address));
+    spi_free_at = time_now() + 50.0;
+  endtask
+
+  // the write takes effect at the 24th SCLK rising edge, 2,350 ns after select
+  localparam realtime SPI_TO_LAST_EDGE = 2350.0;
+
+  task automatic spi_write(logic [6:0] address, logic [15:0] data);
+    logic [15:0] ignored;
+    spi_access(0, address, data, ignored);
+  endtask
+
+  task automatic spi_read(logic [6:0] address, output logic [15:0] data);
+    spi_access(1, address, 16'h0000, data);
+  endtask
+
+  task automatic spi_expect(logic [6:0] address, logic [15:0] mask, logic [15:0] expected, string check);
+    logic [15:0] data;
+    spi_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail(check, $sformatf("register %02h reads %04h, expected %04h under mask %04h", address, data, expected, mask));
+  endtask
+
+  // TAP master at 20 MHz, TMS and TDI change on TCK falling
+
+  realtime last_update_ir = 0.0;
+  realtime last_tck_fall = 0.0;
+  realtime last_tck_rise = 0.0;
+  realtime tck_stretch = 0.0;
+  bit tck_run = 1;
+
+  // TCK runs freely; a stretched high phase places a falling edge exactly
+  initial begin
+    wait (lane_t0 > 0.0);
+    #(1.0 + (random_word() % 50000) / 1000.0);
+    forever begin
+      wait (tck_run);
+      #25;
+      tck = 1;
+      last_tck_rise = time_now();
+      #25;
+      if (tck_stretch > 0.0) begin
+        #(tck_stretch);
+        tck_stretch = 0.0;
+      end
+      tck = 0;
+      last_tck_fall = time_now();
+    end
+  end
+
+  task automatic tap_cycle(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+
+  task automatic tap_idle(int cycles);
+    bit ignored;
+    for (int i = 0; i < cycles; i++)
+      tap_cycle(0, 0, ignored);
+  endtask
+
+  task automatic tap_reset();
+    bit ignored;
+    for (int i = 0; i < 5; i++)
+      tap_cycle(1, 0, ignored);
+    tap_cycle(0, 0, ignored);
+  endtask
+
+  // from Run-Test/Idle to Run-Test/Idle through Shift-IR
+  task automatic tap_shift_ir(logic [3:0] code, output logic [3:0] captured);
+    bit out;
+    tap_cycle(1, 0, out);
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    tap_cycle(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    last_update_ir = last_tck_fall;
+  endtask
+
+  task automatic tap_shift_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    tap_cycle(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+  endtask
+
+  task automatic tap_load(logic [3:0] code);
+    logic [3:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured[1:0] !== 2'b01)
+      fail("tap_ir_capture", $sformatf("Capture-IR shifted out %b, IEEE 1149.1 requires 01 in the two lowest bits", captured));
+    tap_idle(6);
+  endtask
+
+  task automatic tap_check_idcode(string check);
+    logic [63:0] out;
+    tap_shift_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE)
+      fail(check, $sformatf("IDCODE %08h, expected %08h", out[31:0], IDCODE));
+  endtask
+
+  task automatic tap_check_bypass(string check);
+    logic [63:0] pattern;
+    logic [63:0] out;
+    pattern = {random_word(), random_word()};
+    tap_shift_dr(33, pattern, out);
+    if (out[0] !== 1'b0 || out[32:1] !== pattern[31:0])
+      fail(check, $sformatf("bypass shifted out %09h for %08h", out[32:0], pattern[31:0]));
+  endtask
+
+  // block receiver
+
+  // A word is transferred on an out_clk rising edge with out_valid high. The
+  // pins are sampled 0.5 ns before that edge, inside the window in which the
+  // interface description holds them valid, so that a launch on either clk
+  // edge in a simulation without delays cannot race the sample.
+
+  logic [15:0] block_words[BLOCK_WORDS];
+  int block_fill = 0;
+  realtime block_start_ns = 0.0;
+  longint block_start_cycle = 0;
+  longint out_cycle = 0;
+  logic sampled_valid = 0;
+  logic [15:0] sampled_data = '0;
+  bit receiver_quiet = 0;
+  int words_received = 0;
+
+  // ready bookkeeping
+  bit ready_low_watch = 0;
+  int words_after_fall = 0;
+  realtime ready_fall_ns = 0.0;
+  bit resume_watch = 0;
+  int resume_cycles = 0;
+  int ready_falls = 0;
+  int ready_falls_in_header = 0;
+  int max_words_after_fall = 0;
+
+  // per channel state of the current capture epoch
+  int active_lanes = 1;
+  bit active_wide = 0;
+  int active_code = 0;
+  bit active_code_either = 0;
+  int active_channels = 16;
+
+  int ep_anchor[CHANNELS_MAX];
+  realtime ep_search_from[CHANNELS_MAX];
+  int ep_lanes[CHANNELS_MAX];
+  bit ep_wide[CHANNELS_MAX];
+  int ep_code[CHANNELS_MAX];
+  bit ep_code_either[CHANNELS_MAX];
+  int ep_next_seq[CHANNELS_MAX];
+  int ep_lost_base[CHANNELS_MAX];
+  int ep_last_lost[CHANNELS_MAX];
+  bit ep_ts_set[CHANNELS_MAX];
+  longint ep_ts_first[CHANNELS_MAX];
+  int ep_strobe_first[CHANNELS_MAX];
+  int ep_case[CHANNELS_MAX];
+  bit ep_open[CHANNELS_MAX];
+  bit ep_allow_loss[CHANNELS_MAX];
+  int ep_blocks[CHANNELS_MAX];
+  int channel_blocks[CHANNELS_MAX];
+  int lost_seen[CHANNELS_MAX];
+
+  // Restarts wait in a queue per channel, ordered by the instant from which
+  // they hold. A block takes the latest one that held when it started.
+  localparam int RESTARTS = 4;
+  int nx_count[CHANNELS_MAX];
+  realtime nx_switch_at[CHANNELS_MAX][RESTARTS];
+  int nx_anchor[CHANNELS_MAX][RESTARTS];
+  realtime nx_search_from[CHANNELS_MAX][RESTARTS];
+  int nx_lost_base[CHANNELS_MAX][RESTARTS];
+  int nx_case[CHANNELS_MAX][RESTARTS];
+  int nx_lanes[CHANNELS_MAX][RESTARTS];
+  bit nx_wide[CHANNELS_MAX][RESTARTS];
+  int nx_code[CHANNELS_MAX][RESTARTS];
+  bit nx_code_either[CHANNELS_MAX][RESTARTS];
+
+  // workload figures
+  int last_block_channel = -1;
+  longint last_block_cycle = 0;
+  bit last_block_ready_clean = 0;
+  int ready_drops_seen = 0;
+  bit measure_block_cycles = 0;
+  bit check_round_robin = 0;
+  int round_robin_checked = 0;
+  int round_robin_limit = 0;
+
+  int timestamp_tolerance = 80;
+
+  function automatic void set_active_mode(logic [15:0] mode);
+    active_code = mode[1:0] == 2'd3 ? 2 : mode[1:0];
+    active_code_either = mode[1:0] == 2'd3;
+    active_lanes = 1 << active_code;
+    active_channels = 16 / active_lanes;
+    active_wide = mode[2];
+  endfunction
+
+  // the new anchor comes from a later data start, or from a search after the restart
+  function automatic void epoch_restart(logic [15:0] channel_mask, realtime switch_at, bit search, bit keep_lost, int case_id);
+    for (int c = 0; c < CHANNELS_MAX; c++) begin
+      int k;
+      if (!channel_mask[c])
+        continue;
+      while (nx_count[c] > 0 && nx_switch_at[c][nx_count[c] - 1] >= switch_at)
+        nx_count[c]--;
+      if (nx_count[c] == RESTARTS)
+        epoch_drop(c, 1);
+      k = nx_count[c];
+      nx_count[c]++;
+      nx_switch_at[c][k] = switch_at;
+      nx_anchor[c][k] = search ? -1 : -2;
+      nx_search_from[c][k] = switch_at - 800.0;
+      nx_lost_base[c][k] = keep_lost ? lost_seen[c] : 0;
+      nx_case[c][k] = case_id;
+      nx_lanes[c][k] = active_lanes;
+      nx_wide[c][k] = active_wide;
+      nx_code[c][k] = active_code;
+      nx_code_either[c][k] = active_code_either;
+    end
+    if (trace_epochs)
+      note($sformatf("restart of channels %04h from %0.3f ns, search %0d", channel_mask, switch_at, search));
+  endfunction
+
+  function automatic void epoch_drop(int c, int count);
+    for (int k = 0; k + count < nx_count[c]; k++) begin
+      nx_switch_at[c][k] = nx_switch_at[c][k + count];
+      nx_anchor[c][k] = nx_anchor[c][k + count];
+      nx_search_from[c][k] = nx_search_from[c][k + count];
+      nx_lost_base[c][k] = nx_lost_base[c][k + count];
+      nx_case[c][k] = nx_case[c][k + count];
+      nx_lanes[c][k] = nx_lanes[c][k + count];
+      nx_wide[c][k] = nx_wide[c][k + count];
+      nx_code[c][k] = nx_code[c][k + count];
+      nx_code_either[c][k] = nx_code_either[c][k + count];
+    end
+    nx_count[c] -= count;
+  endfunction
+
+  // the restart in force for a block of channel c that starts now
+  function automatic void epoch_switch(int c, realtime start);
+    int k;
+    k = -1;
+    for (int i = 0; i < nx_count[c]; i++)
+      if (nx_switch_at[c][i] <= start)
+        k = i;
+    if (k < 0)
+      return;
+    if (trace_epochs)
+      note($sformatf("channel %0d takes the restart of %0.3f ns for a block from %0.3f ns", c, nx_switch_at[c][k], start));
+    ep_open[c] = 1;
+    ep_anchor[c] = nx_anchor[c][k];
+    ep_search_from[c] = nx_search_from[c][k];
+    ep_lanes[c] = nx_lanes[c][k];
+    ep_wide[c] = nx_wide[c][k];
+    ep_code[c] = nx_code[c][k];
+    ep_code_either[c] = nx_code_either[c][k];
+    ep_next_seq[c] = 0;
+    ep_lost_base[c] = nx_lost_base[c][k];
+    ep_last_lost[c] = nx_lost_base[c][k];
+    ep_ts_set[c] = 0;
+    ep_case[c] = nx_case[c][k];
+    ep_blocks[c] = 0;
+    epoch_drop(c, k + 1);
+  endfunction
+
+  // A later search start for the latest restart of a channel. The first
+  // word taken after a release can have left the pins up to four words
+  // before it, so callers pass the release less 800 ns.
+  function automatic void epoch_search_from(int c, realtime instant);
+    if (nx_count[c] > 0)
+      nx_search_from[c][nx_count[c] - 1] = instant;
+    else
+      ep_search_from[c] = instant;
+  endfunction
+
+  // The data start anchors every channel waiting for one. With
+  // +anchor=search the first captured word is searched up to 2,000 words
+  // earlier instead, so that the later checks still run on a chip that
+  // starts capture early.
+  function automatic void epoch_anchor_all(int start_word);
+    int anchor;
+    realtime search_from;
+    anchor = anchor_search ? -1 : start_word;
+    search_from = word_time[start_word < 2000 ? 0 : start_word - 2000];
+    for (int c = 0; c < CHANNELS_MAX; c++) begin
+      for (int k = 0; k < nx_count[c]; k++)
+        if (nx_anchor[c][k] == -2) begin
+          nx_anchor[c][k] = anchor;
+          nx_search_from[c][k] = search_from;
+        end
+      if (ep_anchor[c] == -2) begin
+        ep_anchor[c] = anchor;
+        ep_search_from[c] = search_from;
+      end
+    end
+  endfunction
+
+  function automatic void epoch_allow_loss(bit allow);
+    for (int c = 0; c < CHANNELS_MAX; c++)
+      ep_allow_loss[c] = allow;
+  endfunction
+
+  // the reset of the output port cuts the block on the wire
+  function automatic void receiver_abort();
+    block_fill = 0;
+    resume_watch = 0;
+    last_block_channel = -1;
+  endfunction
+
+  function automatic logic [7:0] stream_byte(int c, int anchor, int lanes, longint position);
+    longint strobe;
+    int byte_index;
+    int lane;
+    logic [15:0] word;
+    strobe = anchor + position / (2 * lanes);
+    byte_index = int'(position % (2 * lanes));
+    lane = c * lanes + byte_index % lanes;
+    if (strobe >= word_log.size())
+      return 8'hxx;
+    word = lane_word(int'(strobe), lane);
+    return (byte_index < lanes) ? word[15:8] : word[7:0];
+  endfunction
+
+  function automatic logic [15:0] payload_word(int c, int anchor, int lanes, bit wide, longint block, int j);
+    longint bytes;
+    longint position;
+    logic [7:0] high;
+    logic [7:0] low;
+    bytes = wide ? 1023 : 1024;
+    position = block * bytes + 2 * j;
+    high = stream_byte(c, anchor, lanes, position);
+    if (wide && j == 511)
+      low = 8'h00;
+    else
+      low = stream_byte(c, anchor, lanes, position + 1);
+    return {high, low};
+  endfunction
+
+  function automatic bit payload_matches(int c, int anchor, int lanes, bit wide, longint block, int count);
+    for (int j = 0; j < count; j++)
+      if (block_words[8 + j] !== payload_word(c, anchor, lanes, wide, block, j))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int search_anchor(int c, longint block);
+    int first;
+    realtime window;
+    first = 0;
+    while (first < word_time.size() && word_time[first] < ep_search_from[c])
+      first++;
+    window = anchor_search ? 500_000.0 : 40_000.0;
+    for (int w = first; w < word_log.size() && word_time[w] < ep_search_from[c] + window; w++) begin
+      if (!anchor_search && (w % 3 != 0 || !word_is_data[w]))
+        continue;
+      if (payload_matches(c, w, ep_lanes[c], ep_wide[c], block, anchor_search ? 512 : 16))
+        return w;
+    end
+    return -1;
+  endfunction
+
+  // where the first payload bytes of a block sit in the channel's byte stream
+  function automatic void locate_payload(int c);
+    int lanes;
+    int first;
+    lanes = ep_lanes[c];
+    first = 0;
+    while (first < word_time.size() && word_time[first] < ep_search_from[c] - 200_000.0)
+      first++;
+    for (int w = first; w < word_log.size(); w++)
+      for (int offset = 0; offset < 2 * lanes; offset++) begin
+        bit found;
+        found = 1;
+        for (int k = 0; k < 16 && found; k++)
+          if (stream_byte(c, w, lanes, offset + k) !== block_words[8 + k / 2][k % 2 ? 7 : 15 -: 8])
+            found = 0;
+        if (found) begin
+          note($sformatf("channel %0d payload starts at byte %0d of the word sent at %0.1f ns, %0.1f ns from the restart", c, offset, word_time[w], word_time[w] - ep_search_from[c]));
+          return;
+        end
+      end
+    note($sformatf("channel %0d payload found nowhere in the byte stream", c));
+  endfunction
+
+  function automatic bit payload_is_training();
+    for (int j = 8; j < 520; j++)
+      for (int half = 0; half < 2; half++)
+        if (!(block_words[j][8 * half +: 8] inside {8'h22, 8'hED, 8'hD3, 8'hA9, 8'h64, 8'h73}))
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_block();
+    int c;
+    int code;
+    int seq;
+    int lost;
+    longint block;
+    longint timestamp;
+    logic [15:0] expected0;
+    logic [31:0] crc;
+    int mismatches;
+    int strobe;
+    int bytes;
+
+    // faults of the bench's own making show that its checks can fail
+    block_count++;
+    if (inject == "crc" && block_count == 3)
+      block_words[100] ^= 16'h0001;
+    if (inject == "sequence" && block_count == 3)
+      block_words[1] ^= 16'h0001;
+
+    crc = block_crc();
+    if ({block_words[520], block_words[521]} !== crc)
+      fail("block_crc", $sformatf("block %0d carries CRC %04h%04h, computed %08h", block_count, block_words[520], block_words[521], crc));
+
+    if (block_words[0][15:8] !== 8'hA5 || block_words[0][0] !== 1'b0) begin
+      fail("block_sync", $sformatf("header word 0 is %04h", block_words[0]));
+      return;
+    end
+    c = block_words[0][7:4];
+    code = block_words[0][3:2];
+    channel_blocks[c]++;
+
+    if (!ep_open[c]) begin
+      fail("block_unexpected", $sformatf("block of channel %0d while none may be sent", c));
+      return;
+    end
+    if (c >= 16 / ep_lanes[c])
+      fail("block_channel", $sformatf("channel %0d beyond the %0d channels of the mode", c, 16 / ep_lanes[c]));
+    if (!(code == ep_code[c] || (ep_code_either[c] && code == 3)) || block_words[0][1] !== ep_wide[c])
+      fail("block_mode", $sformatf("channel %0d header %04h, expected lanes code %0d and wide %0d", c, block_words[0], ep_code[c], ep_wide[c]));
+
+    seq = block_words[1];
+    lost = block_words[5];
+    if (seq != ep_next_seq[c])
+      fail("block_sequence", $sformatf("channel %0d sequence %0d, expected %0d", c, seq, ep_next_seq[c]));
+    ep_next_seq[c] = seq + 1;
+    if (lost < ep_last_lost[c] || (!ep_allow_loss[c] && lost != ep_lost_base[c]))
+      fail("block_lost", $sformatf("channel %0d lost count %0d, previous %0d, base %0d", c, lost, ep_last_lost[c], ep_lost_base[c]));
+    ep_last_lost[c] = lost;
+    lost_seen[c] = lost;
+    bytes = ep_wide[c] ? 1023 : 1024;
+    if (block_words[6] !== bytes[15:0])
+      fail("block_byte_count", $sformatf("channel %0d byte count %0d, expected %0d", c, block_words[6], bytes));
+    if (block_words[7] !== 16'h0000)
+      fail("block_word7", $sformatf("channel %0d header word 7 is %04h", c, block_words[7]));
+    block = longint'(seq) + longint'(lost - ep_lost_base[c]);
+
+    if (ep_anchor[c] == -1 && anchor_search && payload_is_training()) begin
+      note($sformatf("channel %0d block %0d carries training words only", c, block));
+      return;
+    end
+    if (ep_anchor[c] == -1) begin
+      if (block != 0 && !anchor_search) begin
+        fail("block_restart", $sformatf("channel %0d restarted with block index %0d", c, block));
+        return;
+      end
+      ep_anchor[c] = search_anchor(c, block);
+      if (anchor_search && ep_anchor[c] >= 0 && !word_is_data[ep_anchor[c]])
+        note($sformatf("channel %0d starts capture at word %0d, a training word", c, ep_anchor[c]));
+      if (ep_anchor[c] < 0) begin
+        fail("block_restart", $sformatf("channel %0d: no frame after %0.1f ns holds the first payload", c, ep_search_from[c]));
+        if (anchor_search)
+          locate_payload(c);
+        return;
+      end
+    end
+    if (ep_anchor[c] < 0) begin
+      fail("block_unexpected", $sformatf("channel %0d sent a block before its data started", c));
+      return;
+    end
+
+    mismatches = 0;
+    if (!payload_matches(c, ep_anchor[c], ep_lanes[c], ep_wide[c], block, 512)) begin
+      int shift;
+      shift = 0;
+      for (int k = -9; k <= 9 && shift == 0; k++)
+        if (k != 0 && ep_anchor[c] + k >= 0 && payload_matches(c, ep_anchor[c] + k, ep_lanes[c], ep_wide[c], block, 16))
+          shift = k;
+      if (shift != 0)
+        note($sformatf("channel %0d block %0d payload matches the lane words %0d strobes from the expected ones", c, block, shift));
+    end
+    for (int j = 0; j < 512; j++) begin
+      logic [15:0] expected;
+      expected = payload_word(c, ep_anchor[c], ep_lanes[c], ep_wide[c], block, j);
+      if (block_words[8 + j] !== expected) begin
+        if (mismatches < 3)
+          fail("block_payload", $sformatf("channel %0d block %0d payload word %0d is %04h, expected %04h", c, block, j, block_words[8 + j], expected));
+        mismatches++;
+      end
+    end
+
+    if (ep_case[c] >= 0) begin
+      int k;
+      int base;
+      int last;
+      k = case_params[ep_case[c]][3];
+      last = ep_anchor[c] + int'(((block + 1) * bytes - 1) / (2 * ep_lanes[c]));
+      if (block < k && last < word_log.size() && word_is_data[last] && last - ep_anchor[c] < int'(case_params[ep_case[c]][1])) begin
+        base = (c * k + int'(block)) * 520;
+        for (int i = 0; i < 520; i++) begin
+          if (i >= 2 && i <= 4)
+            continue;
+          if (block_words[i] !== case_expected[ep_case[c]][base + i]) begin
+            fail("block_case", $sformatf("%s channel %0d block %0d word %0d is %04h, the model gives %04h", case_names[ep_case[c]], c, block, i, block_words[i], case_expected[ep_case[c]][base + i]));
+            break;
+          end
+        end
+      end
+    end
+
+    timestamp = {block_words[2], block_words[3], block_words[4]};
+    strobe = ep_anchor[c] + int'(block * bytes / (2 * ep_lanes[c]));
+    if (!ep_ts_set[c]) begin
+      ep_ts_set[c] = 1;
+      ep_ts_first[c] = timestamp;
+      ep_strobe_first[c] = strobe;
+    end else begin
+      real expected_delta;
+      real delta;
+      expected_delta = (strobe - ep_strobe_first[c]) * 200.0 / period_ns;
+      delta = real'(timestamp - ep_ts_first[c]);
+      if (delta - expected_delta > timestamp_tolerance || expected_delta - delta > timestamp_tolerance)
+        fail("block_timestamp", $sformatf("channel %0d block %0d timestamp %0d cycles after the epoch's first, expected %0.1f", c, block, timestamp - ep_ts_first[c], expected_delta));
+    end
+    ep_blocks[c]++;
+  endfunction
+
+  // completed blocks of a channel that the converters have delivered by now
+  function automatic logic [31:0] block_crc();
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < 520; i++) begin
+      crc = crc_step(crc, block_words[i][15:8]);
+      crc = crc_step(crc, block_words[i][7:0]);
+    end
+    return ~crc;
+  endfunction
+
+  function automatic int blocks_delivered(int c, realtime latency_ns);
+    int words;
+    int first;
+    realtime limit;
+    if (ep_anchor[c] < 0)
+      return 0;
+    first = ep_anchor[c];
+    limit = time_now() - latency_ns;
+    words = 0;
+    if (word_time.size() > first && word_time[first] + 200.0 <= limit)
+      words = int'((limit - word_time[first]) / 200.0);
+    if (first + words > word_log.size())
+      words = word_log.size() - first;
+    return int'((longint'(words) * 2 * ep_lanes[c]) / (ep_wide[c] ? 1023 : 1024));
+  endfunction
+
+  function automatic int blocks_pending(int c);
+    return blocks_delivered(c, 3000.0) - ep_blocks[c];
+  endfunction
+
+  // The next block comes from the first channel after this one that holds a
+  // complete block. Pending counts are estimated late, so a channel counted
+  // as pending surely is, and a later choice than the first such channel fails.
+  function automatic void block_started(int c);
+    int gap;
+    int pending_total;
+    int step;
+    int first_pending;
+    pending_total = 0;
+    first_pending = 0;
+    for (int k = 0; k < active_channels; k++) begin
+      int p;
+      p = (k == c) ? blocks_pending(k) - 1 : blocks_pending(k);
+      if (p > 0)
+        pending_total += p;
+    end
+    for (int s = 1; s <= active_channels && first_pending == 0; s++)
+      if (blocks_pending((c + s) % active_channels) - (s == active_channels ? 1 : 0) > 0)
+        first_pending = s;
+    if (last_block_channel >= 0 && measure_block_cycles && last_block_ready_clean) begin
+      gap = int'(out_cycle - last_block_cycle);
+      if (gap > block_cycles_max)
+        block_cycles_max = gap;
+      block_cycles_samples++;
+    end
+    if (check_round_robin && last_block_channel >= 0 && last_block_ready_clean && round_robin_limit > 0) begin
+      step = (c - last_block_channel + active_channels) % active_channels;
+      if (step == 0)
+        step = active_channels;
+      if (step > round_robin_limit)
+        fail("round_robin", $sformatf("channel %0d served after channel %0d, passing channel %0d with a complete block", c, last_block_channel, (last_block_channel + round_robin_limit) % active_channels));
+      round_robin_checked++;
+    end
+    round_robin_limit = first_pending;
+    last_block_channel = c;
+    last_block_cycle = out_cycle;
+    last_block_ready_clean = out_ready && pending_total > 0;
+  endfunction
+
+  initial
+    forever begin
+      @(posedge out_clk);
+      #(period_ns - 0.5);
+      sampled_valid = out_valid;
+      sampled_data = out_d;
+    end
+
+  always @(posedge out_clk) begin
+    out_cycle++;
+    if (!out_ready)
+      last_block_ready_clean = 0;
+    if (resume_watch) begin
+      if (!out_ready)
+        resume_watch = 0;
+      else if (sampled_valid === 1'b1)
+        resume_watch = 0;
+      else begin
+        resume_cycles++;
+        if (resume_cycles > 8) begin
+          fail("ready_resume", "no word within 8 cycles of out_ready rising in the middle of a block");
+          resume_watch = 0;
+        end
+      end
+    end
+    if (rst_n && !receiver_quiet) begin
+      if ($isunknown(sampled_valid))
+        fail("out_valid_known", "out_valid is unknown");
+      else if (sampled_valid) begin
+        if ($isunknown(sampled_data))
+          fail("out_d_known", "out_d is unknown in a valid word");
+        words_received++;
+        if (ready_low_watch) begin
+          words_after_fall++;
+          if (words_after_fall > max_words_after_fall)
+            max_words_after_fall = words_after_fall;
+          if (words_after_fall == (inject == "ready" ? 2 : 9))
+            fail("ready_stop", $sformatf("more than 8 words after out_ready fell at %0.3f ns", ready_fall_ns));
+        end
+        if (block_fill == 0) begin
+          if (sampled_data[15:8] !== 8'hA5)
+            fail("block_framing", $sformatf("word %04h outside a block", sampled_data));
+          else begin
+            block_start_ns = time_now();
+            block_start_cycle = out_cycle;
+            block_words[0] = sampled_data;
+            block_fill = 1;
+            epoch_switch(sampled_data[7:4], block_start_ns);
+            block_started(sampled_data[7:4]);
+          end
+        end else begin
+          block_words[block_fill] = sampled_data;
+          block_fill++;
+          if (block_fill == BLOCK_WORDS) begin
+            block_fill = 0;
+            check_block();
+          end
+        end
+      end
+    end
+  end
+
+  always @(negedge out_ready) begin
+    ready_low_watch = 1;
+    words_after_fall = 0;
+    ready_fall_ns = time_now();
+    ready_falls++;
+    if (block_fill > 0 && block_fill < 8)
+      ready_falls_in_header++;
+    resume_watch = 0;
+  end
+
+  always @(posedge out_ready) begin
+    ready_low_watch = 0;
+    if (block_fill > 0) begin
+      resume_watch = 1;
+      resume_cycles = 0;
+    end
+  end
+
+  // ports while rst_n is low
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n && time_now() > 1.0) begin
+      #1;
+      if (!rst_n) begin
+        if (out_valid !== 1'b0)
+          fail("reset_out_valid", $sformatf("out_valid %b while rst_n is low", out_valid));
+        if (spi_miso !== 1'b0)
+          fail("reset_spi_miso", $sformatf("spi_miso %b while rst_n is low", spi_miso));
+        if (tdo !== 1'b0)
+          fail("reset_tdo", $sformatf("tdo %b while rst_n is low", tdo));
+      end
+    end
+  end
+
+  // output port held quiet, for resets of the core
+  bit expect_port_idle = 0;
+  always @(posedge clk)
+    if (expect_port_idle && out_valid !== 1'b0)
+      fail("port_idle", $sformatf("out_valid %b while the packetizer must be idle", out_valid));
+
+  // bring-up steps
+
+  task automatic wait_ns(realtime delay);
+    if (delay > 0.0)
+      #(delay);
+  endtask
+
+  task automatic wait_until(realtime instant);
+    if (instant > time_now())
+      #(instant - time_now());
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic power_on_reset(realtime low_ns);
+    rst_n = 0;
+    receiver_abort();
+    #(low_ns);
+    rst_n = 1;
+  endtask
+
+  // the first access after rst_n: the domain leaves reset two clk edges later
+  task automatic spi_after_reset(string check);
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    spi_expect(REG_ID, 16'hFFFF, 16'h4C44, check);
+  endtask
+
+  task automatic check_reset_values(string check);
+    spi_expect(REG_MODE, 16'h0007, 16'h0000, check);
+    spi_expect(REG_ACTIVE, 16'h0007, 16'h0000, check);
+    spi_expect(REG_CTRL, 16'h0007, 16'h0000, check);
+    spi_expect(REG_CHAN_RESET, 16'hFFFF, 16'h0000, check);
+    spi_expect(REG_STATUS, 16'h000F, 16'h0000, check);
+    spi_expect(REG_LOST, 16'hFFFF, 16'h0000, check);
+  endtask
+
+  // write MODE, train, and start the converters' data
+  task automatic train(logic [15:0] mode, int case_id, output int start_word, input bit expect_success = 1);
+    logic [15:0] status;
+    realtime started;
+    bit done;
+    spi_write(REG_MODE, mode);
+    set_active_mode(mode);
+    spi_write(REG_CTRL, 16'h0002);
+    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, 0, case_id);
+    started = time_now();
+    done = 0;
+    start_word = -1;
+    while (!done) begin
+      #(5000.0);
+      spi_read(REG_STATUS, status);
+      if (status[0])
+        done = 1;
+      else if (status[1] && !status[3])
+        done = 1;
+      else if (time_now() - started > 450_000.0) begin
+        fail("train_time", $sformatf("STATUS %04h 450 us after CTRL.TRAIN", status));
+        return;
+      end
+    end
+    note($sformatf("training ended after %0.1f us, STATUS %04h", (time_now() - started) / 1000.0, status));
+    if (expect_success) begin
+      logic [15:0] errors_read;
+      if (!status[0] || status[1])
+        fail("train_status", $sformatf("STATUS %04h after training", status));
+      spi_read(REG_LANE_ERROR, errors_read);
+      if (errors_read !== 16'h0000)
+        fail("train_lane_error", $sformatf("LANE_ERROR %04h after training", errors_read));
+      spi_expect(REG_ACTIVE, 16'h0007, mode, "train_active_mode");
+      converters_to_data(case_id, start_word);
+      epoch_anchor_all(start_word);
+    end
+  endtask
+
+  task automatic wait_not_busy(string check, realtime limit_ns);
+    logic [15:0] ctrl;
+    realtime started;
+    started = time_now();
+    forever begin
+      spi_read(REG_CTRL, ctrl);
+      if (ctrl[1:0] == 2'b00)
+        return;
+      if (time_now() - started > limit_ns) begin
+        fail(check, $sformatf("CTRL %04h %0.1f us after the request", ctrl, limit_ns / 1000.0));
+        return;
+      end
+    end
+  endtask
+
+  // pause the converters, switch the mode through a flush and restart them
+  task automatic flush_to_mode(logic [15:0] mode, int case_id, output int start_word);
+    converters_to_pattern();
+    spi_write(REG_MODE, mode);
+    set_active_mode(mode);
+    epoch_restart(16'hFFFF, time_now() + SPI_TO_LAST_EDGE + 8 * period_ns, 0, 0, case_id);
+    spi_write(REG_CTRL, 16'h0001);
+    wait_not_busy("flush_time", 200_000.0);
+    spi_expect(REG_ACTIVE, 16'h0007, mode, "flush_active_mode");
+    converters_to_data(case_id, start_word);
+    epoch_anchor_all(start_word);
+  endtask
+
+  task automatic report_registers();
+    logic [15:0] values[6];
+    logic [6:0] addresses[6] = '{REG_CTRL, REG_ACTIVE, REG_CHAN_RESET, REG_STATUS, REG_CHAN_BUSY, REG_LANE_ERROR};
+    foreach (addresses[i])
+      spi_read(addresses[i], values[i]);
+    note($sformatf("CTRL %04h ACTIVE %04h CHAN_RESET %04h STATUS %04h CHAN_BUSY %04h LANE_ERROR %04h", values[0], values[1], values[2], values[3], values[4], values[5]));
+  endtask
+
+  task automatic wait_blocks(int channels, int per_channel, realtime limit_ns, string check);
+    realtime started;
+    started = time_now();
+    forever begin
+      bit done;
+      done = 1;
+      for (int c = 0; c < channels; c++)
+        if (ep_blocks[c] < per_channel || nx_count[c] > 0)
+          done = 0;
+      if (done)
+        return;
+      if (time_now() - started > limit_ns) begin
+        string counts;
+        counts = "";
+        for (int c = 0; c < channels; c++)
+          counts = {counts, $sformatf(" %0d", ep_blocks[c])};
+        fail(check, $sformatf("after %0.1f us the channels hold%s blocks, expected %0d each", limit_ns / 1000.0, counts, per_channel));
+        report_registers();
+        return;
+      end
+      #(2000.0);
+    end
+  endtask
+
+  task automatic wait_idle_port(realtime quiet_ns);
+    realtime last;
+    realtime started;
+    last = time_now();
+    started = last;
+    while (time_now() - last < quiet_ns) begin
+      @(posedge clk);
+      if (out_valid === 1'b1 || block_fill != 0)
+        last = time_now();
+      if (time_now() - started > 400_000.0) begin
+        fail("port_busy", "the port sends blocks 400 us after the converters returned to the training pattern");
+        return;
+      end
+    end
+  endtask
+
+  // eye scan
+
+  function automatic int margin_to_band(int lane, real delay_ns, output real left, output real right);
+    real x;
+    real low;
+    real high;
+    left = 1.0e9;
+    right = 1.0e9;
+    x = -delay_ns;
+    while (x < 0.0)
+      x += 12.5;
+    while (x >= 12.5)
+      x -= 12.5;
+    low = measured_low_ps[lane] / 1000.0;
+    high = measured_high_ps[lane] / 1000.0;
+    for (int j = -2; j <= 2; j++) begin
+      real band_low;
+      real band_high;
+      band_low = low + 12.5 * j;
+      band_high = high + 12.5 * j;
+      if (x >= band_low && x <= band_high) begin
+        left = 0.0;
+        right = 0.0;
+        return 0;
+      end
+      if (band_high < x && x - band_high < left)
+        left = x - band_high;
+      if (band_low > x && band_low - x < right)
+        right = band_low - x;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_eye(int step_ps, string check, bit print_expected);
+    logic [15:0] tap_register;
+    logic [15:0] expected_taps[32];
+    bit have_expected;
+    have_expected = print_expected && file_exists("tests/cases/eye_expected.hex");
+    if (have_expected)
+      $readmemh("tests/cases/eye_expected.hex", expected_taps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int tap;
+      real worst;
+      spi_read(REG_LANE_TAP + lane, tap_register);
+      tap = tap_register[5:0];
+      if (tap_register[12:8] > 31 || tap_register[15:14] > 2)
+        fail(check, $sformatf("lane %0d LANE_TAP %04h holds a word index above 2", lane, tap_register));
+      worst = 1.0e9;
+      // the model's outputs move on ticks, so the sampling instant lies within one step
+      for (int extra = 0; extra <= 1; extra++) begin
+        real left;
+        real right;
+        real delay_ns;
+        delay_ns = (11 + tap + extra) * step_ps / 1000.0;
+        if (inject == "eye")
+          delay_ns += 6.25;
+        void'(margin_to_band(lane, delay_ns, left, right));
+        if (left < worst)
+          worst = left;
+        if (right < worst)
+          worst = right;
+      end
+      if (have_expected)
+        note($sformatf("lane %0d band %0d..%0d ps tap %0d (model %0d) slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, expected_taps[(corner == "slow" ? 16 : 0) + lane], tap_register[12:8], tap_register[15:14], worst));
+      else
+        note($sformatf("lane %0d band %0d..%0d ps tap %0d slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, tap_register[12:8], tap_register[15:14], worst));
+      if (worst < 0.5)
+        fail(check, $sformatf("lane %0d tap %0d leaves %0.3f ns to its band of transitions", lane, tap, worst));
+    end
+  endtask
+
+  function automatic void load_eye_offsets();
+    logic [15:0] offsets[LANES];
+    if (file_exists("tests/cases/eye_offsets.hex")) begin
+      $readmemh("tests/cases/eye_offsets.hex", offsets);
+      for (int lane = 0; lane < LANES; lane++)
+        lane_offset_ps[lane] = $signed(offsets[lane]);
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        lane_offset_ps[lane] = -2000 + lane * 7000 / 15;
+      lane_offset_ps[3] = 5000;
+      lane_offset_ps[15] = 1500;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_band_low_ps[lane] = lane_offset_ps[lane] - 300 < -2000 ? -2000 : lane_offset_ps[lane] - 300;
+      lane_band_high_ps[lane] = lane_offset_ps[lane] + 300 > 5000 ? 5000 : lane_offset_ps[lane] + 300;
+    end
+  endfunction
+
+  function automatic void reset_band_measurement();
+    for (int lane = 0; lane < LANES; lane++) begin
+      measured_low_ps[lane] = 1_000_000;
+      measured_high_ps[lane] = -1_000_000;
+    end
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    int start_word;
+    realtime data_start;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    train(16'h0000, -1, start_word);
+    data_start = time_now();
+    // backlog: every channel completes its first block while ready is low
+    wait_ns(106_000.0);
+    measure_block_cycles = 1;
+    check_round_robin = 1;
+    steady_start_ns = time_now();
+    steady_started = 1;
+    out_ready = 1;
+    wait_ns(200_000.0);
+    for (int c = 0; c < 16; c++)
+      if (ep_blocks[c] < 2)
+        fail("workload_blocks", $sformatf("channel %0d sent %0d blocks", c, ep_blocks[c]));
+    if (block_cycles_samples < 10)
+      fail("workload_backlog", $sformatf("only %0d block gaps measured behind a backlog", block_cycles_samples));
+    if (round_robin_checked < 8)
+      fail("workload_round_robin", $sformatf("round robin seen only %0d times", round_robin_checked));
+    note($sformatf("%0d block gaps measured behind a backlog, round robin checked %0d times", block_cycles_samples, round_robin_checked));
+    $display("FIGURE block_cycles %0d", block_cycles_max);
+    $display("FIGURE steady_start_ns %0d", longint'(steady_start_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(time_now()));
+
+    // random out_ready after the steady part
+    measure_block_cycles = 0;
+    check_round_robin = 0;
+    toggle_ready(150_000.0);
+  endtask
+
+  task automatic test_eye();
+    int start_word;
+    int index;
+    out_ready = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    reset_band_measurement();
+    load_case(4);
+    train(16'h0002, case_loaded[4] ? 4 : -1, start_word);
+    check_eye(tick_ps, "eye_margin", 1);
+    wait_blocks(4, 1, 60_000.0, "eye_blocks");
+  endtask
+
+  task automatic test_drift();
+    int start_word;
+    realtime deadline;
+    out_ready = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    reset_band_measurement();
+    train(16'h0002, -1, start_word);
+    if (time_now() > drift_at_ns) begin
+      fail("drift_plan", $sformatf("training ended after the drift began at %0d ns", drift_at_ns));
+      return;
+    end
+    check_eye(base_step_ps, "drift_margin_before", 1);
+    wait_ns(drift_at_ns - time_now());
+    note($sformatf("cell delays move to %0d%%", scale_pct));
+    wait_ns(500.0 * (scale_pct > 100 ? scale_pct - 100 : 100 - scale_pct) + 1000.0);
+    for (int c = 0; c < 4; c++)
+      ep_blocks[c] = 0;
+    wait_blocks(4, 1, 80_000.0, "drift_capture");
+
+    // retrain while data flows, which flushes first
+    converters_to_pattern();
+    reset_band_measurement();
+    train(16'h0002, -1, start_word);
+    check_eye(base_step_ps * scale_pct / 100, "drift_margin_after", 0);
+    for (int c = 0; c < 4; c++)
+      ep_blocks[c] = 0;
+    wait_blocks(4, 1, 80_000.0, "drift_retrained");
+  endtask
+
+  task automatic test_modes();
+    int start_word;
+    int order[CASE_COUNT];
+    out_ready = 1;
+    for (int i = 0; i < CASE_COUNT; i++)
+      load_case(i);
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    for (int i = 0; i < CASE_COUNT; i++)
+      order[i] = i;
+    for (int i = CASE_COUNT - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < CASE_COUNT; i++) begin
+      int id;
+      logic [15:0] mode;
+      int k;
+      int channels;
+      id = order[i];
+      if (!case_loaded[id])
+        continue;
+      mode = case_params[id][0];
+      k = case_params[id][3];
+      channels = case_params[id][2];
+      note($sformatf("mode %s", case_names[id]));
+      if (i == 0)
+        train(mode, id, start_word);
+      else
+        flush_to_mode(mode, id, start_word);
+      // the 24-bit cases with two or four lanes carry a lane word shared by two blocks
+      if (!mode[2] || mode[1:0] == 2'b00)
+        k = 1;
+      wait_blocks(channels, k, 260_000.0 * k, {"modes_", case_names[id]});
+    end
+
+    // lanes code 3 acts as 2
+    note("mode with lanes code 3");
+    flush_to_mode(16'h0003, -1, start_word);
+    wait_blocks(4, 1, 80_000.0, "modes_lanes_code_3");
+  endtask
+
+  task automatic test_overflow();
+    int start_word;
+    logic [15:0] modes[3];
+    out_ready = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    modes[0] = 16'h0000;
+    modes[1] = 16'h0001 | (random_word() & 16'h0004);
+    modes[2] = 16'h0002 | (random_word() & 16'h0004);
+    train(modes[0], -1, start_word);
+    for (int m = 0; m < 3; m++) begin
+      realtime data_start;
+      int channels;
+      logic [15:0] lost_count;
+      string lost_text;
+      lost_text = "";
+      channels = 16 >> modes[m][1:0];
+
+      // rings empty and ready low before the data starts
+      converters_to_pattern();
+      out_ready = 1;
+      spi_write(REG_MODE, modes[m]);
+      set_active_mode(modes[m]);
+      epoch_restart(16'hFFFF, time_now() + SPI_TO_LAST_EDGE + 8 * period_ns, 0, 0, -1);
+      spi_write(REG_CTRL, 16'h0001);
+      wait_not_busy("overflow_flush", 200_000.0);
+      out_ready = 0;
+      converters_to_data(-1, start_word);
+      epoch_anchor_all(start_word);
+      data_start = word_time[start_word];
+      epoch_allow_loss(1);
+      note($sformatf("overflow in mode %0h from %0.1f ns", modes[m], data_start));
+
+      // no loss before the rings hold 8,192 words
+      wait_ns(data_start + 330_000.0 - time_now());
+      for (int c = 0; c < channels; c++)
+        spi_expect(REG_LOST + c, 16'hFFFF, 16'h0000, "overflow_early_loss");
+      wait_ns(data_start + 420_000.0 - time_now());
+      out_ready = 1;
+
+      // with one lane a channel's first block after the loss comes after three waiting ones
+      if (m == 0)
+        wait_blocks(channels, 4, 420_000.0, "overflow_drain");
+      else
+        wait_ns(30_000.0);
+      for (int c = 0; c < channels; c++) begin
+        spi_read(REG_LOST + c, lost_count);
+        if (lost_count == 0 || lost_count > 3)
+          fail("overflow_lost_register", $sformatf("LOST %0d reads %0d after a stall of 0.42 ms", c, lost_count));
+        if (m == 0 && lost_count != lost_seen[c])
+          fail("overflow_lost_register", $sformatf("LOST %0d reads %0d, the last block carried %0d", c, lost_count, lost_seen[c]));
+        lost_text = {lost_text, $sformatf(" %0d", lost_count)};
+      end
+      note($sformatf("LOST after the stall:%s", lost_text));
+    end
+  endtask
+
+  task automatic test_ready();
+    int start_word;
+    logic [15:0] mode;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    mode = random_word() & 16'h0005;
+    out_ready = 1;
+    train(mode, -1, start_word);
+    toggle_ready(160_000.0);
+  endtask
+
+  task automatic toggle_ready(realtime duration);
+    realtime finish;
+    finish = time_now() + duration;
+    while (time_now() < finish) begin
+      // a fall on a header word now and then
+      if (random_range(0, 3) == 0) begin
+        int target;
+        target = random_range(1, 7);
+        wait (block_fill == target);
+        #(random_range(100, 9900) / 1000.0);
+      end else
+        #(random_range(50, 5000) * 1.0 + random_range(0, 999) / 1000.0);
+      out_ready = 0;
+      #(random_range(30, 2500) * 1.0 + random_range(0, 999) / 1000.0);
+      out_ready = 1;
+    end
+    out_ready = 1;
+    note($sformatf("out_ready fell %0d times, %0d times in a header, at most %0d words followed", ready_falls, ready_falls_in_header, max_words_after_fall));
+    if (ready_falls_in_header == 0)
+      fail("ready_header", "out_ready never fell during a header");
+    wait_ns(20_000.0);
+  endtask
+
+  // a reset at cycle phase of the lane word transfer that follows the next word boundary
+  function automatic realtime phase_time(int phase, realtime earliest);
+    int w;
+    w = 0;
+    while (w < word_time.size() && word_time[w] < earliest)
+      w++;
+    if (w >= word_time.size())
+      return word_time[word_time.size() - 1] + 200.0 * 4 + phase * period_ns;
+    return word_time[w] + phase * period_ns;
+  endfunction
+
+  task automatic spi_write_at(realtime effect_at, logic [6:0] address, logic [15:0] data);
+    if (effect_at - SPI_TO_LAST_EDGE > time_now())
+      #(effect_at - SPI_TO_LAST_EDGE - time_now());
+    spi_write(address, data);
+  endtask
+
+  // untrained lanes take no word, even after a flush into a mode with short blocks
+  task automatic rst_n_idle_window();
+    int start_word;
+    expect_port_idle = 1;
+    spi_write(REG_MODE, 16'h0002);
+    spi_write(REG_CTRL, 16'h0001);
+    wait_not_busy("reset_rst_n_flush", 50_000.0);
+    converters_to_data(-1, start_word);
+    wait_ns(32_000.0);
+  endtask
+
+  task automatic retrain_after_reset(logic [15:0] mode);
+    int start_word;
+    expect_port_idle = 1;
+    converters_to_pattern();
+    expect_port_idle = 0;
+    train(mode, -1, start_word);
+    wait_ns(15_000.0);
+  endtask
+
+  task automatic test_resets();
+    int start_word;
+    logic [15:0] mode;
+    realtime at;
+    mode = 16'h0002;
+    out_ready = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    train(mode, -1, start_word);
+    wait_ns(30_000.0);
+
+    // channel reset in every cycle of a word transfer
+    for (int phase = 0; phase < 20; phase++) begin
+      int c;
+      logic [15:0] busy;
+      c = phase % 4;
+      at = phase_time(phase, time_now() + SPI_TO_LAST_EDGE + 1000.0);
+      spi_write_at(at, REG_CHAN_RESET, 16'h0001 << c);
+      epoch_restart(16'h0001 << c, spi_last_edge + 8 * period_ns, 1, 1, -1);
+      if (phase % 4 == 0) begin
+        spi_read(REG_CHAN_BUSY, busy);
+        if (!busy[c])
+          fail("reset_channel_busy", $sformatf("CHAN_BUSY %04h while channel %0d is held", busy, c));
+      end
+      if (phase % 2)
+        wait_ns(random_range(500, 3000));
+      spi_write(REG_CHAN_RESET, 16'h0000);
+      epoch_search_from(c, spi_last_edge - 800.0);
+      if (phase % 4 == 1)
+        spi_expect(REG_ID, 16'hFFFF, 16'h4C44, "reset_channel_access");
+      wait_ns(random_range(200, 2000));
+    end
+    wait_blocks(4, 1, 120_000.0, "reset_channel_restart");
+
+    // flush, a third of them with a new mode, the last back in the first
+    for (int phase = 0; phase < 20; phase++) begin
+      logic [15:0] next;
+      next = mode;
+      if (phase == 19)
+        next = 16'h0002;
+      else if (phase % 3 == 1) begin
+        next = random_word() & 16'h0007;
+        if (next[1:0] == 2'b11)
+          next[1:0] = 2'b10;
+      end
+      if (next != mode)
+        spi_write(REG_MODE, next);
+      mode = next;
+      at = phase_time(phase, time_now() + SPI_TO_LAST_EDGE + 1000.0);
+      spi_write_at(at, REG_CTRL, 16'h0001);
+      set_active_mode(mode);
+      epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 1, 0, -1);
+      if (phase % 4 == 2)
+        spi_expect(REG_ID, 16'hFFFF, 16'h4C44, "reset_flush_access");
+      wait_not_busy("reset_flush_time", 50_000.0);
+      wait_ns(random_range(500, 3000));
+    end
+    wait_blocks(4, 1, 120_000.0, "reset_flush_restart");
+
+    // TAP reset leaves the datapath alone
+    for (int phase = 0; phase < 20; phase++) begin
+      bit ignored;
+      for (int i = 0; i < 4; i++)
+        tap_cycle(1, 0, ignored);
+      // the fifth rising edge with TMS high lands on the phase
+      at = phase_time(phase, time_now() + 60.0);
+      tck_stretch = at - 25.0 - time_now() - 25.0;
+      if (tck_stretch < 0.0)
+        tck_stretch = 0.0;
+      tap_cycle(1, 0, ignored);
+      if (last_tck_rise - at > 0.01 || at - last_tck_rise > 0.01)
+        fail("bench_tap_phase", $sformatf("TAP reset edge at %0.3f ns, planned %0.3f ns", last_tck_rise, at));
+      tap_cycle(0, 0, ignored);
+      if (phase % 4 == 3)
+        spi_expect(REG_ID, 16'hFFFF, 16'h4C44, "reset_tap_access");
+      wait_ns(random_range(200, 2000));
+    end
+    tap_check_idcode("reset_tap_idcode");
+    for (int c = 0; c < 4; c++)
+      ep_blocks[c] = 0;
+    wait_blocks(4, 1, 60_000.0, "reset_tap_traffic");
+
+    // a test mode change in mid-traffic, left by a TMS reset, and training afterwards
+    begin
+      bit ignored;
+      realtime exit_at;
+      tap_cycle(1, 0, ignored);
+      tap_cycle(1, 0, ignored);
+      tap_cycle(0, 0, ignored);
+      tap_cycle(0, 0, ignored);
+      for (int i = 0; i < 4; i++)
+        tap_cycle(i == 3, IR_SCAN_MODE[i], ignored);
+      tap_cycle(1, 0, ignored);
+
+      // the Update-IR falling edge lands on the chosen phase
+      at = phase_time(5, time_now() + 60.0);
+      tck_stretch = at - time_now() - 25.0;
+      epoch_restart(16'hFFFF, at, 0, 0, -1);
+      tap_cycle(0, 0, ignored);
+      last_update_ir = last_tck_fall;
+      if (last_update_ir - at > 0.01 || at - last_update_ir > 0.01)
+        fail("bench_tap_phase", $sformatf("Update-IR at %0.3f ns, planned %0.3f ns", last_update_ir, at));
+      receiver_abort();
+      tap_idle(6);
+      expect_port_idle = 1;
+      wait_ns(5000.0);
+      for (int i = 0; i < 5; i++)
+        tap_cycle(1, 0, ignored);
+      exit_at = last_tck_rise;
+
+      // the mode reset ends about four TCK cycles after the change, and rst_sync two clk edges later
+      fork
+        tap_idle(8);
+        begin
+          wait_until(exit_at + 5 * 50.0);
+          spi_after_reset("reset_test_mode_first_access");
+          check_reset_values("reset_test_mode_values");
+        end
+      join
+      retrain_after_reset(mode);
+    end
+
+    // rst_n in mid-traffic at its minimum length
+    at = phase_time(10, time_now() + 300.0);
+    #(at - time_now());
+    epoch_restart(16'hFFFF, time_now(), 0, 0, -1);
+    power_on_reset(100.0);
+    spi_after_reset("reset_rst_n_first_access");
+    check_reset_values("reset_rst_n_values");
+    rst_n_idle_window();
+
+    // every reset at once, each at its minimum length
+    begin
+      logic [3:0] captured;
+      bit ignored;
+      tap_shift_ir(IR_SCAN_MODE, captured);
+      receiver_abort();
+      expect_port_idle = 1;
+      tap_idle(6);
+      spi_write(REG_CTRL, 16'h0001);
+      spi_write(REG_CHAN_RESET, 16'h000F);
+      epoch_restart(16'hFFFF, time_now(), 0, 0, -1);
+      fork
+        begin
+          for (int i = 0; i < 5; i++)
+            tap_cycle(1, 0, ignored);
+          tap_idle(8);
+        end
+        begin
+          #120;
+          power_on_reset(100.0);
+          spi_after_reset("reset_all_first_access");
+          check_reset_values("reset_all_values");
+        end
+      join
+      tap_check_idcode("reset_all_idcode");
+      converters_to_data(-1, start_word);
+      wait_ns(10_000.0);
+    end
+  endtask
+
+  task automatic test_flush();
+    int start_word;
+    logic [15:0] mode;
+    mode = 16'h0002;
+    out_ready = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    train(mode, -1, start_word);
+    for (int round = 0; round < 8; round++) begin
+      int target;
+      bit change;
+      wait_ns(random_range(8_000, 25_000));
+      change = random_range(0, 2) == 0;
+      if (change) begin
+        logic [15:0] next;
+        next = random_word() & 16'h0005;
+        if (next[1:0] == 2'b00)
+          next[1:0] = 2'b01;
+        spi_write(REG_MODE, next);
+        mode = next;
+      end
+      // the write started at word target lands 235 words later
+      target = random_range(5, BLOCK_WORDS - 1);
+      wait (block_fill == target);
+      #(random_range(0, 9999) / 1000.0);
+      fork
+        spi_write(REG_CTRL, 16'h0001);
+        begin
+          #(SPI_TO_LAST_EDGE);
+          set_active_mode(mode);
+          epoch_restart(16'hFFFF, time_now() + 8 * period_ns, 1, 0, -1);
+        end
+      join
+      wait_not_busy("flush_time", 100_000.0);
+      spi_expect(REG_ACTIVE, 16'h0007, mode, "flush_active");
+    end
+    wait_ns(40_000.0);
+  endtask
+
+  task automatic test_spi();
+    logic [6:0] unlisted[6] = '{7'h0B, 7'h0F, 7'h30, 7'h4D, 7'h66, 7'h7F};
+    int start_word;
+    int held_blocks;
+    int block_channel_at_flush;
+    realtime flush_edge;
+    logic [15:0] data;
+    logic [15:0] value;
+    realtime trained_at;
+    out_ready = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+    check_reset_values("spi_reset_values");
+    spi_expect(REG_CHAN_BUSY, 16'hFFFF, 16'h0000, "spi_reset_values");
+    spi_expect(REG_LANE_ERROR, 16'hFFFF, 16'h0000, "spi_reset_values");
+    for (int i = 0; i < 3; i++)
+      spi_expect(REG_TS_LOAD0 + i, 16'hFFFF, 16'h0000, "spi_reset_values");
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      spi_write(unlisted[i], random_word());
+      spi_expect(unlisted[i], 16'hFFFF, 16'h0000, "spi_unlisted");
+    end
+    spi_expect(REG_MODE, 16'h0007, 16'h0000, "spi_unlisted_write");
+
+    // read and write registers
+    for (int i = 0; i < 2; i++) begin
+      value = random_word() & 16'h0007;
+      spi_write(REG_MODE, value);
+      spi_expect(REG_MODE, 16'h0007, value, "spi_mode");
+    end
+    spi_expect(REG_ACTIVE, 16'h0007, 16'h0000, "spi_mode_without_flush");
+    for (int i = 0; i < 3; i++) begin
+      value = random_word();
+      spi_write(REG_TS_LOAD0 + i, value);
+      spi_expect(REG_TS_LOAD0 + i, 16'hFFFF, value, "spi_ts_load");
+    end
+    for (int c = 0; c < 16; c++) begin
+      value = random_word();
+      spi_write(REG_LOST + c, value);
+      spi_expect(REG_LOST + c, 16'hFFFF, value, "spi_lost");
+    end
+
+    // timestamp load and capture, across a carry into bits 31:16
+    begin
+      longint loaded;
+      longint captured;
+      realtime load_at;
+      realtime capture_at;
+      real expected;
+      loaded = 48'h0123_4567_FF00;
+      spi_write(REG_TS_LOAD0, loaded[15:0]);
+      spi_write(REG_TS_LOAD0 + 1, loaded[31:16]);
+      spi_write(REG_TS_LOAD0 + 2, loaded[47:32]);
+      // the load acts at the 24th SCLK rise, the capture near the 8th
+      spi_write(REG_CTRL, 16'h0004);
+      load_at = time_now() - 170.0;
+      spi_read(REG_TS0, data);
+      capture_at = time_now() - 1750.0;
+      captured[15:0] = data;
+      wait_ns(3000.0);
+      spi_read(REG_TS0 + 1, data);
+      captured[31:16] = data;
+      spi_read(REG_TS0 + 2, data);
+      captured[47:32] = data;
+      expected = real'(loaded) + (capture_at - load_at) / period_ns;
+      if (real'(captured) - expected > 10.0 || expected - real'(captured) > 10.0)
+        fail("spi_timestamp", $sformatf("captured %012h, expected about %012h", captured, longint'(expected)));
+      spi_expect(REG_CTRL, 16'h0004, 16'h0000, "spi_ts_load_bit");
+    end
+
+    // a lane with no training word
+    lane_stuck = 16'h0020;
+    train(16'h0000, -1, start_word, 0);
+    spi_read(REG_STATUS, data);
+    if (data[0] !== 1'b0 || data[1] !== 1'b1)
+      fail("spi_train_error", $sformatf("STATUS %04h with a silent lane 5", data));
+    spi_expect(REG_LANE_ERROR, 16'hFFFF, 16'h0020, "spi_lane_error");
+    lane_stuck = '0;
+
+    // TRAIN written again during training is ignored, and so is a flush
+    spi_write(REG_MODE, 16'h0002);
+    set_active_mode(16'h0002);
+    spi_write(REG_CTRL, 16'h0002);
+    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, 0, -1);
+    trained_at = time_now();
+    spi_expect(REG_STATUS, 16'h0009, 16'h0008, "spi_train_busy");
+    spi_expect(REG_CTRL, 16'h0002, 16'h0002, "spi_ctrl_busy");
+    wait_ns(60_000.0);
+    spi_write(REG_CTRL, 16'h0002);
+    spi_write(REG_MODE, 16'h0005);
+    spi_write(REG_CTRL, 16'h0001);
+    forever begin
+      spi_read(REG_STATUS, data);
+      if (data[0] || time_now() - trained_at > 400_000.0)
+        break;
+      wait_ns(4000.0);
+    end
+    note($sformatf("training with ignored requests ended after %0.1f us", (time_now() - trained_at) / 1000.0));
+    if (time_now() - trained_at > 225_000.0)
+      fail("spi_train_ignored", $sformatf("training ended %0.1f us after the first request, so the second was taken", (time_now() - trained_at) / 1000.0));
+    spi_expect(REG_ACTIVE, 16'h0007, 16'h0002, "spi_flush_ignored");
+    converters_to_data(-1, start_word);
+    epoch_anchor_all(start_word);
+    wait_blocks(4, 1, 60_000.0, "spi_traffic");
+
+    // MODE and CHAN_RESET written while a flush waits for a stalled block
+    held_blocks = channel_blocks[2];
+    wait (block_fill == 200);
+    block_channel_at_flush = block_words[0][7:4];
+    out_ready = 0;
+    spi_write(REG_CTRL, 16'h0001);
+    flush_edge = spi_last_edge;
+    spi_expect(REG_STATUS, 16'h0004, 16'h0004, "spi_flush_busy");
+    spi_write(REG_MODE, 16'h0001);
+    spi_write(REG_CHAN_RESET, 16'h0004);
+    set_active_mode(16'h0001);
+    epoch_restart(16'hFFFB, flush_edge + 8 * period_ns, 1, 0, -1);
+    epoch_restart(16'h0004, 1.0e12, 1, 0, -1);
+    out_ready = 1;
+    wait_not_busy("spi_flush_time", 50_000.0);
+    spi_expect(REG_ACTIVE, 16'h0007, 16'h0001, "spi_mode_during_flush");
+    spi_expect(REG_CHAN_BUSY, 16'h0004, 16'h0004, "spi_chan_reset_during_flush");
+    wait_blocks(2, 1, 80_000.0, "spi_flush_restart");
+    if (channel_blocks[2] > held_blocks + (block_channel_at_flush == 2 ? 1 : 0))
+      fail("spi_chan_held", "channel 2 sent a block while its CHAN_RESET bit was set");
+    spi_write(REG_CHAN_RESET, 16'h0000);
+    epoch_restart(16'h0004, spi_last_edge + 8 * period_ns, 1, 0, -1);
+    epoch_search_from(2, spi_last_edge - 800.0);
+    wait_blocks(8, 1, 80_000.0, "spi_chan_release");
+
+    // channels beyond the active count
+    spi_write(REG_LOST + 12, 16'h1234);
+    spi_expect(REG_LOST + 12, 16'hFFFF, 16'h0000, "spi_lost_inactive");
+    spi_write(REG_CHAN_RESET, 16'h1000);
+    spi_expect(REG_CHAN_BUSY, 16'hFF00, 16'h0000, "spi_chan_reset_inactive");
+    spi_write(REG_CHAN_RESET, 16'h0000);
+
+    // CHAN_RESET while a block of that channel is on the wire
+    wait (block_fill == 100);
+    value = block_words[0][7:4];
+    spi_write(REG_CHAN_RESET, 16'h0001 << value);
+    epoch_restart(16'h0001 << value, spi_last_edge + 8 * period_ns, 1, 1, -1);
+    wait_ns(2000.0);
+    spi_write(REG_CHAN_RESET, 16'h0000);
+    epoch_search_from(value, spi_last_edge - 800.0);
+    ep_blocks[value] = 0;
+    wait_blocks(value + 1, 1, 80_000.0, "spi_chan_reset_on_wire");
+  endtask
+
+  task automatic test_tap();
+    logic [3:0] captured;
+    logic [63:0] out;
+    int start_word;
+    out_ready = 1;
+
+    // TCK stopped: rst_n alone releases the core, which the SPI port shows
+    tck_run = 0;
+    power_on_reset(200.0);
+    wait_ns(1000.0);
+    spi_expect(REG_ID, 16'hFFFF, 16'h4C44, "tap_stopped_tck_access");
+    tck_run = 1;
+    power_on_reset(200.0);
+    spi_after_reset("reset_first_access");
+
+    // IDCODE after reset, without an instruction
+    tap_idle(2);
+    tap_check_idcode("tap_idcode_after_reset");
+    tap_reset();
+    tap_check_idcode("tap_idcode_after_tms_reset");
+    tap_load(IR_IDCODE);
+    tap_check_idcode("tap_idcode");
+    tap_load(IR_BYPASS);
+    tap_check_bypass("tap_bypass");
+    tap_load(4'b0101);
+    tap_check_bypass("tap_unused_code");
+
+    // SCAN_MODE selects the bypass register and resets the core at entry and exit
+    spi_write(REG_MODE, 16'h0005);
+    spi_write(REG_LOST, 16'h00AA);
+    tap_load(IR_SCAN_MODE);
+    tap_check_bypass("tap_scan_mode_bypass");
+    tap_load(IR_BYPASS);
+    spi_after_reset("tap_scan_exit_first_access");
+    check_reset_values("tap_scan_exit_values");
+
+    // a TMS reset leaves test mode
+    spi_write(REG_MODE, 16'h0006);
+    tap_load(IR_SCAN_MODE);
+    tap_reset();
+    tap_idle(4);
+    spi_after_reset("tap_tms_reset_first_access");
+    check_reset_values("tap_tms_reset_values");
+    tap_check_idcode("tap_tms_reset_idcode");
+
+    // rst_n leaves test mode and selects IDCODE
+    tap_load(IR_SCAN_MODE);
+    power_on_reset(100.0);
+    spi_after_reset("tap_rst_n_first_access");
+    tap_idle(2);
+    tap_check_idcode("tap_rst_n_idcode");
+
+    // registers work after a scan session
+    spi_write(REG_MODE, 16'h0005);
+    tap_load(IR_SCAN_MODE);
+    tap_idle(20);
+    tap_load(IR_IDCODE);
+    check_reset_values("tap_scan_session_values");
+    spi_write(REG_MODE, 16'h0006);
+    spi_expect(REG_MODE, 16'h0007, 16'h0006, "tap_scan_session_mode");
+  endtask
+
+  // run control
+
+  function automatic void finish_run();
+    realtime t;
+    t = $realtime;
+    $display("run %s seed %0d ended at %0.1f us, %0d blocks, %0d words", test_name, seed, t / 1000.0, block_count, words_received);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+      foreach (failures[i])
+        $error("%s", failures[i]);
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("inject=%s", inject));
+    anchor_search = $test$plusargs("anchor=search");
+    trace_epochs = $test$plusargs("trace_epochs");
+    tck_run = test_name != "tap";
+    prng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
+    void'(random_word());
+    if ($value$plusargs("corner=%s", corner)) begin
+      delay_cells = 1;
+      tick_ps = corner == "fast" ? 256 : corner == "slow" ? 620 : 400;
+      base_step_ps = tick_ps;
+    end
+    void'($value$plusargs("delay_scale_pct=%d", scale_pct));
+    void'($value$plusargs("drift_at_ns=%d", drift_at_ns));
+    if (delay_cells && drift_at_ns == 0)
+      tick_ps = tick_ps * scale_pct / 100;
+    tick_grid = delay_cells && drift_at_ns == 0;
+
+    for (int c = 0; c < CHANNELS_MAX; c++) begin
+      ep_open[c] = 0;
+      ep_anchor[c] = -2;
+      nx_count[c] = 0;
+      ep_lanes[c] = 1;
+      ep_case[c] = -1;
+    end
+    reset_band_measurement();
+    if (delay_cells) begin
+      jitter_on = 1;
+      load_eye_offsets();
+    end else begin
+      common_offset_ps = random_range(500, 4500);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_band_low_ps[lane] = common_offset_ps;
+        lane_band_high_ps[lane] = common_offset_ps;
+      end
+    end
+    lane_t0 = 3.0 + (random_word() % 25000) / 1000.0;
+
+    case (test_name)
+      "workload": watchdog_ns = 800_000.0;
+      "eye": watchdog_ns = 500_000.0;
+      "drift": watchdog_ns = 1_200_000.0;
+      "modes": watchdog_ns = 2_500_000.0;
+      "overflow": watchdog_ns = 3_500_000.0;
+      "ready": watchdog_ns = 800_000.0;
+      "resets": watchdog_ns = 4_000_000.0;
+      "flush": watchdog_ns = 1_000_000.0;
+      "spi": watchdog_ns = 1_500_000.0;
+      "tap": watchdog_ns = 600_000.0;
+      default: begin
+        fail("plusargs", {"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+    note($sformatf("test %s seed %0d period %0.3f ns corner %s tick %0d ps lane phase %0.3f ns offset %0d ps", test_name, seed, period_ns, delay_cells ? corner : "ideal", tick_ps, lane_t0, common_offset_ps));
+
+    check_crc_function();
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog", $sformatf("test %s still running after %0.1f us", test_name, watchdog_ns / 1000.0));
+        finish_run();
+      end
+    join_none
+
+    // a falling edge lets every asynchronous reset act, also with a clock stopped
+    #0.5;
+    rst_n = 0;
+    #0.5;
+    case (test_name)
+      "workload": test_workload();
+      "eye": test_eye();
+      "drift": test_drift();
+      "modes": test_modes();
+      "overflow": test_overflow();
+      "ready": test_ready();
+      "resets": test_resets();
+      "flush": test_flush();
+      "spi": test_spi();
+      "tap": test_tap();
+      default: ;
+    endcase
+    begin
+      realtime limit;
+      limit = time_now() + 20_000.0;
+      while (block_fill != 0 && time_now() < limit)
+        @(posedge clk);
+    end
+    if (block_fill != 0)
+      fail("block_open", $sformatf("the run ended inside a block, at word %0d", block_fill));
+    finish_run();
+  end
+
+endmodule
