@@ -113,7 +113,7 @@ address   name        access  fields
 0x10-1F   LANE_TAP i  R       bits 5:0 tap, bits 12:8 slip, bits 15:14 word index of
                               lane i, from the last training
 0x20-2F   LOST c      R/W     lost-block count of channel c, wraps at 16 bits; a write
-                              sets it
+                              sets it, a flush or a reset of channel c clears it
 ========  ==========  ======  =========================================================
 
 STATUS.TRAINED is 1 when the last training ended with no lane error. It is 0
