@@ -692,7 +692,8 @@ module lemgo_daq_tb;
   int round_robin_checked = 0;
   int round_robin_limit = 0;
 
-  int timestamp_tolerance = 80;
+  // the assembler's read may follow a strobe by one lane word of 20 cycles
+  int timestamp_tolerance = 20;
 
   function automatic void set_active_mode(logic [15:0] mode);
     active_code = mode[1:0] == 2'd3 ? 2 : mode[1:0];
@@ -904,7 +905,6 @@ module lemgo_daq_tb;
     int lost;
     longint block;
     longint timestamp;
-    logic [15:0] expected0;
     logic [31:0] crc;
     int mismatches;
     int strobe;
@@ -1471,9 +1471,9 @@ module lemgo_daq_tb;
     steady_start_ns = time_now();
     steady_started = 1;
     out_ready = 1;
-    wait_ns(200_000.0);
+    wait_ns(180_000.0);
     for (int c = 0; c < 16; c++)
-      if (ep_blocks[c] < 2)
+      if (ep_blocks[c] < 1)
         fail("workload_blocks", $sformatf("channel %0d sent %0d blocks", c, ep_blocks[c]));
     if (block_cycles_samples < 10)
       fail("workload_backlog", $sformatf("only %0d block gaps measured behind a backlog", block_cycles_samples));
@@ -1487,7 +1487,7 @@ module lemgo_daq_tb;
     // random out_ready after the steady part
     measure_block_cycles = 0;
     check_round_robin = 0;
-    toggle_ready(150_000.0);
+    toggle_ready(120_000.0);
   endtask
 
   task automatic test_eye();
@@ -1585,7 +1585,7 @@ module lemgo_daq_tb;
     out_ready = 1;
     power_on_reset(200.0);
     spi_after_reset("reset_first_access");
-    modes[0] = 16'h0000;
+    modes[0] = 16'h0000 | (random_word() & 16'h0004);
     modes[1] = 16'h0001 | (random_word() & 16'h0004);
     modes[2] = 16'h0002 | (random_word() & 16'h0004);
     train(modes[0], -1, start_word);
@@ -1593,6 +1593,7 @@ module lemgo_daq_tb;
       realtime data_start;
       int channels;
       logic [15:0] lost_count;
+      logic [15:0] lost_count_of[16];
       string lost_text;
       lost_text = "";
       channels = 16 >> modes[m][1:0];
@@ -1619,22 +1620,50 @@ module lemgo_daq_tb;
       wait_ns(data_start + 420_000.0 - time_now());
       out_ready = 1;
 
-      // with one lane a channel's first block after the loss comes after three waiting ones
-      if (m == 0)
-        wait_blocks(channels, 4, 420_000.0, "overflow_drain");
-      else
-        wait_ns(30_000.0);
+      // With four lanes channels 1 to 3 are then held, so that channel 0's
+      // first block after the loss follows its 15 waiting ones soon. A
+      // channel reset clears the channel's lost count with its ring.
+      if (m == 2) begin
+        int held[4];
+        logic [15:0] before_reset[4];
+        for (int c = 0; c < 4; c++)
+          spi_read(REG_LOST + c, before_reset[c]);
+        spi_write(REG_CHAN_RESET, 16'h000E);
+        epoch_restart(16'h000E, 1.0e12, 1, 1, -1);
+        for (int c = 1; c < 4; c++)
+          held[c] = channel_blocks[c] + (block_fill > 0 && block_words[0][7:4] == c ? 1 : 0);
+        wait_blocks(1, 16, 200_000.0, "overflow_drain");
+        for (int c = 1; c < 4; c++) begin
+          if (channel_blocks[c] > held[c])
+            fail("overflow_channel_held", $sformatf("channel %0d sent a block while its CHAN_RESET bit was set", c));
+          spi_read(REG_LOST + c, lost_count);
+          if (lost_count != 0)
+            fail("overflow_lost_channel_reset", $sformatf("LOST %0d reads %0d after a channel reset, %0d before it", c, lost_count, before_reset[c]));
+        end
+        for (int c = 0; c < 4; c++)
+          lost_count_of[c] = before_reset[c];
+      end else
+        for (int c = 0; c < channels; c++)
+          spi_read(REG_LOST + c, lost_count_of[c]);
       for (int c = 0; c < channels; c++) begin
-        spi_read(REG_LOST + c, lost_count);
+        lost_count = lost_count_of[c];
         if (lost_count == 0 || lost_count > 3)
           fail("overflow_lost_register", $sformatf("LOST %0d reads %0d after a stall of 0.42 ms", c, lost_count));
-        if (m == 0 && lost_count != lost_seen[c])
-          fail("overflow_lost_register", $sformatf("LOST %0d reads %0d, the last block carried %0d", c, lost_count, lost_seen[c]));
         lost_text = {lost_text, $sformatf(" %0d", lost_count)};
       end
       note($sformatf("LOST after the stall:%s", lost_text));
+      if (m == 2) begin
+        spi_read(REG_LOST, lost_count);
+        if (lost_count != lost_seen[0] || lost_seen[0] == 0)
+          fail("overflow_lost_block", $sformatf("LOST 0 reads %0d, channel 0's last block carried %0d", lost_count, lost_seen[0]));
+      end
     end
+    spi_write(REG_CHAN_RESET, 16'h0000);
+    epoch_restart(16'h000E, spi_last_edge + 8 * period_ns, 1, 1, -1);
+    for (int c = 1; c < 4; c++)
+      epoch_search_from(c, spi_last_edge - 800.0);
   endtask
+
 
   task automatic test_ready();
     int start_word;

@@ -1,11 +1,9 @@
 `timescale 1ns/1ps
 
-// Every model cell shifts its input to its output on a common tick whose
-// period is one cell delay. Verilator then spends one time slot per tick for
-// all 1,024 cells together, where a separate delay per cell would cost one
-// slot per cell and transition. An input change between two ticks reaches
-// the output at the second tick after it, so the converter model of the
-// testbench places its transitions half a tick before the intended instant.
+// All cells shift input to output on one common tick of one cell delay,
+// which costs Verilator one time slot per tick instead of one per cell and
+// transition. An input change between two ticks reaches the output at the
+// second tick after it.
 package sg13g2_dlygate4sd3_1_timing;
   bit tick = 0;
   bit ideal = 1;
