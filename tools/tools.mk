@@ -38,3 +38,16 @@ tools-present:
 	done
 	@echo "tools present"
 .PHONY: tools-present
+
+# simulation
+SIM_THREADS = 8
+SIM = nice poppy
+
+# scan shift test: file list, seed
+define run_scan_shift
+	$(SIM) sim --threads $(SIM_THREADS) -f $(1) --top scan_shift_tb --seed $(2)
+endef
+
+# sign-off
+SIGNOFF_THREADS = 8
+SIGNOFF = nice signoff

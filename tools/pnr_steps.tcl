@@ -1,0 +1,24 @@
+# clock trees
+# The tree builder spends skew on timing unless -max_skew bounds it.
+proc build_clock_trees {cluster_size max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+}
+
+# extracted parasitics for the timer
+proc extract_for_timing {rules} {
+  set_extraction_rules_file $rules
+  extract_parasitics -for_timing
+}
+
+# repair on extracted wires
+# Each round repairs, routes the touched nets again and extracts; a round that
+# loses is taken back.
+proc repair_on_routes {rounds setup_margin hold_margin design_args} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args $design_args -extract_args {-for_timing}
+}
+
+# router markers of a routed design, counted without routing
+proc route_markers {report} {
+  detailed_route -check_only -output_drc $report
+}
