@@ -127,11 +127,128 @@ CI_DIR := build/ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
 
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
+
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
 
 # every check of a landing, counted
 ci:
-	bash scripts/ci_checks.sh model bench place equiv early check-floorplan
+	bash scripts/ci_checks.sh model bench mutants place equiv early check-floorplan
 
-.PHONY: model bench early ci
+.PHONY: model bench mutants early ci
+
+# back end
+SCAN := $(FLOW_DIR)/4_1_scan.odb
+CTS := $(FLOW_DIR)/4_2_cts.odb
+ROUTED := $(FLOW_DIR)/5_1_route.odb
+ECO := $(FLOW_DIR)/5_2_eco.odb
+FINAL := $(FLOW_DIR)/6_final.odb
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+BACKEND := flow/backend.tcl flow/config.tcl tools/pnr_steps.tcl constraints/shift.sdc
+
+.PHONY: scan cts route eco final gds scan-shift slack signoff
+
+scan: $(SCAN)
+cts: $(CTS)
+route: $(ROUTED)
+eco: $(ECO)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(STAMPS)/scan.sha: FORCE
+	$(call stamp,$(BACKEND) flow/scan_stitch.tcl,scan)
+$(STAMPS)/cts.sha: FORCE
+	$(call stamp,$(BACKEND) flow/cts.tcl)
+$(STAMPS)/route.sha: FORCE
+	$(call stamp,$(BACKEND) flow/route.tcl)
+$(STAMPS)/eco.sha: FORCE
+	$(call stamp,$(BACKEND) flow/eco.tcl)
+$(STAMPS)/final.sha: FORCE
+	$(call stamp,$(BACKEND) flow/finish.tcl)
+$(STAMPS)/gds.sha: FORCE
+	$(call stamp,flow/gds.py)
+
+$(SCAN): $(PLACED) $(STAMPS)/scan.sha
+	$(call run_pnr,$(PLACED),$@,flow/scan_stitch.tcl) > $(LOGS)/4_1_scan.log 2>&1 || { tail -30 $(LOGS)/4_1_scan.log; exit 1; }
+	@grep -E '^scan:' $(LOGS)/4_1_scan.log
+
+$(CTS): $(SCAN) $(STAMPS)/cts.sha
+	$(call run_pnr,$(SCAN),$@,flow/cts.tcl) > $(LOGS)/4_2_cts.log 2>&1 || { tail -30 $(LOGS)/4_2_cts.log; exit 1; }
+	@grep -E '^cts:' $(LOGS)/4_2_cts.log
+
+$(ROUTED): $(CTS) $(STAMPS)/route.sha
+	$(call run_pnr,$(CTS),$@,flow/route.tcl) > $(LOGS)/5_1_route.log 2>&1 || { tail -30 $(LOGS)/5_1_route.log; exit 1; }
+	@grep -E '^route:' $(LOGS)/5_1_route.log
+
+$(ECO): $(ROUTED) $(STAMPS)/eco.sha
+	$(call run_pnr,$(ROUTED),$@,flow/eco.tcl) > $(LOGS)/5_2_eco.log 2>&1 || { tail -30 $(LOGS)/5_2_eco.log; exit 1; }
+	@grep -E '^eco:' $(LOGS)/5_2_eco.log
+
+$(FINAL): $(FINAL_DEF) ;
+$(FINAL_DEF): $(ECO) $(STAMPS)/final.sha
+	$(call run_pnr,$(ECO),$(FLOW_DIR)/6_final.odb,flow/finish.tcl) > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
+	@grep -E '^finish:' $(LOGS)/6_final.log
+
+# scan shift test on a layout's netlist
+# The chains are those that the stitch planned, so a netlist that lost a link
+# fails. scan-shift-cut cuts chain 2 and passes only if the test then fails.
+SCAN_DB ?= $(SCAN)
+SCAN_CUT ?=
+SCAN_SIM_DIR = $(FLOW_DIR)/scan_shift$(if $(SCAN_CUT),_cut)
+SCAN_SEED ?= 1
+STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+IO_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+.PHONY: scan-shift scan-shift-cut
+scan-shift: $(SCAN_DB)
+	@mkdir -p $(SCAN_SIM_DIR) $(LOGS)
+	FLOW_DIR=$(FLOW_DIR) SCAN_DB=$(SCAN_DB) SCAN_SIM_DIR=$(SCAN_SIM_DIR) SCAN_CUT=$(SCAN_CUT) \
+	  SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt $(PNR) scripts/scan_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_SIM_DIR)/netlist.log; exit 1; }
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIB); \
+	  read_liberty -ignore_miss_func -ignore_miss_dir $(IO_LIB); write_verilog -noattr $(SCAN_SIM_DIR)/cells.v" \
+	  > $(SCAN_SIM_DIR)/cells.log 2>&1 || { tail -20 $(SCAN_SIM_DIR)/cells.log; exit 1; }
+	printf '%s\n' +incdir+$(SCAN_SIM_DIR) $(SCAN_SIM_DIR)/cells.v scripts/sg13g2_slgcp_1.v scripts/sram_stub.v \
+	  $(SCAN_SIM_DIR)/netlist.v scripts/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
+	$(call run_scan_shift,$(SCAN_SIM_DIR)/files.f,$(SCAN_SEED)) > $(SCAN_SIM_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^scan_shift|rror' $(SCAN_SIM_DIR)/sim.log | head -20; exit $$status
+
+scan-shift-cut: $(SCAN_DB)
+	! $(MAKE) --no-print-directory scan-shift SCAN_CUT=2
+	grep -q 'chain 2 does not shift' $(FLOW_DIR)/scan_shift_cut/sim.log
+
+# GDS, the cells' layouts merged with the final DEF, then the kit's seal ring and metal fill
+# Activ and GatPoly get no fill, so their density rests on the cells alone.
+GDS_DIR = $(FLOW_DIR)/gds
+SEAL_MARGIN = 40
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout nice klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
+	@mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) flow/gds.py merge $(FINAL_DEF) $(GDS_DIR)/merged.gds > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds \
+	  $$(SEAL_MARGIN=$(SEAL_MARGIN) $(PYTHON_EXE) flow/gds.py ring $(FINAL_DEF) -) >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
+	  >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	SEAL_MARGIN=$(SEAL_MARGIN) TOP=$(TOP) $(PYTHON_EXE) flow/gds.py check $(FINAL_DEF) $(GDS_DIR)/filled.gds >> $(LOGS)/7_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	cp $(GDS_DIR)/filled.gds $@
+	@grep -E '^gds:' $(LOGS)/7_gds.log
+
+# sign-off
+# slack judges timing between layouts. signoff runs every check on the final
+# layout, then the project's own scan shift tests on the final netlist.
+SIGNOFF_DIR = build/signoff
+
+slack: $(FINAL_DEF) $(NETLIST)
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_DIR)/slack
+
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full; status=$$?; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL) || status=1; \
+	  $(MAKE) --no-print-directory scan-shift-cut SCAN_DB=$(FINAL) || status=1; \
+	  exit $$status

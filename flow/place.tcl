@@ -142,6 +142,10 @@ while {[$block findBTerm lane_d\[$lane_index\]] ne "NULL"} {
   incr lane_index
 }
 
+# the output port's delay cells are its function
+# Timing-driven placement drops inner buffers, and took them for such.
+set_dont_touch [get_cells u_out_port.g_bit*]
+
 # global placement, then legal sizes and places
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

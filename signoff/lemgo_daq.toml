@@ -51,6 +51,11 @@ models = ["tb/sg13g2_dlygate4sd3_1.sv"]
 module = "delay_line"
 reason = "its delays are its function"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the lane domain to the core or from falling-edge to rising-edge registers; they hold the shifted bit for half a clock cycle"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

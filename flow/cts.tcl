@@ -1,0 +1,225 @@
+source flow/backend.tcl
+
+# the delay cells and tap multiplexers are the function of the delay lines and the output port
+# Placement buffers some nets between them, which changes the delays that are
+# their function. Buffers and inverter pairs between two delay cells, or
+# between a delay cell and a pad, are taken out where the kit's fanout limit
+# allows, and every net that a delay cell drives is then held, so that no
+# repair puts a buffer into a delay.
+set max_fanout 8
+proc is_function {inst} {
+  set name [$inst getName]
+  return [expr {[string match *u_delay_line* $name] || [string match u_out_port.g_bit* $name]}]
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {![is_function $inst] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])}]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# loads behind the repeaters of a net, with the repeaters passed and the parity of inversions
+proc loads_behind {net inverted repeaters_name} {
+  upvar 1 $repeaters_name repeaters
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst] && [output_of $inst] ne "NULL" && [[output_of $inst] getNet] ne "NULL"} {
+      lappend repeaters $inst
+      set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+      lappend loads {*}[loads_behind [[output_of $inst] getNet] [expr {$inverted ^ $flip}] repeaters]
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
+
+# placement already holds the output port's cells
+set functions [lmap inst [$block getInsts] {if {![is_function $inst]} continue; set inst}]
+foreach inst $functions {
+  $inst setDoNotTouch 0
+}
+set restored 0
+set removed 0
+foreach inst $functions {
+  if {[output_of $inst] eq "NULL" || [[output_of $inst] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[output_of $inst] getNet]
+  set repeaters {}
+  set loads [loads_behind $net 0 repeaters]
+  if {[llength $repeaters] == 0 || [llength $loads] > $max_fanout} {
+    continue
+  }
+  set plain 1
+  foreach load $loads {
+    lassign $load iterm inverted
+    if {$inverted || !([is_function [$iterm getInst]] || [[$iterm getInst] isPad])} {
+      set plain 0
+    }
+  }
+  if {!$plain} {
+    continue
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach repeater $repeaters {
+    set repeater_net [[output_of $repeater] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+    incr removed
+  }
+  incr restored
+}
+puts "cts: $removed repeaters taken out of $restored nets of the delay cells"
+
+# output port chains at their pads
+# Each bit's register and delay cells stand in three rows above its pad, in the
+# gap between two lane columns, so that every bit's delay has the same short
+# wires and the same pad load.
+proc input_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set port_cells 0
+foreach port [concat [lmap bit [lsearch -all [lrepeat 16 x] x] {set port out_d\[$bit\]}] out_valid] {
+  set pad ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getInst] isPad]} {
+      set pad [$iterm getInst]
+    }
+  }
+  set chain {}
+  set inst NULL
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  while {$inst ne "NULL" && [is_function $inst]} {
+    set chain [linsert $chain 0 $inst]
+    set inst [input_driver $inst]
+  }
+  if {$inst eq "NULL" || [llength $chain] == 0} {
+    error "no delay chain drives the pad of $port"
+  }
+  set chain [linsert $chain 0 $inst]
+
+  set pad_box [$pad getBBox]
+  set left [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 - round(10.0 * $dbu)}]
+  set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+  set rows [list [lrange $chain 0 0] [lrange $chain 1 4] [lreverse [lrange $chain 5 end]]]
+  foreach row_cells $rows row [list 0 1 2] {
+    set x $left
+    set y [expr {[$core yMin] + $row * $row_height}]
+    foreach cell $row_cells {
+      foreach dbrow [$block getRows] {
+        if {[[$dbrow getBBox] yMin] == $y} {
+          $cell setOrient [$dbrow getOrient]
+        }
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set x [expr {$x + [[$cell getMaster] getWidth]}]
+      incr port_cells
+    }
+  }
+}
+detailed_placement
+puts "cts: $port_cells output port cells placed at their pads"
+
+set function_cells [get_cells {*u_delay_line* u_out_port.g_bit*}]
+set_dont_touch $function_cells
+set function_nets [get_nets -of_objects [get_pins -of_objects $function_cells -filter "direction == output"]]
+set_dont_touch $function_nets
+puts "cts: [llength $function_cells] delay cells and [llength $function_nets] nets held"
+
+# tree
+# The kit's fanout limit of 8 holds on clock nets too.
+set cluster_size 8
+set tree_skew 0.15
+estimate_parasitics -placement
+build_clock_trees $cluster_size $tree_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency > $reports/$stage.latency_tree.txt
+report_clock_skew > $reports/$stage.skew_tree.txt
+slack_line "cts: tree built, constraints before the tree:"
+
+# constraints behind the tree
+# The estimate of the forwarded clock's latency gives way to the tree, and
+# scan links between the domains get their exceptions now that they exist.
+set clock_tree_built 1
+read_modes
+set_mode func
+unset_clock_latency -source [get_clocks out_clk]
+estimate_parasitics -placement
+slack_line "cts: tree built:"
+
+# repair at both corners in both modes
+set hold_margin 0.05
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+slack_line "cts: repaired:"
+
+# results
+report_stage
+report_clock_latency > $reports/$stage.latency.txt
+report_clock_skew > $reports/$stage.skew.txt
+
+# output port against its forwarded clock, at both corners
+set port_report $reports/$stage.out_port.txt
+file delete $port_report
+foreach scene {func_slow func_fast} {
+  foreach delay {max min} {
+    report_checks -scenes $scene -path_delay $delay -to [get_ports {out_d[*] out_valid}] -format end \
+      -group_path_count 17 >> $port_report
+  }
+  report_checks -scenes $scene -path_delay min -to [get_ports out_d[0]] -format full_clock_expanded >> $port_report
+}
+
+# clock arrival at the output registers against the forwarded clock's mux, slow corner
+set port_clock_pins [concat [get_pins {u_out_port.u_out_clock.u_cell/A0 u_out_port.u_out_clock.u_cell/A1}] \
+  [get_pins -of_objects [get_cells {u_out_port.out_data_q* u_out_port.out_valid_q*}] -filter "is_clock"]]
+set arrivals [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
+set channel [open $port_report a]
+foreach pin $port_clock_pins arrival $arrivals {
+  puts $channel [format "%-50s %.3f" [get_full_name $pin] $arrival]
+}
+close $channel
+puts [format "cts: output port clock arrivals %.3f to %.3f ns at the slow corner, mux %.3f ns" \
+  [tcl::mathfunc::min {*}[lrange $arrivals 2 end]] [tcl::mathfunc::max {*}[lrange $arrivals 2 end]] [lindex $arrivals 0]]
+slack_line "cts:"
+save_stage

@@ -1,0 +1,31 @@
+set clock_tree_built 1
+source flow/backend.tcl
+
+# checks of the final layout
+check_placement -verbose
+route_markers $reports/$stage.drc.rpt
+set antennas [check_antennas -report_file $reports/$stage.antenna.txt]
+puts "finish: $antennas nets break antenna rules"
+
+# final database, DEF for sign-off and netlist for the scan shift test
+save_stage
+file copy -force [file rootname $::env(FLOW_OUTPUT)].def $flow_dir/final.def
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} \
+  [file rootname $::env(FLOW_OUTPUT)].v
+
+# figures on extracted wires
+extract_for_timing $platform_dir/rcx_patterns.rules
+report_stage
+report_design_area > $reports/$stage.area.txt
+lassign [list 0.0 0] cell_area cells
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![string match sg13g2_fill_* [$master getName]]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+puts [format "finish: %d cells of %.0f um2 without fill, %.2f%% of the core with the memories" $cells $cell_area \
+  [expr {100.0 * ($cell_area + 8 * double([[$db findMaster $sram_master] getWidth]) * [[$db findMaster $sram_master] getHeight] / $dbu / $dbu) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+slack_line "finish:"

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run of the back end that decided something. Its record, the
+``.rst`` file of the same name, gives the cause, the fix, the report lines and
+what stayed unchecked. Slacks are in ns and area in um² of standard cells
+without fill. WNS and TNS are setup at the slow corner in func, hold is the
+worst hold slack over both modes and corners, both from sign-off where a
+sign-off run is named and from the flow's own reports otherwise. Overflow is
+counted against the routing capacity, DRC by the router's checker.
+
+=============  ==================  ========  =======  ======  ========  =====  =========
+run            stage reached       WNS       TNS      hold    overflow  DRC    area
+=============  ==================  ========  =======  ======  ========  =====  =========
+place-2        placement           -0.052    -0.1     n/a     n/a       n/a    895,399
+scan-1         clock tree          -2.27     -2.27    0.061   n/a       n/a    n/a
+cts-1          clock tree          0.000     0.00     0.078   n/a       n/a    n/a
+route-1        sign-off timing     -0.021    -0.027   0.082   0         0      957,911
+route-2        sign-off timing     -0.061    -0.149   0.066   0         0      937,359
+route-3        sign-off timing     0.000     0.00     0.094   0         0      1,029,413
+signoff-1      whole sign-off      see record
+=============  ==================  ========  =======  ======  ========  =====  =========
+
+The layout of route-3 is in ``route_final.png``. Cells are grey, signal wires
+on Metal2 to Metal5 in colour, supply wires are left out.
+
+.. image:: route_final.png
