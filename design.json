@@ -62,6 +62,7 @@
       "+test=overflow +seed=5",
       "+test=ready +seed=6",
       "+test=resets +seed=7",
+      "+test=flush +seed=8",
       "+test=spi +seed=9",
       "+test=tap +seed=10"
     ]
