@@ -12,6 +12,7 @@ counted against the routing capacity, DRC by the router's checker.
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
 =============  ==================  ========  =======  ======  ========  =====  =========
+place-1        placement           +1.493    0.0      n/a     n/a       n/a    889,544
 place-2        placement           -0.052    -0.1     n/a     n/a       n/a    895,399
 scan-1         clock tree          -2.27     -2.27    0.061   n/a       n/a    n/a
 cts-1          clock tree          0.000     0.00     0.078   n/a       n/a    n/a
