@@ -19,7 +19,7 @@ cts-1          clock tree          0.000     0.00     0.078   n/a       n/a    n
 route-1        sign-off timing     -0.021    -0.027   0.082   0         0      957,911
 route-2        sign-off timing     -0.061    -0.149   0.066   0         0      937,359
 route-3        sign-off timing     0.000     0.00     0.094   0         0      1,029,413
-signoff-1      whole sign-off      see record
+signoff-1      whole sign-off      open
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of route-3 is in ``route_final.png``. Cells are grey, signal wires
