@@ -187,3 +187,8 @@ load_ff = 2000
 [[timing.port]]
 name = "tdo"
 load_ff = 2000
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -97,7 +97,6 @@ module lemgo_daq_tb;
   int block_cycles_max = 0;
   int block_cycles_samples = 0;
   realtime steady_start_ns = 0.0;
-  bit steady_started = 0;
 
   // checks and random numbers
 
@@ -675,7 +674,6 @@ module lemgo_daq_tb;
   realtime nx_switch_at[CHANNELS_MAX][RESTARTS];
   int nx_anchor[CHANNELS_MAX][RESTARTS];
   realtime nx_search_from[CHANNELS_MAX][RESTARTS];
-  int nx_lost_base[CHANNELS_MAX][RESTARTS];
   int nx_case[CHANNELS_MAX][RESTARTS];
   int nx_lanes[CHANNELS_MAX][RESTARTS];
   bit nx_wide[CHANNELS_MAX][RESTARTS];
@@ -704,7 +702,7 @@ module lemgo_daq_tb;
   endfunction
 
   // the new anchor comes from a later data start, or from a search after the restart
-  function automatic void epoch_restart(logic [15:0] channel_mask, realtime switch_at, bit search, bit keep_lost, int case_id);
+  function automatic void epoch_restart(logic [15:0] channel_mask, realtime switch_at, bit search, int case_id);
     for (int c = 0; c < CHANNELS_MAX; c++) begin
       int k;
       if (!channel_mask[c])
@@ -718,7 +716,6 @@ module lemgo_daq_tb;
       nx_switch_at[c][k] = switch_at;
       nx_anchor[c][k] = search ? -1 : -2;
       nx_search_from[c][k] = switch_at - 800.0;
-      nx_lost_base[c][k] = keep_lost ? lost_seen[c] : 0;
       nx_case[c][k] = case_id;
       nx_lanes[c][k] = active_lanes;
       nx_wide[c][k] = active_wide;
@@ -734,7 +731,6 @@ module lemgo_daq_tb;
       nx_switch_at[c][k] = nx_switch_at[c][k + count];
       nx_anchor[c][k] = nx_anchor[c][k + count];
       nx_search_from[c][k] = nx_search_from[c][k + count];
-      nx_lost_base[c][k] = nx_lost_base[c][k + count];
       nx_case[c][k] = nx_case[c][k + count];
       nx_lanes[c][k] = nx_lanes[c][k + count];
       nx_wide[c][k] = nx_wide[c][k + count];
@@ -763,8 +759,8 @@ module lemgo_daq_tb;
     ep_code[c] = nx_code[c][k];
     ep_code_either[c] = nx_code_either[c][k];
     ep_next_seq[c] = 0;
-    ep_lost_base[c] = nx_lost_base[c][k];
-    ep_last_lost[c] = nx_lost_base[c][k];
+    ep_lost_base[c] = 0;
+    ep_last_lost[c] = 0;
     ep_ts_set[c] = 0;
     ep_case[c] = nx_case[c][k];
     ep_blocks[c] = 0;
@@ -1253,7 +1249,7 @@ module lemgo_daq_tb;
     spi_write(REG_MODE, mode);
     set_active_mode(mode);
     spi_write(REG_CTRL, 16'h0002);
-    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, 0, case_id);
+    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, case_id);
     started = time_now();
     done = 0;
     start_word = -1;
@@ -1303,7 +1299,7 @@ module lemgo_daq_tb;
     converters_to_pattern();
     spi_write(REG_MODE, mode);
     set_active_mode(mode);
-    epoch_restart(16'hFFFF, time_now() + SPI_TO_LAST_EDGE + 8 * period_ns, 0, 0, case_id);
+    epoch_restart(16'hFFFF, time_now() + SPI_TO_LAST_EDGE + 8 * period_ns, 0, case_id);
     spi_write(REG_CTRL, 16'h0001);
     wait_not_busy("flush_time", 200_000.0);
     spi_expect(REG_ACTIVE, 16'h0007, mode, "flush_active_mode");
@@ -1469,7 +1465,6 @@ module lemgo_daq_tb;
     measure_block_cycles = 1;
     check_round_robin = 1;
     steady_start_ns = time_now();
-    steady_started = 1;
     out_ready = 1;
     wait_ns(180_000.0);
     for (int c = 0; c < 16; c++)
@@ -1603,7 +1598,7 @@ module lemgo_daq_tb;
       out_ready = 1;
       spi_write(REG_MODE, modes[m]);
       set_active_mode(modes[m]);
-      epoch_restart(16'hFFFF, time_now() + SPI_TO_LAST_EDGE + 8 * period_ns, 0, 0, -1);
+      epoch_restart(16'hFFFF, time_now() + SPI_TO_LAST_EDGE + 8 * period_ns, 0, -1);
       spi_write(REG_CTRL, 16'h0001);
       wait_not_busy("overflow_flush", 200_000.0);
       out_ready = 0;
@@ -1629,7 +1624,7 @@ module lemgo_daq_tb;
         for (int c = 0; c < 4; c++)
           spi_read(REG_LOST + c, before_reset[c]);
         spi_write(REG_CHAN_RESET, 16'h000E);
-        epoch_restart(16'h000E, 1.0e12, 1, 1, -1);
+        epoch_restart(16'h000E, 1.0e12, 1, -1);
         for (int c = 1; c < 4; c++)
           held[c] = channel_blocks[c] + (block_fill > 0 && block_words[0][7:4] == c ? 1 : 0);
         wait_blocks(1, 16, 200_000.0, "overflow_drain");
@@ -1659,7 +1654,7 @@ module lemgo_daq_tb;
       end
     end
     spi_write(REG_CHAN_RESET, 16'h0000);
-    epoch_restart(16'h000E, spi_last_edge + 8 * period_ns, 1, 1, -1);
+    epoch_restart(16'h000E, spi_last_edge + 8 * period_ns, 1, -1);
     for (int c = 1; c < 4; c++)
       epoch_search_from(c, spi_last_edge - 800.0);
   endtask
@@ -1754,7 +1749,7 @@ module lemgo_daq_tb;
       c = phase % 4;
       at = phase_time(phase, time_now() + SPI_TO_LAST_EDGE + 1000.0);
       spi_write_at(at, REG_CHAN_RESET, 16'h0001 << c);
-      epoch_restart(16'h0001 << c, spi_last_edge + 8 * period_ns, 1, 1, -1);
+      epoch_restart(16'h0001 << c, spi_last_edge + 8 * period_ns, 1, -1);
       if (phase % 4 == 0) begin
         spi_read(REG_CHAN_BUSY, busy);
         if (!busy[c])
@@ -1787,7 +1782,7 @@ module lemgo_daq_tb;
       at = phase_time(phase, time_now() + SPI_TO_LAST_EDGE + 1000.0);
       spi_write_at(at, REG_CTRL, 16'h0001);
       set_active_mode(mode);
-      epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 1, 0, -1);
+      epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 1, -1);
       if (phase % 4 == 2)
         spi_expect(REG_ID, 16'hFFFF, 16'h4C44, "reset_flush_access");
       wait_not_busy("reset_flush_time", 50_000.0);
@@ -1833,7 +1828,7 @@ module lemgo_daq_tb;
       // the Update-IR falling edge lands on the chosen phase
       at = phase_time(5, time_now() + 60.0);
       tck_stretch = at - time_now() - 25.0;
-      epoch_restart(16'hFFFF, at, 0, 0, -1);
+      epoch_restart(16'hFFFF, at, 0, -1);
       tap_cycle(0, 0, ignored);
       last_update_ir = last_tck_fall;
       if (last_update_ir - at > 0.01 || at - last_update_ir > 0.01)
@@ -1861,7 +1856,7 @@ module lemgo_daq_tb;
     // rst_n in mid-traffic at its minimum length
     at = phase_time(10, time_now() + 300.0);
     #(at - time_now());
-    epoch_restart(16'hFFFF, time_now(), 0, 0, -1);
+    epoch_restart(16'hFFFF, time_now(), 0, -1);
     power_on_reset(100.0);
     spi_after_reset("reset_rst_n_first_access");
     check_reset_values("reset_rst_n_values");
@@ -1877,7 +1872,7 @@ module lemgo_daq_tb;
       tap_idle(6);
       spi_write(REG_CTRL, 16'h0001);
       spi_write(REG_CHAN_RESET, 16'h000F);
-      epoch_restart(16'hFFFF, time_now(), 0, 0, -1);
+      epoch_restart(16'hFFFF, time_now(), 0, -1);
       fork
         begin
           for (int i = 0; i < 5; i++)
@@ -1927,7 +1922,7 @@ module lemgo_daq_tb;
         begin
           #(SPI_TO_LAST_EDGE);
           set_active_mode(mode);
-          epoch_restart(16'hFFFF, time_now() + 8 * period_ns, 1, 0, -1);
+          epoch_restart(16'hFFFF, time_now() + 8 * period_ns, 1, -1);
         end
       join
       wait_not_busy("flush_time", 100_000.0);
@@ -2020,7 +2015,7 @@ module lemgo_daq_tb;
     spi_write(REG_MODE, 16'h0002);
     set_active_mode(16'h0002);
     spi_write(REG_CTRL, 16'h0002);
-    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, 0, -1);
+    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, -1);
     trained_at = time_now();
     spi_expect(REG_STATUS, 16'h0009, 16'h0008, "spi_train_busy");
     spi_expect(REG_CTRL, 16'h0002, 16'h0002, "spi_ctrl_busy");
@@ -2053,8 +2048,8 @@ module lemgo_daq_tb;
     spi_write(REG_MODE, 16'h0001);
     spi_write(REG_CHAN_RESET, 16'h0004);
     set_active_mode(16'h0001);
-    epoch_restart(16'hFFFB, flush_edge + 8 * period_ns, 1, 0, -1);
-    epoch_restart(16'h0004, 1.0e12, 1, 0, -1);
+    epoch_restart(16'hFFFB, flush_edge + 8 * period_ns, 1, -1);
+    epoch_restart(16'h0004, 1.0e12, 1, -1);
     out_ready = 1;
     wait_not_busy("spi_flush_time", 50_000.0);
     spi_expect(REG_ACTIVE, 16'h0007, 16'h0001, "spi_mode_during_flush");
@@ -2063,7 +2058,7 @@ module lemgo_daq_tb;
     if (channel_blocks[2] > held_blocks + (block_channel_at_flush == 2 ? 1 : 0))
       fail("spi_chan_held", "channel 2 sent a block while its CHAN_RESET bit was set");
     spi_write(REG_CHAN_RESET, 16'h0000);
-    epoch_restart(16'h0004, spi_last_edge + 8 * period_ns, 1, 0, -1);
+    epoch_restart(16'h0004, spi_last_edge + 8 * period_ns, 1, -1);
     epoch_search_from(2, spi_last_edge - 800.0);
     wait_blocks(8, 1, 80_000.0, "spi_chan_release");
 
@@ -2078,7 +2073,7 @@ module lemgo_daq_tb;
     wait (block_fill == 100);
     value = block_words[0][7:4];
     spi_write(REG_CHAN_RESET, 16'h0001 << value);
-    epoch_restart(16'h0001 << value, spi_last_edge + 8 * period_ns, 1, 1, -1);
+    epoch_restart(16'h0001 << value, spi_last_edge + 8 * period_ns, 1, -1);
     wait_ns(2000.0);
     spi_write(REG_CHAN_RESET, 16'h0000);
     epoch_search_from(value, spi_last_edge - 800.0);
