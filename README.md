@@ -15,8 +15,9 @@ and the design review of the plan are in `doc/`.
 ## Status
 
 The design is not signed off and the RTL is not frozen. The RTL, testbench,
-reference model, constraints and the flow through routing exist, and the
-landing checks pass with the open items listed in `tb/pending`. The figures
+reference model, constraints and the flow to GDS exist, one whole sign-off
+run (signoff-1) has been made on the routed layout, and the landing checks
+pass with the open items listed in `tb/pending`. The figures
 below come from the runs named, on the RTL of the commit that carries this
 table. Run records are in `runs/`.
 
@@ -30,10 +31,12 @@ table. Run records are in `runs/`.
 | die | south edge sets the width | 4,140 x 2,242 um | place-1 |
 | throughput | one block per 522 cycles | `FIGURE block_cycles 522` | testbench workload run |
 | mutants | 26 of 30, 14 of 20 in control | 21 of 30 | `make mutants`, listed open |
+| coverage | 90% of lines and branches | 80.9% of lines, 70.9% of branches | signoff-1, not yet in CI |
 | routing | no overflow, no router violation | 0 and 0 | route-3 |
-| static IR drop | under 1.6% at the workload | not measured yet | |
+| static IR drop | under 1.6% at the workload | 0.66% (8.0 mV) | signoff-1 |
+| LVS | clean | passed | signoff-1 |
+| DRC | clean, no waiver | 261 markers in 10 rules (fill density, seal ring) | signoff-1 |
 | supply EM, clock trunks, TM2.bR, delay line span | own scripts | not written yet | |
-| DRC, LVS | clean, no waiver | not judged yet | |
 
 ## Building and testing
 
