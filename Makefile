@@ -222,11 +222,8 @@ scan-shift-cut: $(SCAN_DB)
 
 # GDS, the cells' layouts merged with the final DEF, then the kit's seal ring and metal fill
 # Activ and GatPoly get a fill of the project's own outside every cell's outline,
-# since sign-off allows no device layer over a cell. The seal ring stands 60 um
-# outside the die, so that the bond pads' openings keep the kit's recommended
-# 25 um from it.
+# since sign-off allows no device layer over a cell.
 GDS_DIR = $(FLOW_DIR)/gds
-SEAL_MARGIN = 60
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout nice klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
@@ -234,12 +231,12 @@ $(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
 	@mkdir -p $(GDS_DIR)
 	$(PYTHON_EXE) flow/gds.py merge $(FINAL_DEF) $(GDS_DIR)/merged.gds > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds \
-	  $$(SEAL_MARGIN=$(SEAL_MARGIN) $(PYTHON_EXE) flow/gds.py ring $(FINAL_DEF) -) >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	  $$($(PYTHON_EXE) flow/gds.py ring $(FINAL_DEF) -) >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
 	  >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 	nice $(PYTHON_EXE) flow/fill.py $(FINAL_DEF) $(GDS_DIR)/filled.gds $(GDS_DIR)/device_filled.gds >> $(LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_gds.log; exit 1; }
-	SEAL_MARGIN=$(SEAL_MARGIN) TOP=$(TOP) $(PYTHON_EXE) flow/gds.py check $(FINAL_DEF) $(GDS_DIR)/device_filled.gds >> $(LOGS)/7_gds.log 2>&1 \
+	TOP=$(TOP) $(PYTHON_EXE) flow/gds.py check $(FINAL_DEF) $(GDS_DIR)/device_filled.gds >> $(LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 	cp $(GDS_DIR)/device_filled.gds $@
 	@grep -E '^(gds|fill):' $(LOGS)/7_gds.log

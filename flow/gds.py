@@ -21,11 +21,13 @@ def die_of(def_file):
 
 
 # the seal ring's settings for the kit's script
-# The ring stands outside the die, since the bond pads reach its edge. The
-# script's PCell takes width along y and height along x.
+# The ring stands outside the die, since the bond pads reach its edge, and 62 um
+# out keeps the kit's recommended 25 um between the pads and its inner edge.
+# The script's PCell takes width along y and height along x.
+seal_margin = 62.0
 if step == "ring":
     x0, y0, x1, y1 = die_of(def_file)
-    margin = float(os.environ["SEAL_MARGIN"])
+    margin = seal_margin
     print(f"-rd width={y1 - y0 + 2 * margin} -rd height={x1 - x0 + 2 * margin} "
           f"-rd offset_x={x0 - margin} -rd offset_y={y0 - margin}")
     sys.exit(0)
@@ -36,7 +38,7 @@ if step == "check":
     layout.read(gds_file)
     top = layout.top_cell()
     x0, y0, x1, y1 = die_of(def_file)
-    margin = float(os.environ["SEAL_MARGIN"])
+    margin = seal_margin
     box = top.dbbox()
     expected = db.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin)
     if top.name != os.environ["TOP"] or not box.inside(expected) or box.width() < expected.width() - 1:

@@ -36,7 +36,8 @@ DRC failed on these rules::
   rule/TM2.bR    73  seal ring TopMetal2 3.6 um from the bond pads
 
 The last three came from the seal ring, which stood 40 um outside the die and
-so within 6 um of the bond pads. It now stands 60 um out. The global Activ and
+so within 6 um of the bond pads. It now stands 62 um out, which leaves 25.6 um
+from its inner edge to the bond pads and grows the chip to 4,264 x 2,408 um. The global Activ and
 GatPoly densities were 31.8% and 14.3% with no fill of these layers. An own fill
 outside every cell's outline now adds both (``flow/fill.py``), since sign-off
 allows no device layer over a cell. The metal windows lie over the lower half
@@ -44,8 +45,14 @@ of the core, where the kit's metal fill reached 17% on Metal1 and 24.7% on
 Metal3. A fill of the remaining gaps was tried and dropped after 28 minutes
 unfinished, so these rules stay open.
 
-The seal ring and the own fill change only the GDS. Sign-off has not yet run
-on that GDS, so the Activ, GatPoly, Pad and TopMetal2 items are unchecked by
-it. The scan shift tests ran after sign-off on the final netlist: the chains
+The seal ring and the own fill change only the GDS, and a whole sign-off has
+not yet run on it. The kit's density deck, run by itself on the GDS with the
+ring at 60 um, found only the metal windows of Metal1 to Metal5 (40 markers in
+all). With the ring at 62 um the fill covers 35.6% Activ and 15.2% GatPoly of
+the chip by the fill script's own count, which leaves 0.6 and 0.2 points over
+the limits. Sign-off's LVS alone (``--only lvs``) passed on this GDS, 25 of 25
+items in 32 minutes. The Pad and TopMetal2 rules were not run again.
+
+The scan shift tests ran after sign-off on the final netlist. The chains
 shifted 96 bits each without a mismatch, and with chain 2 cut that chain
 failed with 51 mismatches, as it should.
