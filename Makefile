@@ -130,14 +130,17 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(CI_DIR)/coverage
+
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
 
 # every check of a landing, counted
 ci:
-	bash scripts/ci_checks.sh model bench mutants place equiv early check-floorplan
+	bash scripts/ci_checks.sh model bench mutants coverage place equiv early check-floorplan
 
-.PHONY: model bench mutants early ci
+.PHONY: model bench mutants coverage early ci
 
 # back end
 SCAN := $(FLOW_DIR)/4_1_scan.odb
@@ -169,7 +172,7 @@ $(STAMPS)/eco.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(BACKEND) flow/finish.tcl)
 $(STAMPS)/gds.sha: FORCE
-	$(call stamp,flow/gds.py flow/fill.py)
+	$(call stamp,flow/gds.py flow/metal_fill.py flow/fill.py)
 
 $(SCAN): $(PLACED) $(STAMPS)/scan.sha
 	$(call run_pnr,$(PLACED),$@,flow/scan_stitch.tcl) > $(LOGS)/4_1_scan.log 2>&1 || { tail -30 $(LOGS)/4_1_scan.log; exit 1; }
@@ -221,9 +224,10 @@ scan-shift-cut: $(SCAN_DB)
 	grep -q 'chain 2 does not shift' $(FLOW_DIR)/scan_shift_cut/sim.log
 
 # GDS, the cells' layouts merged with the final DEF, then the kit's seal ring and metal fill
-# Activ and GatPoly get a fill of the project's own outside every cell's outline,
-# since sign-off allows no device layer over a cell.
+# An own metal fill takes the gaps that the kit's leaves, and Activ and GatPoly get
+# an own fill outside every cell's outline, since sign-off allows no device layer over a cell.
 GDS_DIR = $(FLOW_DIR)/gds
+FILL_WORKERS = 6
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout nice klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
@@ -234,7 +238,9 @@ $(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
 	  $$($(PYTHON_EXE) flow/gds.py ring $(FINAL_DEF) -) >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
 	  >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
-	nice $(PYTHON_EXE) flow/fill.py $(FINAL_DEF) $(GDS_DIR)/filled.gds $(GDS_DIR)/device_filled.gds >> $(LOGS)/7_gds.log 2>&1 \
+	nice $(PYTHON_EXE) flow/metal_fill.py $(FINAL_DEF) $(GDS_DIR)/filled.gds $(GDS_DIR)/metal_filled.gds $(FILL_WORKERS) \
+	  >> $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	nice $(PYTHON_EXE) flow/fill.py $(FINAL_DEF) $(GDS_DIR)/metal_filled.gds $(GDS_DIR)/device_filled.gds >> $(LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 	TOP=$(TOP) $(PYTHON_EXE) flow/gds.py check $(FINAL_DEF) $(GDS_DIR)/device_filled.gds >> $(LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_gds.log; exit 1; }
@@ -250,7 +256,7 @@ slack: $(FINAL_DEF) $(NETLIST)
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_DIR)/slack
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
-	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full; status=$$?; \
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full; status=$$?; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL) || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-cut SCAN_DB=$(FINAL) || status=1; \
 	  exit $$status

@@ -501,7 +501,20 @@ pads of 80 µm between two 180 µm corners, in the order of the pinout table in
 the interface description. With 120 µm of I/O fillers beside the supply pads
 and the kit's 70 µm bond pads outside the ring on both sides, that gives a die
 width of 4,140 µm. The height follows from 52% utilization,
-(cell area + macro area) / core area, at RTL freeze.
+(cell area + macro area) / core area, taken at the synthesized netlist and
+rounded up to whole rows. Clock tree, scan and timing repair add cells
+afterwards, so the utilization of the routed layout is higher.
+
+At RTL freeze the die is 4,140 µm wide and 2,284 µm high (9,455,760 µm²),
+with a core of 3,519.84 by 1,659.42 µm. The seal ring lies outside the die,
+62 µm beyond each edge, so that its inner edge keeps the recommended 25 µm
+from the bond pads. The sawn chip therefore measures 4,264 by 2,408 µm.
+Die figures elsewhere in the project are those of the die without the ring.
+
+Metal fill comes from the kit's fill script and from an own fill of the
+gaps that it leaves, since the kit's shapes need gaps of at least 4.4 µm and
+moderately routed logic leaves few. Activ and GatPoly get an own fill outside
+every cell's outline.
 
 The SRAMs stand in two rows of four in the north of the core. The north row
 is in R0 against the core's north edge with its pins facing south, and the
