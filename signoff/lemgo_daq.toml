@@ -37,6 +37,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "bondpad_70x70"
+lib = "signoff/views/bondpad_70x70.lib"
+model = "signoff/views/bondpad_70x70.v"
 
 # the ring's I/O cell views, which the corner cells bring along with the pads and fillers
 [[macro]]
