@@ -1,0 +1,128 @@
+own-checks: the project's own layout checks on signoff-1
+========================================================
+
+The project's own checks judge what sign-off leaves to the project: the
+delay line's span and step, supply electromigration, the clock trunks, the
+TopMetal2 rule beside wide lines, utilization, the output port's clock skew
+and clock slew. ``make own-checks SIGNOFF_OUT=build/signoff/signoff-1`` ran
+them on the snapshot of the first whole sign-off run, and
+``make own-checks-bad`` fed each one an input made wrong on purpose. Three
+checks passed and three failed. Each script and its target are in
+``scripts/``. The layout figures are those of the layout that signoff-1
+exported, ``layout/final.odb`` and ``layout/final.def`` of the run, with its
+extracted parasitics and its static supply solution.
+
+Checks
+------
+
+==============  ===============================================  ===============================================  ======
+check           reads                                            figure on signoff-1                              result
+==============  ===============================================  ===============================================  ======
+span            layout, fast Liberty and parasitics, func SDC    shortest 14.716 ns over 53 steps (lane 6),       PASS
+                                                                 17.278 ns with the lead-in, at least 12.5 ns
+step            layout, slow Liberty and parasitics, func SDC    longest 0.940 ns into tap 53 (lane 0, fall),     FAIL
+                                                                 under 0.8 ns
+port_skew       layout, Liberty and parasitics of each corner    30 ps fast, 84 ps slow, within 300 ps            PASS
+clock_slew      func SDC                                         no max transition on clock paths                 SKIP
+utilization     layout                                           53.76%, target 52% within 1 point                FAIL
+VDD, VSS wire   ``ir/NET.current.csv``, layout DEF, tech LEF     Metal1 rail 82.1% (VDD), 56.7% (VSS)             PASS
+VDD, VSS via    ``ir/NET.current.csv``, tech LEF                 TopVia2 51.2% (VDD), Via4 29.9% (VSS)            PASS
+trunk_width     layout DEF, tech LEF                             0 of 96,046 um on TopMetal at twice the width    FAIL
+clock_current   layout DEF, slow parasitics, slow Liberty, SDC   worst 14.3% of the limit                         PASS
+tm2_bR          ``build/flow/final.gds``                         no run beside a line wider than 5 um             PASS
+==============  ===============================================  ===============================================  ======
+
+The delay line is measured on all sixteen lanes by arrival times along each
+chain, with the constraints' 5% derates, early at the fast corner and late at
+the slow one. The span counts from tap 0 to the last tap, the range that the
+eye scan searches, as in the Delay line section of the specification, and the
+span with the lead-in is printed beside it. Every lane misses the step limit,
+by 0.885 to 0.940 ns, with the longest steps near the end of the chain. The
+whole chain spans 39.8 to 40.5 ns at the slow corner, so the average step is
+about 0.76 ns against the specification's Liberty estimate of 0.65 ns. The
+last tap drives the eleven tree leaves past tap 53, and the routed wires and
+the slow corner's maximum capacitance add the rest.
+
+Supply current density takes each segment of the sign-off supply solution at
+the workload, scales its current by 1.25 and compares it with 50% of the
+technology LEF's DC current density, per micron of the wire's width or per
+via cut, as the Power section of the specification states. A wire's width is
+the narrowest width across the segment of the net's wires and via enclosures
+that hold it. A via connection of the solver stands for one or more cuts, and
+its whole current is counted as one cut's, so the via figures can only be too
+high. About 10,400 segments of each net lie on the pin metal of cells, SRAMs
+and pads rather than on the grid (up to 2.5 mA on the pad ring's TopMetal1)
+and are counted but not judged.
+
+The trunk check takes every clock net that drives only clock tree cells as a
+trunk and asks that its wire segments over 10 um run on TopMetal1 or
+TopMetal2 at twice the minimum width at least. The tree is the stock one of
+the flow, routed on Metal2 to Metal5 at minimum width, so no trunk passes.
+The current check bounds each clock net by its whole load (wire and coupling
+capacitance of the slow parasitics, pin capacitance of the slow Liberty) at
+1.2 V and the fastest clock that reaches the net, through the narrowest wire
+or single via cut of the net. That bound holds for every segment of the net.
+Behind the lane clock multiplexer it counts 100 MHz, where the lane clock
+runs at 40 MHz.
+
+The TopMetal2 check reads the drawing layer of the final GDS, keeps the parts
+wider than 5 um by an opening, and finds every run of facing edges closer
+than 5 um over more than 50 um next to such a part, notches included. Fill
+and pin layers are not read. The ten closest runs, 4.26 um between the
+3.33 um pad straps on the west edge, lie between narrow lines only.
+
+Utilization counts standard cells, antenna cells and SRAMs over the core,
+without fill and decap cells. The tolerance is the floorplan check's one
+point, since the die height was sized from 52% and the final layout keeps the
+same margin to it.
+
+The port skew is the spread of the clock arrivals at the seventeen output
+registers and at both clock inputs of the out_clk multiplexer, late and early
+arrivals each, at each corner. The 300 ps limit is set in the script, since
+the specification states none. The constraints set no max transition, so the
+clock slew has nothing to judge and is counted apart from the passes.
+
+Bad inputs
+----------
+
+==============  ============================================================  ======================================
+check           bad input                                                     result
+==============  ============================================================  ======================================
+delay line      slow parasitics with the 864 tap nets' capacitance x20        FAIL step, 4.691 ns
+port clock      func SDC with a 10 ps max transition on clock paths           FAIL clock_slew, 2,545 ps
+utilization     specification asking for 40%                                  FAIL utilization, 53.76% against 40%
+supply EM       both supplies' segment currents x2                            FAIL VDD_wire 164.2%, VSS_wire 113.4%
+clock trunks    slow parasitics with 366 clock tree nets' capacitance x100    FAIL clock_current 1,137%
+TopMetal2       two 10 um lines 4 um apart over 100 um                        FAIL tm2_bR, 4.000 um
+==============  ============================================================  ======================================
+
+Each bad-input target passes only if its check exits with a failure and
+prints the failing line it names. All six failed as they must.
+
+Maps
+----
+
+``make own-maps`` draws the static drop and the current density use of each
+supply with ``scripts/ir_em_maps.py``, by KLayout, over the die outline. A
+square of 10 um shows the largest value of its nodes or segments. The drop
+maps are at the workload, and the current density maps at 1.25 times it, as
+the supply check judges. The pictures below are generated from signoff-1 and
+committed with their generator.
+
+.. image:: ir_vdd.png
+.. image:: ir_vss.png
+.. image:: em_vdd.png
+.. image:: em_vss.png
+
+Not checked
+-----------
+
+The router writes ``build/flow/6_final.odb`` in a database revision (0.139)
+that openroad 26Q2 does not read (it reads 0.129), so the checks read the
+database that sign-off made from the same final DEF. The fast views are taken
+from the back end's script, since the flow settings name only the slow ones.
+The TopMetal2 check ran on the current ``final.gds``, whose seal ring stands
+62 um out, not on the GDS that signoff-1 checked. The pin metal of cells,
+SRAMs and pads carries current that the supply check does not judge, the via
+figures are bounds, and the clock current behind the lane clock multiplexer is
+counted at 100 MHz.
