@@ -249,14 +249,27 @@ $(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
 
 # sign-off
 # slack judges timing between layouts. signoff runs every check on the final
-# layout, then the project's own scan shift tests on the final netlist.
+# layout, then the project's own checks: scan shift, TAP and four-state
+# simulations on the final netlist, the layout checks on the run's results,
+# and each of them once more on an input made wrong on purpose.
 SIGNOFF_DIR = build/signoff
+
+include scripts/checks.mk
+include tools/netlist_sims.mk
 
 slack: $(FINAL_DEF) $(NETLIST)
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_DIR)/slack
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full; status=$$?; \
-	  $(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL) || status=1; \
-	  $(MAKE) --no-print-directory scan-shift-cut SCAN_DB=$(FINAL) || status=1; \
+	  $(MAKE) --no-print-directory own-after-signoff || status=1; \
 	  exit $$status
+
+OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad xprop-sim xprop-sim-bad own-checks own-checks-bad
+
+.PHONY: own-after-signoff
+own-after-signoff:
+	@status=0; for target in $(OWN_AFTER_SIGNOFF); do \
+	  if $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL) SIM_DB=$(FINAL) SIGNOFF_OUT=$(SIGNOFF_DIR)/full; \
+	  then echo "own check $$target: passed"; else echo "own check $$target: FAILED"; status=1; fi; \
+	done; exit $$status
