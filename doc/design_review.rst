@@ -4,7 +4,8 @@ Lemgo-DAQ design review
 The plan was reviewed against the requirements before design work by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Rows R1 to
-R12 come from the first review of the plan and rows S1 to S6 from a second.
+R12 come from the first review of the plan, rows S1 to S6 from a second, and
+S7 from the first measurement on routed parasitics.
 Coverage names a testbench run (``+test=``) or a flow or sign-off step.
 
 ========  ========  ==================================================  ==================================================  ===========================
@@ -67,4 +68,10 @@ S5        high      In scan capture clk drives both domains, but no     In mode 
 S6        medium    With 24-bit samples one lane word holds the last    The carried byte and its timestamp are kept, the    ``+test=modes``
                     byte of one block and the first of the next, so a   old block's last word is written, and the new tag
                     tag and a payload write fall in one cycle.          follows in a later cycle.
+S7        high      On routed parasitics every lane's longest step at   None yet. The slow corner's delay is 3.2 times the  the project's delay line
+                    the slow corner with the late derate is 0.885 to    fast one's, so 56 taps of one cell kind can meet    check on each sign-off run
+                    0.940 ns on a falling edge, against 0.8 ns. The     both bounds only with a worst slow step of 0.76 ns
+                    plan's estimate of 0.62 ns left out the fall edge   and a fast step of 0.235 ns. The chosen cell
+                    and the routed load. Tap 53 also drives the tree    misses that by 15%, and the kit's other delay
+                    inputs that repeat it.                              cells were not evaluated. The miss stays open.
 ========  ========  ==================================================  ==================================================  ===========================
