@@ -17,6 +17,8 @@ BLOCKS_PER_CHANNEL = 2
 SEED = 0x4C44
 EYE_JITTER_PS = 300
 EYE_CORNERS = ("fast", "slow")
+CLEAN_CELL_PS = 625
+CLEAN_LANES = 0xAAAA
 MARGIN_LIMIT_PS = 500
 SIZE_LIMIT_BYTES = 3 * 1024 * 1024
 DEFAULT_OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -87,13 +89,23 @@ def write_eye(directory):
             hidden = model.hidden_bands(offset, EYE_JITTER_PS, model.CELL_PS[corner])
             summary.append((corner, lane, offset, scan["tap"], scan["margin_ps"], scan["error"], hidden))
     write_lines(directory / "eye_expected.hex", taps)
+
+    # a cell delay of one twentieth of a bit, and lanes without jitter
+    clean_taps = []
+    for lane, offset in enumerate(offsets):
+        jitter = 0 if CLEAN_LANES >> lane & 1 else EYE_JITTER_PS
+        scan = model.eye_scan(offset, jitter, CLEAN_CELL_PS)
+        clean_taps.append(f"{scan['tap']:04x}")
+        hidden = model.hidden_bands(offset, jitter, CLEAN_CELL_PS)
+        summary.append(("clean", lane, offset, scan["tap"], scan["margin_ps"], scan["error"], hidden))
+    write_lines(directory / "eye_clean_expected.hex", clean_taps)
     return summary
 
 
 def tree_size(directory):
     names = [name for name, _, _ in CASES]
     files = [path for name in names for path in (directory / name).glob("*.hex")]
-    files += [directory / "eye_offsets.hex", directory / "eye_expected.hex"]
+    files += [directory / "eye_offsets.hex", directory / "eye_expected.hex", directory / "eye_clean_expected.hex"]
     return sum(path.stat().st_size for path in files)
 
 
