@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=eye +corner=fast +seed=2",
-      "+test=drift +corner=slow +delay_scale_pct=120 +drift_at_ns=240000 +seed=3",
+      "+test=drift +corner=slow +cell_ps=625 +clean_lanes=aaaa +delay_scale_pct=120 +drift_at_ns=240000 +seed=3",
       "+test=modes +seed=4",
       "+test=overflow +seed=5",
       "+test=ready +seed=6",

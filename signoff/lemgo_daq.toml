@@ -53,6 +53,11 @@ models = ["tb/sg13g2_dlygate4sd3_1.sv"]
 module = "delay_line"
 reason = "its delays are its function"
 
+[[coverage.exclude]]
+module = "lane_ctrl"
+text = ["default: begin"]
+reason = "the training state register holds one of its six named states from reset on, so the two unused codes of its three bits never occur"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -84,6 +84,8 @@ module lemgo_daq_tb;
   int base_step_ps = 0;
   int unsigned scale_pct = 100;
   longint unsigned drift_at_ns = 0;
+  logic [15:0] clean_lanes = '0;
+  bit start_t0 = 0;
   string inject = "";
   bit anchor_search = 0;
   bit trace_epochs = 0;
@@ -230,14 +232,36 @@ module lemgo_daq_tb;
     end
   end
 
+  // The lane clock stops low and restarts only at every 48th edge, 24 cycles
+  // or one converter frame apart, so that the chip's strobe and frame counts
+  // keep their phase to the converters' words across a stop.
+  bit lane_clk_hold = 0;
+  bit lane_clk_stopped = 0;
+
   initial begin
+    int edge_count;
     wait (lane_t0 > 0.0);
     #(lane_t0);
+    edge_count = 0;
     forever begin
-      lane_clk = ~lane_clk;
+      if (edge_count % 48 == 0)
+        lane_clk_stopped = lane_clk_hold;
+      if (!lane_clk_stopped)
+        lane_clk = ~lane_clk;
+      edge_count++;
       #12.5;
     end
   end
+
+  task automatic stop_lane_clock();
+    lane_clk_hold = 1;
+    wait (lane_clk_stopped);
+  endtask
+
+  task automatic start_lane_clock();
+    lane_clk_hold = 0;
+    wait (!lane_clk_stopped);
+  endtask
 
   // converter model
 
@@ -275,6 +299,32 @@ module lemgo_daq_tb;
         while (value == T0)
           value = random_word();
       words[16*lane +: 16] = value;
+    end
+    if (segment_first && start_t0)
+      words = start_pattern(words);
+    return words;
+  endfunction
+
+  // T0 on some lanes of the first data frame
+  // One channel has T0 on all of its lanes and must skip that frame
+  // (specification, section Resets).
+  function automatic logic [255:0] start_pattern(logic [255:0] words);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int c;
+      int position;
+      bit t0;
+      c = lane / active_lanes;
+      position = lane % active_lanes;
+      if (c == segments_started % active_channels)
+        t0 = 1;
+      else if ((c + segments_started) % 3 == 0)
+        t0 = position != active_lanes - 1;
+      else if ((c + segments_started) % 3 == 1)
+        t0 = position != 0;
+      else
+        t0 = 0;
+      if (t0)
+        words[16*lane +: 16] = T0;
     end
     return words;
   endfunction
@@ -782,20 +832,37 @@ module lemgo_daq_tb;
   // earlier instead, so that the later checks still run on a chip that
   // starts capture early.
   function automatic void epoch_anchor_all(int start_word);
-    int anchor;
     realtime search_from;
-    anchor = anchor_search ? -1 : start_word;
     search_from = word_time[start_word < 2000 ? 0 : start_word - 2000];
     for (int c = 0; c < CHANNELS_MAX; c++) begin
       for (int k = 0; k < nx_count[c]; k++)
         if (nx_anchor[c][k] == -2) begin
-          nx_anchor[c][k] = anchor;
+          nx_anchor[c][k] = anchor_search ? -1 : first_captured_word(c, nx_lanes[c][k], start_word);
           nx_search_from[c][k] = search_from;
         end
       if (ep_anchor[c] == -2) begin
-        ep_anchor[c] = anchor;
+        ep_anchor[c] = anchor_search ? -1 : first_captured_word(c, ep_lanes[c], start_word);
         ep_search_from[c] = search_from;
       end
+    end
+  endfunction
+
+  // first captured frame of a channel
+  function automatic int first_captured_word(int c, int lanes, int start_word);
+    int w;
+    if (c * lanes >= LANES)
+      return start_word;
+    w = start_word;
+    forever begin
+      bit all_t0;
+      ensure_word(w);
+      all_t0 = 1;
+      for (int k = 0; k < lanes; k++)
+        if (lane_word(w, c * lanes + k) !== T0)
+          all_t0 = 0;
+      if (!all_t0)
+        return w;
+      w += 3;
     end
   endfunction
 
@@ -1349,7 +1416,7 @@ module lemgo_daq_tb;
       if (out_valid === 1'b1 || block_fill != 0)
         last = time_now();
       if (time_now() - started > 400_000.0) begin
-        fail("port_busy", "the port sends blocks 400 us after the converters returned to the training pattern");
+        fail("port_busy", $sformatf("the port still sends blocks 400 us after %0.1f ns", started));
         return;
       end
     end
@@ -1388,15 +1455,31 @@ module lemgo_daq_tb;
     return 1;
   endfunction
 
-  task automatic check_eye(int step_ps, string check, bit print_expected);
+  // margin and the model's tap
+  // A lane may end one step from the model's tap, because the cells move on
+  // ticks and the jitter is random inside the band.
+  task automatic check_eye(int step_ps, string check, string model_check);
     logic [15:0] tap_register;
     logic [15:0] expected_taps[32];
+    string expected_file;
+    int expected_first;
     bit have_expected;
-    have_expected = print_expected && file_exists("tests/cases/eye_expected.hex");
-    if (have_expected)
-      $readmemh("tests/cases/eye_expected.hex", expected_taps);
+    expected_file = clean_lanes != 0 ? "tests/cases/eye_clean_expected.hex" : "tests/cases/eye_expected.hex";
+    expected_first = clean_lanes == 0 && corner == "slow" ? 16 : 0;
+    have_expected = model_check != "";
+    if (have_expected) begin
+      if (!file_exists(expected_file)) begin
+        fail(model_check, {"missing ", expected_file});
+        have_expected = 0;
+      end else begin
+        for (int i = 0; i < 32; i++)
+          expected_taps[i] = 16'hFFFF;
+        $readmemh(expected_file, expected_taps);
+      end
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       int tap;
+      int model_tap;
       real worst;
       spi_read(REG_LANE_TAP + lane, tap_register);
       tap = tap_register[5:0];
@@ -1417,9 +1500,16 @@ module lemgo_daq_tb;
         if (right < worst)
           worst = right;
       end
-      if (have_expected)
-        note($sformatf("lane %0d band %0d..%0d ps tap %0d (model %0d) slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, expected_taps[(corner == "slow" ? 16 : 0) + lane], tap_register[12:8], tap_register[15:14], worst));
-      else
+      if (have_expected) begin
+        model_tap = expected_taps[expected_first + lane];
+        note($sformatf("lane %0d band %0d..%0d ps tap %0d (model %0d) slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, model_tap, tap_register[12:8], tap_register[15:14], worst));
+        if (inject == "tap")
+          model_tap += 2;
+        if (expected_taps[expected_first + lane] > 53)
+          fail(model_check, $sformatf("%s has no tap for lane %0d", expected_file, lane));
+        else if (tap > model_tap + 1 || tap < model_tap - 1)
+          fail(model_check, $sformatf("lane %0d tap %0d, the model gives %0d", lane, tap, model_tap));
+      end else
         note($sformatf("lane %0d band %0d..%0d ps tap %0d slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, tap_register[12:8], tap_register[15:14], worst));
       if (worst < 0.5)
         fail(check, $sformatf("lane %0d tap %0d leaves %0.3f ns to its band of transitions", lane, tap, worst));
@@ -1439,8 +1529,10 @@ module lemgo_daq_tb;
       lane_offset_ps[15] = 1500;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_band_low_ps[lane] = lane_offset_ps[lane] - 300 < -2000 ? -2000 : lane_offset_ps[lane] - 300;
-      lane_band_high_ps[lane] = lane_offset_ps[lane] + 300 > 5000 ? 5000 : lane_offset_ps[lane] + 300;
+      int jitter_ps;
+      jitter_ps = clean_lanes[lane] ? 0 : 300;
+      lane_band_low_ps[lane] = lane_offset_ps[lane] - jitter_ps < -2000 ? -2000 : lane_offset_ps[lane] - jitter_ps;
+      lane_band_high_ps[lane] = lane_offset_ps[lane] + jitter_ps > 5000 ? 5000 : lane_offset_ps[lane] + jitter_ps;
     end
   endfunction
 
@@ -1494,7 +1586,7 @@ module lemgo_daq_tb;
     reset_band_measurement();
     load_case(4);
     train(16'h0002, case_loaded[4] ? 4 : -1, start_word);
-    check_eye(tick_ps, "eye_margin", 1);
+    check_eye(tick_ps, "eye_margin", "eye_model_tap");
     wait_blocks(4, 1, 60_000.0, "eye_blocks");
   endtask
 
@@ -1510,7 +1602,7 @@ module lemgo_daq_tb;
       fail("drift_plan", $sformatf("training ended after the drift began at %0d ns", drift_at_ns));
       return;
     end
-    check_eye(base_step_ps, "drift_margin_before", 1);
+    check_eye(base_step_ps, "drift_margin_before", "drift_model_tap");
     wait_ns(drift_at_ns - time_now());
     note($sformatf("cell delays move to %0d%%", scale_pct));
     wait_ns(500.0 * (scale_pct > 100 ? scale_pct - 100 : 100 - scale_pct) + 1000.0);
@@ -1522,7 +1614,7 @@ module lemgo_daq_tb;
     converters_to_pattern();
     reset_band_measurement();
     train(16'h0002, -1, start_word);
-    check_eye(base_step_ps * scale_pct / 100, "drift_margin_after", 0);
+    check_eye(base_step_ps * scale_pct / 100, "drift_margin_after", "");
     for (int c = 0; c < 4; c++)
       ep_blocks[c] = 0;
     wait_blocks(4, 1, 80_000.0, "drift_retrained");
@@ -2002,9 +2094,9 @@ module lemgo_daq_tb;
       spi_expect(REG_CTRL, 16'h0004, 16'h0000, "spi_ts_load_bit");
     end
 
-    // a lane with no training word
+    // a lane with no training word, in a channel of two lanes
     lane_stuck = 16'h0020;
-    train(16'h0000, -1, start_word, 0);
+    train(16'h0001, -1, start_word, 0);
     spi_read(REG_STATUS, data);
     if (data[0] !== 1'b0 || data[1] !== 1'b1)
       fail("spi_train_error", $sformatf("STATUS %04h with a silent lane 5", data));
@@ -2079,6 +2171,74 @@ module lemgo_daq_tb;
     epoch_search_from(value, spi_last_edge - 800.0);
     ep_blocks[value] = 0;
     wait_blocks(value + 1, 1, 80_000.0, "spi_chan_reset_on_wire");
+
+    // an access cut short by spi_cs_n has no effect
+    spi_cut(REG_MODE, 16'h0006, 23);
+    spi_cut(REG_LOST + 1, 16'h5A5A, 12);
+    spi_expect(REG_MODE, 16'h0007, 16'h0001, "spi_cut_short");
+    spi_expect(REG_LOST + 1, 16'hFFFF, 16'h0000, "spi_cut_short");
+
+    // channels released one at a time, each bank read ahead on an idle port
+    spi_write(REG_CHAN_RESET, 16'h00FF);
+    epoch_restart(16'h00FF, 1.0e12, 1, -1);
+    wait_idle_port(3000.0);
+    for (int c = 0; c < 8; c++) begin
+      logic [15:0] held;
+      held = 16'h00FF << (c + 1);
+      spi_write(REG_CHAN_RESET, held & 16'h00FF);
+      epoch_restart(16'h0001 << c, spi_last_edge + 8 * period_ns, 1, -1);
+      epoch_search_from(c, spi_last_edge - 800.0);
+      ep_blocks[c] = 0;
+      wait_ns(6000.0);
+    end
+    wait_blocks(8, 1, 80_000.0, "spi_bank_read_ahead");
+
+    // clears held by a stopped lane clock
+    flush_to_mode(16'h0000, -1, start_word);
+    wait_ns(3000.0);
+    stop_lane_clock();
+    wait_idle_port(3000.0);
+    spi_write(REG_CHAN_RESET, 16'hFFFF);
+    epoch_restart(16'hFFFF, 1.0e12, 1, -1);
+    wait_ns(3000.0);
+    spi_write(REG_CHAN_RESET, 16'h0000);
+    wait_ns(3000.0);
+    spi_expect(REG_CHAN_BUSY, 16'hFFFF, 16'hFFFF, "spi_lane_clock_stopped_reset");
+    spi_write(REG_CTRL, 16'h0001);
+    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 1, -1);
+    wait_ns(3000.0);
+    spi_expect(REG_CTRL, 16'h0003, 16'h0001, "spi_lane_clock_stopped_flush");
+    spi_expect(REG_STATUS, 16'h000C, 16'h0004, "spi_lane_clock_stopped_flush");
+    spi_expect(REG_CHAN_BUSY, 16'hFFFF, 16'hFFFF, "spi_lane_clock_stopped_reset");
+    start_lane_clock();
+    for (int c = 0; c < 16; c++) begin
+      epoch_search_from(c, time_now() - 800.0);
+      ep_blocks[c] = 0;
+    end
+    wait_not_busy("spi_lane_clock_restart", 20_000.0);
+    spi_expect(REG_CHAN_BUSY, 16'hFFFF, 16'h0000, "spi_lane_clock_restart");
+    wait_blocks(16, 1, 220_000.0, "spi_lane_clock_restart");
+  endtask
+
+  // an access that spi_cs_n ends after some of its 24 bits
+  task automatic spi_cut(logic [6:0] address, logic [15:0] data, int bits);
+    logic [23:0] frame;
+    frame = {1'b0, address, data};
+    if (time_now() < spi_free_at)
+      #(spi_free_at - time_now());
+    spi_cs_n = 0;
+    spi_mosi = frame[23];
+    for (int i = 1; i <= bits; i++) begin
+      #50;
+      spi_sclk = 1;
+      #50;
+      spi_sclk = 0;
+      spi_mosi = frame[23 - i];
+    end
+    #50;
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    spi_free_at = time_now() + 100.0;
   endtask
 
   task automatic test_tap();
@@ -2141,6 +2301,98 @@ module lemgo_daq_tb;
     check_reset_values("tap_scan_session_values");
     spi_write(REG_MODE, 16'h0006);
     spi_expect(REG_MODE, 16'h0007, 16'h0006, "tap_scan_session_mode");
+
+    // shifts through Pause-IR and Pause-DR
+    tap_load_paused(IR_BYPASS, 2);
+    tap_check_bypass("tap_pause_ir_bypass");
+    tap_load_paused(IR_IDCODE, 1);
+    tap_check_idcode_paused("tap_pause_dr_idcode", 13);
+    tap_check_idcode("tap_pause_ir_idcode");
+
+    // Capture-DR and Capture-IR left without a shift
+    tap_skip_shift();
+    tap_load(IR_BYPASS);
+    tap_check_bypass("tap_capture_exit_bypass");
+
+    // training with lane_clk stopped, in functional use and in test mode
+    stop_lane_clock();
+    spi_write(REG_CTRL, 16'h0002);
+    wait_ns(20_000.0);
+    spi_expect(REG_STATUS, 16'h0009, 16'h0008, "tap_lane_clock_stopped_train");
+    tap_load(IR_SCAN_MODE);
+    spi_after_reset("tap_test_mode_first_access");
+    spi_expect(REG_STATUS, 16'h000F, 16'h0000, "tap_test_mode_train_reset");
+    spi_write(REG_CTRL, 16'h0002);
+    begin
+      logic [15:0] status;
+      realtime started;
+      started = time_now();
+      forever begin
+        wait_ns(5000.0);
+        spi_read(REG_STATUS, status);
+        if (!status[3])
+          break;
+        if (time_now() - started > 150_000.0) begin
+          fail("tap_test_mode_lane_clock", $sformatf("STATUS %04h 150 us after CTRL.TRAIN in test mode with lane_clk stopped", status));
+          break;
+        end
+      end
+      note($sformatf("training in test mode ended after %0.1f us, STATUS %04h", (time_now() - started) / 1000.0, status));
+    end
+    tap_load(IR_IDCODE);
+    spi_after_reset("tap_test_mode_exit_access");
+    start_lane_clock();
+  endtask
+
+  // shift with stops in Pause after pause_at bits and before Update
+  task automatic tap_shift_paused(bit ir, int length, logic [63:0] data_in, int pause_at, output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_cycle(1, 0, out);
+    if (ir)
+      tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    tap_cycle(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == pause_at - 1 || i == length - 1, data_in[i], out);
+      data_out[i] = out;
+      if (i == pause_at - 1) begin
+        tap_cycle(0, 0, out);
+        tap_cycle(0, 0, out);
+        tap_cycle(1, 0, out);
+        tap_cycle(0, 0, out);
+      end
+    end
+    tap_cycle(0, 0, out);
+    tap_cycle(1, 0, out);
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+  endtask
+
+  task automatic tap_load_paused(logic [3:0] code, int pause_at);
+    logic [63:0] captured;
+    tap_shift_paused(1, 4, {60'd0, code}, pause_at, captured);
+    last_update_ir = last_tck_fall;
+    if (captured[1:0] !== 2'b01)
+      fail("tap_ir_capture", $sformatf("Capture-IR shifted out %b through Pause-IR", captured[3:0]));
+    tap_idle(6);
+  endtask
+
+  task automatic tap_check_idcode_paused(string check, int pause_at);
+    logic [63:0] out;
+    tap_shift_paused(0, 32, 64'h0, pause_at, out);
+    if (out[31:0] !== IDCODE)
+      fail(check, $sformatf("IDCODE %08h through Pause-DR, expected %08h", out[31:0], IDCODE));
+  endtask
+
+  // Capture-DR and Capture-IR left with TMS high, through Exit1 and Update
+  task automatic tap_skip_shift();
+    bit out;
+    logic [9:0] path;
+    path = 10'b0110111101;
+    for (int i = 0; i < 10; i++)
+      tap_cycle(path[i], 0, out);
+    tap_idle(2);
   endtask
 
   // run control
@@ -2173,10 +2425,13 @@ module lemgo_daq_tb;
     if ($value$plusargs("corner=%s", corner)) begin
       delay_cells = 1;
       tick_ps = corner == "fast" ? 256 : corner == "slow" ? 620 : 400;
+      void'($value$plusargs("cell_ps=%d", tick_ps));
       base_step_ps = tick_ps;
     end
     void'($value$plusargs("delay_scale_pct=%d", scale_pct));
     void'($value$plusargs("drift_at_ns=%d", drift_at_ns));
+    void'($value$plusargs("clean_lanes=%h", clean_lanes));
+    start_t0 = test_name != "workload";
     if (delay_cells && drift_at_ns == 0)
       tick_ps = tick_ps * scale_pct / 100;
     tick_grid = delay_cells && drift_at_ns == 0;
@@ -2201,6 +2456,21 @@ module lemgo_daq_tb;
     end
     lane_t0 = 3.0 + (random_word() % 25000) / 1000.0;
 
+    // Clean lanes need the lane clock edges at one place between two ticks,
+    // so the bit must be a whole number of cell delays.
+    if (clean_lanes != 0) begin
+      if (!delay_cells || 12500 % tick_ps != 0) begin
+        fail("plusargs", $sformatf("clean lanes need a cell delay that divides the 12.5 ns bit, not %0d ps", tick_ps));
+        finish_run();
+      end
+      begin
+        longint t0_ps;
+        t0_ps = $rtoi(lane_t0 * 1000.0);
+        t0_ps = (t0_ps / tick_ps + 1) * tick_ps + tick_ps / 2;
+        lane_t0 = t0_ps / 1000.0;
+      end
+    end
+
     case (test_name)
       "workload": watchdog_ns = 800_000.0;
       "eye": watchdog_ns = 500_000.0;
@@ -2210,7 +2480,7 @@ module lemgo_daq_tb;
       "ready": watchdog_ns = 800_000.0;
       "resets": watchdog_ns = 4_000_000.0;
       "flush": watchdog_ns = 1_000_000.0;
-      "spi": watchdog_ns = 1_500_000.0;
+      "spi": watchdog_ns = 2_000_000.0;
       "tap": watchdog_ns = 600_000.0;
       default: begin
         fail("plusargs", {"unknown test ", test_name});

@@ -39,6 +39,7 @@ module sg13g2_dlygate4sd3_1 (X, A);
         sg13g2_dlygate4sd3_1_timing::step_ps = 620;
       else
         sg13g2_dlygate4sd3_1_timing::step_ps = 400;
+      void'($value$plusargs("cell_ps=%d", sg13g2_dlygate4sd3_1_timing::step_ps));
 
       target_pct = 100;
       void'($value$plusargs("delay_scale_pct=%d", target_pct));
