@@ -1,14 +1,14 @@
-own-checks: the project's own layout checks on signoff-1
+own-checks: the project's own layout checks on signoff-2
 ========================================================
 
 The project's own checks judge what sign-off leaves to the project: the
 delay line's span and step, supply electromigration, the clock trunks, the
 TopMetal2 rule beside wide lines, utilization, the output port's clock skew
-and clock slew. ``make own-checks SIGNOFF_OUT=build/signoff/signoff-1`` ran
-them on the snapshot of the first whole sign-off run, and
+and clock slew. ``make own-checks`` ran them on the results of signoff-2, the
+whole sign-off run of the clean checkout, and
 ``make own-checks-bad`` fed each one an input made wrong on purpose. Three
 checks passed and three failed. Each script and its target are in
-``scripts/``. The layout figures are those of the layout that signoff-1
+``scripts/``. The layout figures are those of the layout that signoff-2
 exported, ``layout/final.odb`` and ``layout/final.def`` of the run, with its
 extracted parasitics and its static supply solution.
 
@@ -16,7 +16,7 @@ Checks
 ------
 
 ==============  ===============================================  ===============================================  ======
-check           reads                                            figure on signoff-1                              result
+check           reads                                            figure on signoff-2                              result
 ==============  ===============================================  ===============================================  ======
 span            layout, fast Liberty and parasitics, func SDC    shortest 14.716 ns over 53 steps (lane 6),       PASS
                                                                  17.278 ns with the lead-in, at least 12.5 ns
@@ -25,11 +25,11 @@ step            layout, slow Liberty and parasitics, func SDC    longest 0.940 n
 port_skew       layout, Liberty and parasitics of each corner    30 ps fast, 84 ps slow, within 300 ps            PASS
 clock_slew      func SDC                                         no max transition on clock paths                 SKIP
 utilization     layout                                           53.76%, target 52% within 1 point                FAIL
-VDD, VSS wire   ``ir/NET.current.csv``, layout DEF, tech LEF     Metal1 rail 82.1% (VDD), 56.7% (VSS)             PASS
-VDD, VSS via    ``ir/NET.current.csv``, tech LEF                 TopVia2 51.2% (VDD), Via4 29.9% (VSS)            PASS
+VDD, VSS wire   ``ir/NET.current.csv``, layout DEF, tech LEF     Metal1 rail 88.7% (VDD), 61.4% (VSS)             PASS
+VDD, VSS via    ``ir/NET.current.csv``, tech LEF                 TopVia2 51.2% (VDD), Via4 31.8% (VSS)            PASS
 trunk_width     layout DEF, tech LEF                             0 of 96,046 um on TopMetal at twice the width    FAIL
 clock_current   layout DEF, slow parasitics, slow Liberty, SDC   worst 14.3% of the limit                         PASS
-tm2_bR          ``build/flow/final.gds``                         no run beside a line wider than 5 um             PASS
+tm2_bR          the run's ``final.gds``                          no run beside a line wider than 5 um             PASS
 ==============  ===============================================  ===============================================  ======
 
 The delay line is measured on all sixteen lanes by arrival times along each
@@ -106,7 +106,7 @@ Maps
 supply with ``scripts/ir_em_maps.py``, by KLayout, over the die outline. A
 square of 10 um shows the largest value of its nodes or segments. The drop
 maps are at the workload, and the current density maps at 1.25 times it, as
-the supply check judges. The pictures below are generated from signoff-1 and
+the supply check judges. The pictures below are generated from signoff-2 and
 committed with their generator.
 
 .. image:: ir_vdd.png
@@ -121,8 +121,7 @@ The router writes ``build/flow/6_final.odb`` in a database revision (0.139)
 that openroad 26Q2 does not read (it reads 0.129), so the checks read the
 database that sign-off made from the same final DEF. The fast views are taken
 from the back end's script, since the flow settings name only the slow ones.
-The TopMetal2 check ran on the current ``final.gds``, whose seal ring stands
-62 um out, not on the GDS that signoff-1 checked. The pin metal of cells,
+The pin metal of cells,
 SRAMs and pads carries current that the supply check does not judge, the via
 figures are bounds, and the clock current behind the lane clock multiplexer is
 counted at 100 MHz.
