@@ -8,7 +8,10 @@ without fill. WNS and TNS are setup at the slow corner in func, hold is the
 worst hold slack over both modes and corners, both from sign-off where a
 sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
-signoff-1, where it is the markers of the kit's DRC decks.
+signoff-1 and signoff-2, where it is the markers of the kit's DRC decks.
+``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
+on signoff-2, with the IR and EM maps, and ``signoff.csv`` holds the figures
+that sign-off recorded from signoff-2.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -21,6 +24,7 @@ route-1        sign-off timing     -0.021    -0.027   0.082   0         0      9
 route-2        sign-off timing     -0.061    -0.149   0.066   0         0      937,359
 route-3        sign-off timing     0.000     0.00     0.094   0         0      1,029,413
 signoff-1      whole sign-off      0.000     0.00     0.094   0         261    1,028,237
+signoff-2      whole sign-off      0.000     0.00     0.094   0         0      1,028,237
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of route-3 is in ``route_final.png``. Cells are grey, signal wires
