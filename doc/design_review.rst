@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Rows R1 to
 R12 come from the first review of the plan, rows S1 to S6 from a second, and
-S7 from the first measurement on routed parasitics.
+S7 and S8 from the first measurements on the routed layout.
 Coverage names a testbench run (``+test=``) or a flow or sign-off step.
 
 ========  ========  ==================================================  ==================================================  ===========================
@@ -74,4 +74,10 @@ S7        high      On routed parasitics every lane's longest step at   None yet
                     plan's estimate of 0.62 ns left out the fall edge   and a fast step of 0.235 ns. The chosen cell
                     and the routed load. Tap 53 also drives the tree    misses that by 15%, and the kit's other delay
                     inputs that repeat it.                              cells were not evaluated. The miss stays open.
+S8        medium    Hold repair puts five or six delay cells and        None yet. The eye scan absorbs the delay, but its   gate-level runs of
+                    buffers between each lane_d pad and its delay       taps no longer match the model's on the final       ``+test=eye`` and
+                    line's lead-in, about 1.4 ns at the fast corner     netlist, and the added delay drifts with            ``+test=drift`` in sign-off
+                    and near 4 ns at the slow one. The lead-in of ten   temperature like the chain. A longer lead-in
+                    cells does not cover hold against the lane clock    sized for the tree's latency would take the
+                    tree's latency.                                     cells into the delay line.
 ========  ========  ==================================================  ==================================================  ===========================
