@@ -62,6 +62,9 @@ Open items, each with its row in `tb/pending`:
 - the clock trunks, which the flow builds as the stock tree on Metal2 to
   Metal5 rather than on TopMetal,
 - utilization of the routed layout, 53.76% against 52% within one point,
+- the gate-level eye and drift runs of the final netlist, where hold repair
+  ahead of each delay line moves the chosen taps two to four steps from the
+  model's (design review finding S8),
 - clock slew, which the constraints do not limit, so the own check has nothing
   to judge,
 - a whole sign-off run of the present commit, which differs from signoff-2
