@@ -25,6 +25,7 @@ route-2        sign-off timing     -0.061    -0.149   0.066   0         0      9
 route-3        sign-off timing     0.000     0.00     0.094   0         0      1,029,413
 signoff-1      whole sign-off      0.000     0.00     0.094   0         261    1,028,237
 signoff-2      whole sign-off      0.000     0.00     0.094   0         0      1,028,237
+signoff-3      sign-off, stopped   0.000     0.00     0.094   0         n/a    1,028,237
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of route-3 is in ``route_final.png``. Cells are grey, signal wires

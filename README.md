@@ -68,7 +68,9 @@ Open items, each with its row in `tb/pending`:
 - clock slew, which the constraints do not limit, so the own check has nothing
   to judge,
 - a whole sign-off run of the present commit, which differs from signoff-2
-  in the bench and the project's own checks only,
+  in the bench and the project's own checks only; signoff-3 ran every group
+  but DRC on it (gatesim open as above, all others passing) and was stopped
+  before its DRC finished,
 - the bench's own weaknesses and the netlist simulations' limits listed there.
 
 ## Building and testing
