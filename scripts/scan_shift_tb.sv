@@ -41,6 +41,23 @@ module scan_shift_tb;
     end
   end
 
+  // windows in which both domains are held, for the timing checks of a run with delays
+  // A test mode change asserts the mode reset while the clock multiplexer
+  // switches, so checks there fall in a window, as in the TAP bench.
+  wire reset_bypass = dut.\u_jtag_tap.reset_bypass_q ;
+  wire core_held = !dut.\u_core_rst_sync.stage1_q  && !dut.\u_core_rst_sync.stage2_q  && !reset_bypass;
+  wire lane_held = !dut.\u_lane_rst_sync.stage1_q  && !dut.\u_lane_rst_sync.stage2_q  && !reset_bypass;
+  realtime held_from = -1.0;
+
+  always @(core_held or lane_held) begin
+    if (core_held === 1'b1 && lane_held === 1'b1) begin
+      if (held_from < 0.0) held_from = $realtime;
+    end else if (held_from >= 0.0) begin
+      $display("scan_shift: held from %0d to %0d ps", longint'(held_from * 1000.0), longint'($realtime * 1000.0));
+      held_from = -1.0;
+    end
+  end
+
   // The lane clock runs at its own rate, so a lane register that test mode
   // does not move onto clk loses the pattern.
   always #(CLK_PERIOD / 2) clk = ~clk;
