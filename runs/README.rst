@@ -10,9 +10,11 @@ sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
 signoff-1 and signoff-2, where it is the markers of the kit's DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
-on signoff-2, with the IR and EM maps, and ``signoff.csv`` holds the figures
-that sign-off recorded from signoff-4, the whole sign-off of 7969021 that
-gave SIGNOFF PASS. closure-1 is the layout of commit
+from signoff-2 on, with the IR and EM maps of signoff-5, and ``signoff.csv``
+holds the figures that sign-off recorded from signoff-4, the whole sign-off
+of 7969021 that gave SIGNOFF PASS. signoff-5 and release-1 are the whole
+sign-off and the release run of the release commit b38cd40, whose layout is
+that of signoff-4, and ``handoff-2`` records its hand-off views. closure-1 is the layout of commit
 f7e9242 with the new delay line, trunks on the top metals and the port nets as
 sign-off reads them; ``dl-1``, ``hold-1``, ``clock-1`` and ``area-2`` record
 it class by class, with sign-off's slack, electrical and gatesim groups and
@@ -33,9 +35,11 @@ signoff-2      whole sign-off      0.000     0.00     0.094   0         0      1
 signoff-3      sign-off, stopped   0.000     0.00     0.094   0         n/a    1,028,237
 closure-1      sign-off timing     0.000     0.00     0.094   0         0      1,008,467
 signoff-4      whole sign-off      0.000     0.00     0.084   0         0      1,007,948
+signoff-5      whole sign-off      0.000     0.00     0.084   0         0      1,007,948
+release-1      release run         0.000     0.00     0.084   0         0      1,007,948
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of closure-1 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-5 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 

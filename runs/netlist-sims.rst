@@ -155,7 +155,7 @@ idle bench only. scan_out[0] stays unknown until bank 4 is first read, since
 chain 0 ends on a read capture register that takes the memory's unknown read
 data.
 
-Of each SDF, 66 entries are not applied. Fifty-five are zero-delay wires to
+On signoff-2's netlist, 66 entries of each SDF were not applied. Fifty-five are zero-delay wires to
 the bond pads, which the netlist leaves out, and eight are the memories, whose
 stand-in has no timing. The other three were not identified. The SDF leaves
 the wires from the 31 input pins to their pads without parasitics. Timing
@@ -171,3 +171,40 @@ its falling-edge head match the earlier run, but the register that the cut
 test picks may differ from the one the final layout's list would give. The
 44 TAP probe ties that passed the TAP bench were not rerun on the new lane
 clock check or with delays.
+
+Release netlist
+---------------
+
+Every target above ran again in ``make signoff`` of signoff-5, the clean
+build of the release commit b38cd40, on its final database and parasitics.
+All 21 passed.
+
+On signoff-4 the kit-model scan shift at the fast corner's SDF had fired two
+setup checks outside the bench's only window, the power-on reset. A trace of
+that netlist showed them at ``phase_q[1]`` of lanes 14 and 15, 69 and 130 ps
+before a lane_clk edge at 1,438.3 ns, while the TAP entered test mode.
+RESET_B of both registers had fallen at 1,437.8 ns, so each register was held
+in reset as its D input fell behind the reset of its fan-in. The scan shift
+bench now opens a window while both synchronized resets hold their domains,
+read from the synchronizers' outputs as in the TAP bench. Beside the rst_n
+window it printed two more on signoff-5, from 1.0 to 412.5 ns and from 1,436.0 to 1,636.0 ns,
+the second four TCK cycles long as the specification's mode reset sequence
+gives. The same run with no window failed, as it must::
+
+  kit_sim: 2 timing checks fired, 0 inside 0 held windows, 2 outside
+
+=====================  ================  ======================================
+target                 models, delays    result on signoff-5
+=====================  ================  ======================================
+tap-sim-kit-slow       kit, slow SDF     pass, 225 checks in 7 windows
+tap-sim-kit-fast       kit, fast SDF     pass, 17 checks in 7 windows
+scan-shift-kit-slow    kit, slow SDF     pass, 4 checks in 3 windows
+scan-shift-kit-fast    kit, fast SDF     pass, 2 checks in 3 windows
+tap-sim-kit-none,      kit, none         pass, no check fired
+scan-shift-kit-none
+=====================  ================  ======================================
+
+Of each SDF of signoff-5, 392 entries are not applied. They are the 55
+zero-delay wires to the bond pads and the 337 wires to antenna diodes, all of
+which end on cells that the simulation netlist leaves out. The memories'
+entries find no path in the stand-in and are not in that count.

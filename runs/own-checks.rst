@@ -1,5 +1,5 @@
-own-checks: the project's own layout checks on signoff-2 and signoff-4
-======================================================================
+own-checks: the project's own layout checks on signoff-2, signoff-4 and signoff-5
+=================================================================================
 
 The project's own checks judge what sign-off leaves to the project: the
 delay line's span and step, supply electromigration, the clock trunks, the
@@ -43,8 +43,12 @@ clock_current   worst 24.9% of the limit                         PASS
 tm2_bR          no run beside a line wider than 5 um             PASS
 ==============  ===============================================  ======
 
-The IR and EM maps of ``runs/`` are those of signoff-4. The rest of this
-record describes the checks and their first run on signoff-2.
+``make signoff`` of signoff-5, the clean build of the release commit
+b38cd40 with the same layout, ran the checks again. Every figure in the table
+above came out the same, the same two checks failed, and each of the six bad
+inputs failed its check. The IR and EM maps of ``runs/`` are those of
+signoff-5. The rest of this record describes the checks and their first run
+on signoff-2.
 
 Checks on signoff-2
 -------------------

@@ -21,44 +21,43 @@ The RTL was frozen at commit d31395d with a die of 4,140 x 2,284 um
 S8 (commit b61778c): each tap of the delay line now drives one load,
 `LANE_TAPS` is 56 and `LEAD_CELLS` 11. The die outline did not change.
 
-signoff-4 is the whole sign-off of a clean checkout of commit 7969021 with an
-empty build: `make gds`, then `make signoff`, which runs
+Release 1.0 is commit b38cd40. A clean clone of it beside the locked limits,
+with an empty build, ran `make gds` and then `make signoff`, which runs
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
-at every corner, and then the project's own checks. Its verdict was
-SIGNOFF PASS, with 28 groups passed, DRC and LVS among them, and lock,
-frozen, rebuilt, levels, faults and record with nothing to judge. The lock
-group had nothing to compare in that checkout, which lay outside the
-project's folder, and the landing checks compare the lock. Commits after
-7969021 change documents, run records and pending rows only. The project's
-own checks on signoff-4 pass but for the clock trunk width, the routed
-utilization and one timing check of the kit-model scan shift at the fast
-corner, which stay open below. The run records are in `runs/`,
-and every open item stands in `tb/pending` with its figure.
+at every corner, and then the project's own checks (signoff-5). Its verdict
+was SIGNOFF PASS, with 29 groups passed, lock, DRC and LVS among them, and
+frozen, rebuilt, levels, faults and record with nothing to judge.
+`signoff run signoff/lemgo_daq.toml --release` on the same build gave
+SIGNOFF PASS with 30 groups passed (release-1). The layout is that of
+signoff-4 (commit 7969021), with the same final DEF and figures. The
+project's own checks pass but for the clock trunk width and the routed
+utilization, which stay open below. The run records are in `runs/`, and
+every open item stands in `tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns, at a scan lockup latch that borrows | signoff-4 |
-| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.084 ns | signoff-4 |
-| output port | lag of 1.0 to 6.0 ns into 10 pF | 3.75 to 5.62 ns slow, 1.32 to 2.44 ns fast; setup slack 0.080 ns | signoff-4, data sheet |
-| utilization | 52% | 52.00% at the floorplan, 53.41% routed (own check fails at 1 point) | signoff-4 |
-| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-4 |
-| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff-4, CI |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | CI of 4df471d |
-| routing | no overflow, no router violation | routing group 4 of 4 | signoff-4 |
-| DRC | clean, no waiver | 0 markers, 863 rules with density | signoff-4 |
-| LVS | clean | 25 of 25 items | signoff-4 |
-| static IR drop | under 1.6% at the workload | 0.67% (8.07 mV) on VDD, 0.52% (6.22 mV) on VSS | signoff-4 |
-| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 80.1% of that limit, worst via 48.9% | own check on signoff-4 |
-| delay line span | at least 13.0 ns at the fast corner | 13.385 ns (lane 14) | own check on signoff-4 |
-| delay line step | under 0.8 ns at the slow corner | 0.748 ns (lane 15) | own check on signoff-4 |
-| gate-level eye and drift | taps within one step of the model | eye and drift runs of the final netlist pass | signoff-4 gatesim |
-| output port skew | within 300 ps | 158 ps slow, 74 ps fast | own check on signoff-4 |
-| clock slew | at most 250 ps at every clock pin | 219 ps slow, 102 ps fast, both modes | own check on signoff-4 |
-| clock trunks | TopMetal, twice minimum width | 33,795 of 37,951 um, open | own check on signoff-4 |
-| clock trunk current | under 50% of DC current density | worst 24.9% of that limit | own check on signoff-4 |
-| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-4 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | scan shift of 4 chains, TAP (37 checks), four-state with traffic and with TCK running, kit models with slow SDF pass; one setup check fired in the kit-model scan shift at the fast SDF, open | signoff-4 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns, at a scan lockup latch that borrows | signoff-5 |
+| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.084 ns | signoff-5 |
+| output port | lag of 1.0 to 6.0 ns into 10 pF | 3.75 to 5.62 ns slow, 1.32 to 2.44 ns fast; setup slack 0.080 ns | signoff-5, data sheet |
+| utilization | 52% | 52.00% at the floorplan, 53.41% routed (own check fails at 1 point) | signoff-5 |
+| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-5 |
+| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff-5, release-1 |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | signoff-5 |
+| routing | no overflow, no router violation | routing group 4 of 4 | signoff-5 |
+| DRC | clean, no waiver | 0 markers, 863 rules with density (591 in the release run) | signoff-5, release-1 |
+| LVS | clean | 25 of 25 items | signoff-5 |
+| static IR drop | under 1.6% at the workload | 0.67% (8.07 mV) on VDD, 0.52% (6.22 mV) on VSS | signoff-5 |
+| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 80.1% of that limit, worst via 48.9% | own check on signoff-5 |
+| delay line span | at least 13.0 ns at the fast corner | 13.385 ns (lane 14) | own check on signoff-5 |
+| delay line step | under 0.8 ns at the slow corner | 0.748 ns (lane 15) | own check on signoff-5 |
+| gate-level eye and drift | taps within one step of the model | eye and drift runs of the final netlist pass | signoff-5 gatesim |
+| output port skew | within 300 ps | 158 ps slow, 74 ps fast | own check on signoff-5 |
+| clock slew | at most 250 ps at every clock pin | 219 ps slow, 102 ps fast, both modes | own check on signoff-5 |
+| clock trunks | TopMetal, twice minimum width | 33,795 of 37,951 um, open | own check on signoff-5 |
+| clock trunk current | under 50% of DC current density | worst 24.9% of that limit | own check on signoff-5 |
+| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-5 |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | scan shift of 4 chains, TAP (37 checks), four-state with traffic and with TCK running, kit models with the slow and fast SDF pass | signoff-5 |
 
 Open items, each with its row in `tb/pending`:
 
@@ -72,31 +71,29 @@ Open items, each with its row in `tb/pending`:
   the centre rule's rounding, which the data sheet counts,
 - the bench's limits: four surviving mutants and three in control logic, the
   reset sweep and the request collisions only in `make regress`, and the
-  bench's runs at 45.0 s in signoff-4 against the 40 s budget,
-- one setup timing check of the kit's cell model that fired outside the reset
-  windows in the scan shift at the fast corner's SDF, on
-  `g_lane[14].u_lane_rx.phase_q[1]`, while every chain shifted without
-  mismatch,
-- the netlist simulations' limits: the four-state run without delays, 66 SDF
-  entries not applied, 44 TAP probe ties argued and not proved,
-- the hand-off model's lane_d arcs, which miss the cross-check's tolerance
-  against the other timer (handoff-1),
-- the release run of the sign-off command, below.
+  bench's time, 34.2 to 45.0 s over the last three sign-off runs against the
+  40 s budget,
+- the netlist simulations' limits: the four-state run without delays, SDF
+  wires to the bond pads and antenna diodes not applied, 44 TAP probe ties
+  argued and not proved,
+- the hand-off models' hold arcs of lane_d and tms, up to 92 ps above the
+  netlist's timing against a tolerance of 10 ps or 1%, since the timer that
+  writes them adds a term for inputs that switch together (handoff-2).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this note. Its layout, GDS and
-figures are those of signoff-4 (7969021); later commits change documents and
-records only. The verdict of the whole sign-off was SIGNOFF PASS.
-
-`signoff run signoff/lemgo_daq.toml --release` was started on the clean
-checkout of bfee0e2. It failed crossings, since a scan lockup latch took its
-input from the first stage of the synchronizer
-`u_lane_ctrl.g_run[2].u_sync`, which 7969021 fixed in the scan stitch
-(crossings passed 16 of 16 on signoff-4). That release run was stopped
-before it reached a verdict, and no release run of 7969021 has been made, so
-the release bars are not yet shown met. The design is released on
-signoff-4 with the open items above.
+Release 1.0 is commit b38cd40. Its release run,
+`signoff run signoff/lemgo_daq.toml --release`, gave SIGNOFF PASS with 30
+groups passed and frozen, rebuilt, levels and faults with nothing to judge
+(release-1, 43.6 minutes). As a release of over 10,000 cells, its DRC left
+out the kit's extra rules, which the whole sign-off of the same build ran
+with no marker (signoff-5). The own checks, the netlist simulations and the
+hand-off views of that build are recorded in `runs/signoff-5.rst`,
+`runs/own-checks.rst`, `runs/netlist-sims.rst` and `runs/handoff-2.rst`.
+The chip is signed off by the sign-off command. The open items above are
+the project's own targets and checks that it does not judge, and each stays
+listed. Commits after b38cd40 change run records, documents and pending rows
+only.
 
 ## Building and testing
 
@@ -127,7 +124,10 @@ a count of passed and failed checks. It takes about 15 minutes on the
 checks: the scan shift, TAP and four-state simulations of the final netlist,
 the layout checks of `scripts/checks.mk` on the run's results, and each of
 them on an input made wrong on purpose, the kit-model and SDF runs among
-them. It takes about two and a half hours, most of it in DRC.
+them. It took 109 minutes in signoff-5, most of it in DRC. The release run
+is `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
+after `make gds`. It took 44 minutes in release-1, since a release of this
+size leaves out the kit's extra DRC rules.
 
 ## Layout of the repository
 
