@@ -144,7 +144,7 @@ the interface description states.
 Open items
 ----------
 
-As of signoff-4, the whole sign-off run of the release, these items stand
+As of signoff-5, the whole sign-off run of release 1.0, these items stand
 open in the Status section of the Lemgo-DAQ overview and in the testbench's
 list of pending rows, which give each one's figure.
 
@@ -164,5 +164,7 @@ eye centring rounding         the chosen tap can sit up to a whole step from the
                               which the data sheet's eye-centring margin counts
 testbench limits              four surviving mutants and three in control logic, one seed for the
                               reset sweep, the slow-corner late lane only in the regression
-netlist simulation limits     the four-state run has no delays, and 66 SDF entries are not applied
+netlist simulation limits     the four-state run has no delays, and the SDF's wires to bond pads
+                              and antenna diodes are not applied
+hand-off timing models        hold arcs of lane_d and tms up to 92 ps above the netlist's timing
 ============================  ======================================================================

@@ -667,28 +667,28 @@ must stay under the same limit.
 Layout as built
 ---------------
 
-The figures below are those of closure-1, the layout of the flow at commit
-f7e9242, timed by sign-off's slack group and the project's own checks. The
-whole sign-off run of the release repeats them on a clean build.
+The figures below are those of signoff-5, the whole sign-off run of release
+1.0 (commit b38cd40) on a clean build, from sign-off's reports, the project's
+own checks and timing sessions on the run's layout and parasitics.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================
-figure                                 closure-1
+figure                                 signoff-5
 =====================================  ==================================
 die                                    4,140 x 2,284 µm, the outline at freeze
 core                                   3,519.84 x 1,659.42 µm
 utilization at the floorplan           52.00%
-utilization of the routed layout       53.42%, 1,008,467 µm² of cells
-cells of the routed layout             54,281 without fill
+utilization of the routed layout       53.41%, 1,007,948 µm² of cells
+cells of the routed layout             54,211 without fill
 =====================================  ==================================
 
 Clock tree
 ~~~~~~~~~~
 
 Trunks run on TopMetal1 and TopMetal2 at twice the minimum width and spacing
-wherever the router found room, 36,214 of their 40,932 µm of wire, and the
+wherever the router found room, 33,795 of their 37,951 µm of wire, and the
 leaf nets on Metal2 to Metal5.
 Latency is the clock arrival at the registers' clock pins from the clock's
 pad.
@@ -696,11 +696,12 @@ pad.
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-lane capture registers                 2.30 to 2.46 ns     0.91 to 0.96 ns
-SRAM clock pins                        2.21 to 2.29 ns     0.90 to 0.93 ns
-output registers                       2.24 to 2.39 ns     0.92 to 0.96 ns
-output port skew, registers and mux    149 ps              41 ps
-worst clock pin slew                   221 ps              106 ps
+lane capture registers, rising edge    2.31 to 2.46 ns     0.90 to 0.95 ns
+lane capture registers, falling edge   2.85 to 2.87 ns     1.16 to 1.17 ns
+SRAM clock pins                        2.22 to 2.28 ns     0.90 to 0.93 ns
+output registers                       2.25 to 2.41 ns     0.92 to 0.99 ns
+output port skew, registers            158 ps              74 ps
+worst clock pin slew                   219 ps              102 ps
 =====================================  ==================  ==================
 
 Power grid
@@ -719,8 +720,8 @@ Delay line
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-longest step, capture register         0.741 ns
-shortest span, 55 steps                                    13.388 ns
-span with the lead-in                                      16.699 ns
-hold at tap 0, worst lane                                  0.26 ns
+longest step, capture register         0.748 ns
+shortest span, 55 steps                                    13.385 ns
+span with the lead-in                                      16.638 ns
+hold at tap 0, worst lane                                  0.275 ns
 =====================================  ==================  ==================
