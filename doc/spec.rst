@@ -353,21 +353,47 @@ gives the snapshot shifted by one bit. A tap whose snapshot differs from the
 previous passing tap's therefore starts a new run, as a failing tap does.
 
 The lane then picks the centre of a run of passing taps. A run is bounded by a
-failing tap, by a snapshot change or by an end of the tap range. The lane takes
-the first run of at least four taps that is bounded on both sides by a
-failing tap or a snapshot change, which is the first complete eye, and keeps
-the total delay and its drift small. If no run is complete, it takes the
-widest run, where a run that touches tap 0 or the last tap counts as bounded
-there, and the earlier of two equal runs. The centre is the run's first tap
-plus half its length, rounded down. A lane with no passing tap reports a
-training error and uses tap 0.
+failing tap, by a snapshot change or by an end of the tap range. The lane
+takes the first usable run in tap order. A run is usable when it is bounded on
+both sides by a failing tap or a snapshot change and holds at least four taps,
+which is a complete eye, or when it starts at tap 0, is bounded on its far
+side and holds at least ``CUT_TAPS`` taps, which is an eye cut by tap 0.
+``CUT_TAPS`` is 8. If no run is usable, the lane takes the widest run, where a
+run that touches tap 0 or the last tap counts as bounded there, and the
+earlier of two equal runs. The chosen tap is the run's first tap plus half of
+its length less one, rounded down, so that of the two middle taps of an even
+run the earlier one is taken. A lane with no passing tap reports a training
+error and uses tap 0.
 
-A centred complete eye of 5.5 ns leaves about 2.6 ns of margin to each edge
-at the fast corner and 2.4 ns at the slow corner. A run that touches the end
-of the range gives at least half its length in margin on its inner side only.
+The earliest usable eye keeps the lag of the chosen tap small, and with it
+the drift with temperature (section Retraining) and the narrowing of the
+pulses along the line (design review S9). A sampling point one bit later
+than another costs only a different slip. An eye cut by tap 0 extends beyond
+tap 0 by an unknown amount, so its chosen tap keeps at least three steps to
+its inner edge and more to the other. The earlier middle tap of an even run
+leaves the half step to the later edge, toward which the sampling point moves
+when the part heats up after training.
+
 The testbench checks that each chosen tap leaves at least 0.5 ns to both
 edges of the lane's own band of transitions at the delays of the corner it
 models, with lane offsets spread over the whole input window.
+
+Choice of the selection rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Four ways to keep the lag and the narrowing small were weighed. The
+selection rule above changes only the scan's logic, leaves the line and its
+layout as signed off, and brings the latest chosen tap at the slow corner
+from the end of the range to about a third of it. A shorter lead-in would
+move every tap earlier, but the lead-in is already as short as hold at tap 0
+allows with 0.2 ns for the lane clock tree's latency to vary between layouts,
+and a shorter tree would change the clock plan. A chain that alternates the
+polarity of its cells would cancel most of the narrowing, but the kit has no
+inverting delay cell, and an inverter in each tap adds about 0.1 ns to a step
+that already uses 0.75 of its 0.8 ns at the slow corner. A second sampler on
+neighbouring taps could follow the eye during traffic, but it doubles each
+lane's multiplexer tree and its placement pattern. The retraining rule of
+the section Retraining covers the drift that the selection rule leaves.
 
 Slip and alignment
 ~~~~~~~~~~~~~~~~~~
@@ -390,11 +416,27 @@ Retraining
 
 CTRL.TRAIN flushes the datapath, trains every lane and releases the lanes,
 which start capturing when the converters move from the pattern to data.
-It is the retraining command. A lane centred in its first eye at about 11 ns
-of total delay drifts by 1.7 to 2.2 ns between the cold and hot delays of one
-corner, which stays inside the margin of a centred complete eye. The drift
-budget is therefore 2.2 ns, and retraining is needed after a lane error or a
-supply change, not for temperature alone.
+It is the retraining command. The host retrains after a lane error, after a
+change of the supply, and whenever the junction temperature has moved by
+more than the retraining step from its value at the last training.
+
+The lag of the chosen tap is the delay from the data pin through the pad,
+the lead-in, the chain and the multiplexer tree, less the lane clock's delay
+through its pad and tree. Every part of both paths grows with temperature,
+so the sampling point moves against the eye by the change of the lag. Heating
+moves it toward the eye's later edge and cooling toward its earlier edge. The
+margins below count, at each corner, the transition band of the input window,
+the step, the rounding of the centre rule, the narrowing at the latest tap
+that the selection rule can choose, and the drift between the training
+temperature and any other junction temperature from -40 to 125 °C.
+
+(Margin table and retraining step: derivation from the kit's Liberty, the
+kit's device models and the routed delays of signoff-5 in progress.)
+
+The part has no temperature sensor. The host takes the junction temperature
+from a board sensor beside the part, adds the part's power times the thermal
+resistance from junction to that sensor, and retrains at the first reading
+that differs from the reading at the last training by more than the step.
 
 Channel modes and byte map
 --------------------------
