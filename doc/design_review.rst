@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Rows R1 to
 R12 come from the first review of the plan, rows S1 to S6 from a second, and
-S7 and S8 from the first measurements on the routed layout, and S9 to S12
-from a review of the changed delay line.
+S7 and S8 from the first measurements on the routed layout, S9 to S12
+from a review of the changed delay line, and rows from S13 on from a review
+of the changed eye scan's selection rule and the retraining rule.
 Coverage names a testbench run (``+test=``) or a flow or sign-off step.
 
 ========  ========  ==================================================  ==================================================  ===========================
@@ -125,4 +126,41 @@ S12       low       In the table of tap elements two dlygate4sd1_1      The tabl
                     five in series gives 0.507 and 0.194 ns), so the
                     table does not state the wire inside a tap
                     element.
+S13       high      The Retraining section gives no retraining step     The Retraining section states a retraining step of  ``+test=drift`` at the slow
+                    and no margin table, so ``+test=drift`` has no      40 K, which leaves 8 K for the error of the host's  corner with the 7 ns band
+                    figure to hold the plan to. The kit's device        junction estimate, and a margin table per corner    at -2.0 ns and cell delays
+                    models give the delay cell 24% (slow, 1.08 V), 30%  from these figures, checked against the routed      at 95% and 105% (40 K)
+                    (typical) and 34% (fast, 1.32 V) more delay at 125  delays of signoff-5. The step is set by the slow
+                    than at -40 °C, not the 15 to 20% used before.      corner (48 K), then typical (52 K), while the fast
+                    With the kit's Liberty, its input pad and the lane  corner allows 154 K.
+                    clock latency of signoff-5, the new rule chooses
+                    up to tap 24 at the slow corner (18.5 ns of lag),
+                    tap 32 typical (17.2 ns) and tap 20 fast (8.5 ns),
+                    with at least 1.54, 1.55 and 1.77 ns to the band
+                    at training. The worst lane (7 ns band from -2.0
+                    ns, tap 20 of an 8-tap eye, trained at 10 °C)
+                    falls below 0.5 ns after 48 K of cooling, and one
+                    trained at 40 °C (tap 19) loses its eye after
+                    78 K of cooling.
+S14       medium    The Choice of the selection rule says that the      The section states the latest taps and lags of      review of the plan
+                    rule brings the latest chosen tap at the slow       both rules per corner and says that at the slow
+                    corner from the end of the range to about a third   corner the retraining step, not the selection
+                    of it. Worked through the same delays as S13, the   rule, covers the drift of S10.
+                    first complete eye of the old rule reached at most
+                    tap 30 at the slow corner (20.2 ns of lag), and
+                    the new rule reaches tap 24 (18.5 ns) when trained
+                    at -40 °C and tap 19 at 125 °C. The step that
+                    keeps 0.5 ns only moves from 41 to 48 K there. The
+                    large gain lies at the typical and fast corners
+                    (tap 44 to 32 and 48 to 20, step 45 to 52 K and 50
+                    to 154 K).
+S15       medium    The Retraining margins count the narrowing of the   The margin table adds the pad's fall minus rise at  ``+test=eye`` and
+                    line at the chosen tap but not that of the input    the converters' edge rate to the narrowing of       ``+test=drift`` at the slow
+                    pad. The kit's Liberty of sg13g2_IOPadIn gives a    every tap, and the simulator's cell model of S9     corner with separate rise
+                    fall delay 0.54 to 0.94 ns above the rise delay at  also delays the two edges of lane_d by the pad's    and fall delays
+                    the slow corner (input slew 0.1 to 1.0 ns), 0.35    own figures.
+                    to 0.79 ns typical and 0.24 to 0.69 ns fast, which
+                    S9's 0.48 ns at tap 0 leaves out. At tap 20 at the
+                    slow corner pad and line together narrow a 5.5 ns
+                    eye by 1.6 to 2.0 ns.
 ========  ========  ==================================================  ==================================================  ===========================
