@@ -33,6 +33,8 @@ module lane_rx #(
   localparam logic [15:0] TRAIN_WORD1 = 16'hD3A9;
   localparam logic [15:0] TRAIN_WORD2 = 16'h6473;
   localparam logic [5:0] LAST_TAP = 6'(LANE_TAPS - 1);
+  localparam logic [5:0] COMPLETE_TAPS = 6'd4;
+  localparam logic [5:0] CUT_TAPS = 6'd8;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -71,8 +73,9 @@ module lane_rx #(
   logic [5:0]  run_start_q;
   logic [5:0]  run_length_q;
   logic        candidate_valid;
-  logic        candidate_complete;
-  logic        complete_found_q;
+  logic        candidate_usable;
+  logic [5:0]  centre_offset;
+  logic        usable_found_q;
   logic [5:0]  best_start_q;
   logic [5:0]  best_length_q;
   logic        no_pass_q;
@@ -287,12 +290,14 @@ module lane_rx #(
   end
 
   // runs of passing taps
-  // A run closed by a failing tap or a snapshot change is complete when one of
-  // them also opened it and it holds four taps. A run still open after the
-  // last tap is offered in the second cycle of PICK and is never complete.
+  // A run closed by a failing tap or a snapshot change is usable when one of
+  // them also opened it and it holds four taps, or when it opened at tap 0 and
+  // holds eight. A run still open after the last tap is offered in the second
+  // cycle of PICK and is never usable.
   assign candidate_valid = (result_valid_q && in_run_q && (!result_pass_q || result_changed_q))
                            || (state_q == PICK && cycle_q == 7'd1 && in_run_q);
-  assign candidate_complete = result_valid_q && run_bounded_q && (run_length_q >= 6'd4);
+  assign candidate_usable = result_valid_q
+                            && (run_bounded_q ? (run_length_q >= COMPLETE_TAPS) : (run_length_q >= CUT_TAPS));
 
   always_ff @(posedge train_clock or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -319,16 +324,16 @@ module lane_rx #(
 
   always_ff @(posedge train_clock or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      complete_found_q <= 1'b0;
+      usable_found_q <= 1'b0;
       best_start_q <= 6'd0;
       best_length_q <= 6'd0;
     end else if (train_start) begin
-      complete_found_q <= 1'b0;
+      usable_found_q <= 1'b0;
       best_start_q <= 6'd0;
       best_length_q <= 6'd0;
-    end else if (candidate_valid && !complete_found_q) begin
-      if (candidate_complete) begin
-        complete_found_q <= 1'b1;
+    end else if (candidate_valid && !usable_found_q) begin
+      if (candidate_usable) begin
+        usable_found_q <= 1'b1;
         best_start_q <= run_start_q;
         best_length_q <= run_length_q;
       end else if (run_length_q > best_length_q) begin
@@ -339,6 +344,9 @@ module lane_rx #(
   end
 
   // tap select, scanned and then the centre of the chosen run
+  // Of the two middle taps of an even run the earlier one is taken.
+  assign centre_offset = (best_length_q == 6'd0) ? 6'd0 : ((best_length_q - 6'd1) >> 1);
+
   always_ff @(posedge train_clock or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       tap_q <= 6'd0;
@@ -349,7 +357,7 @@ module lane_rx #(
     end else if (state_q == SCAN && tap_end && !scan_end) begin
       tap_q <= tap_q + 6'd1;
     end else if (state_q == PICK && cycle_q == 7'd2) begin
-      tap_q <= best_start_q + {1'b0, best_length_q[5:1]};
+      tap_q <= best_start_q + centre_offset;
       no_pass_q <= (best_length_q == 6'd0);
     end
   end
