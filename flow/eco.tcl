@@ -10,8 +10,49 @@ slack_line "eco: routed:"
 repair_on_routes 2 $setup_margin 0.03
 
 # slew and load on extracted wires, outside the rounds (tools/pnr_steps.tcl)
+set port_setup_margin 0.1
 set design_margins {-cap_margin 15 -slew_margin 10}
 remove_fillers
+
+# weak buffers in the output registers' own clock branches
+# The output port keeps tens of ps of setup at the slow corner, and a buffer
+# of the smallest drives in a register's branch can take them. Buffers that
+# also clock the out_clk multiplexer move both ends alike and stay.
+proc clock_branch {pin} {
+  set cells {}
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return $cells
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [get_property $cell ref_name]]} {
+      return $cells
+    }
+    lappend cells [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set shared [concat {*}[lmap pin [get_pins {u_out_port.u_out_clock.u_cell/A0 u_out_port.u_out_clock.u_cell/A1}] {
+  clock_branch $pin
+}]]
+set upsized {}
+foreach port [get_ports {out_d[*] out_valid}] {
+  set path [find_timing_paths -to $port -path_delay max -scenes func_slow]
+  if {[llength $path] != 1 || [get_property $path slack] > $port_setup_margin} {
+    continue
+  }
+  set register [get_cells -of_objects [get_property $path startpoint]]
+  foreach name [clock_branch [get_pins -of_objects $register -filter "is_clock"]] {
+    regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property [get_cells $name] ref_name] -> kind drive
+    if {$drive < 4 && $name ni $shared && $name ni $upsized} {
+      replace_cell [get_cells $name] sg13g2_${kind}_4
+      lappend upsized $name
+    }
+  }
+}
+puts "eco: [llength $upsized] clock buffers of output registers sized up: $upsized"
+
 repair_design {*}$design_margins
 detailed_placement
 
