@@ -65,7 +65,7 @@ HANDOFF_SLOW = $(HANDOFF_TOP)_$(call HANDOFF_CORNER_NAME,slow).lib
 handoff-check-bad:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/logs
 	@for view in $(HANDOFF_DIR)/*.gds $(HANDOFF_DIR)/*.v $(HANDOFF_DIR)/*.sdc $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/spef; do \
-	  ln -s $(abspath $$view) $(HANDOFF_BAD)/; \
+	  ln -s $$(realpath $$view) $(HANDOFF_BAD)/; \
 	done
 	@awk '/^  PIN tdo$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 10; $$4 += 10; pin = 0; print "        " $$0; next} {print}' \
 	  $(HANDOFF_DIR)/$(HANDOFF_TOP).lef > $(HANDOFF_BAD)/$(HANDOFF_TOP).lef
