@@ -9,10 +9,11 @@ the cell gives, and times every hold cell on the sign-off layout. It changes
 nothing in the flow.
 
 The counts come from ``make -f scripts/growth.mk growth`` with
-``FLOW_DIR=/var/cache/lemgo-daq/clean/flow`` and
-``SIGNOFF_OUT=/var/cache/lemgo-daq/signoff-2``, which reads the stage DEFs
-of the run and writes ``build/growth/table.txt``. Area is that of the cells'
-outlines without fill and decap cells, as in the utilization check.
+``FLOW_DIR=build/flow`` and ``SIGNOFF_OUT=build/signoff/full``, the flow and
+sign-off folders of the clean clone that signoff-2 ran in. It reads the
+stage DEFs of the run and writes ``build/growth/table.txt``. Area is that of
+the cells' outlines without fill and decap cells, as in the utilization
+check.
 
 Growth by stage
 ---------------

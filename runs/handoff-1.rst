@@ -2,12 +2,13 @@ handoff-1
 =========
 
 The hand-off views were built for the first time, from the flow database and
-GDS of the clean build that signoff-2 judged, and from signoff-2's parasitics.
-``make handoff`` took 17 s and ``make handoff-check`` 72 s, with
-``FLOW_DIR=/var/cache/lemgo-daq/clean/flow`` and
-``SIGNOFF_OUT=/var/cache/lemgo-daq/signoff-2``. Both targets ran from a
-makefile that includes ``tools/handoff.mk`` with the project Makefile's shell
-settings, because the include line is not yet in the Makefile.
+GDS of the clean build that signoff-2 judged, and from signoff-2's
+parasitics. ``make handoff`` took 17 s and ``make handoff-check`` 72 s, with
+``FLOW_DIR=build/flow`` and ``SIGNOFF_OUT=build/signoff/full``, the flow and
+sign-off folders of the clean clone that signoff-2 ran in. Both targets ran
+from a makefile that includes ``tools/handoff.mk`` with the project
+Makefile's shell settings, because the include line is not yet in the
+Makefile.
 
 Views
 -----

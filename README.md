@@ -36,7 +36,7 @@ every open item stands in `tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns, at a scan lockup latch that borrows | signoff-5 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns at a scan lockup latch that borrows; register to register 0.902 ns in func and 17.115 ns in shift, memory to register 0.432 ns in func | signoff-5 |
 | hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.084 ns | signoff-5 |
 | output port | lag of 1.0 to 6.0 ns into 10 pF | 3.75 to 5.62 ns slow, 1.32 to 2.44 ns fast; setup slack 0.080 ns | signoff-5, data sheet |
 | utilization | 52% | 52.00% at the floorplan, 53.41% routed (own check fails at 1 point) | signoff-5 |
@@ -58,6 +58,17 @@ every open item stands in `tb/pending` with its figure.
 | clock trunk current | under 50% of DC current density | worst 24.9% of that limit | own check on signoff-5 |
 | TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-5 |
 | netlist simulations | scan shift, TAP, four-state on the final netlist | scan shift of 4 chains, TAP (37 checks), four-state with traffic and with TCK running, kit models with the slow and fast SDF pass | signoff-5 |
+
+The clock row's figures are slacks at the slow corner. The lockup latch
+borrows time in both modes, so its path ends at 0.000 ns. The register to
+register figures are the worst endpoint slacks of the setup checks in
+signoff-5's timing facts for each mode, with the paths from and to the
+lockup latches and from the memories left out. `report_checks` from and to
+the edge-triggered registers, memories left out, on signoff-5's database and
+slow parasitics with `set_propagated_clock` gave the same paths in OpenROAD,
+`u_dp_ctrl.active_mode_q[1]` to `u_chan_asm.group_byte_q[1][7]` in func and
+the half-cycle path into `fall_hold_q` of lane 11 in shift, where the scan
+clock's period is 40 ns.
 
 Open items, each with its row in `tb/pending`:
 
@@ -119,13 +130,31 @@ mutants and the coverage, the flow through placement, the equivalence proof,
 a count of passed and failed checks. It takes about 15 minutes on the
 15-core machine.
 
-`make signoff` rebuilds what changed up to the GDS, runs
-`signoff run signoff/lemgo_daq.toml --record` and then the project's own
-checks: the scan shift, TAP and four-state simulations of the final netlist,
-the layout checks of `scripts/checks.mk` on the run's results, and each of
-them on an input made wrong on purpose, the kit-model and SDF runs among
-them. It took 109 minutes in signoff-5, most of it in DRC. The release run
-is `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
+`make signoff` rebuilds what changed up to the GDS and runs
+`signoff run -j 8 signoff/lemgo_daq.toml --record --out build/signoff/full`.
+Whatever the verdict, it then runs the project's own checks on the final
+database and that run's results, one make target after another: the scan
+shift, TAP and four-state simulations of the final netlist with the
+kit-model and SDF runs, the layout checks of `scripts/checks.mk`
+(`make own-checks`), and each of them on an input made wrong on purpose.
+Each target prints its PASS and FAIL lines and then
+`own check TARGET: passed` or `own check TARGET: FAILED`.
+
+`make signoff` exits with an error, make's exit 2, when the sign-off command
+fails or when any own check fails, so it fails even when the verdict is
+SIGNOFF PASS. In release 1.0 two own checks fail, the clock trunk width and
+the routed utilization, both listed in `tb/pending`. Their lines,
+`FAIL utilization` and `FAIL trunk_width`, are printed in the output of
+`make own-checks`, a few lines above `own check utilization: FAILED` and
+`own check clock-trunks: FAILED`. The summary
+`own checks: 4 passed, 2 failed, 0 items not judged` and
+`own check own-checks: FAILED` follow, and the lines stand also in
+`build/own/utilization.log` and `build/own/clock_trunks.log`. The sign-off
+verdict is printed before all of them. `make signoff` took 109 minutes in
+signoff-5, most of it in DRC.
+
+The release run is
+`signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
 after `make gds`. It took 44 minutes in release-1, since a release of this
 size leaves out the kit's extra DRC rules.
 
