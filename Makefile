@@ -259,6 +259,7 @@ include tools/netlist_sims.mk
 include tools/handoff.mk
 include scripts/growth.mk
 include scripts/datasheet.mk
+include scripts/eye.mk
 include tools/regress.mk
 
 slack: $(FINAL_DEF) $(NETLIST)
