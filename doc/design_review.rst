@@ -83,23 +83,23 @@ S8        medium    Hold repair puts five or six delay cells and        Synthesi
                     cells does not cover hold against the lane clock    the flow reads the port loads that sign-off reads.
                     tree's latency.                                     ``LEAD_CELLS`` is 11, sized in the Lead-in section
                                                                         from the lane clock's latency at the fast corner.
-S9        high      Every delay line cell falls slower than it rises,   None yet. The plan bounds the step of each edge     ``+test=eye`` and
-                    so a pulse narrows along the line. With 13 lead-in  but not their difference. The margins of the Eye    ``+test=drift`` at the slow
-                    cells and 4 fF per tap the kit's Liberty gives      scan and Retraining sections must take the          corner with separate rise
-                    0.48 ns of fall minus rise at tap 0 and 2.07 ns at  asymmetry at the chosen tap, and the simulator's    and fall cell delays
-                    tap 55 at the slow corner (1.05 ns typical, 0.40    cell model must delay the two edges by their own
-                    ns fast), and signoff-2 shows 2.68 to 2.72 ns at    figures.
-                    tap 53. A 5.5 ns eye shrinks to about 3.4 ns at
-                    the last tap, which leaves 1.7 ns to each edge
+S9        high      Every delay line cell falls slower than it rises,   The margins of the Retraining section count the     ``+test=eye`` at the slow
+                    so a pulse narrows along the line. With 13 lead-in  narrowing at the latest tap that the selection      and the fast corner and
+                    cells and 4 fF per tap the kit's Liberty gives      rule can choose, the input pad's included (S15),    ``+test=drift`` at the slow
+                    0.48 ns of fall minus rise at tap 0 and 2.07 ns at  and the selection rule takes the earliest usable    corner with separate rise
+                    tap 55 at the slow corner (1.05 ns typical, 0.40    eye, which keeps that tap at 21 at the slow corner  and fall cell delays
+                    ns fast), and signoff-2 shows 2.68 to 2.72 ns at    (eye-1). The simulator's cell model delays the
+                    tap 53. A 5.5 ns eye shrinks to about 3.4 ns at     rising and the falling edge by their own Liberty
+                    the last tap, which leaves 1.7 ns to each edge      figures.
                     against the 2.4 ns margin and the 2.2 ns drift
                     budget.
-S10       high      At the slow corner tap 0 sits about 11.2 ns behind  None yet. The drift budget must be derived from     ``+test=drift`` at the slow
-                    the pin (pad 0.80, lead-in 13 x 0.623, tap 0.70,    the latest possible centre of the first complete    corner with the 7 ns band
-                    tree 1.3 to 1.9 ns on signoff-2), about 8.9 ns      eye, pad, tree and clock latency included, and      of the input window and 0.8
-                    beyond the lane clock latency. The first complete   either retraining on temperature or a shorter       ns cells
-                    5.5 ns eye is then centred 12.4 to 24 ns beyond     fixed delay made a rule. The miss stays open until
-                    the clock, not at about 11 ns, so the 15 to 20%     then.
-                    cold-to-hot change of the Retraining section moves
+S10       high      At the slow corner tap 0 sits about 11.2 ns behind  The selection rule takes the earliest usable eye,   ``+test=drift`` at the slow
+                    the pin (pad 0.80, lead-in 13 x 0.623, tap 0.70,    an eye cut by tap 0 included, and the Retraining    corner with the 7 ns band,
+                    tree 1.3 to 1.9 ns on signoff-2), about 8.9 ns      section derives a retraining step of 10 K from the  retraining at the step
+                    beyond the lane clock latency. The first complete   margins at each corner and the delay change with
+                    5.5 ns eye is then centred 12.4 to 24 ns beyond     temperature of the kit's device models (eye-1).
+                    the clock, not at about 11 ns, so the 15 to 20%     The host retrains when its estimate of the
+                    cold-to-hot change of the Retraining section moves  junction temperature has moved by the step.
                     it by 1.9 to 4.8 ns against 2.4 ns of margin. The
                     three added cells alone add 0.3 to 0.4 ns of
                     drift. The drift run of signoff-2 used bands of
@@ -126,22 +126,22 @@ S12       low       In the table of tap elements two dlygate4sd1_1      The tabl
                     five in series gives 0.507 and 0.194 ns), so the
                     table does not state the wire inside a tap
                     element.
-S13       high      The Retraining section gives no retraining step     The Retraining section states a retraining step of  ``+test=drift`` at the slow
-                    and no margin table, so ``+test=drift`` has no      40 K, which leaves 8 K for the error of the host's  corner with the 7 ns band
-                    figure to hold the plan to. The kit's device        junction estimate, and a margin table per corner    at -2.0 ns and cell delays
-                    models give the delay cell 24% (slow, 1.08 V), 30%  from these figures, checked against the routed      at 95% and 105% (40 K)
-                    (typical) and 34% (fast, 1.32 V) more delay at 125  delays of signoff-5. The step is set by the slow
-                    than at -40 °C, not the 15 to 20% used before.      corner (48 K), then typical (52 K), while the fast
-                    With the kit's Liberty, its input pad and the lane  corner allows 154 K.
-                    clock latency of signoff-5, the new rule chooses
+S13       high      The Retraining section gives no retraining step     The Retraining section gives a margin table per     ``+test=drift`` at the slow
+                    and no margin table, so ``+test=drift`` has no      corner and a retraining step of 10 K, from the      corner with the 7 ns band,
+                    figure to hold the plan to. The kit's device        routed delays of signoff-5, the kit's Liberty and   retraining at the step
+                    models give the delay cell 24% (slow, 1.08 V), 30%  the device models (eye-1). The routed delays give
+                    (typical) and 34% (fast, 1.32 V) more delay at 125  less than this row's 48 K, since they add the
+                    than at -40 °C, not the 15 to 20% used before.      input pad's and the lane clock pad's edge
+                    With the kit's Liberty, its input pad and the lane  asymmetry and a slow lane trained at -40 °C keeps
+                    clock latency of signoff-5, the new rule chooses    only 0.80 ns.
                     up to tap 24 at the slow corner (18.5 ns of lag),
                     tap 32 typical (17.2 ns) and tap 20 fast (8.5 ns),
                     with at least 1.54, 1.55 and 1.77 ns to the band
                     at training. The worst lane (7 ns band from -2.0
                     ns, tap 20 of an 8-tap eye, trained at 10 °C)
                     falls below 0.5 ns after 48 K of cooling, and one
-                    trained at 40 °C (tap 19) loses its eye after
-                    78 K of cooling.
+                    trained at 40 °C (tap 19) loses its eye after 78 K
+                    of cooling.
 S14       medium    The Choice of the selection rule says that the      The section states the latest taps and lags of      review of the plan
                     rule brings the latest chosen tap at the slow       both rules per corner and says that at the slow
                     corner from the end of the range to about a third   corner the retraining step, not the selection

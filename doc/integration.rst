@@ -78,11 +78,19 @@ writes CTRL.TRAIN and waits for STATUS.TRAINED, as the Training pattern and
 Retraining sections of the specification describe. The eye scan alone takes
 56 taps of 128 lane clock cycles, 179 µs at 40 MHz, and the slip search and
 alignment add a few strobes. STATUS.TRAIN_ERROR flags a failed training,
-and LANE_ERROR names the lanes that caused it. Retraining is needed after a
-lane error or a change of supply (Retraining section of the specification).
-Design review finding S10 shows that an eye centred late can drift past its
-margin between cold and hot, so a host should also retrain after a large
-change of temperature until that finding is closed.
+and LANE_ERROR names the lanes that caused it.
+
+The host retrains after a lane error, after a change of supply, and
+whenever the junction temperature has moved by more than 10 K from its value
+at the last training (the data sheet's lane inputs and the Retraining
+section of the specification). The part has no temperature sensor, so the
+board places one beside it, and the host estimates the junction temperature
+from that reading plus the part's power, about 118 mW at the peak workload,
+times the thermal resistance between junction and sensor. The host retrains
+once its estimate has moved by the 10 K less the error of the estimate.
+Each training stops capture for about 0.2 ms and needs the converters to
+send the training pattern again, so the board lets the host switch them to
+the pattern while it retrains.
 
 Board loads
 -----------

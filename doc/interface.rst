@@ -117,7 +117,10 @@ address   name        access  fields
 ========  ==========  ======  =========================================================
 
 STATUS.TRAINED is 1 when the last training ended with no lane error. It is 0
-after rst_n and while training runs. Channels beyond the active channel count
+after rst_n and while training runs. It stays 1 however far the junction
+temperature moves, so the host retrains by the rule of the specification's
+Retraining section. LANE_TAP gives the tap that the Eye scan section's rule
+chose, the earlier of the two middle taps of an even run. Channels beyond the active channel count
 ignore their CHAN_RESET bits, and their LOST registers read zero.
 
 When requests meet

@@ -382,18 +382,21 @@ Choice of the selection rule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Four ways to keep the lag and the narrowing small were weighed. The
-selection rule above changes only the scan's logic, leaves the line and its
-layout as signed off, and brings the latest chosen tap at the slow corner
-from the end of the range to about a third of it. A shorter lead-in would
-move every tap earlier, but the lead-in is already as short as hold at tap 0
-allows with 0.2 ns for the lane clock tree's latency to vary between layouts,
-and a shorter tree would change the clock plan. A chain that alternates the
-polarity of its cells would cancel most of the narrowing, but the kit has no
-inverting delay cell, and an inverter in each tap adds about 0.1 ns to a step
-that already uses 0.75 of its 0.8 ns at the slow corner. A second sampler on
-neighbouring taps could follow the eye during traffic, but it doubles each
-lane's multiplexer tree and its placement pattern. The retraining rule of
-the section Retraining covers the drift that the selection rule leaves.
+selection rule above changes only the scan's logic and leaves the line and
+its layout as signed off. On the routed delays of signoff-5 it brings the
+latest tap that a lane can choose from 47 to 21 at the fast corner and from
+42 to 34 at the typical corner, but only from 23 to 21 at the slow corner,
+where the retraining step of the section Retraining covers the drift. A
+shorter lead-in would move every tap earlier, but the lead-in is already as
+short as hold at tap 0 allows with 0.2 ns for the lane clock tree's latency
+to vary between layouts, and a shorter tree would change the clock plan. A
+chain that alternates the polarity of its cells would cancel most of the
+line's narrowing, but the kit has no inverting delay cell, and an inverter in
+each tap adds about 0.1 ns to a step that already uses 0.75 of its 0.8 ns at
+the slow corner. A second sampler on neighbouring taps could follow the eye
+during traffic and would remove the retraining step, but it doubles each
+lane's multiplexer tree and its placement pattern, so it is left for a later
+revision.
 
 Slip and alignment
 ~~~~~~~~~~~~~~~~~~
@@ -430,13 +433,44 @@ the step, the rounding of the centre rule, the narrowing at the latest tap
 that the selection rule can choose, and the drift between the training
 temperature and any other junction temperature from -40 to 125 °C.
 
-(Margin table and retraining step: derivation from the kit's Liberty, the
-kit's device models and the routed delays of signoff-5 in progress.)
+The table gives the margins of the rule at each corner, from the routed
+delays of signoff-5 without derates, the kit's Liberty and the kit's device
+models (run eye-1). The lanes' transitions sweep every band inside the input
+window up to its full 7 ns, which leaves a 5.5 ns eye. Early and late are
+the least margins to the eye's earlier and later edge at training over all
+lanes and bands, at the corner's own temperature. The narrowing is the
+falling edge's lag behind the rising edge at the latest tap, the input pad's
+0.64 ns at the slow corner included (design review S15). Both capture
+registers sample the same tap, and the lane clock pad delays the falling
+clock edge 0.57 ns more than the rising one at the slow corner, which the
+margins also count. The step is the largest change of junction temperature
+after training that keeps 0.5 ns to both edges.
+
+===============  ==========  =========  ==========  ======================  ===========  ========
+corner           latest tap  lag there  narrowing   early and late margin   loss per 1%  step
+===============  ==========  =========  ==========  ======================  ===========  ========
+slow             21          20.7 ns    1.86 ns     1.43 ns, 1.09 ns        0.207 ns     10 K
+typical          34          18.0 ns    1.24 ns     1.53 ns, 1.57 ns        0.180 ns     35 K
+fast             21          8.6 ns     0.53 ns     2.11 ns, 2.60 ns        0.086 ns     155 K
+===============  ==========  =========  ==========  ======================  ===========  ========
+
+The delay cell is the only cell in these paths whose delay changes much with
+temperature. Its delay grows by 24% from -40 to 125 °C at the slow process
+and supply, 30% at the typical and 34% at the fast, while the multiplexer
+and the clock buffers change by less than 12%. The lag of a late tap is
+mostly delay cells, so a lane loses about 0.2 ns of margin for each 1% of
+delay change. A lane of the slow process trained at -40 °C keeps 0.80 ns at
+training, 0.54 ns after 10 K and 0.41 ns after 15 K. Without retraining, the
+full change from -40 to 125 °C leaves -2.69 ns, so the eye is lost.
+
+The retraining step is therefore 10 K at any corner. The bench's drift run
+holds the rule to account at the slow corner.
 
 The part has no temperature sensor. The host takes the junction temperature
 from a board sensor beside the part, adds the part's power times the thermal
 resistance from junction to that sensor, and retrains at the first reading
-that differs from the reading at the last training by more than the step.
+that differs from the reading at the last training by more than the step
+less the error of its estimate.
 
 Channel modes and byte map
 --------------------------

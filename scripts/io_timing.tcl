@@ -24,14 +24,6 @@ if {[info exists ::env(IO_TABLE)]} {
     return [tcl::mathfunc::$function {*}[lmap name $names {value $session $name}]]
   }
 
-  # eye of the specification's timing budgets
-  set channel [open $::env(CHECK_SPEC)]
-  set spec [read $channel]
-  close $channel
-  if {![regexp {an\s+eye\s+of\s+([0-9.]+)\s+ns} $spec -> eye]} {
-    error "the specification states no eye of lane_d"
-  }
-
   set rows {}
   foreach corner {slow fast} {
     set func func_$corner
@@ -57,7 +49,6 @@ if {[info exists ::env(IO_TABLE)]} {
       lane_window [format "%.2f to %.2f" [value $func lane_window_start] [value $func lane_window_end]] \
       lane_span [format %.2f [value $func lane_window_span]] \
       lane_step [format %.3f $step] \
-      lane_margin [format %.2f [expr {$eye / 2.0 - $step}]] \
       tdi [format "%.2f, %.2f" [value $func tdi_setup] [value $func tdi_hold]] \
       tms [format "%.2f, %.2f" [value $func tms_setup] [value $func tms_hold]] \
       tdo [format "%.2f to %.2f" [value $func tdo_min] [value $func tdo_max]] \
@@ -87,7 +78,6 @@ if {[info exists ::env(IO_TABLE)]} {
     lane_window "lane_d instants that taps 0 to $last_tap sample, from a lane_clk edge"
     lane_span   "reach of the delay line, every lane"
     lane_step   "longest tap step"
-    lane_margin "eye-centring margin in a ${eye} ns eye, worst case"
     tdi         "tdi setup, hold at TCK rising"
     tms         "tms setup, hold at TCK rising"
     tdo         "tdo valid after TCK falls"
