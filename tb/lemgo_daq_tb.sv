@@ -82,11 +82,15 @@ module lemgo_daq_tb;
   string corner = "";
   bit delay_cells = 0;
   bit tick_grid = 0;
-  int tick_ps = 0;
-  int base_step_ps = 0;
-  int unsigned scale_pct = 100;
-  longint unsigned drift_at_ns = 0;
   logic [15:0] clean_lanes = '0;
+  int unsigned scale_pct = 100;
+  int train_c = -40;
+  int end_c = 999;
+  int retrain_k = 10;
+  real delay_per_k_pct = 0.12;
+  real drift_ns_per_k = 100.0;
+  int temperature_c = 0;
+  int corner_c = 25;
   bit start_t0 = 0;
   string inject = "";
   bit anchor_search = 0;
@@ -313,6 +317,8 @@ module lemgo_daq_tb;
   int lane_band_high_ps[LANES];
   int measured_low_ps[LANES];
   int measured_high_ps[LANES];
+  int edge_low_ps[2][LANES];
+  int edge_high_ps[2][LANES];
   int common_offset_ps = 2000;
   bit jitter_on = 0;
 
@@ -408,7 +414,7 @@ module lemgo_daq_tb;
   endfunction
 
   // effective transition instant of one lane relative to its edge, in ps
-  function automatic int transition_offset_ps(int lane, realtime edge_ns);
+  function automatic int transition_offset_ps(int lane, realtime edge_ns, bit rising);
     int offset;
     longint edge_ps;
     longint instant;
@@ -418,19 +424,24 @@ module lemgo_daq_tb;
     offset = random_range(lane_band_low_ps[lane], lane_band_high_ps[lane]);
     if (!tick_grid)
       return offset;
-    // effective instants lie on the tick grid, inside the band where it holds one
+    // effective instants lie on the ticks on which the edge moves, inside the band where it holds one
     edge_ps = longint'(edge_ns * 1000.0);
     instant = edge_ps + offset;
-    tick = (instant + tick_ps / 2) / tick_ps;
-    if (tick * tick_ps < edge_ps + lane_band_low_ps[lane])
+    tick = edge_is_slow(!rising) ? instant * 1000 / (longint'(cell_delay_ps(!rising)) * 1000) : (instant + base_tick_ps() / 2) / base_tick_ps();
+    if (move_time(tick, !rising) < edge_ps + lane_band_low_ps[lane])
       tick++;
-    if (tick * tick_ps > edge_ps + lane_band_high_ps[lane])
+    if (move_time(tick, !rising) > edge_ps + lane_band_high_ps[lane])
       tick--;
-    if (tick * tick_ps < edge_ps - 2000)
+    if (move_time(tick, !rising) < edge_ps - 2000)
       tick++;
-    if (tick * tick_ps > edge_ps + 5000)
+    if (move_time(tick, !rising) > edge_ps + 5000)
       tick--;
-    return int'(tick * tick_ps - edge_ps);
+    return int'(move_time(tick, !rising) - edge_ps);
+  endfunction
+
+  // instant of an edge's m-th move, in ps
+  function automatic longint move_time(longint m, bit falling);
+    return longint'(base_tick_ps()) * (edge_is_slow(falling) ? slow_ticks(m, 1) : m);
   endfunction
 
   initial begin
@@ -456,14 +467,18 @@ module lemgo_daq_tb;
         value[lane] = lane_stuck[lane] ? 1'b0 : word[bit_index];
         pending[lane] = (value[lane] !== lane_d[lane]);
         if (pending[lane]) begin
-          offset = transition_offset_ps(lane, edge_ns);
+          offset = transition_offset_ps(lane, edge_ns, value[lane]);
           if (offset < measured_low_ps[lane])
             measured_low_ps[lane] = offset;
           if (offset > measured_high_ps[lane])
             measured_high_ps[lane] = offset;
+          if (offset < edge_low_ps[!value[lane]][lane])
+            edge_low_ps[!value[lane]][lane] = offset;
+          if (offset > edge_high_ps[!value[lane]][lane])
+            edge_high_ps[!value[lane]][lane] = offset;
           start_ns[lane] = edge_ns + offset / 1000.0;
           if (tick_grid)
-            start_ns[lane] += tick_ps / 2000.0;
+            start_ns[lane] += base_tick_ps() / 2000.0;
         end
       end
       forever begin
@@ -1472,105 +1487,291 @@ module lemgo_daq_tb;
 
   // eye scan
 
-  function automatic int margin_to_band(int lane, real delay_ns, output real left, output real right);
-    real x;
-    real low;
-    real high;
-    left = 1.0e9;
-    right = 1.0e9;
-    x = -delay_ns;
-    while (x < 0.0)
-      x += 12.5;
-    while (x >= 12.5)
-      x -= 12.5;
-    low = measured_low_ps[lane] / 1000.0;
-    high = measured_high_ps[lane] / 1000.0;
-    for (int j = -2; j <= 2; j++) begin
-      real band_low;
-      real band_high;
-      band_low = low + 12.5 * j;
-      band_high = high + 12.5 * j;
-      if (x >= band_low && x <= band_high) begin
-        left = 0.0;
-        right = 0.0;
-        return 0;
-      end
-      if (band_high < x && x - band_high < left)
-        left = x - band_high;
-      if (band_low > x && band_low - x < right)
-        right = band_low - x;
+  // Every cell delay changes linearly with the junction temperature, from
+  // the corner's Liberty temperature on.
+  function automatic void set_temperature(int celsius);
+    temperature_c = celsius;
+    sg13g2_dlygate4sd3_1_timing::scale_ppm = int'(10_000.0 * scale_pct * (1.0 + delay_per_k_pct / 100.0 * (celsius - corner_c)));
+  endfunction
+
+  // one cell's delay for a rising or a falling transition at the present
+  // scale, as the delay cell model runs its ticks
+  function automatic int cell_delay_ps(bit falling);
+    if (!delay_cells)
+      return 0;
+    return falling ? sg13g2_dlygate4sd3_1_timing::tick_ps(sg13g2_dlygate4sd3_1_timing::fall_ps)
+                   : sg13g2_dlygate4sd3_1_timing::tick_ps(sg13g2_dlygate4sd3_1_timing::rise_ps);
+  endfunction
+
+  function automatic int floor_div(int value, int divisor);
+    return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // The cells move on a common tick of the faster edge's delay, and the
+  // slower edge moves on tick k when k times the faster delay has passed one
+  // more multiple of the slower one (delay cell model).
+  function automatic bit edge_is_slow(bit falling);
+    return falling ? sg13g2_dlygate4sd3_1_timing::fall_ps > sg13g2_dlygate4sd3_1_timing::rise_ps
+                   : sg13g2_dlygate4sd3_1_timing::rise_ps > sg13g2_dlygate4sd3_1_timing::fall_ps;
+  endfunction
+
+  function automatic int base_tick_ps();
+    return cell_delay_ps(sg13g2_dlygate4sd3_1_timing::fall_ps < sg13g2_dlygate4sd3_1_timing::rise_ps);
+  endfunction
+
+  // ticks that the slower edge needs to pass a number of cells, rounded
+  // down or up, which also gives the tick of its m-th move
+  function automatic longint slow_ticks(longint cells, bit round_up);
+    longint fast;
+    longint slow;
+    fast = sg13g2_dlygate4sd3_1_timing::rise_ps < sg13g2_dlygate4sd3_1_timing::fall_ps ? sg13g2_dlygate4sd3_1_timing::rise_ps : sg13g2_dlygate4sd3_1_timing::fall_ps;
+    slow = sg13g2_dlygate4sd3_1_timing::rise_ps < sg13g2_dlygate4sd3_1_timing::fall_ps ? sg13g2_dlygate4sd3_1_timing::fall_ps : sg13g2_dlygate4sd3_1_timing::rise_ps;
+    return round_up ? (cells * slow + fast - 1) / fast : cells * slow / fast;
+  endfunction
+
+  // sampling instants of one edge at a tap, in ps from the lane clock edge
+  // A transition on the grid of its edge's ticks reaches tap t after
+  // n = LEAD_CELLS + 1 + t cell delays of the faster edge, or after n times
+  // the slower delay rounded down or up to whole ticks. Off the grid it
+  // reaches the first cell at the next tick on which its edge moves, up to
+  // one cell delay earlier.
+  function automatic void tap_sampling(int tap, bit falling, output int early, output int late);
+    int cells;
+    int tick_ps;
+    cells = LEAD_CELLS + 1 + tap;
+    tick_ps = base_tick_ps();
+    if (!edge_is_slow(falling)) begin
+      early = -cells * tick_ps;
+      late = tick_grid ? early : early + tick_ps;
+    end else begin
+      early = -int'(slow_ticks(cells, 1)) * tick_ps;
+      late = -int'(slow_ticks(tick_grid ? cells : cells - 1, 0)) * tick_ps;
     end
-    return 1;
+  endfunction
+
+  // Distances from a window of sampling instants to the lane's band of
+  // transitions of one edge before and after it, and to the nearest edge of
+  // the band. Returns 1 where the window meets the band.
+  function automatic bit band_distance(int lane, bit falling, int early, int late, output int gap_before, output int gap_after, output int edge_gap);
+    int shift;
+    int low;
+    int high;
+    bit meets;
+    shift = floor_div(early, 12500) * 12500;
+    low = early - shift;
+    high = late - shift;
+    gap_before = 1_000_000;
+    gap_after = 1_000_000;
+    edge_gap = 1_000_000;
+    meets = 0;
+    /*verilator unroll_disable*/
+    for (int j = -1; j <= 2; j++) begin
+      int band_low;
+      int band_high;
+      band_low = edge_low_ps[falling][lane] + 12500 * j;
+      band_high = edge_high_ps[falling][lane] + 12500 * j;
+      if (low <= band_high && high >= band_low)
+        meets = 1;
+      if (band_high < low && low - band_high < gap_before)
+        gap_before = low - band_high;
+      if (band_low > high && band_low - high < gap_after)
+        gap_after = band_low - high;
+      for (int k = 0; k < 4; k++) begin
+        int distance;
+        distance = (k[0] ? high : low) - (k[1] ? band_high : band_low);
+        if (distance < 0)
+          distance = -distance;
+        if (distance < edge_gap)
+          edge_gap = distance;
+      end
+    end
+    if (meets) begin
+      gap_before = 0;
+      gap_after = 0;
+    end
+    return meets;
+  endfunction
+
+  // 1 where a window of sampling instants lies inside the band of one edge
+  // with 0.1 ns or more to both of its ends, 0 where it lies outside with
+  // 0.1 ns or more to it, and 2 otherwise
+  function automatic int band_class(int lane, bit falling, int early, int late);
+    int gap_before;
+    int gap_after;
+    int edge_gap;
+    if (!band_distance(lane, falling, early, late, gap_before, gap_after, edge_gap))
+      return gap_before >= 100 && gap_after >= 100 ? 0 : 2;
+    /*verilator unroll_disable*/
+    for (int j = -2; j <= 2; j++) begin
+      int band_low;
+      int band_high;
+      band_low = edge_low_ps[falling][lane] + 12500 * (floor_div(early, 12500) + j);
+      band_high = edge_high_ps[falling][lane] + 12500 * (floor_div(early, 12500) + j);
+      if (early - band_low >= 100 && band_high - late >= 100)
+        return 1;
+    end
+    return 2;
+  endfunction
+
+  // margin of a tap to the lane's band, both edges each at its own delay
+  function automatic int tap_margin_ps(int lane, int tap);
+    int worst;
+    worst = 1_000_000;
+    for (int falling = 0; falling < 2; falling++) begin
+      int early;
+      int late;
+      int gap_before;
+      int gap_after;
+      int edge_gap;
+      tap_sampling(tap, falling[0], early, late);
+      if (inject == "eye") begin
+        early -= 6250;
+        late -= 6250;
+      end
+      void'(band_distance(lane, falling[0], early, late, gap_before, gap_after, edge_gap));
+      if (gap_before < worst)
+        worst = gap_before;
+      if (gap_after < worst)
+        worst = gap_after;
+    end
+    return worst;
+  endfunction
+
+  // the model's choice by the rule of the specification's section Eye scan
+  // A tap ends its run where its two edges sample different bits or other
+  // bits than the tap before. It fails where either edge's window of
+  // sampling instants lies inside that edge's band, passes where both lie
+  // outside, and is unsure otherwise: with jitter a tap near a band's edge
+  // can go either way, and the slower edge's arrival varies by one tick.
+  // Inside and outside mean by 0.1 ns or more.
+  // Unsure taps fail in the pessimistic choice and pass in the optimistic
+  // one. The choice is certain when no tap up to the one that closes the
+  // chosen run is unsure.
+  function automatic int model_tap(int lane, bit optimistic, bit old_centre, output int run_first, output int run_length, output bit certain);
+    bit passes[LANE_TAPS];
+    bit unsure[LANE_TAPS];
+    int bit_index[LANE_TAPS];
+    int first;
+    bit found;
+    int last_needed;
+    first = -1;
+    found = 0;
+    run_first = 0;
+    run_length = 0;
+    /*verilator unroll_disable*/
+    for (int tap = 0; tap < LANE_TAPS; tap++) begin
+      int bits[2];
+      bit sure_fail;
+      bit sure_pass;
+      sure_fail = 0;
+      sure_pass = 1;
+      for (int falling = 0; falling < 2; falling++) begin
+        int early;
+        int late;
+        int class_found;
+        tap_sampling(tap, falling[0], early, late);
+        class_found = band_class(lane, falling[0], early, late);
+        if (class_found == 1)
+          sure_fail = 1;
+        if (class_found != 0)
+          sure_pass = 0;
+        bits[falling] = floor_div((early + late) / 2 - edge_low_ps[falling][lane], 12500);
+      end
+      unsure[tap] = !sure_fail && !sure_pass;
+      passes[tap] = (optimistic ? !sure_fail : sure_pass) && bits[0] == bits[1];
+      bit_index[tap] = bits[0];
+    end
+
+    // runs in tap order
+    /*verilator unroll_disable*/
+    for (int tap = 0; tap <= LANE_TAPS; tap++) begin
+      bit continues;
+      continues = tap < LANE_TAPS && first >= 0 && passes[tap] && bit_index[tap] == bit_index[tap - 1];
+      if (first >= 0 && !continues) begin
+        int length;
+        bit usable;
+        length = tap - first;
+        usable = tap < LANE_TAPS && (first > 0 ? length >= 4 : length >= 8);
+        if (!found && (usable || length > run_length)) begin
+          found = usable;
+          run_first = first;
+          run_length = length;
+        end
+        first = -1;
+      end
+      if (tap < LANE_TAPS && passes[tap] && first < 0)
+        first = tap;
+    end
+
+    last_needed = found ? run_first + run_length : LANE_TAPS - 1;
+    certain = tick_grid;
+    /*verilator unroll_disable*/
+    for (int tap = 0; tap <= last_needed && tap < LANE_TAPS; tap++)
+      if (unsure[tap])
+        certain = 0;
+    if (run_length == 0)
+      return 0;
+    return old_centre ? run_first + run_length / 2 : run_first + (run_length - 1) / 2;
   endfunction
 
   // margin and the model's tap
-  // A lane may end one step from the model's tap, because the cells move on
-  // ticks and the jitter is random inside the band.
+  // The jitter is random inside the band, so a tap near its edge may pass or
+  // fail, and a lane may end one step from the model's tap. Where the model's
+  // choice is certain, the lane's tap must equal it.
   logic [15:0] lane_tap_seen[LANES];
+  int even_runs_checked = 0;
+  real eye_margin_worst = 0.0;
 
-  task automatic check_eye(int step_ps, string check, string model_check);
+  task automatic check_eye(string check, string model_check);
     logic [15:0] tap_register;
-    logic [15:0] expected_taps[32];
-    string expected_file;
-    int expected_first;
-    bit have_expected;
-    expected_file = clean_lanes != 0 ? "tests/cases/eye_clean_expected.hex" : "tests/cases/eye_expected.hex";
-    expected_first = clean_lanes == 0 && corner == "slow" ? 16 : 0;
-    if (clean_lanes == 0 && scale_pct != 100) begin
-      expected_file = "tests/cases/late_expected.hex";
-      expected_first = 0;
-      if (corner != "slow" || scale_pct != 120)
-        fail(model_check, $sformatf("the model's taps are given for slow cells at 120%%, not %s cells at %0d%%", corner, scale_pct));
-    end
-    have_expected = model_check != "";
-    if (have_expected) begin
-      if (!file_exists(expected_file)) begin
-        fail(model_check, {"missing ", expected_file});
-        have_expected = 0;
-      end else begin
-        for (int i = 0; i < 32; i++)
-          expected_taps[i] = 16'hFFFF;
-        $readmemh(expected_file, expected_taps);
-      end
-    end
+    even_runs_checked = 0;
+    eye_margin_worst = 1.0e9;
     for (int lane = 0; lane < LANES; lane++) begin
       int tap;
-      int model_tap;
-      real worst;
+      int model;
+      int run_first;
+      int run_length;
+      bit certain;
+      int worst_ps;
+      int narrowing_ps;
       spi_read(REG_LANE_TAP + lane, tap_register);
       lane_tap_seen[lane] = tap_register;
       tap = tap_register[5:0];
       if (tap_register[12:8] > 31 || tap_register[15:14] > 2)
         fail(check, $sformatf("lane %0d LANE_TAP %04h holds a word index above 2", lane, tap_register));
-      worst = 1.0e9;
-      // the model's outputs move on ticks, so the sampling instant lies within one step
-      for (int extra = 0; extra <= 1; extra++) begin
-        real left;
-        real right;
-        real delay_ns;
-        delay_ns = (LEAD_CELLS + 1 + tap + extra) * step_ps / 1000.0;
-        if (inject == "eye")
-          delay_ns += 6.25;
-        void'(margin_to_band(lane, delay_ns, left, right));
-        if (left < worst)
-          worst = left;
-        if (right < worst)
-          worst = right;
-      end
-      if (have_expected) begin
-        model_tap = expected_taps[expected_first + lane];
-        note($sformatf("lane %0d band %0d..%0d ps tap %0d (model %0d) slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, model_tap, tap_register[12:8], tap_register[15:14], worst));
-        if (inject == "tap")
-          model_tap += 2;
-        if (expected_taps[expected_first + lane] > LANE_TAPS - 1)
-          fail(model_check, $sformatf("%s has no tap for lane %0d", expected_file, lane));
-        else if (tap > model_tap + 1 || tap < model_tap - 1)
-          fail(model_check, $sformatf("lane %0d tap %0d, the model gives %0d", lane, tap, model_tap));
+
+      worst_ps = tap_margin_ps(lane, tap);
+      narrowing_ps = (LEAD_CELLS + 1 + tap) * (cell_delay_ps(1) - cell_delay_ps(0));
+      if (worst_ps / 1000.0 < eye_margin_worst)
+        eye_margin_worst = worst_ps / 1000.0;
+
+      if (model_check != "") begin
+        int hopeful;
+        int hopeful_first;
+        int hopeful_length;
+        bit unused;
+        model = model_tap(lane, 0, inject == "centre", run_first, run_length, certain);
+        hopeful = model_tap(lane, 1, inject == "centre", hopeful_first, hopeful_length, unused);
+        note($sformatf("lane %0d band %0d..%0d ps tap %0d (model %0d, run %0d..%0d%s, optimistic %0d) slip %0d index %0d margin %0.3f ns narrowing %0.3f ns",
+          lane, measured_low_ps[lane], measured_high_ps[lane], tap, model, run_first, run_first + run_length - 1, certain ? ", certain" : "", hopeful,
+          tap_register[12:8], tap_register[15:14], worst_ps / 1000.0, narrowing_ps / 1000.0));
+        if (inject == "tap") begin
+          model += 2;
+          hopeful += 2;
+        end
+        if ((tap > model + 1 || tap < model - 1) && (tap > hopeful + 1 || tap < hopeful - 1))
+          fail(model_check, $sformatf("lane %0d tap %0d, the model gives %0d, or %0d with its unsure taps passing", lane, tap, model, hopeful));
+        else if (certain && tap != model)
+          fail({model_check, "_exact"}, $sformatf("lane %0d tap %0d, the model's run %0d..%0d gives %0d", lane, tap, run_first, run_first + run_length - 1, model));
+        if (certain && run_length % 2 == 0)
+          even_runs_checked++;
       end else
-        note($sformatf("lane %0d band %0d..%0d ps tap %0d slip %0d index %0d margin %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane], tap, tap_register[12:8], tap_register[15:14], worst));
-      if (worst < 0.5)
-        fail(check, $sformatf("lane %0d tap %0d leaves %0.3f ns to its band of transitions", lane, tap, worst));
+        note($sformatf("lane %0d band %0d..%0d ps tap %0d slip %0d index %0d margin %0.3f ns narrowing %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane],
+          tap, tap_register[12:8], tap_register[15:14], worst_ps / 1000.0, narrowing_ps / 1000.0));
+      if (worst_ps < 500)
+        fail(check, $sformatf("lane %0d tap %0d leaves %0.3f ns to its band of transitions", lane, tap, worst_ps / 1000.0));
     end
+    note($sformatf("smallest margin %0.3f ns, %0d lanes with a certain even run", eye_margin_worst, even_runs_checked));
   endtask
 
   function automatic void load_eye_offsets();
@@ -1597,6 +1798,10 @@ module lemgo_daq_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       measured_low_ps[lane] = 1_000_000;
       measured_high_ps[lane] = -1_000_000;
+      for (int falling = 0; falling < 2; falling++) begin
+        edge_low_ps[falling][lane] = 1_000_000;
+        edge_high_ps[falling][lane] = -1_000_000;
+      end
     end
   endfunction
 
@@ -1647,6 +1852,7 @@ module lemgo_daq_tb;
   // lane clock after the first training's.
   task automatic late_lane(int boundary, logic [15:0] mode, int shifted[LANES], string check);
     int positions[LANES];
+    logic [5:0] taps_before[LANES];
     int slips[LANES];
     int indices[LANES];
     int edges;
@@ -1662,8 +1868,10 @@ module lemgo_daq_tb;
     channel = -1;
     late = -1;
     first_edge = train_edge;
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       positions[lane] = (word_position(lane_tap_seen[lane]) + 16 * shifted[lane]) % 48;
+      taps_before[lane] = lane_tap_seen[lane][5:0];
+    end
     for (int lane = 0; lane < LANES && edges < 0; lane++)
       for (int other = lane / 4 * 4; other < lane / 4 * 4 + 4; other++)
         if (edges < 0 && positions[other] == (positions[lane] + 47) % 48) begin
@@ -1698,7 +1906,23 @@ module lemgo_daq_tb;
         fail("bench_train_phase", $sformatf("CTRL.TRAIN at %0.3f ns, planned %0.3f ns", train_edge, train_at));
 
       // slips exactly, word indices up to one offset common to all lanes
-      check_eye(tick_ps, {check, "_margin"}, {check, "_model_tap"});
+      check_eye({check, "_margin"}, {check, "_model_tap"});
+
+      // A lane whose run from tap 0 holds about CUT_TAPS taps can take the
+      // eye one bit away in another training, which moves its position by
+      // that bit and can change its channel's reference.
+      for (int lane = 0; lane < LANES; lane++) begin
+        int moved;
+        moved = int'(taps_before[lane]) - int'(lane_tap_seen[lane][5:0]);
+        if (moved > 1 || moved < -1) begin
+          int bits_moved;
+          bits_moved = int'($floor(moved * (cell_delay_ps(0) + cell_delay_ps(1)) / 2.0 / 12500.0 + 0.5));
+          positions[lane] = (positions[lane] + bits_moved + 48) % 48;
+          note($sformatf("lane %0d moved from tap %0d to %0d, %0d bits", lane, taps_before[lane], lane_tap_seen[lane][5:0], bits_moved));
+        end
+        taps_before[lane] = lane_tap_seen[lane][5:0];
+      end
+      expected_alignment(positions, 4, slips, indices);
       offset = -1;
       for (int lane = 0; lane < LANES; lane++) begin
         int shift;
@@ -1785,10 +2009,10 @@ module lemgo_daq_tb;
     reset_band_measurement();
     load_case(4);
     train(16'h0002, case_loaded[4] ? 4 : -1, start_word);
-    check_eye(tick_ps, "eye_margin", "eye_model_tap");
+    check_eye("eye_margin", "eye_model_tap");
     wait_blocks(4, 1, 60_000.0, "eye_blocks");
-    // at the slow corner no lane of the eye case centres a bit later
-    if (corner == "fast")
+    // the earliest usable eye puts lanes of the eye case a bit later only at the slow corner
+    if (corner == "slow")
       late_lane(0, 16'h0002, lane_pattern_delay, "eye_late");
   endtask
 
@@ -1812,41 +2036,75 @@ module lemgo_daq_tb;
     spi_expect(REG_STATUS, 16'h000B, 16'h0002, "align_status");
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
-    check_eye(tick_ps, "align_margin", "align_model_tap");
+    check_eye("align_margin", "align_model_tap");
+    if (even_runs_checked == 0)
+      fail("late_even_run", "no lane has a certain run of even length, so the earlier middle tap goes unchecked");
     shifted = lane_pattern_delay;
     lane_pattern_delay[5] = 0;
     lane_pattern_delay[6] = 0;
     late_lane(corner == "slow" ? 32 : 16, 16'h0002, shifted, "late");
   endtask
 
+  // The lanes' transitions spread over the whole input window, which leaves
+  // an eye of 5.5 ns. After a training at +train_c the cell delays follow
+  // the temperature one kelvin at a time to +end_c, by default the other end
+  // of the operating range. The host retrains when the temperature has moved by more than
+  // +retrain_k since the last training, once every channel has delivered two
+  // blocks at that temperature, and every block on the way is checked.
   task automatic test_drift();
     int start_word;
-    realtime deadline;
+    int trained_c;
+    int retrains;
+    int expected_retrains;
+    bit held;
     out_ready = 1;
     power_on_reset(200.0);
     spi_after_reset("reset_first_access");
+    set_temperature(train_c);
     reset_band_measurement();
     train(16'h0002, -1, start_word);
-    if (time_now() > drift_at_ns) begin
-      fail("drift_plan", $sformatf("training ended after the drift began at %0d ns", drift_at_ns));
-      return;
+    check_eye("drift_margin", "drift_model_tap");
+    trained_c = temperature_c;
+    if (end_c == 999)
+      end_c = train_c > 42 ? -40 : 125;
+    retrains = 0;
+    held = 0;
+    while (temperature_c != end_c) begin
+      int moved;
+      set_temperature(temperature_c + (end_c > temperature_c ? 1 : -1));
+      wait_ns(drift_ns_per_k);
+      moved = temperature_c > trained_c ? temperature_c - trained_c : trained_c - temperature_c;
+      if ((moved > retrain_k && !held) || temperature_c == end_c) begin
+        int worst_ps;
+        worst_ps = 1_000_000;
+        for (int lane = 0; lane < LANES; lane++)
+          if (tap_margin_ps(lane, lane_tap_seen[lane][5:0]) < worst_ps)
+            worst_ps = tap_margin_ps(lane, lane_tap_seen[lane][5:0]);
+        // the margin takes the whole tick before each sampling instant, so it only informs
+        note($sformatf("%0d C, %0d K from the training at %0d C: smallest margin %0.3f ns", temperature_c, moved, trained_c, worst_ps / 1000.0));
+        for (int c = 0; c < 4; c++)
+          ep_blocks[c] = 0;
+        wait_blocks(4, 2, 80_000.0, "drift_capture");
+        held = 1;
+        if (moved > retrain_k && inject != "retrain") begin
+          converters_to_pattern();
+          reset_band_measurement();
+          train(16'h0002, -1, start_word);
+          check_eye("drift_margin_retrained", "drift_model_tap_retrained");
+          trained_c = temperature_c;
+          retrains++;
+          held = 0;
+        end
+      end
     end
-    check_eye(base_step_ps, "drift_margin_before", "drift_model_tap");
-    wait_ns(drift_at_ns - time_now());
-    note($sformatf("cell delays move to %0d%%", scale_pct));
-    wait_ns(500.0 * (scale_pct > 100 ? scale_pct - 100 : 100 - scale_pct) + 1000.0);
-    for (int c = 0; c < 4; c++)
-      ep_blocks[c] = 0;
-    wait_blocks(4, 1, 80_000.0, "drift_capture");
-
-    // retrain while data flows, which flushes first
-    converters_to_pattern();
-    reset_band_measurement();
-    train(16'h0002, -1, start_word);
-    check_eye(base_step_ps * scale_pct / 100, "drift_margin_after", "");
-    for (int c = 0; c < 4; c++)
-      ep_blocks[c] = 0;
-    wait_blocks(4, 1, 80_000.0, "drift_retrained");
+    expected_retrains = (train_c > end_c ? train_c - end_c : end_c - train_c) / (retrain_k + 1);
+    if (retrains != expected_retrains)
+      fail("drift_retrains", $sformatf("%0d retrainings from %0d C to %0d C, %0d expected", retrains, train_c, end_c, expected_retrains));
+    if (trained_c == end_c) begin
+      for (int c = 0; c < 4; c++)
+        ep_blocks[c] = 0;
+      wait_blocks(4, 1, 60_000.0, "drift_capture_end");
+    end
   endtask
 
   task automatic test_modes();
@@ -2812,17 +3070,24 @@ module lemgo_daq_tb;
     void'(random_word());
     if ($value$plusargs("corner=%s", corner)) begin
       delay_cells = 1;
-      tick_ps = corner == "fast" ? 256 : corner == "slow" ? 620 : 400;
-      void'($value$plusargs("cell_ps=%d", tick_ps));
-      base_step_ps = tick_ps;
+      wait (sg13g2_dlygate4sd3_1_timing::started);
+      corner_c = corner == "slow" ? 125 : corner == "fast" ? -40 : 25;
     end
     void'($value$plusargs("delay_scale_pct=%d", scale_pct));
-    void'($value$plusargs("drift_at_ns=%d", drift_at_ns));
     void'($value$plusargs("clean_lanes=%h", clean_lanes));
+    void'($value$plusargs("train_c=%d", train_c));
+    void'($value$plusargs("end_c=%d", end_c));
+    void'($value$plusargs("retrain_k=%d", retrain_k));
+    void'($value$plusargs("delay_per_k_pct=%f", delay_per_k_pct));
+    void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
+    temperature_c = corner_c;
     start_t0 = test_name != "workload";
-    if (delay_cells && drift_at_ns == 0)
-      tick_ps = tick_ps * scale_pct / 100;
-    tick_grid = delay_cells && drift_at_ns == 0;
+    // a run whose delays move has no tick grid
+    tick_grid = delay_cells && test_name != "drift";
+    if (test_name == "drift" && (!delay_cells || train_c < -40 || train_c > 125 || (end_c != 999 && (end_c < -40 || end_c > 125)))) begin
+      fail("plusargs", $sformatf("the drift run needs +corner and a training temperature from -40 to 125 C, not %0d C", train_c));
+      finish_run();
+    end
 
     for (int c = 0; c < CHANNELS_MAX; c++) begin
       ep_open[c] = 0;
@@ -2835,6 +3100,11 @@ module lemgo_daq_tb;
     if (delay_cells) begin
       jitter_on = 1;
       load_eye_offsets();
+      if (test_name == "drift")
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_band_low_ps[lane] = -2000;
+          lane_band_high_ps[lane] = 5000;
+        end
     end else begin
       common_offset_ps = random_range(500, 4500);
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2844,18 +3114,46 @@ module lemgo_daq_tb;
     end
     lane_t0 = 3.0 + (random_word() % 25000) / 1000.0;
 
-    // Clean lanes need the lane clock edges at one place between two ticks,
-    // so the bit must be a whole number of cell delays.
+    // A clean lane repeats its samples every 48 bits only if both delays
+    // divide the pattern's 600 ns, and so the ticks on which each edge moves.
+    // The lane clock edges keep as far from every tick as they can, at least
+    // 50 ps, so that no transition meets a sampling instant.
     if (clean_lanes != 0) begin
-      if (!delay_cells || 12500 % tick_ps != 0) begin
-        fail("plusargs", $sformatf("clean lanes need a cell delay that divides the 12.5 ns bit, not %0d ps", tick_ps));
+      int rise_ps;
+      int fall_ps;
+      longint t0_ps;
+      rise_ps = cell_delay_ps(0);
+      fall_ps = cell_delay_ps(1);
+      if (!delay_cells || 600_000 % rise_ps != 0 || 600_000 % fall_ps != 0) begin
+        fail("plusargs", $sformatf("clean lanes need cell delays that divide the 600 ns pattern, not %0d and %0d ps", rise_ps, fall_ps));
         finish_run();
       end
       begin
-        longint t0_ps;
+        longint best_ps;
+        int best_nearest;
         t0_ps = $rtoi(lane_t0 * 1000.0);
-        t0_ps = (t0_ps / tick_ps + 1) * tick_ps + tick_ps / 2;
-        lane_t0 = t0_ps / 1000.0;
+        best_ps = t0_ps;
+        best_nearest = -1;
+        for (int attempt = 0; attempt < base_tick_ps(); attempt++) begin
+          int nearest;
+          nearest = 1_000_000;
+          /*verilator unroll_disable*/
+          for (int slot = 0; slot < 48; slot++) begin
+            int phase;
+            phase = int'((t0_ps + attempt + 12_500 * slot) % base_tick_ps());
+            if (phase < nearest)
+              nearest = phase;
+            if (base_tick_ps() - phase < nearest)
+              nearest = base_tick_ps() - phase;
+          end
+          if (nearest > best_nearest) begin
+            best_nearest = nearest;
+            best_ps = t0_ps + attempt;
+          end
+        end
+        if (best_nearest < 50)
+          fail("plusargs", $sformatf("the lane clock edges come within %0d ps of a tick", best_nearest));
+        lane_t0 = best_ps / 1000.0;
       end
     end
 
@@ -2878,7 +3176,8 @@ module lemgo_daq_tb;
         finish_run();
       end
     endcase
-    note($sformatf("test %s seed %0d period %0.3f ns corner %s tick %0d ps lane phase %0.3f ns offset %0d ps", test_name, seed, period_ns, delay_cells ? corner : "ideal", tick_ps, lane_t0, common_offset_ps));
+    note($sformatf("test %s seed %0d period %0.3f ns corner %s cells %0d ps rising %0d ps falling lane phase %0.3f ns offset %0d ps", test_name, seed, period_ns, delay_cells ? corner : "ideal",
+      cell_delay_ps(0), cell_delay_ps(1), lane_t0, common_offset_ps));
 
     check_crc_function();
     fork
