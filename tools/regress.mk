@@ -13,8 +13,8 @@ REGRESS_RUNS = \
   test=reset_sweep,phase_first=5,phase_last=9,seed=23 \
   test=reset_sweep,phase_first=10,phase_last=14,seed=24 \
   test=reset_sweep,phase_first=15,phase_last=19,seed=25 \
-  test=eye,corner=slow,seed=11 \
-  test=late,corner=fast,seed=13
+  test=late,corner=typ,seed=13 \
+  test=drift,corner=slow,seed=31
 
 .PHONY: regress regress-build
 
