@@ -1,6 +1,44 @@
 set clock_tree_built 1
 source flow/backend.tcl
 
+# keep-out beside the core ring on TopMetal2
+# The kit asks 5 um between a TopMetal2 line wider than 5 um and a neighbour
+# that runs beside it for over 50 um (TM2.bR), a rule that the router does not
+# know. A clock trunk on TopMetal2 came 3.3 um under the ring, so bands of
+# 5 um on both sides of each wide ring line are closed to routing.
+set wide_spacing 5.0
+set tm2 [[$db getTech] findLayer TopMetal2]
+set keep_outs 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $tm2 || [$wire getWireShapeType] ne "RING"} {
+        continue
+      }
+      set x1 [$wire xMin]
+      set y1 [$wire yMin]
+      set x2 [$wire xMax]
+      set y2 [$wire yMax]
+      set band [expr {round($wide_spacing * $dbu)}]
+      if {min($x2 - $x1, $y2 - $y1) <= $band} {
+        continue
+      }
+      if {$x2 - $x1 > $y2 - $y1} {
+        odb::dbObstruction_create $block $tm2 $x1 [expr {$y1 - $band}] $x2 $y1
+        odb::dbObstruction_create $block $tm2 $x1 $y2 $x2 [expr {$y2 + $band}]
+      } else {
+        odb::dbObstruction_create $block $tm2 [expr {$x1 - $band}] $y1 $x1 $y2
+        odb::dbObstruction_create $block $tm2 $x2 $y1 [expr {$x2 + $band}] $y2
+      }
+      incr keep_outs 2
+    }
+  }
+}
+puts "route: $keep_outs keep-out bands of $wide_spacing um beside the core ring on TopMetal2"
+
 # global route
 # Metal2 carries the pin access of the rows, so it keeps the most room free.
 set_global_routing_layer_adjustment Metal2 0.65

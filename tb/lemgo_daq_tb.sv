@@ -311,6 +311,8 @@ module lemgo_daq_tb;
   int segments_started = 0;
   int patterns_started = 0;
   logic [15:0] lane_stuck = '0;
+  logic [15:0] lane_bit_errors = '0;
+  realtime bit_errors_until = 0.0;
   int lane_pattern_delay[LANES];
   int lane_offset_ps[LANES];
   int lane_band_low_ps[LANES];
@@ -413,6 +415,11 @@ module lemgo_daq_tb;
     return words[16*lane +: 16];
   endfunction
 
+  // one bit in 60 inverted on the lanes of lane_bit_errors
+  function automatic bit bit_error(int lane, int slot);
+    return lane_bit_errors[lane] && slot % 60 == 0 && lane_t0 + 12.5 * slot < bit_errors_until;
+  endfunction
+
   // effective transition instant of one lane relative to its edge, in ps
   function automatic int transition_offset_ps(int lane, realtime edge_ns, bit rising);
     int offset;
@@ -464,7 +471,7 @@ module lemgo_daq_tb;
         int offset;
         logic [15:0] word;
         word = lane_word(w, lane);
-        value[lane] = lane_stuck[lane] ? 1'b0 : word[bit_index];
+        value[lane] = lane_stuck[lane] ? 1'b0 : word[bit_index] ^ bit_error(lane, slot);
         pending[lane] = (value[lane] !== lane_d[lane]);
         if (pending[lane]) begin
           offset = transition_offset_ps(lane, edge_ns, value[lane]);
@@ -522,7 +529,7 @@ module lemgo_daq_tb;
         for (int lane = 0; lane < LANES; lane++) begin
           logic [15:0] word;
           word = lane_word(slot / 16, lane);
-          if (lane_d[lane] !== (lane_stuck[lane] ? 1'b0 : word[15 - slot % 16]) && slot > stuck_changed_slot + 2 && monitor_errors < 3) begin
+          if (lane_d[lane] !== (lane_stuck[lane] ? 1'b0 : word[15 - slot % 16] ^ bit_error(lane, slot)) && slot > stuck_changed_slot + 2 && monitor_errors < 3) begin
             fail("bench_converter", $sformatf("lane %0d slot %0d shows %b", lane, slot, lane_d[lane]));
             monitor_errors++;
           end
@@ -2652,6 +2659,12 @@ module lemgo_daq_tb;
     wait_ns(40_000.0);
   endtask
 
+  // The eye scan starts 16 lane clock cycles after the last SCLK edge of
+  // CTRL.TRAIN here, so the bit errors end 7,140 cycles into it, which puts
+  // the last one inside the last tap's compare cycles and keeps the slip
+  // search clear, with 37 cycles to spare on either side.
+  localparam realtime BIT_ERRORS_NS = 178_900.0;
+
   task automatic test_spi();
     logic [6:0] unlisted[6] = '{7'h0B, 7'h0F, 7'h30, 7'h4D, 7'h66, 7'h7F};
     int start_word;
@@ -2724,13 +2737,29 @@ module lemgo_daq_tb;
     end
 
     // a lane with no training word, in a channel of two lanes
+    // Every lane but 4 and 5 gets bit errors from CTRL.TRAIN into the last
+    // tap's compare cycles, so that all its taps fail, and none in the slip
+    // search, so that a lane blind to errors inside the compare cycles would
+    // end its training without error.
     lane_stuck = 16'h0020;
-    train(16'h0001, -1, start_word, 0);
+    lane_bit_errors = 16'hFFCF;
+    bit_errors_until = 1.0e12;
+    fork
+      train(16'h0001, -1, start_word, 0);
+      begin
+        realtime previous_edge;
+        previous_edge = train_edge;
+        wait (train_edge != previous_edge);
+        bit_errors_until = train_edge + BIT_ERRORS_NS;
+      end
+    join
     spi_read(REG_STATUS, data);
     if (data[0] !== 1'b0 || data[1] !== 1'b1)
       fail("spi_train_error", $sformatf("STATUS %04h with a silent lane 5", data));
-    spi_expect(REG_LANE_ERROR, 16'hFFFF, 16'h0020, "spi_lane_error");
+    spi_expect(REG_LANE_ERROR, 16'h0030, 16'h0020, "spi_lane_error");
+    spi_expect(REG_LANE_ERROR, 16'hFFCF, 16'hFFCF, "spi_eye_bit_errors");
     lane_stuck = '0;
+    lane_bit_errors = '0;
 
     // TRAIN written again during training is ignored, and so is a flush
     spi_write(REG_MODE, 16'h0002);
