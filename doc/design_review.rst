@@ -154,13 +154,13 @@ S14       medium    The Choice of the selection rule says that the      The sect
                     large gain lies at the typical and fast corners
                     (tap 44 to 32 and 48 to 20, step 45 to 52 K and 50
                     to 154 K).
-S15       medium    The Retraining margins count the narrowing of the   The margin table adds the pad's fall minus rise at  ``+test=eye`` and
-                    line at the chosen tap but not that of the input    the converters' edge rate to the narrowing of       ``+test=drift`` at the slow
-                    pad. The kit's Liberty of sg13g2_IOPadIn gives a    every tap, and the simulator's cell model of S9     corner with separate rise
-                    fall delay 0.54 to 0.94 ns above the rise delay at  also delays the two edges of lane_d by the pad's    and fall delays
-                    the slow corner (input slew 0.1 to 1.0 ns), 0.35    own figures.
-                    to 0.79 ns typical and 0.24 to 0.69 ns fast, which
-                    S9's 0.48 ns at tap 0 leaves out. At tap 20 at the
-                    slow corner pad and line together narrow a 5.5 ns
+S15       medium    The Retraining margins count the narrowing of the   The margins of the Retraining section take the      ``make eye-margins``
+                    line at the chosen tap but not that of the input    routed delays of signoff-5 through the pad          (eye-1); the testbench runs
+                    pad. The kit's Liberty of sg13g2_IOPadIn gives a    (eye-1), which count 0.64 ns of the pad's fall      leave the pads out
+                    fall delay 0.54 to 0.94 ns above the rise delay at  minus rise at the slow corner and the 0.57 ns that
+                    the slow corner (input slew 0.1 to 1.0 ns), 0.35    the lane clock pad adds between the two capture
+                    to 0.79 ns typical and 0.24 to 0.69 ns fast, which  edges. The testbench's model does not yet delay
+                    S9's 0.48 ns at tap 0 leaves out. At tap 20 at the  the pads' edges apart, which stays an open item
+                    slow corner pad and line together narrow a 5.5 ns   (bench_pad_edges).
                     eye by 1.6 to 2.0 ns.
 ========  ========  ==================================================  ==================================================  ===========================
