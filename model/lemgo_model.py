@@ -18,6 +18,7 @@ BIT_PS = 12500
 WORD_NS = 200
 CELL_PS = {"fast": 256, "slow": 620}
 MINIMUM_EYE_TAPS = 4
+CUT_TAPS = 8
 SETTLE_CYCLES = 32
 COMPARE_CYCLES = 96
 PATTERN_BITS = FRAME_WORDS * WORD_BITS
@@ -228,12 +229,15 @@ def choose_tap(passing, snapshots=None):
     if not runs:
         return 0, True
 
+    # first usable run, a complete eye or an eye cut by tap 0
     for first, length in runs:
-        if first > 0 and first + length - 1 < last and length >= MINIMUM_EYE_TAPS:
-            return first + length // 2, False
+        if first + length - 1 == last:
+            continue
+        if length >= (CUT_TAPS if first == 0 else MINIMUM_EYE_TAPS):
+            return first + (length - 1) // 2, False
 
     first, length = max(runs, key=lambda run: (run[1], -run[0]))
-    return first + length // 2, False
+    return first + (length - 1) // 2, False
 
 
 def eye_scan(offset_ps, jitter_ps, cell_ps, scale=1.0, extra_ps=0):

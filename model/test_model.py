@@ -137,15 +137,36 @@ class EyeRuleTest(unittest.TestCase):
 
     def test_widest_run_at_last_tap(self):
         passing = pattern("P" * 10 + "FFF" + "P" * 41)
-        self.assertEqual(model.choose_tap(passing), (33, False))
+        self.assertEqual(model.choose_tap(passing), (4, False))
+        passing = pattern("P" * 7 + "FFF" + "P" * 44)
+        self.assertEqual(model.choose_tap(passing), (31, False))
 
     def test_widest_run_at_tap_zero(self):
         passing = pattern("P" * 30 + "FF" + "P" * 22)
-        self.assertEqual(model.choose_tap(passing), (15, False))
+        self.assertEqual(model.choose_tap(passing), (14, False))
+        passing = pattern("P" * 7 + "F" + "PPP" + "F" * 45)
+        self.assertEqual(model.choose_tap(passing), (3, False))
 
     def test_equal_runs_take_the_earlier(self):
         passing = pattern("P" * 20 + "F" * 14 + "P" * 20)
+        self.assertEqual(model.choose_tap(passing), (9, False))
+
+    def test_eye_cut_by_tap_zero_of_eight_taps(self):
+        passing = pattern("P" * 8 + "F" + "PPPPP" + "F" * 42)
+        self.assertEqual(model.choose_tap(passing), (3, False))
+
+    def test_eye_cut_by_tap_zero_of_seven_taps(self):
+        passing = pattern("P" * 7 + "F" + "PPPPPP" + "F" * 42)
         self.assertEqual(model.choose_tap(passing), (10, False))
+
+    def test_even_run_takes_earlier_middle(self):
+        passing = pattern("FF" + "PPPPPP" + "F" * 48)
+        self.assertEqual(model.choose_tap(passing), (4, False))
+
+    def test_equal_widest_runs(self):
+        passing = pattern("P" * 6 + "F" * 20 + "PPP" + "F" * 21 + "P" * 6)
+        self.assertEqual(model.passing_runs(passing), [(0, 6), (26, 3), (50, 6)])
+        self.assertEqual(model.choose_tap(passing), (2, False))
 
     def test_only_short_runs(self):
         passing = pattern("F" + "PPP" + "F" * 50)
@@ -154,17 +175,22 @@ class EyeRuleTest(unittest.TestCase):
     def test_no_passing_tap(self):
         self.assertEqual(model.choose_tap([False] * model.LANE_TAPS), (0, True))
 
+    def test_no_passing_tap_in_scan(self):
+        scan = model.eye_scan(0, model.BIT_PS // 2, model.CELL_PS["slow"])
+        self.assertFalse(any(scan["passing"]))
+        self.assertEqual((scan["tap"], scan["error"], scan["delay_ps"]), (0, True, model.tap_delay_ps(0, 620)))
+
     def test_band_rule_fast_corner(self):
         scan = model.eye_scan(0, 300, model.CELL_PS["fast"])
         failing = [tap for tap, passes in enumerate(scan["passing"]) if not passes]
         self.assertEqual(failing, [36, 37, 38])
-        self.assertEqual((scan["tap"], scan["delay_ps"], scan["margin_ps"]), (18, 7680, 4520))
+        self.assertEqual((scan["tap"], scan["delay_ps"], scan["margin_ps"]), (17, 7424, 4776))
 
     def test_band_rule_slow_corner(self):
         scan = model.eye_scan(-2000, 300, model.CELL_PS["slow"])
         failing = [tap for tap, passes in enumerate(scan["passing"]) if not passes]
         self.assertEqual(failing, [11, 32, 52])
-        self.assertEqual(scan["tap"], 22)
+        self.assertEqual(scan["tap"], 5)
 
     def test_tap_delay(self):
         self.assertEqual(model.tap_delay_ps(0, 256), 3072)
@@ -189,14 +215,14 @@ class EyeRuleTest(unittest.TestCase):
         passing = pattern("P" * 54)
         snapshots = [0] * 10 + [1] * 20 + [2] * 24
         self.assertEqual(model.passing_runs(passing, snapshots), [(0, 10), (10, 20), (30, 24)])
-        self.assertEqual(model.choose_tap(passing, snapshots), (20, False))
-        self.assertEqual(model.choose_tap(passing), (27, False))
+        self.assertEqual(model.choose_tap(passing, snapshots), (4, False))
+        self.assertEqual(model.choose_tap(passing), (26, False))
 
     def test_short_run_between_snapshot_changes(self):
         passing = pattern("P" * 54)
         snapshots = [0] * 5 + [1] * 3 + [2] * 46
         self.assertEqual(model.passing_runs(passing, snapshots), [(0, 5), (5, 3), (8, 46)])
-        self.assertEqual(model.choose_tap(passing, snapshots), (31, False))
+        self.assertEqual(model.choose_tap(passing, snapshots), (30, False))
 
     def test_zero_width_band_splits_eyes(self):
         cell = model.CELL_PS["slow"]
@@ -204,11 +230,12 @@ class EyeRuleTest(unittest.TestCase):
         scan = model.eye_scan(0, 0, cell)
         self.assertTrue(all(scan["passing"]))
         self.assertEqual(model.passing_runs(scan["passing"], scan["snapshots"]), [(0, 9), (9, 20), (29, 20), (49, 7)])
-        self.assertEqual((scan["tap"], scan["margin_ps"]), (19, 5780))
+        self.assertEqual((scan["tap"], scan["margin_ps"]), (4, 2580))
 
     def test_hidden_band_bounds_the_eye(self):
         scan = model.eye_scan(-1970, 300, model.CELL_PS["slow"])
-        self.assertEqual(scan["tap"], 22)
+        self.assertEqual(model.passing_runs(scan["passing"], scan["snapshots"]), [(0, 11), (12, 20), (32, 20), (53, 3)])
+        self.assertEqual(scan["tap"], 5)
         self.assertGreaterEqual(scan["margin_ps"], 500)
         self.assertNotEqual(scan["snapshots"][31], scan["snapshots"][32])
 
@@ -267,10 +294,10 @@ class TrainingTest(unittest.TestCase):
     def test_bit_level_alignment(self):
         rng = random.Random(11)
         offsets = (-2000, -1067, 800, 5000)
-        cell = model.CELL_PS["fast"]
+        cell = model.CELL_PS["slow"]
         results, channels = model.train_lanes(offsets, 300, cell, 4, 0)
-        self.assertEqual([lane["slip"] for lane in results], [0, 0, 0, 15])
-        self.assertEqual(channels[0]["slips"], [16, 16, 16, 15])
+        self.assertEqual([lane["slip"] for lane in results], [0, 0, 15, 15])
+        self.assertEqual(channels[0]["slips"], [16, 16, 15, 15])
 
         waveforms = [model.training_waveform(0, offset, 300, rng, 2000) for offset in offsets]
         for waveform, lane, slip in zip(waveforms, results, channels[0]["slips"]):
