@@ -101,7 +101,7 @@ def write_eye(directory):
         summary.append(("clean", lane, offset, scan["tap"], scan["margin_ps"], scan["error"], hidden))
     write_lines(directory / "eye_clean_expected.hex", clean_taps)
 
-    # slow cells at the hot end, where lanes past +3.8 ns centre a bit later
+    # slow cells at the hot end
     late_taps = []
     for lane, offset in enumerate(offsets):
         scan = model.eye_scan(offset, EYE_JITTER_PS, model.CELL_PS["slow"], LATE_SCALE_PCT / 100)
