@@ -163,15 +163,12 @@ clock trunks                  about nine tenths of the trunk wire runs on the to
                               the width; the nets nearest the clock pads stay on Metal2 to Metal5
 utilization                   the routed layout lies 0.4 points above the one-point tolerance
                               around 52%, inside the frozen die
-pulse narrowing (review S9)   a lane's falling edge lags its rising edge by up to 2.1 ns at the
-                              last tap at the slow corner, which narrows the eye that the scan
-                              centres in
-drift (review S10)            the eye can be centred late enough that a cold-to-hot change
-                              exceeds its margin; retrain after a large temperature change
-eye centring rounding         the chosen tap can sit up to a whole step from the eye's centre,
-                              which the data sheet's eye-centring margin counts
-testbench limits              four surviving mutants and three in control logic, one seed for the
-                              reset sweep, the slow-corner late lane only in the regression
+retraining step               the eye keeps 0.5 ns only within 10 K of the training temperature at
+                              the slow corner, so the host retrains at every 10 K step; the chip
+                              cannot see the step itself
+testbench limits              four surviving mutants and two in control logic, one seed for the
+                              reset sweep, the sign-off list over its time budget, the pads' edge
+                              delays not modelled
 netlist simulation limits     the four-state run has no delays, and the SDF's wires to bond pads
                               and antenna diodes are not applied
 hand-off timing models        hold arcs of lane_d and tms up to 92 ps above the netlist's timing

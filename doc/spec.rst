@@ -743,41 +743,41 @@ must stay under the same limit.
 Layout as built
 ---------------
 
-The figures below are those of signoff-5, the whole sign-off run of release
-1.0 (commit b38cd40) on a clean build, from sign-off's reports, the project's
+The figures below are those of signoff-6, the whole sign-off run of release
+1.1 (commit a15d23c) on a clean build, from sign-off's reports, the project's
 own checks and timing sessions on the run's layout and parasitics.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================
-figure                                 signoff-5
+figure                                 signoff-6
 =====================================  ==================================
 die                                    4,140 x 2,284 µm, the outline at freeze
 core                                   3,519.84 x 1,659.42 µm
-utilization at the floorplan           52.00%
-utilization of the routed layout       53.41%, 1,007,948 µm² of cells
-cells of the routed layout             54,211 without fill
+utilization at the floorplan           51.96%
+utilization of the routed layout       53.39%, 1,006,936 µm² of cells
+cells of the routed layout             53,956 without fill
 =====================================  ==================================
 
 Clock tree
 ~~~~~~~~~~
 
 Trunks run on TopMetal1 and TopMetal2 at twice the minimum width and spacing
-wherever the router found room, 33,795 of their 37,951 µm of wire, and the
-leaf nets on Metal2 to Metal5.
-Latency is the clock arrival at the registers' clock pins from the clock's
-pad.
+wherever the router found room, 33,859 of their 41,115 µm of wire, and the
+leaf nets on Metal2 to Metal5. TopMetal2 keeps 5 µm free beside the core
+ring's lines, which are wider than 5 µm. Latency is the clock arrival at the
+registers' clock pins from the clock's port, as sign-off's timing facts give
+it for each register.
 
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-lane capture registers, rising edge    2.31 to 2.46 ns     0.90 to 0.95 ns
-lane capture registers, falling edge   2.85 to 2.87 ns     1.16 to 1.17 ns
-SRAM clock pins                        2.22 to 2.28 ns     0.90 to 0.93 ns
-output registers                       2.25 to 2.41 ns     0.92 to 0.99 ns
-output port skew, registers            158 ps              74 ps
-worst clock pin slew                   219 ps              102 ps
+lane capture registers, rising edge    2.04 to 2.15 ns     0.82 to 0.85 ns
+lane capture registers, falling edge   2.54 to 2.55 ns     1.05 to 1.06 ns
+output registers                       2.06 to 2.15 ns     0.85 to 0.90 ns
+output port skew, registers            95 ps               44 ps
+worst clock pin slew                   198 ps              105 ps
 =====================================  ==================  ==================
 
 Power grid
@@ -796,8 +796,8 @@ Delay line
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-longest step, capture register         0.748 ns
-shortest span, 55 steps                                    13.385 ns
-span with the lead-in                                      16.638 ns
-hold at tap 0, worst lane                                  0.275 ns
+longest step, capture register         0.764 ns
+shortest span, 55 steps                                    13.401 ns
+span with the lead-in                                      16.683 ns
+hold at tap 0, worst lane                                  0.315 ns
 =====================================  ==================  ==================

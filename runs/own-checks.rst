@@ -1,5 +1,5 @@
-own-checks: the project's own layout checks on signoff-2, signoff-4 and signoff-5
-=================================================================================
+own-checks: the project's own layout checks on signoff-2, signoff-4, signoff-5 and signoff-6
+=============================================================================================
 
 The project's own checks judge what sign-off leaves to the project: the
 delay line's span and step, supply electromigration, the clock trunks, the
@@ -11,6 +11,34 @@ checks passed and three failed. Each script and its target are in
 ``scripts/``. The layout figures are those of the layout that signoff-2
 exported, ``layout/final.odb`` and ``layout/final.def`` of the run, with its
 extracted parasitics and its static supply solution.
+
+Checks on signoff-6
+-------------------
+
+``make own-checks`` and ``make own-checks-bad`` ran on signoff-6, the whole
+sign-off run of the clean checkout of release 1.1 (a15d23c), whose layout
+carries the new lane receiver, the ECO on the output registers' clock
+branches and the TopMetal2 keep-out beside the core ring (closure-2). Four
+checks passed and two failed, as on signoff-5, and each of the six bad
+inputs failed its check.
+
+=============  ===============================================  ==============================================  ======
+check          figure on signoff-5                              figure on signoff-6                             result
+=============  ===============================================  ==============================================  ======
+span           13.385 ns (lane 14), 16.638 ns with the lead-in  13.401 ns (lane 3), 16.683 ns with the lead-in  PASS
+step           0.748 ns into tap 24 (lane 15, fall)             0.764 ns into tap 40 (lane 11, fall)            PASS
+port_skew      158 ps slow, 74 ps fast                          95 ps slow, 44 ps fast                          PASS
+clock_slew     219 ps slow, 102 ps fast                         198 ps slow, 105 ps fast                        PASS
+utilization    53.41%                                           53.39%                                          FAIL
+rail           Metal1 80.1% (VDD), 75.7% (VSS)                  Metal1 74.9% (VDD), 74.7% (VSS)                 PASS
+via            TopVia2 48.9% (VDD), Via4 30.5% (VSS)            TopVia2 49.1% (VDD), Via1 34.0% (VSS)           PASS
+trunk_width    33,795 of 37,951 um, 112 of 187 nets short       33,859 of 41,115 um, 138 of 236 nets short      FAIL
+clock_current  worst 24.9% of the limit                         worst 25.6% of the limit                        PASS
+tm2_bR         no run beside a line wider than 5 um             no run beside a line wider than 5 um            PASS
+=============  ===============================================  ==============================================  ======
+
+The grid straps, ring, pad straps and fill vias stay under 10% of their
+limits. The IR and EM maps of ``runs/`` are those of signoff-6.
 
 Checks on signoff-4
 -------------------
@@ -47,8 +75,8 @@ tm2_bR          no run beside a line wider than 5 um             PASS
 b38cd40 with the same layout, ran the checks again. Every figure in the table
 above came out the same, the same two checks failed, and each of the six bad
 inputs failed its check. The IR and EM maps of ``runs/`` are those of
-signoff-5. The rest of this record describes the checks and their first run
-on signoff-2.
+signoff-5 until release 1.1. The rest of this record describes the checks
+and their first run on signoff-2.
 
 Checks on signoff-2
 -------------------
