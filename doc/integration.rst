@@ -152,14 +152,14 @@ the interface description states.
 Open items
 ----------
 
-As of signoff-5, the whole sign-off run of release 1.0, these items stand
+As of signoff-6, the whole sign-off run of release 1.1, these items stand
 open in the Status section of the Lemgo-DAQ overview and in the testbench's
 list of pending rows, which give each one's figure.
 
 ============================  ======================================================================
 item                          effect on integration
 ============================  ======================================================================
-clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
+clock trunks                  about eight tenths of the trunk wire runs on the top metals at twice
                               the width; the nets nearest the clock pads stay on Metal2 to Metal5
 utilization                   the routed layout lies 0.4 points above the one-point tolerance
                               around 52%, inside the frozen die
@@ -169,7 +169,8 @@ retraining step               the eye keeps 0.5 ns only within 10 K of the train
 testbench limits              four surviving mutants and two in control logic, one seed for the
                               reset sweep, the sign-off list over its time budget, the pads' edge
                               delays not modelled
-netlist simulation limits     the four-state run has no delays, and the SDF's wires to bond pads
-                              and antenna diodes are not applied
-hand-off timing models        hold arcs of lane_d and tms up to 92 ps above the netlist's timing
+netlist simulation limits     the four-state run has no delays, the SDF's wires to bond pads and
+                              antenna diodes are not applied, and the slow-SDF TAP test fires hold
+                              checks at the SPI pin synchronizer's first stage
+hand-off timing models        hold arcs of lane_d up to 90 ps above the netlist's timing
 ============================  ======================================================================

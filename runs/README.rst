@@ -10,11 +10,16 @@ sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
 signoff-1 and signoff-2, where it is the markers of the kit's DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
-from signoff-2 on, with the IR and EM maps of signoff-5, and ``signoff.csv``
+from signoff-2 on, with the IR and EM maps of signoff-6, and ``signoff.csv``
 holds the figures that sign-off recorded from signoff-4, the whole sign-off
 of 7969021 that gave SIGNOFF PASS. signoff-5 and release-1 are the whole
 sign-off and the release run of the release commit b38cd40, whose layout is
-that of signoff-4, and ``handoff-2`` records its hand-off views. closure-1 is the layout of commit
+that of signoff-4, and ``handoff-2`` records its hand-off views. closure-2
+records the three layouts of the new lane receiver before release 1.1, and
+signoff-6, release-2 and ``handoff-3`` the whole sign-off, the release run and
+the hand-off views of the release commit a15d23c, whose figures
+``signoff.csv`` now holds. ``eye-1`` derives the lanes' eye margins and the
+retraining step from signoff-5's layout. closure-1 is the layout of commit
 f7e9242 with the new delay line, trunks on the top metals and the port nets as
 sign-off reads them; ``dl-1``, ``hold-1``, ``clock-1`` and ``area-2`` record
 it class by class, with sign-off's slack, electrical and gatesim groups and
@@ -37,9 +42,14 @@ closure-1      sign-off timing     0.000     0.00     0.094   0         0      1
 signoff-4      whole sign-off      0.000     0.00     0.084   0         0      1,007,948
 signoff-5      whole sign-off      0.000     0.00     0.084   0         0      1,007,948
 release-1      release run         0.000     0.00     0.084   0         0      1,007,948
+closure-2 (1)  sign-off timing     -0.022    -0.022   0.107   0         0      1,006,032
+closure-2 (2)  sign-off, own       0.000     0.00     0.107   0         0      1,006,039
+closure-2 (3)  sign-off, own       0.000     0.00     0.048   0         0      1,006,936
+signoff-6      whole sign-off      0.000     0.00     0.048   0         0      1,006,936
+release-2      release run         0.000     0.00     0.048   0         0      1,006,936
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of signoff-5 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-6 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 

@@ -208,3 +208,25 @@ Of each SDF of signoff-5, 392 entries are not applied. They are the 55
 zero-delay wires to the bond pads and the 337 wires to antenna diodes, all of
 which end on cells that the simulation netlist leaves out. The memories'
 entries find no path in the stand-in and are not in that count.
+
+Release 1.1 netlist
+-------------------
+
+Every target ran again in ``make signoff`` of signoff-6, the clean build of
+release 1.1 (a15d23c). 20 of 21 passed. tap-sim-kit-slow failed with
+``kit_sim: 150 timing checks fired, 142 inside 7 held windows, 8 outside``.
+The 8 are hold checks at ``u_spi_regs.u_pin_sync.stage1_q[1]``, the first
+stage of the SPI pin synchronizer, whose input the bench drives with no
+relation to clk. The check does not set synchronizer first stages apart, so
+the miss stays listed (own:kit_sim_sync).
+
+=====================  ================  ======================================
+target                 models, delays    result on signoff-6
+=====================  ================  ======================================
+tap-sim-kit-slow       kit, slow SDF     FAIL, 142 checks in 7 windows, 8 out
+tap-sim-kit-fast       kit, fast SDF     pass, 2 checks in 7 windows
+scan-shift-kit-slow    kit, slow SDF     pass, 0 checks in 3 windows
+scan-shift-kit-fast    kit, fast SDF     pass, 3 checks in 3 windows
+tap-sim-kit-none,      kit, none         pass, no check fired
+scan-shift-kit-none
+=====================  ================  ======================================
