@@ -212,7 +212,7 @@ def main():
         description='Delay against junction temperature of the lane '
                     'receiver cells, simulated with the kit models.')
     parser.add_argument('build', nargs='?',
-                        default='/var/cache/lemgo-daq/celltemp')
+                        default='build/eye/cells')
     parser.add_argument('--jobs', type=int, default=MAXIMUM_JOBS)
     parser.add_argument('--processes', nargs='+', choices=list(CORNERS),
                         default=list(CORNERS))
