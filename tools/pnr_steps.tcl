@@ -24,3 +24,11 @@ proc repair_on_routes {rounds setup_margin hold_margin} {
 proc route_markers {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# joint inputs timed apart
+# By default the router's timer takes the inputs of a gate that carry one
+# signal as switching together. Sign-off's timer does not, so a timing model
+# written with that term asks for more hold than the layout needs.
+proc time_joint_inputs_apart {} {
+  set_joint_inputs 0
+}
