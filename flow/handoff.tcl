@@ -1,4 +1,5 @@
 source flow/config.tcl
+source tools/pnr_steps.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
@@ -107,5 +108,7 @@ if {[llength $unannotated] > 0 || $partial > 0} {
   error "parasitics leave [llength $unannotated] drivers out, such as [lrange $unannotated 0 4], and $partial in part"
 }
 
+# model with joint inputs timed apart
+time_joint_inputs_apart
 write_timing_model -library_name ${top}_$corner_name -cell_name $top $handoff_dir/${top}_$corner_name.lib
 puts "handoff: timing model of $top at $corner_name written"
