@@ -1,6 +1,7 @@
 import argparse
 import csv
 import fnmatch
+import re
 import sys
 
 
@@ -64,6 +65,28 @@ def scale_current(source, target, factor):
             writer.writerow(row[:6] + [f"{float(row[6]) * factor:.6g}"])
 
 
+def hold_sdf(source, target, instance, pin, limit):
+    """The hold limits of one register's pin in an SDF set to limit; the synthesis suffix may be left out."""
+    escaped = re.sub(r"([^A-Za-z0-9_])", r"\\\1", instance)
+    check = re.compile(rf"^(\s*\(HOLD \((?:posedge|negedge) {re.escape(pin)}\) .*\()[-0-9.:]+(\)\)\s*)$")
+    changed = 0
+    inside = False
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.lstrip().startswith("(INSTANCE"):
+                name = line.strip()[len("(INSTANCE"):-1].strip()
+                inside = name == escaped or name.startswith(escaped + "\\$")
+            elif inside:
+                match = check.match(line)
+                if match:
+                    line = f"{match.group(1)}{limit:g}::{limit:g}{match.group(2)}"
+                    changed += 1
+            writer.write(line)
+    if changed == 0:
+        sys.exit(f"no hold check of {instance} {pin} in {source}")
+    print(f"{changed} hold limits of {instance} {pin} set to {limit:g} ns")
+
+
 def narrow_gds(target, layer, datatype):
     """Two 10 um wide lines, 100 um long, 4 um apart."""
     import klayout.db as db
@@ -89,6 +112,12 @@ def main():
     current.add_argument("source")
     current.add_argument("target")
     current.add_argument("--factor", type=float, required=True)
+    sdf = commands.add_parser("sdf")
+    sdf.add_argument("source")
+    sdf.add_argument("target")
+    sdf.add_argument("--instance", required=True)
+    sdf.add_argument("--pin", required=True)
+    sdf.add_argument("--hold", type=float, required=True, help="limit in ns")
     gds = commands.add_parser("gds")
     gds.add_argument("target")
     gds.add_argument("--layer", type=int, required=True)
@@ -96,6 +125,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "spef":
         scale_spef(arguments.source, arguments.target, arguments.pin, arguments.factor)
+    elif arguments.command == "sdf":
+        hold_sdf(arguments.source, arguments.target, arguments.instance, arguments.pin, arguments.hold)
     elif arguments.command == "current":
         scale_current(arguments.source, arguments.target, arguments.factor)
     else:
