@@ -103,7 +103,8 @@ xprop-tck-sim-bad:
 # from SIM_DB with the corner's Liberty and the sign-off parasitics in
 # SIGNOFF_OUT. A timing check that fires outside a window in which the bench
 # holds the domains in reset fails the run. The TAP bench then takes its early
-# sample 3.9 ns after the TCK edge, still before the next clk edge.
+# sample 3.9 ns after the TCK edge, still before the next clk edge, and its SDF
+# leaves out the timing checks of the synchronizers' first stages.
 KIT_REFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS = $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REFS)/sg13g2_io/verilog/sg13g2_io.v
@@ -120,6 +121,8 @@ KIT_EARLY_NS = 3.9
 KIT_SIM_FAULT ?=
 KIT_SCAN_CUT ?=
 KIT_SIM_WINDOWS ?= held from
+KIT_HOLD_FAULT ?=
+PYTHON_EXE ?= python3
 
 # timing checks outside the bench's held windows
 # A line of the bench 'held from A to B ps' opens a window, and every timing
@@ -145,6 +148,38 @@ kit_netlist_scan_shift_tb = FLOW_DIR=$(FLOW_DIR) SCAN_DB=$(SIM_DB) SCAN_SIM_DIR=
 # memories: the stand-in, and for the four-state bench the kit's functional model
 kit_memories = $(if $(filter xprop_tb,$(1)),$(XPROP_SRAM_MODELS),scripts/sram_stub.v)
 
+# untimed synchronizer first stages
+# Poppy has no option that turns timing checks off by instance, so the SDF that
+# the bench annotates leaves out the TIMINGCHECK entries of the first stages.
+# Their checks then keep the kit models' zero limits, which never fire, while
+# their delays stay annotated. The first stages are traced in the router from
+# the synchronizer sources that KIT_SYNC_CONFIG lists, and a name there that
+# matches no register or input stops the run.
+KIT_SYNC_CONFIG ?= signoff/lemgo_daq.toml
+kit_untimed_tap_sim_tb = yes
+kit_sdf = $(NSIM_DIR)/$(1)/$(3)$(if $(kit_untimed_$(2)),_untimed).sdf
+
+# run directory
+define kit_sync_stages
+	$(PYTHON_EXE) scripts/sync_sources.py $(KIT_SYNC_CONFIG) > $(NSIM_DIR)/$(1)/sync_sources.txt
+	FLOW_DIR=$(FLOW_DIR) SIM_DB=$(SIM_DB) SYNC_SOURCES=$(NSIM_DIR)/$(1)/sync_sources.txt \
+	  SYNC_STAGES=$(NSIM_DIR)/$(1)/sync_stages.txt $(NSIM_PNR) scripts/sync_stages.tcl > $(NSIM_DIR)/$(1)/sync_stages.log 2>&1 \
+	  || { grep -E '^sync_stages:|rror' $(NSIM_DIR)/$(1)/sync_stages.log | tail -5; exit 1; }
+	@grep -E '^sync_stages:' $(NSIM_DIR)/$(1)/sync_stages.log
+endef
+
+# run directory, corner
+# KIT_HOLD_FAULT, as REGISTER:PIN:NS, sets that pin's hold limit before the
+# first stages are untimed, for the bad-input test.
+define kit_untime
+	$(call kit_sync_stages,$(1))
+	$(if $(KIT_HOLD_FAULT),$(PYTHON_EXE) scripts/bad_inputs.py sdf $(NSIM_DIR)/$(1)/$(2).sdf $(NSIM_DIR)/$(1)/$(2)_hold.sdf \
+	  --instance '$(word 1,$(subst :, ,$(KIT_HOLD_FAULT)))' --pin $(word 2,$(subst :, ,$(KIT_HOLD_FAULT))) \
+	  --hold $(word 3,$(subst :, ,$(KIT_HOLD_FAULT))) && mv $(NSIM_DIR)/$(1)/$(2)_hold.sdf $(NSIM_DIR)/$(1)/$(2).sdf)
+	$(PYTHON_EXE) scripts/sdf_untimed.py $(NSIM_DIR)/$(1)/$(2).sdf $(NSIM_DIR)/$(1)/sync_stages.txt \
+	  $(NSIM_DIR)/$(1)/$(2)_untimed.sdf
+endef
+
 # run directory, bench, corner or none
 define kit_sim
 	@test -f $(SIM_DB) || { echo "netlist_sims: no layout $(SIM_DB)"; exit 1; }
@@ -157,10 +192,11 @@ define kit_sim
 	    || { tail -20 $(NSIM_DIR)/$(1)/sdf.log; exit 1; }; \
 	  grep -E '^write_sdf:|unannotated drivers|have no parasitics' $(NSIM_DIR)/$(1)/sdf.log; \
 	fi
+	$(if $(and $(filter-out none,$(3)),$(kit_untimed_$(2))),$(call kit_untime,$(1),$(3)))
 	printf '%s\n' +incdir+$(NSIM_DIR)/$(1) $(KIT_CELL_MODELS) $(call kit_memories,$(2)) $(NSIM_DIR)/$(1)/netlist.v \
 	  scripts/$(2).sv > $(NSIM_DIR)/$(1)/files.f
 	$(NSIM_SIM) -f $(NSIM_DIR)/$(1)/files.f --top $(2) --seed $(NSIM_SEED) $(KIT_SIM_ARGS) \
-	  $(if $(filter-out none,$(3)),+sdf=$(NSIM_DIR)/$(1)/$(3).sdf $(if $(filter tap_sim_tb,$(2)),+early_ns=$(KIT_EARLY_NS))) \
+	  $(if $(filter-out none,$(3)),+sdf=$(call kit_sdf,$(1),$(2),$(3)) $(if $(filter tap_sim_tb,$(2)),+early_ns=$(KIT_EARLY_NS))) \
 	  > $(NSIM_DIR)/$(1)/sim.log 2>&1; \
 	  status=$$?; grep -E '^(tap_sim|scan_shift|xprop_sim)|^poppy|ERROR' $(NSIM_DIR)/$(1)/sim.log | grep -vE ': (ok|held|block) ' \
 	  | head -20; [ $$status -eq 0 ] && grep -qE '^(tap_sim|scan_shift|xprop_sim): PASS' $(NSIM_DIR)/$(1)/sim.log
@@ -172,10 +208,10 @@ KIT_TAP_TARGETS = $(addprefix tap-sim-kit-,$(KIT_CORNERS))
 KIT_SCAN_TARGETS = $(addprefix scan-shift-kit-,$(KIT_CORNERS))
 
 .PHONY: $(KIT_TAP_TARGETS) $(KIT_SCAN_TARGETS) tap-sim-kit-bad scan-shift-kit-cut kit-violations-bad xprop-sim-kit \
-  xprop-sim-kit-bad
+  xprop-sim-kit-bad sync-stages sync-names-bad kit-sync-bad
 
 $(KIT_TAP_TARGETS): tap-sim-kit-%:
-	$(call kit_sim,tap_kit_$*$(if $(KIT_SIM_FAULT),_bad)$(if $(filter-out held from,$(KIT_SIM_WINDOWS)),_nowindows),tap_sim_tb,$*)
+	$(call kit_sim,tap_kit_$*$(if $(KIT_SIM_FAULT),_bad)$(if $(filter-out held from,$(KIT_SIM_WINDOWS)),_nowindows)$(if $(KIT_HOLD_FAULT),_hold),tap_sim_tb,$*)
 
 $(KIT_SCAN_TARGETS): scan-shift-kit-%:
 	$(call kit_sim,scan_kit_$*$(if $(KIT_SCAN_CUT),_cut),scan_shift_tb,$*)
@@ -201,3 +237,31 @@ kit-violations-bad:
 	! $(NSIM_SELF) tap-sim-kit-slow KIT_SIM_WINDOWS='no window' | tee $(NSIM_DIR)/kit_violations_bad.log
 	grep -q '^tap_sim: PASS' $(NSIM_DIR)/tap_kit_slow_nowindows/sim.log
 	grep -qE '^kit_sim: [1-9][0-9]* timing checks fired, 0 inside 0 held windows' $(NSIM_DIR)/kit_violations_bad.log
+
+# the synchronizer first stages alone, in KIT_SYNC_DIR
+KIT_SYNC_DIR ?= sync_stages
+sync-stages:
+	@test -f $(SIM_DB) || { echo "netlist_sims: no layout $(SIM_DB)"; exit 1; }
+	rm -rf $(NSIM_DIR)/$(KIT_SYNC_DIR) && mkdir -p $(NSIM_DIR)/$(KIT_SYNC_DIR)
+	$(call kit_sync_stages,$(KIT_SYNC_DIR))
+
+# the sign-off configuration with one synchronizer source renamed to no register
+KIT_SYNC_BAD_CONFIG = $(NSIM_DIR)/sync_names_bad.toml
+sync-names-bad:
+	mkdir -p $(NSIM_DIR)
+	sed 's/"u_lane_ctrl.held_q\*"/"u_lane_ctrl.hold_q*"/' $(KIT_SYNC_CONFIG) > $(KIT_SYNC_BAD_CONFIG)
+	! cmp -s $(KIT_SYNC_CONFIG) $(KIT_SYNC_BAD_CONFIG)
+	! $(NSIM_SELF) sync-stages KIT_SYNC_CONFIG=$(KIT_SYNC_BAD_CONFIG) KIT_SYNC_DIR=sync_names_bad
+	grep -q 'sync_stages: u_lane_ctrl.hold_q\* of crossing entry 4 matches no register or input' \
+	  $(NSIM_DIR)/sync_names_bad/sync_stages.log
+
+# the slow TAP run with a hold limit past the first stage's clock-to-output at
+# the second stage of the SPI pin synchronizer, whose checks must stay on
+KIT_HOLD_BAD_FAULT = u_spi_regs.u_pin_sync.stage2_q[1]:D:1.0
+kit-sync-bad:
+	! $(NSIM_SELF) tap-sim-kit-slow KIT_HOLD_FAULT='$(KIT_HOLD_BAD_FAULT)' | tee $(NSIM_DIR)/kit_sync_bad.log
+	grep -q '^tap_sim: PASS' $(NSIM_DIR)/tap_kit_slow_hold/sim.log
+	grep -qE '^kit_sim: [0-9]+ timing checks fired, [0-9]+ inside [0-9]+ held windows, [1-9][0-9]* outside' \
+	  $(NSIM_DIR)/kit_sync_bad.log
+	grep -q 'hold failed in tap_sim_tb.dut.u_spi_regs.u_pin_sync.stage2_q\[1\]' $(NSIM_DIR)/kit_sync_bad.log
+	! grep -q 'failed in tap_sim_tb.dut.u_spi_regs.u_pin_sync.stage1_q' $(NSIM_DIR)/tap_kit_slow_hold/sim.log
