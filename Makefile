@@ -273,7 +273,8 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
 OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock-bad xprop-sim xprop-sim-bad \
   xprop-traffic-bad xprop-tck-sim xprop-tck-sim-bad xprop-sim-kit xprop-sim-kit-bad \
   tap-sim-kit-none tap-sim-kit-slow tap-sim-kit-fast tap-sim-kit-bad \
-  scan-shift-kit-none scan-shift-kit-slow scan-shift-kit-fast scan-shift-kit-cut kit-violations-bad \
+  scan-shift-kit-none scan-shift-kit-slow scan-shift-kit-fast scan-shift-kit-cut kit-violations-bad kit-sync-bad \
+  sync-names-bad \
   own-checks own-checks-bad
 
 .PHONY: own-after-signoff
