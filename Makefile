@@ -166,7 +166,7 @@ $(STAMPS)/scan.sha: FORCE
 $(STAMPS)/cts.sha: FORCE
 	$(call stamp,$(BACKEND) flow/cts.tcl)
 $(STAMPS)/route.sha: FORCE
-	$(call stamp,$(BACKEND) flow/route.tcl)
+	$(call stamp,$(BACKEND) flow/route.tcl flow/trunks.tcl)
 $(STAMPS)/eco.sha: FORCE
 	$(call stamp,$(BACKEND) flow/eco.tcl)
 $(STAMPS)/final.sha: FORCE

@@ -102,6 +102,12 @@ proc clock_trunks {} {
   return $trunks
 }
 
+# trunks drawn before routing are held with dont_touch
+proc drawn_trunks {} {
+  global block trunk_nets
+  lmap name $trunk_nets {expr {[[$block findNet $name] isDoNotTouch] ? $name : [continue]}}
+}
+
 proc rule_trunks {trunks} {
   foreach name $trunks {
     assign_ndr -ndr clock_trunk -net $name

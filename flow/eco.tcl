@@ -17,7 +17,8 @@ remove_fillers
 # weak buffers in the output registers' own clock branches
 # The output port keeps tens of ps of setup at the slow corner, and a buffer
 # of the smallest drives in a register's branch can take them. Buffers that
-# also clock the out_clk multiplexer move both ends alike and stay.
+# also clock the out_clk multiplexer move both ends alike and stay, and so do
+# buffers on a drawn trunk, whose pins the trunk's wire reaches.
 proc clock_branch {pin} {
   set cells {}
   while {1} {
@@ -45,7 +46,7 @@ foreach port [get_ports {out_d[*] out_valid}] {
   set register [get_cells -of_objects [get_property $path startpoint]]
   foreach name [clock_branch [get_pins -of_objects $register -filter "is_clock"]] {
     regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property [get_cells $name] ref_name] -> kind drive
-    if {$drive < 4 && $name ni $shared && $name ni $upsized} {
+    if {$drive < 4 && $name ni $shared && $name ni $upsized && ![[$block findInst $name] isDoNotTouch]} {
       replace_cell [get_cells $name] sg13g2_${kind}_4
       lappend upsized $name
     }

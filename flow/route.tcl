@@ -39,6 +39,9 @@ foreach net [$block getNets] {
 }
 puts "route: $keep_outs keep-out bands of $wide_spacing um beside the core ring on TopMetal2"
 
+# clock trunks drawn before the signal nets
+source flow/trunks.tcl
+
 # global route
 # Metal2 carries the pin access of the rows, so it keeps the most room free.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -79,7 +82,15 @@ check_placement -verbose
 
 # detailed route, the trunks at twice the width
 rule_trunks $trunk_nets
+foreach name $drawn {
+  hold_trunk [$block findNet $name]
+}
 detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+
+# drawn trunks back as wires of their nets
+foreach name $drawn {
+  release_trunk [$block findNet $name]
+}
 set antennas [check_antennas -report_file $reports/$stage.antenna.txt]
 puts "route: $antennas nets break antenna rules"
 
