@@ -24,3 +24,11 @@ proc repair_on_routes {rounds setup_margin hold_margin} {
 proc route_markers {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# no cures of nets that switching neighbours could flip
+# Unasked, repairs buffer reset nets and memory inputs against crosstalk, which
+# no limit of the specification asks for and sign-off does not time. The
+# setting is kept in the design for the later stages.
+proc skip_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
