@@ -23,13 +23,16 @@ proc read_lines {file} {
 }
 
 # reason of a cell by the name that its step gave it
+# Repairs name their cells by what they repair: timing-driven placement and
+# setup repair rebuffer, and the limits go by fanout, load and slew.
 proc reason {name master} {
   foreach {pattern group} {
     clkbuf* clock_tree clkload* clock_tree clkinv* clock_tree
     hold* hold
-    fanout* limits max_cap* limits load_slew* limits wire* limits max_length* limits
+    fanout* fanout max_cap* capacitance load_slew* slew wire* long_wire max_length* long_wire
     rebuffer* timing split* timing remap* timing clone* timing
-    scan_enable* scan_enable scan_lockup* lockup
+    input* port output* port
+    scan_enable* scan_enable scan_lockup* lockup reset_tree* reset_tree
     ANTENNA* antenna
   } {
     if {[string match $pattern $name]} {
@@ -92,7 +95,8 @@ if {$job eq "cells"} {
       }
       set inst [$iterm getInst]
       set output [driver_of_inst $inst]
-      if {[is_repeater $inst] && $output ne "NULL" && $depth < 60} {
+      if {[is_repeater $inst] && [reason [$inst getName] [[$inst getMaster] getName]] ni {netlist design} \
+        && $output ne "NULL" && $depth < 60} {
         lappend pins {*}[sink_pins $output [expr {$depth + 1}]]
       } else {
         lappend pins $iterm
@@ -110,25 +114,31 @@ if {$job eq "cells"} {
     return NULL
   }
 
-  # class of the root net: the pad or register that drives it, or what most sinks are
-  set root_classes [dict create]
-  proc root_class {inst} {
-    global root_classes
+  # root net of a repeater: the first net up its input that no added repeater drives
+  proc root_net {inst} {
     set net [signal_input $inst]
     set depth 0
     while {$net ne "NULL" && $depth < 60} {
       set driver [driver_of $net]
-      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || \
+        [reason [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]] in {netlist design}} {
         break
       }
       set net [signal_input [$driver getInst]]
       incr depth
     }
-    if {$net eq "NULL"} {
-      return unconnected
-    }
-    if {[dict exists $root_classes [$net getName]]} {
-      return [dict get $root_classes [$net getName]]
+    return $net
+  }
+
+  # class, driver, fanout and length of a root net, once per net
+  # The fanout counts the sinks behind every repeater of the net and the length
+  # is the half perimeter of the box round its driver and those sinks.
+  set roots [dict create]
+  proc root_facts {net} {
+    global roots dbu
+    set name [$net getName]
+    if {[dict exists $roots $name]} {
+      return [dict get $roots $name]
     }
     set driver [driver_of $net]
     set sinks [sink_pins $net 0]
@@ -152,8 +162,23 @@ if {$job eq "cells"} {
     } else {
       set class logic
     }
-    dict set root_classes [$net getName] $class
-    return $class
+    set points [lmap pin $sinks {$pin getInst}]
+    if {$driver ne "NULL"} {
+      lappend points [$driver getInst]
+      set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    } else {
+      set driver_name -
+    }
+    set xs [lmap inst $points {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $points {lindex [$inst getLocation] 1}]
+    set length 0.0
+    if {[llength $points] > 0} {
+      set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    }
+    set facts [list $class $driver_name [llength $sinks] [format %.0f $length]]
+    dict set roots $name $facts
+    return $facts
   }
 
   set lines {}
@@ -164,10 +189,18 @@ if {$job eq "cells"} {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set class -
-    if {[is_repeater $inst] && [reason [$inst getName] [$master getName]] ni {netlist design}} {
-      set class [root_class $inst]
+    set root {- - - -}
+    set why [reason [$inst getName] [$master getName]]
+    if {[is_repeater $inst] && $why ni {netlist design}} {
+      set net [root_net $inst]
+      if {$net eq "NULL"} {
+        set class unconnected
+      } else {
+        lassign [root_facts $net] class driver fanout length
+        set root [list [$net getName] $driver $fanout $length]
+      }
     }
-    lappend lines [join [list [$inst getName] [$master getName] [format %.4f $area] $class] \t]
+    lappend lines [join [concat [list [$inst getName] [$master getName] [format %.4f $area] $class $why] $root] \t]
   }
   write_lines $::env(GROWTH_LIST) $lines
   puts "growth: [llength $lines] cells of $::env(GROWTH_DEF) listed"
@@ -358,6 +391,7 @@ if {$job ne "table"} {
 }
 set stages $::env(GROWTH_STAGES)
 set cells [dict create]
+set facts [dict create]
 foreach stage $stages {
   set listing [dict create]
   foreach line [read_lines $out_dir/$stage.cells] {
@@ -417,6 +451,77 @@ foreach stage $stages {
   set previous $stage
 }
 
+# cells that each stage adds, by the repair that named them
+# A repeater counts against the net that its tree serves, the root net, whose
+# fanout behind the added repeaters and whose length tell whether the kit's
+# fanout limit of 8 asked for it; such a net needs at least (fanout - 8) / 7
+# repeaters. The three nets with most cells of a repair follow its line.
+set limit 8
+set previous ""
+foreach stage $stages {
+  if {$previous ne ""} {
+    set before [dict get $cells $previous]
+    set lines [read_lines $out_dir/$stage.cells]
+    set sums [dict create]
+    set nets [dict create]
+    foreach line $lines {
+      lassign [split $line \t] name master area class why root driver fanout length
+      if {[dict exists $before $name] || $why in {netlist design}} {
+        continue
+      }
+      set over [expr {$fanout ne "" && $fanout ne "-" && $fanout > $limit}]
+      add sums "$why [expr {$over ? "over" : "within"}]" 1 $area
+      if {$root ne "" && $root ne "-"} {
+        dict set facts $root [list $driver $fanout $length]
+        add nets "$why|$root" 1 $area
+      }
+    }
+    foreach why [lsort -unique [lmap key [dict keys $sums] {lindex $key 0}]] {
+      set counts {}
+      set total 0
+      set total_area 0.0
+      foreach side {over within} {
+        if {[dict exists $sums "$why $side"]} {
+          lassign [dict get $sums "$why $side"] count area
+        } else {
+          lassign {0 0.0} count area
+        }
+        lappend counts $count
+        incr total $count
+        set total_area [expr {$total_area + $area}]
+      }
+      puts [format "repair %-10s %-12s count %6d area %10.1f on nets over the fanout limit %6d within %6d" \
+        $stage $why $total $total_area {*}$counts]
+      set top [lsort -integer -decreasing -index 1 [lmap key [dict keys $nets "$why|*"] {
+        list [lindex [split $key |] 1] [lindex [dict get $nets $key] 0]}]]
+      foreach entry [lrange $top 0 2] {
+        lassign $entry root count
+        lassign [dict get $facts $root] driver fanout length
+        puts [format "  net %-40s driver %-50s fanout %6s length %6s um cells %5d" $root $driver $fanout $length $count]
+      }
+    }
+  }
+  set previous $stage
+}
+
+# repeaters of the last stage against what the fanout limit asks of their nets
+set needed [dict create]
+set held 0
+foreach line [read_lines $out_dir/[lindex $stages end].cells] {
+  lassign [split $line \t] name master area class why root driver fanout length
+  if {$root eq "" || $root eq "-"} {
+    continue
+  }
+  incr held
+  if {$fanout > $limit} {
+    dict set needed $root [expr {($fanout - $limit + $limit - 2) / ($limit - 1)}]
+  }
+}
+puts [format "limit %-10s repeaters %6d on %6d root nets, of which the fanout limit asks for %6d" \
+  [lindex $stages end] $held [llength [lsort -unique [lmap line [read_lines $out_dir/[lindex $stages end].cells] {
+    set root [lindex [split $line \t] 5]; if {$root eq "" || $root eq "-"} continue; set root}]]] \
+  [tcl::mathop::+ 0 {*}[dict values $needed]]]
+
 # cells of the last stage against the first, by reason
 set first [dict get $cells [lindex $stages 0]]
 set last [dict get $cells [lindex $stages end]]
@@ -441,6 +546,11 @@ dict for {name entry} $first {
 foreach key [lsort [dict keys $sums]] {
   lassign [dict get $sums $key] count area
   puts [format "net   %-10s %-40s count %6d area %10.1f" [lindex $stages end] $key $count $area]
+}
+
+# the repairs alone need no sign-off run
+if {[info exists ::env(GROWTH_PARTS)] && $::env(GROWTH_PARTS) eq "repairs"} {
+  exit 0
 }
 
 # hold cells of the last stage by mode and corner that need them, path kind and domains
