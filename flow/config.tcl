@@ -90,3 +90,5 @@ set tap_mux_cell sg13g2_mux2_1
 set lane_column_width 140.0
 set lane_column_density 0.55
 set delay_pattern_row 1
+set reset_tree_sinks 256
+set reset_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}

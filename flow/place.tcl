@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source tools/pnr_steps.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -322,8 +323,117 @@ foreach inst [$block getInsts] {
 global_connect
 puts "place: $memory_ties tie cells for groups of up to $tie_group memory pins"
 
-# global placement, then legal sizes and places
+# scan_en waits for the scan stage's tree
+# Repair would buffer its 9,235 enable pins for placement's timing, and the
+# scan stage takes all of that out for a tree of its own.
+[[[port_pad $scan_enable_port] findITerm p2c] getNet] setDoNotTouch 1
+
+# the domain resets get trees of their own
+# Timing-driven placement buffers each reset net of some 4,500 pins into
+# chains up to 30 buffers deep, with about a third more buffers than the kit's
+# fanout limit of 8 asks for. After global placement those buffers give way to
+# a tree of eight sinks a buffer by location.
+set reset_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  set resets [lmap iterm $loads {if {[[$iterm getMTerm] getName] ne "RESET_B"} continue; set iterm}]
+  if {[llength $loads] >= $reset_tree_sinks && [llength $resets] * 2 > [llength $loads]} {
+    lappend reset_nets [$net getName]
+  }
+}
+
+# repairs for the specification's limits and timing alone
+skip_noise_cures
+
+# global placement
 global_placement -timing_driven -density $place_density
+
+# reset trees
+# Sinks are cut in two along the longer side of their box until groups of
+# eight remain, the nearer half in whole groups, and each group gets a buffer
+# at its centre; the same is done with the buffers up to the net's driver.
+proc halve {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {int(ceil([llength $sorted] / 16.0)) * 8}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
+}
+
+# sinks of a net behind the repeaters that placement added, which are taken
+# out, with the parity of the inverters on the way
+proc buffered_sinks {net inverted} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && ![string match _*_ [$inst getName]]} {
+      set output [output_net $inst]
+      lappend sinks {*}[buffered_sinks $output [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend sinks [list $iterm $inverted]
+    }
+  }
+  return $sinks
+}
+
+set reset_buffers 0
+foreach name $reset_nets {
+  set net [$block findNet $name]
+  set items {}
+  foreach sink [buffered_sinks $net 0] {
+    lassign $sink iterm inverted
+    if {$inverted} {
+      error "reset net $name reaches [[$iterm getInst] getName] inverted"
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $iterm disconnect
+  }
+  set sinks [llength $items]
+  set level 0
+  set first $reset_buffers
+  while {[llength $items] > 8} {
+    set next {}
+    foreach group [halve $items] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      set master [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
+      set name reset_tree_${level}_$reset_buffers
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm X] connect $group_net
+      foreach item $group {
+        [lindex $item 0] connect $group_net
+      }
+      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - $row_height / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr reset_buffers
+    }
+    set items $next
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  puts "place: reset net [$net getName] of $sinks sinks on a tree of $level levels and [expr {$reset_buffers - $first}] buffers"
+}
+
+# legal sizes and places
 estimate_parasitics -placement
 repair_design
 detailed_placement
