@@ -320,11 +320,15 @@ while {[llength $idle] > 0} {
 puts "scan: $lockups lockup latches, $removed cells without loads removed"
 
 # scan enable tree
-# Placement buffered scan_en for timing into a deep chain. The tree is built
-# anew, clusters of eight sinks at most by cutting the sinks in two along their
-# longer side, and so up to the pad.
-set leaf_buffer sg13g2_buf_2
-set trunk_buffer sg13g2_buf_4
+# Placement leaves scan_en alone. The tree is built here, clusters of eight
+# sinks by cutting the sinks in two along their longer side, and so up to the
+# pad, since the kit's fanout limit of 8 holds on every net. The enable is
+# timed at the shift clock's 40 ns, so the tree is of inverters sized only for
+# the slew limit, the smallest at the leaves, and an odd count of levels gets
+# one more inverter at the pad. The tree is held from here on, since later
+# repairs rebuild a tree that meets every limit into one of buffers twice its
+# area.
+set enable_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
@@ -378,9 +382,21 @@ proc halve {items} {
   return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
 }
 
+proc enable_inverter {name level x y} {
+  global block db enable_inverters tree_buffers
+  set master [lindex $enable_inverters [expr {min($level, [llength $enable_inverters] - 1)}]]
+  set inverter [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inverter findITerm Y] connect $net
+  place_near $inverter $x $y
+  incr tree_buffers
+  return [list $inverter $net]
+}
+
+# the tree of one polarity, to the pad's net
 set tree_buffers 0
 proc build_tree {root_net sinks} {
-  global block db leaf_buffer trunk_buffer tree_buffers
+  global tree_buffers
   set level 0
   set items [lmap iterm $sinks {concat [list $iterm] [iterm_location $iterm]}]
   while {[llength $items] > 8} {
@@ -388,31 +404,33 @@ proc build_tree {root_net sinks} {
     foreach group [halve $items] {
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
-      set name scan_enable_${level}_$tree_buffers
-      set buffer [odb::dbInst_create $block [$db findMaster [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]] $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      [$buffer findITerm X] connect $net
+      lassign [enable_inverter scan_enable_${level}_$tree_buffers $level $x $y] inverter net
       foreach item $group {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $net
+        [lindex $item 0] connect $net
       }
-      place_near $buffer $x $y
-      incr tree_buffers
-      lappend next [list [$buffer findITerm A] $x $y]
+      lappend next [list [$inverter findITerm A] $x $y]
     }
     set items $next
     incr level
   }
+  if {$level % 2 == 1} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double([llength $items]))}]
+    lassign [enable_inverter scan_enable_${level}_$tree_buffers $level $x $y] inverter net
+    foreach item $items {
+      [lindex $item 0] connect $net
+    }
+    set items [list [list [$inverter findITerm A] $x $y]]
+    incr level
+  }
   foreach item $items {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $root_net
+    [lindex $item 0] connect $root_net
   }
   return $level
 }
 
 set enable_net [[[port_pad $scan_enable_port] findITerm p2c] getNet]
+$enable_net setDoNotTouch 0
 set repeaters {}
 set sinks [tree_sinks $enable_net 0 repeaters]
 set straight [lmap sink $sinks {if {[lindex $sink 1]} continue; lindex $sink 0}]
@@ -435,8 +453,17 @@ if {[llength $inverted] > 0} {
   place_near $inverter {*}[inst_center [port_pad $scan_enable_port]]
   build_tree $inverted_net $inverted
 }
-puts [format "scan: scan_en tree of %d levels and %d buffers for %d sinks, %d of them inverted, replaces %d repeaters" \
-  $levels $tree_buffers [llength $sinks] [llength $inverted] [llength $repeaters]]
+set enable_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [repeater_output $inst] setDoNotTouch 1
+    set master [$inst getMaster]
+    set enable_area [expr {$enable_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts [format "scan: scan_en tree of %d levels and %d inverters of %.0f um2 for %d sinks, %d of them inverted, replaces %d repeaters" \
+  $levels $tree_buffers $enable_area [llength $sinks] [llength $inverted] [llength $repeaters]]
 
 # legal places, and repair of the long chain links
 global_connect
