@@ -125,6 +125,68 @@ estimate_parasitics -placement
 build_clock_trees $cluster_size $tree_skew
 set_propagated_clock [all_clocks]
 
+# memories' clock ahead of their write registers
+# A memory holds its write data about 1 ns past A_CLK at the slow corner and
+# 0.4 ns at the fast one, so under a balanced tree each data and address bit
+# needs two hold cells. The memories' leaf buffers take the clock instead from
+# the net ahead of the tree's root, through buffers of their own at the root
+# that carry the long wires, two memories of a column to a buffer. The rest of
+# the tree keeps its load and latency.
+set memory_clock_buffer sg13g2_buf_16
+set memory_clock_group 2
+proc clock_driver {pin} {
+  return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+estimate_parasitics -placement
+set leaves {}
+foreach macro [get_cells -filter "ref_name == $sram_master" *] {
+  set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
+  set leaf_input [get_pins -of_objects [get_cells -of_objects [clock_driver $clock_pin]] -filter "direction == input"]
+  lassign [[sta::sta_to_db_inst $macro] getLocation] x y
+  lappend leaves [list $x $y [get_full_name $macro] $leaf_input [get_property $clock_pin arrival_max_rise]]
+}
+
+# the net ahead of the root: up the branch to the first driver that is no tree cell
+set driver [clock_driver [lindex $leaves 0 3]]
+while {[string match clkbuf_* [get_full_name [get_cells -of_objects $driver]]]} {
+  set root_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  set root_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set driver [clock_driver $root_input]
+}
+set source [sta::sta_to_db_net [get_nets -of_objects $driver]]
+set groups [expr {int(ceil([llength $leaves] / double($memory_clock_group)))}]
+set loads [llength [lmap iterm [$source getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+if {$loads + $groups > $cluster_size} {
+  error "[$source getName] has room for [expr {$cluster_size - $loads}] memory clock buffers, not $groups"
+}
+
+set leaves [lsort -integer -index 0 [lsort -integer -index 1 $leaves]]
+for {set group 0} {$group < $groups} {incr group} {
+  set name memory_clock_$group
+  set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $buffer_net
+  $buffer setLocation {*}[$root_cell getLocation]
+  $buffer setPlacementStatus PLACED
+  set first [expr {$group * $memory_clock_group}]
+  foreach leaf [lrange $leaves $first [expr {$first + $memory_clock_group - 1}]] {
+    set iterm [sta::sta_to_db_pin [lindex $leaf 3]]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach leaf $leaves {
+  lassign $leaf x y macro leaf_input before
+  set pin [get_pins $macro/A_CLK]
+  puts [format "cts: clock of %s from %s, A_CLK at %.3f ns at the slow corner, %.3f ns earlier" $macro [$source getName] \
+    [get_property $pin arrival_max_rise] [expr {$before - [get_property $pin arrival_max_rise]}]]
+}
+
 # trunks on the top metals
 # The rule of twice the width and spacing is defined here and given to the
 # trunks before the detailed route (flow/backend.tcl).
