@@ -32,3 +32,11 @@ proc route_markers {report} {
 proc time_joint_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# no cures of nets that switching neighbours could flip
+# Unasked, repairs buffer reset nets and memory inputs against crosstalk, which
+# no limit of the specification asks for and sign-off does not time. The
+# setting is kept in the design for the later stages.
+proc skip_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
