@@ -236,8 +236,11 @@ def main():
             wires, vias = wires_of(net, dbu, widths, rules.get(net["rule"]), via_cuts)
 
             # a trunk drives only cells that drive clock nets themselves
-            trunk = loads and all(any(directions[masters[instance]].get(other) == "OUTPUT" and nets[net_name]["clock"]
-                                      for other, net_name in by_pin[instance]) for instance, _ in loads)
+            # An antenna diode has no output and is neither sink nor tree cell, so
+            # it does not take a net out of the trunks.
+            cells = [(instance, pin) for instance, pin in loads if "OUTPUT" in directions[masters[instance]].values()]
+            trunk = cells and all(any(directions[masters[instance]].get(other) == "OUTPUT" and nets[net_name]["clock"]
+                                      for other, net_name in by_pin[instance]) for instance, _ in cells)
             if trunk:
                 trunks += 1
                 long_wires = [wire for wire in wires if wire[1] > STUB_UM]
