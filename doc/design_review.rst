@@ -6,8 +6,10 @@ concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Rows R1 to
 R12 come from the first review of the plan, rows S1 to S6 from a second, and
 S7 and S8 from the first measurements on the routed layout, S9 to S12
-from a review of the changed delay line, and rows from S13 on from a review
-of the changed eye scan's selection rule and the retraining rule.
+from a review of the changed delay line, rows S13 to S15 from a review of
+the changed eye scan's selection rule and the retraining rule, and rows from
+S16 on from a review of the drawn clock trunks and the definition of
+utilization.
 Coverage names a testbench run (``+test=``) or a flow or sign-off step.
 
 ========  ========  ==================================================  ==================================================  ===========================
@@ -163,4 +165,33 @@ S15       medium    The Retraining margins count the narrowing of the   The marg
                     S9's 0.48 ns at tap 0 leaves out. At tap 20 at the  the pads' edges apart, which stays an open item
                     slow corner pad and line together narrow a 5.5 ns   (bench_pad_edges).
                     eye by 1.6 to 2.0 ns.
+S16       high      A load's TopMetal1 branch joins only its gate       The trunks that the drawing cannot place are        the project's trunk check
+                    until TopMetal2 is made, and 60% of the kit's       routed by the router on the top metals around the   on the final layout
+                    ratio of 200 lets a mux2 input (0.226 µm² of gate)  drawn ones, which stay as drawn, and the trunk
+                    take about 7 µm of it and a buf_1 about 5 µm. With  check counts every trunk as it stands. The miss
+                    a supply strap every 18.9 µm on TopMetal1, trunk    stays an open item with its figure. Diodes beside
+                    cells stacked in a lane column find no track, and   small loads, which would lengthen their reach,
+                    such trunks fall to the router, which leaves part   are not used yet.
+                    of them below the top metals.
+S17       high      A trunk kept at the layer's 2.0 µm from supply      A trunk keeps 5 µm from every TopMetal2 supply      the project's TM2.bR check
+                    lines runs beside the core ring's 10 µm TopMetal2   line wider than 5 µm, whatever the run, and the     and sign-off DRC
+                    rail or a wide pad strap for hundreds of µm and     ring's keep-out bands stay closed to it.
+                    breaks TM2.bR, 5 µm over 50 µm of run.
+S18       high      The Floorplan section gave utilization "the same    One definition (cells without filler, decap and     the floorplan check in CI
+                    figure at every stage", while clock tree, scan and  I/O cells, plus the SRAMs, over the core) serves    and the project's
+                    repair add 83,577 µm² (1.43 points) from the        at the floorplan and on the routed layout, and the  utilization check on the
+                    floorplan to signoff-6's routed layout, and "one    routed layout must hold 52% within one percentage   final layout
+                    point" was not defined.                             point.
+S19       high      The Clock slew section held only the clock pins of  The section names both limits: 250 ps at every      sign-off's clocks group and
+                    registers, latches, gates and SRAMs to 250 ps,      clock pin and every input of the tree's buffers,    the project's clock slew
+                    while the requirements ask for every pin of the     inverters, multiplexers and gates, at both corners  check, which reads every
+                    tree, and it left out sign-off's 150 ps at the      and in both modes, and sign-off's 150 ps at the     pin of the tree
+                    typical corner (a buf_8 at 240 ps slow gives about  registers' clock pins at the typical corner.
+                    156 ps typical).
+S20       medium    The trunk section gave widths only on the top       The section states that the stack's pieces keep     the project's trunk check
+                    metals, so a drop's Metal2 to Metal5 pieces at the  the layers' own width and are at most 9.5 µm,       (trunk width and current)
+                    layers' own width had no rule, and the current      which the trunk check takes for the climb to the
+                    that a trunk may carry had no definition of its     trunk, and defines the current as C·V·f at 1.2 V
+                    voltage and load.                                   and the clock's frequency against half the LEF's
+                                                                        density of the narrowest wire or single cut.
 ========  ========  ==================================================  ==================================================  ===========================

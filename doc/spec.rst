@@ -91,23 +91,76 @@ that is static while it is read, as listed under Crossings.
 Clock plan
 ~~~~~~~~~~
 
-Each clock enters at its pad and runs on trunks to the tree's last level of
-buffers, which the tree builder places and sizes for its registers. A trunk is
-any clock net that feeds only further clock cells. Trunks run on TopMetal1 and
-TopMetal2 at twice the layers' minimum width and spacing, which the tracks
-between the grid's straps leave room for, and the leaf nets run on Metal2 to
-Metal5. The tree stage finds the trunks by that rule, so a new buffer or gate
-in the tree is covered without a list of names.
+Each clock enters at its pad and reaches its registers through a tree of
+buffers and inverters. The tree builder places and sizes them from where the
+sinks lie, with at most eight loads on any net, as the kit's fanout limit
+asks. A trunk is any clock net that feeds only further clock cells, from the
+net of the clock pad down to the nets into the last level of buffers. The leaf
+nets, from the last level to the registers, run on Metal2 to Metal5.
 
-==========  ==================  ==============================================
-clock       pad                 reach of the tree
-==========  ==================  ==============================================
-clk         west edge           the SRAM rows and the spine, the core logic, the
-                                output registers and the out_clk multiplexer
-lane_clk    south edge          through ``clk_mux`` to the sixteen lane columns
-                                along the south edge
-tck         west edge           the TAP and its synchronizers
-==========  ==================  ==============================================
+==========  ============  ==========================  ================================================
+clock       pad           root buffer                 reach of the upper levels
+==========  ============  ==========================  ================================================
+clk         west edge     inside the core ring        both SRAM rows and the memory spine, the core
+                          beside the pad              logic, the clock gates of the channel and lane
+                                                      logic, the output registers along the south
+                                                      edge, the out_clk multiplexer and ``clk_mux``
+lane_clk    south edge    inside the core ring        through ``clk_mux`` to the sixteen lane columns
+                          beside the pad              along the south edge and their training gates
+tck         east edge     inside the core ring        the TAP and its synchronizers
+                          beside the pad
+==========  ============  ==========================  ================================================
+
+Trunks as drawn
+~~~~~~~~~~~~~~~
+
+The trunks are drawn by the flow once the tree is built and repaired, before
+any signal net is routed, and their cells keep their places from then on.
+Each trunk has one spine and one branch for each pin.
+
+=================  ===========  ============  ===========================================
+segment            layer        width         spacing to other trunks and signal nets
+=================  ===========  ============  ===========================================
+upright spine      TopMetal1    3.28 µm       3.28 µm
+level branch       TopMetal2    4.00 µm       4.00 µm
+level spine        TopMetal2    4.00 µm       4.00 µm
+upright branch     TopMetal1    3.28 µm       3.28 µm
+=================  ===========  ============  ===========================================
+
+The widths and spacings are twice the layers' minimum. To the supply straps,
+which carry no signal, a trunk keeps the layer's minimum spacing, and on
+TopMetal2 5 µm from any supply line wider than 5 µm, such as the core ring's,
+whatever the length of the run. TopMetal1 carries a supply strap every 18.9 µm
+over the cells and TopMetal2 one every 37.8 µm, so a trunk takes a level spine
+on TopMetal2 where it finds room and an upright spine on TopMetal1 otherwise.
+
+A trunk drops to a cell pin as a via stack. From the pin it climbs in steps
+of 0.48 µm on Metal2, Metal3 and Metal4, rises on Metal4 to its landing, steps
+on Metal5 to a TopMetal1 track and goes up through TopVia1 and, for a branch
+on TopMetal2, TopVia2. No piece of a trunk below TopMetal1 is longer than
+9.5 µm, and these pieces keep the layers' own width. The trunk check takes
+every wire of a trunk over 10 µm and asks it to lie on TopMetal1 or TopMetal2
+at twice the minimum width, so the stack's pieces count as the climb to the
+trunk and every other wire counts in full. Each trunk's current, the C·V·f of
+its extracted capacitance and pin loads at 1.2 V and its clock's frequency,
+stays under half the technology LEF's DC current density of its narrowest
+wire or single cut (Power section). A load's TopMetal1 branch joins only its gate until TopMetal2 is made,
+so it is held to 60% of the area that the kit's cumulative antenna ratio of
+200 allows for that gate, and an upright spine touches no load on TopMetal1
+unless its driver's stack stands on it too.
+
+The net from a clock pad leaves the pad's inner edge on the pad pin's own
+metal and climbs in the ring channel 7 µm outside the pad. From the clk pad
+on the west edge and the tck pad on the east edge it crosses the channel and
+the core ring on TopMetal2, over the ring's TopMetal1 lines, to the root
+buffer. From the lane_clk pad on the south edge it crosses on TopMetal1,
+under the ring's TopMetal2 lines. The nets from the clk tree into the out_clk
+multiplexer are trunks like any other, and the forwarded clock leaves the
+multiplexer on a leaf net to its pad.
+
+A trunk for which the tracks between the straps and the trunks already drawn
+leave no room is routed by the router on the top metals as far as it can,
+and the trunk check of the layout counts it as it stands.
 
 The tree builder holds each clock's skew to 0.15 ns. The output registers and
 the out_clk multiplexer must see arrivals within 0.3 ns of each other. The
@@ -121,7 +174,9 @@ Clock slew
 ~~~~~~~~~~
 
 The clock pin of every register, latch, clock gate and SRAM has a slew of at
-most 250 ps at both corners and in both modes. The constraints of each mode
+most 250 ps at both corners and in both modes, and so has every input of the
+tree's buffers, inverters, multiplexers and gates. At the typical corner the
+registers' clock pins stay under 150 ps, which sign-off's clock check asks. The constraints of each mode
 carry this as a max transition on the clock paths of all clocks, and the
 clock tree is built to meet it at the slow corner.
 
@@ -695,10 +750,13 @@ The die is set by the south edge, which holds 36 signal pads and 8 I/O supply
 pads of 80 µm between two 180 µm corners, in the order of the pinout table in
 the interface description. With 120 µm of I/O fillers beside the supply pads
 and the kit's 70 µm bond pads outside the ring on both sides, that gives a die
-width of 4,140 µm. The height follows from 52% utilization,
-(cell area + macro area) / core area, taken at the synthesized netlist and
-rounded up to whole rows. Clock tree, scan and timing repair add cells
-afterwards, so the utilization of the routed layout is higher.
+width of 4,140 µm. The height follows from 52% utilization, taken at the
+synthesized netlist and rounded up to whole 3.78 µm rows. Utilization is the
+area of the standard cells, filler, decap and I/O cells left out, plus the
+area of the eight SRAMs, over the core's area. The one definition serves at
+the floorplan and on the routed layout. Clock tree, scan and timing repair add
+cells after the height is set, and the routed layout must still hold the
+target within one percentage point.
 
 At RTL freeze the die is 4,140 µm wide and 2,284 µm high (9,455,760 µm²),
 with a core of 3,519.84 by 1,659.42 µm. The seal ring lies outside the die,
