@@ -113,9 +113,26 @@ if {[llength $unlimited] == 0 && [llength $loose] == 0} {
 # clock pins of every register, latch, clock gate and SRAM
 # Liberty marks them as clock pins. A pin that no clock reaches in this mode is
 # counted apart, and passes only if a tie cell drives it.
-set level_pins [lmap pin [all_registers -level_sensitive -clock_pins] {get_full_name $pin}]
 set counts [dict create]
 set worst [dict create]
+proc judge {kind pin clocks} {
+  global counts worst clock_limits spec_limit
+  set name [get_full_name $pin]
+  set limit [tcl::mathfunc::min {*}[lmap clock $clocks {
+    expr {[dict exists $clock_limits $clock] ? [dict get $clock_limits $clock] : $spec_limit}
+  }]]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "no slew at $name"
+  }
+  dict incr counts $kind
+  if {![dict exists $worst $kind] || $slew - $limit > [lindex [dict get $worst $kind] 0] - [lindex [dict get $worst $kind] 1]} {
+    dict set worst $kind [list $slew $limit $name]
+  }
+}
+
+set level_pins [lmap pin [all_registers -level_sensitive -clock_pins] {get_full_name $pin}]
+set clock_pins [dict create]
 set unclocked {}
 set tied {}
 set masters [lsort -unique [lmap cell [get_cells -hierarchical *] {get_property $cell ref_name}]]
@@ -134,6 +151,7 @@ foreach master $masters {
         error "no pin $port on [get_full_name $cell]"
       }
       set name [get_full_name $pin]
+      dict set clock_pins $name 1
       if {$master eq $sram_master} {
         set kind SRAM
       } elseif {$master eq $clock_gate_cell} {
@@ -153,17 +171,7 @@ foreach master $masters {
         }
         continue
       }
-      set limit [tcl::mathfunc::min {*}[lmap clock $clocks {
-        expr {[dict exists $clock_limits $clock] ? [dict get $clock_limits $clock] : $spec_limit}
-      }]]
-      set slew [get_property $pin slew_max]
-      if {![string is double -strict $slew]} {
-        error "no slew at $name"
-      }
-      dict incr counts $kind
-      if {![dict exists $worst $kind] || $slew - $limit > [lindex [dict get $worst $kind] 0] - [lindex [dict get $worst $kind] 1]} {
-        dict set worst $kind [list $slew $limit $name]
-      }
+      judge $kind $pin $clocks
     }
   }
 }
@@ -171,24 +179,60 @@ if {[dict size $counts] == 0} {
   error "no clock pins found"
 }
 
+# input pins of the clock tree's own cells
+# Every other cell input that a clock reaches in this mode is a tree pin: the
+# buffers and inverters, both clock multiplexers, the out_clk pad's core input
+# and the antenna diodes on clock nets. The pad pins on the nets to and from
+# the ports are left out, since their slew follows the constraints' board
+# drive and load, not the layout.
+set input_pins [get_pins -hierarchical -filter "direction == input" *]
+if {[llength $input_pins] == 0} {
+  error "no input pins found"
+}
+set port_side {}
+foreach pin $input_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $clock_pins $name]} {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+  if {$clocks eq ""} {
+    continue
+  }
+  if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew at $name"
+    }
+    lappend port_side [list $slew $name]
+    continue
+  }
+  judge tree $pin $clocks
+}
+
 # worst pin of each kind, and of all
 set total 0
 set overall ""
-foreach kind {register latch "clock gate" SRAM} {
+foreach kind {register latch "clock gate" SRAM tree} {
   if {![dict exists $counts $kind]} {
     error "no clock pin of a $kind is reached by a clock"
   }
   lassign [dict get $worst $kind] slew limit name
   incr total [dict get $counts $kind]
-  puts [format "%-10s %5d clock pins, worst %4.0f ps at %s, limit %.0f ps" \
+  puts [format "%-10s %5d pins, worst %4.0f ps at %s, limit %.0f ps" \
     $kind [dict get $counts $kind] [expr {$slew * 1000}] $name [expr {$limit * 1000}]]
   if {$overall eq "" || $slew - $limit > [lindex $overall 0] - [lindex $overall 1]} {
     set overall [list $slew $limit $name $kind]
   }
 }
+if {$port_side ne ""} {
+  lassign [lindex [lsort -real -decreasing -index 0 $port_side] 0] slew name
+  puts [format "%-10s %5d pins, worst %4.0f ps at %s, not judged" \
+    "port nets" [llength $port_side] [expr {$slew * 1000}] $name]
+}
 lassign $overall slew limit name kind
 row clock_slew [expr {$slew <= $limit}] [format \
-  "worst %.0f ps at %s (%s) of %d clock pins, limit %.0f ps at %s" \
+  "worst %.0f ps at %s (%s) of %d clock and tree pins, limit %.0f ps at %s" \
   [expr {$slew * 1000}] $name $kind $total [expr {$limit * 1000}] $place]
 row clock_unclocked [expr {[llength $unclocked] == 0}] [format \
   "%d clock pins reached by no clock%s, and %d tied off, such as %s" \
