@@ -40,6 +40,43 @@ tm2_bR         no run beside a line wider than 5 um             no run beside a 
 The grid straps, ring, pad straps and fill vias stay under 10% of their
 limits. The IR and EM maps of ``runs/`` are those of signoff-6.
 
+Clock tree pins on signoff-6
+----------------------------
+
+The clock slew check now also reads every cell input that a clock reaches in
+the mode and that is no clock pin of a register, latch, clock gate or SRAM.
+These tree pins are the inputs of the tree's buffers and inverters, of
+``clk_mux`` and the out_clk multiplexer, of the root buffers behind the clock
+pads, of the out_clk pad's core side and of the antenna diodes on clock nets.
+The pad pins on the nets to and from the ports are listed and not judged,
+since their slew comes from the board drive and load of the constraints.
+``make own-port-clock`` and ``make own-port-clock-bad`` ran on signoff-6 with
+commit 6affb58.
+
+===============  ============  ======================  ======================
+corner, mode     tree pins     worst tree pin, slew    clock_slew row
+===============  ============  ======================  ======================
+slow, func       1,890         432 ps at out_clk c2p   FAIL, was 198 ps PASS
+slow, shift      1,887         432 ps at out_clk c2p   FAIL, was 198 ps PASS
+fast, func       1,890         186 ps at out_clk c2p   PASS, was 105 ps
+fast, shift      1,887         186 ps at out_clk c2p   PASS, was 105 ps
+===============  ============  ======================  ======================
+
+::
+
+  tree        1890 pins, worst  432 ps at u_pad_ring.u_pad_out_clk/c2p, limit 250 ps
+  port nets      7 pins, worst 1909 ps at IO_BOND_u_pad_ring.u_pad_out_clk/pad, not judged
+  FAIL clock_slew       worst 432 ps at u_pad_ring.u_pad_out_clk/c2p (tree) of 11188 clock and tree pins, limit 250 ps at slow_1p08V_125C, func
+
+The out_clk multiplexer is a ``sg13g2_mux2_1`` whose output reaches 324 ps
+at the slow corner into the pad's core input and its wire, and 432 ps at the
+pad. No other tree pin is over the limit. In a listing of the tree pins by
+slew on the same run the next is 212 ps at ``clkbuf_leaf_79__000647_/A`` at
+the slow corner, carrying lane_clk in func and clk in shift. The timer's own
+max transition report of the same session does not flag the pad's core input.
+The bad input still fails, now at the same pin with 432 ps against 10 ps. The
+miss stays listed in ``tb/pending``.
+
 Checks on signoff-4
 -------------------
 

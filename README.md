@@ -59,7 +59,7 @@ which stay open below. The run records are in
 | delay line step | under 0.8 ns at the slow corner | 0.764 ns (lane 11) | own check on signoff-6 |
 | gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-6 gatesim |
 | output port skew | within 300 ps | 95 ps slow, 44 ps fast | own check on signoff-6 |
-| clock slew | at most 250 ps at every clock pin | 198 ps slow, 105 ps fast, both modes | own check on signoff-6 |
+| clock slew | at most 250 ps at every clock pin and clock tree input | clock pins 198 ps slow, 105 ps fast; tree inputs 432 ps slow at the out_clk pad's core input, open, and 186 ps fast; both modes | own check on signoff-6 |
 | clock trunks | TopMetal, twice minimum width | 33,859 of 41,115 um, open | own check on signoff-6 |
 | clock trunk current | under 50% of DC current density | worst 25.6% of that limit | own check on signoff-6 |
 | TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-6 |
@@ -94,6 +94,8 @@ Open items, each with its row in `tb/pending`:
 - the TAP test with the kit's models and the slow SDF, which fails on 8 hold
   checks at the SPI pin synchronizer's first stage, an asynchronous input
   that the check does not set apart,
+- the clock slew at the out_clk pad's core input, 432 ps at the slow corner
+  against 250 ps, behind the out_clk multiplexer (own-checks),
 - the netlist simulations' limits: the four-state run without delays, SDF
   wires to the bond pads and antenna diodes not applied, 44 TAP probe ties
   argued and not proved,
