@@ -129,9 +129,9 @@ set_propagated_clock [all_clocks]
 # A memory holds its write data about 1 ns past A_CLK at the slow corner and
 # 0.4 ns at the fast one, so under a balanced tree each data and address bit
 # needs two hold cells. The memories' leaf buffers take the clock instead from
-# the net ahead of the tree's root, through buffers of their own at the root
-# that carry the long wires, two memories of a column to a buffer. The rest of
-# the tree keeps its load and latency.
+# the tree's root buffer, through buffers of their own beside it that carry the
+# long wires, two memories of a column to a buffer. The rest of the tree keeps
+# its load and latency, and the clock pad its load and slew.
 set memory_clock_buffer sg13g2_buf_16
 set memory_clock_group 2
 proc clock_driver {pin} {
@@ -146,14 +146,13 @@ foreach macro [get_cells -filter "ref_name == $sram_master" *] {
   lappend leaves [list $x $y [get_full_name $macro] $leaf_input [get_property $clock_pin arrival_max_rise]]
 }
 
-# the net ahead of the root: up the branch to the first driver that is no tree cell
+# the root buffer's net: up the branch to the last cell of the tree
 set driver [clock_driver [lindex $leaves 0 3]]
 while {[string match clkbuf_* [get_full_name [get_cells -of_objects $driver]]]} {
-  set root_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  set source [sta::sta_to_db_net [get_nets -of_objects $driver]]
   set root_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set driver [clock_driver $root_input]
+  set driver [clock_driver [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
 }
-set source [sta::sta_to_db_net [get_nets -of_objects $driver]]
 set groups [expr {int(ceil([llength $leaves] / double($memory_clock_group)))}]
 set loads [llength [lmap iterm [$source getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
 if {$loads + $groups > $cluster_size} {
