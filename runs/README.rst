@@ -23,7 +23,8 @@ retraining step from signoff-5's layout. closure-1 is the layout of commit
 f7e9242 with the new delay line, trunks on the top metals and the port nets as
 sign-off reads them; ``dl-1``, ``hold-1``, ``clock-1`` and ``area-2`` record
 it class by class, with sign-off's slack, electrical and gatesim groups and
-the own timing checks run on it.
+the own timing checks run on it. ``area-3`` is a draft of the flow alone on
+the cell area that the back end adds, before any sign-off of its layout.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -47,6 +48,7 @@ closure-2 (2)  sign-off, own       0.000     0.00     0.107   0         0      1
 closure-2 (3)  sign-off, own       0.000     0.00     0.048   0         0      1,006,936
 signoff-6      whole sign-off      0.000     0.00     0.048   0         0      1,006,936
 release-2      release run         0.000     0.00     0.048   0         0      1,006,936
+area-3         final stage         0.000     0.00     0.030   n/a       0      980,640
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of signoff-6 is in ``route_final.png``. Cells are grey, signal
