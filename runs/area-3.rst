@@ -145,10 +145,18 @@ What failed or stays open
 
 The route stage's limit report holds 162 lane tree leaf inputs over the
 clock slew limit of 0.25 ns, up to 0.49 ns, where release 1.1 had none. The
-tree builder sizes the lane tree's upper buffers at buf_1 and buf_2 on the
-new placement, also with the unchanged tree stage, while on the release 1.1
-placement with the new scan stage it uses buf_8 there. This is unmended, and
-sign-off's electrical group will likely fail on it.
+tree builder sizes the lane tree's upper buffers at buf_1 and buf_2 on a
+placement made without the crosstalk cures, also with the unchanged tree
+stage, and at buf_8 on one made with them (scan_en held alone, or the
+release 1.1 placement with the new scan stage). A run with the cures left on
+through placement and turned off from the scan stage on kept the lane tree
+(39 slew markers in the route stage's report, 27 in release 1.1) and 0.086 ns
+of hold at the fast corner, but the memories' lead there was 0.88 ns, the
+tree stage added 584 hold cells, and the routed layout held 986,928 um²,
+53.05%. This layout keeps the cures off and the slew markers unmended, and
+sign-off's electrical group will likely fail on them. Taking the memory leaf
+buffers out, so that A_CLK hangs on the long wire, made the memories' clock
+later, not earlier, since that wire is no trunk.
 
 The lane_d hold into capture_fall_q behind the held delay line keeps 0.03 to
 0.07 ns in the runs here, and small placement changes moved it by 0.06 ns.
