@@ -168,7 +168,7 @@ $(STAMPS)/cts.sha: FORCE
 $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(BACKEND) flow/route.tcl flow/trunks.tcl)
 $(STAMPS)/eco.sha: FORCE
-	$(call stamp,$(BACKEND) flow/eco.tcl)
+	$(call stamp,$(BACKEND) flow/eco.tcl flow/trunks.tcl)
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(BACKEND) flow/finish.tcl)
 $(STAMPS)/gds.sha: FORCE

@@ -54,6 +54,30 @@ foreach port [get_ports {out_d[*] out_valid}] {
 }
 puts "eco: [llength $upsized] clock buffers of output registers sized up: $upsized"
 
+# leaf buffers for the typical corner's clock slew
+# Sign-off holds the registers' clock pins to 150 ps at the typical corner,
+# which the flow does not time. About 190 ps at the slow corner in the flow's
+# own extraction stands for it, and a leaf buffer above that takes the next
+# drive up, unless a drawn trunk holds it.
+set slow_slew_for_typical 0.19
+set leaves {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if {[get_property $pin slew_max] <= $slow_slew_for_typical} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {$name ni $leaves && ![[$block findInst $name] isDoNotTouch]
+      && [regexp {^sg13g2_(buf|inv)_(2|4|8)$} [get_property [get_cells $name] ref_name] -> kind drive]} {
+    replace_cell [get_cells $name] sg13g2_${kind}_[expr {2 * $drive}]
+    lappend leaves $name
+  }
+}
+puts "eco: [llength $leaves] leaf buffers sized up for the clock slew at the typical corner"
+
 repair_design {*}$design_margins
 detailed_placement
 
@@ -92,7 +116,13 @@ check_placement -verbose
 # gaps that the repair left, and a route that puts back the patches that extraction drops
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+
+# the drawn trunks stand as special wires while the router works
+set trunk_plans [file rootname $::env(FLOW_INPUT)].trunks.tcl
+source flow/trunks.tcl
+hold_trunks
 detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+release_trunks
 set antennas [check_antennas -report_file $reports/$stage.antenna.txt]
 puts "eco: $antennas nets break antenna rules"
 

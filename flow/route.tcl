@@ -88,9 +88,8 @@ foreach name $drawn {
 detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
 
 # drawn trunks back as wires of their nets
-foreach name $drawn {
-  release_trunk [$block findNet $name]
-}
+release_trunks
+save_trunk_plans [file rootname $::env(FLOW_OUTPUT)].trunks.tcl
 set antennas [check_antennas -report_file $reports/$stage.antenna.txt]
 puts "route: $antennas nets break antenna rules"
 

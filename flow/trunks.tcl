@@ -33,6 +33,13 @@ set tm1_pad [expr {round(0.95 * $dbu)}]
 set tm2_pad [expr {round(0.95 * $dbu)}]
 set tm1_layer_space [$tm1 getSpacing]
 set tm2_layer_space [$tm2 getSpacing]
+
+# TopMetal2 beside lines wider than 5 um
+# The kit asks 5 um beside such a line over a parallel run of 50 um (TM2.bR).
+# The ring's keep-out bands already hold it there, and a trunk keeps it from
+# every other wide supply line too, whatever its run.
+set wide_line [expr {round(5.0 * $dbu)}]
+set wide_line_space [expr {round(5.0 * $dbu)}]
 set stair [expr {round(0.48 * $dbu)}]
 set jog_limit [expr {round(9.5 * $dbu)}]
 set core [$block getCoreArea]
@@ -70,6 +77,9 @@ proc is_free {layer track low high owner half_width} {
       }
       if {$other eq "supply"} {
         set gap [expr {$half_width >= $widest ? $wide_space : $space}]
+        if {$layer eq "tm2" && $other_far - $other_half > $::wide_line} {
+          set gap [expr {max($gap, $::wide_line_space)}]
+        }
         set position [expr {$layer eq "tm1" ? [tm1_x $track] : [tm2_y $track]}]
         if {$position + $half_width + $gap <= $other_half || $position - $half_width - $gap >= $other_far} {
           continue
@@ -994,6 +1004,53 @@ proc draw_trunk {net} {
     }
   }
 }
+
+# plans of the drawn trunks, for the stages after routing
+# The ECO's route would move the drawn trunks again, so it holds them as
+# special wires too, drawn anew from these plans.
+proc save_trunk_plans {file} {
+  set channel [open $file w]
+  puts $channel [list set drawn $::drawn]
+  puts $channel [list array set plans [array get ::plans]]
+  close $channel
+}
+
+proc hold_trunks {} {
+  foreach name $::drawn {
+    set net [$::block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    draw_trunk $net
+    hold_trunk $net
+  }
+}
+
+proc release_trunks {} {
+  foreach name $::drawn {
+    release_trunk [$::block findNet $name]
+  }
+}
+
+if {[info exists trunk_plans]} {
+  source $trunk_plans
+  return
+}
+
+# drivers sized for the drawn wire
+# The tree builder sized each driver for the wire that the router would give
+# its net. A drawn trunk is longer, and once drawn its cells are held, so no
+# trunk keeps a driver of less than drive 4.
+set resized 0
+foreach name $trunk_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] && $drive < 4} {
+      replace_cell [get_cells [[$iterm getInst] getName]] sg13g2_${kind}_4
+      incr resized
+    }
+  }
+}
+detailed_placement
+puts "trunks: $resized trunk drivers sized up to drive 4"
 
 # every trunk, shortest first
 # Short trunks have the fewest ways to their pins; long ones can move their spines.
