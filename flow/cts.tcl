@@ -107,9 +107,53 @@ foreach port [concat [lmap bit [lsearch -all [lrepeat 16 x] x] {set port out_d\[
     $fanout_buffer setPlacementStatus PLACED
   }
 }
+
+# forwarded clock's pad driven from beside it
+# The out_clk multiplexer stands some 80 um above its pad, and the pad's input
+# load alone takes its output to over 400 ps of slew at the slow corner. A
+# buffer at the pad's pin drives the pad and leaves the multiplexer a short
+# load. The sharper edge makes the pad faster, and the output port's setup
+# rested on that slow edge, so a delay cell ahead of the buffer gives the
+# forwarded clock its lag back.
+set out_clock_pad [$block findInst u_pad_ring.u_pad_out_clk]
+set pad_net [[$out_clock_pad findITerm c2p] getNet]
+set driver NULL
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver $iterm
+  }
+}
+set pad_box [$out_clock_pad getBBox]
+set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set pad_cells {}
+foreach {name master} {out_clock_pad_delay sg13g2_dlygate4sd1_1 out_clock_pad_buffer sg13g2_buf_8} {
+  set cell [odb::dbInst_create $block [$db findMaster $master] u_out_port.$name]
+  set net [odb::dbNet_create $block u_out_port.${name}_in]
+  $driver disconnect
+  $driver connect $net
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch 1
+  [$cell findITerm X] connect $pad_net
+  set driver [$cell findITerm X]
+  set left [expr {$x - [[$cell getMaster] getWidth]}]
+  set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+  foreach dbrow [$block getRows] {
+    if {[[$dbrow getBBox] yMin] == [$core yMin]} {
+      $cell setOrient [$dbrow getOrient]
+    }
+  }
+  $cell setLocation $left [$core yMin]
+  $cell setPlacementStatus PLACED
+  lappend pad_cells $cell
+  set x $left
+}
+foreach cell $pad_cells {
+  $cell setDoNotTouch 1
+}
+
 global_connect
 detailed_placement
-puts "cts: $port_cells output port cells placed at their pads"
+puts "cts: $port_cells output port cells placed at their pads, and a buffer at the out_clk pad"
 
 set function_cells [get_cells {*u_delay_line* u_out_port.g_bit*}]
 set_dont_touch $function_cells
