@@ -155,8 +155,10 @@ on the west edge and the tck pad on the east edge it crosses the channel and
 the core ring on TopMetal2, over the ring's TopMetal1 lines, to the root
 buffer. From the lane_clk pad on the south edge it crosses on TopMetal1,
 under the ring's TopMetal2 lines. The nets from the clk tree into the out_clk
-multiplexer are trunks like any other, and the forwarded clock leaves the
-multiplexer on a leaf net to its pad.
+multiplexer are trunks like any other. The forwarded clock leaves the
+multiplexer on a signal net to a buffer at the out_clk pad's pin, which
+drives the pad, so that the pad's input load leaves the multiplexer's slew
+alone.
 
 A trunk for which the tracks between the straps and the trunks already drawn
 leave no room is routed by the router on the top metals as far as it can,
