@@ -1,5 +1,4 @@
 source flow/setup.tcl
-source tools/pnr_steps.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -344,9 +343,6 @@ foreach net [$block getNets] {
     lappend reset_nets [$net getName]
   }
 }
-
-# repairs for the specification's limits and timing alone
-skip_noise_cures
 
 # global placement
 global_placement -timing_driven -density $place_density

@@ -1,5 +1,21 @@
 source flow/backend.tcl
 
+# repairs for the specification's limits and timing alone
+# Placement keeps the crosstalk cures, without which the tree builder sizes
+# the lane tree too weak for the clock slew limit. From here on they are off,
+# and the reset trees that placement built are held.
+skip_noise_cures
+foreach inst [$block getInsts] {
+  if {[string match reset_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set scan_masters [lmap {plain twin} $scan_twins {set twin}]
