@@ -48,7 +48,7 @@ closure-2 (2)  sign-off, own       0.000     0.00     0.107   0         0      1
 closure-2 (3)  sign-off, own       0.000     0.00     0.048   0         0      1,006,936
 signoff-6      whole sign-off      0.000     0.00     0.048   0         0      1,006,936
 release-2      release run         0.000     0.00     0.048   0         0      1,006,936
-area-3         final stage         0.000     0.00     0.030   n/a       0      980,640
+area-3         final stage         0.000     0.00     0.083   n/a       0      982,648
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of signoff-6 is in ``route_final.png``. Cells are grey, signal
