@@ -43,7 +43,9 @@ the scan stage on. The scan shift test passes on the final netlist.
 A memory holds its write data past A_CLK by its library's hold, 0.99 ns at
 the slow corner and 0.38 ns at the fast one. On the release 1.1 tree the
 memory's clock came 0.19 ns (slow) and 0.08 ns (fast) after that of the
-launching register, so the path of one data bit read::
+launching register, so the path of one data bit read, in ns from the
+release 1.1 tree stage's report of g_bank[2] A_DIN[17] without its hold
+cells::
 
   slow  launch 1.78 + clock to Q 0.38 = 2.16, required 1.97 + 0.15 - 0.20 + 0.99 = 2.91, slack -0.75
   fast  launch 0.76 + clock to Q 0.16 = 0.92, required 0.84 + 0.15 - 0.08 + 0.38 = 1.29, slack -0.37
@@ -59,15 +61,24 @@ its slew. The hold uncertainty stays at 0.15 ns.
 ::
 
   cts: clock of g_bank[2].u_sram_bank.u_macro from clknet_0__000643_, A_CLK at 1.084 ns at the slow corner, 0.877 ns earlier
-  mem: A_CLK arrival func_slow 1.048 to 1.202 ns, write registers 2.415 to 2.547 ns
-  mem: A_CLK arrival func_fast 0.371 to 0.427 ns, write registers 0.887 to 0.939 ns
-  mem: write data setup 7.777, address and control setup 6.433, read setup 1.579 ns (slow)
+  mem: write data setup                 worst slack 7.777 ns
+  mem: address and control setup        worst slack 6.433 ns
+  mem: read setup                       worst slack 1.579 ns
+  mem: write data hold, fast            worst slack 0.121 ns
+  mem: A_CLK arrival func_slow 1.048 to 1.202 ns
+  mem: A_CLK arrival func_fast 0.371 to 0.427 ns
+  mem: write register CLK arrival func_slow 2.415 to 2.547 ns
+  mem: write register CLK arrival func_fast 0.887 to 0.939 ns
+
+The ``mem:`` lines come from a timing session on the ECO layout with the
+flow's extraction and constraints, a probe that is not in the repository.
 
 On the routed layout the lead is 1.2 ns at the slow corner and 0.46 ns at
 the fast one, but on the placement's estimates at the tree stage it was 0.88
-ns, so that stage still put 578 hold cells on 446 of the 512 write data bits,
-where release 1.1 had 1,191. The read path gains the lead, and the write and address paths keep over
-6 ns of setup at the slow corner.
+ns at the slow corner, so that stage still put 578 hold cells on 446 of the
+512 write data bits, where release 1.1 had 1,191. The read path gains the
+lead, and the write and address paths keep over 6 ns of setup at the slow
+corner.
 
 Results
 -------
@@ -80,14 +91,14 @@ Results
   route: func_slow -0.000/0.00 hold 0.268/0.00 func_fast -0.000/0.00 hold 0.083/0.00 shift_slow -0.000/0.00 hold 0.268/0.00 shift_fast -0.000/0.00 hold 0.083/0.00
   finish: 52281 cells of 982648 um2 without fill, 52.98% of the core with the memories
 
-The placement's worst setup slack is that of the recovery paths on the reset
-trees under ideal clocks, which the tree stage closes.
+The placement's worst setup slack is on a packetizer path under ideal
+clocks, which the tree stage's repair closes.
 
 ==========  ====================  ====================
 stage       release 1.1           area-3
 ==========  ====================  ====================
 netlist     923,450 um², 51.96%   923,450 um², 51.96%
-placement   960,692 um², 52.60%   951,989 um², 52.45%
+placement   960,692 um², 52.60%   951,988 um², 52.45%
 scan        968,115 um², 52.73%   960,852 um², 52.60%
 clock tree  999,061 um², 53.26%   977,548 um², 52.89%
 route       1,005,887 um², 53.37% 982,695 um², 52.98%
@@ -135,10 +146,11 @@ and repair in the late pass only              948,278      52.39%   -0.060
 scan_en held, reset trees, cures on (area-3)  951,988      52.45%   -1.058
 ============================================  ===========  =======  ========
 
-The rows from the second on each add to the one above, but the last three,
-which add to the row of the cures. The cures' row saved the most, and its
-layout routed at 52.94%, but its lane tree broke the clock slew limit (see
-below), so area-3 keeps the cures through placement.
+A row that starts with "and" adds to the row of the cures, but the late
+pass, which adds to the reset trees' row above it. The cures' row with the
+reset trees saved the most, and its layout routed at 52.94%, but its lane
+tree broke the clock slew limit (see below), so area-3 keeps the cures
+through placement.
 
 Holding the resets through global placement left the output port's delay
 cells far from their pads. For the memories' clock, a latency on their clock
@@ -148,8 +160,8 @@ it, and lane_d into capture_fall_q missed hold by 0.106 ns at the fast corner
 behind the held delay line. Moving the memories' leaf buffers onto upper
 tree nets loaded the trunk and delayed the whole tree by 0.8 ns. Buffers on
 the clock pad's net gave a lead of 1.5 ns and 11 hold cells at the tree stage,
-but raised the pad's slew to 0.34 ns against the 0.25 ns limit. With the cures off
-through placement, holding the reset trees from placement on reached 52.84%,
+but raised the pad's slew to 0.34 ns against the 0.25 ns limit. With the
+cures off through placement, holding the reset trees from placement on reached 52.84%,
 but lane_d into capture_fall_q of lane 14 then missed hold by 0.012 ns, which
 the ECO cannot mend behind the held delay line.
 
