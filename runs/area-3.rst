@@ -2,8 +2,9 @@ area-3: cell area fixed where it grows
 ======================================
 
 Draft. The figures are those of a flow run of commit cf16bef's flow files
-from the release 1.1 grid through the final stage, in a scratch folder,
-against the release 1.1 flow results that the area worktree's build folder
+from the release 1.1 grid through the final stage, in a scratch folder, which
+``make final`` in the area worktree's build folder then repeated to the same
+finish line, against the release 1.1 flow results that this build folder
 held before. No sign-off run and no GDS were made of the new layout, and the
 integrator's final run replaces the figures.
 
