@@ -39,7 +39,7 @@ set tm2_layer_space [$tm2 getSpacing]
 # The ring's keep-out bands already hold it there, and a trunk keeps it from
 # every other wide supply line too, whatever its run.
 set wide_line [expr {round(5.0 * $dbu)}]
-set wide_line_space [expr {round(5.0 * $dbu)}]
+set wide_line_space [expr {round(5.5 * $dbu)}]
 set stair [expr {round(0.48 * $dbu)}]
 set jog_limit [expr {round(9.5 * $dbu)}]
 set core [$block getCoreArea]
@@ -442,6 +442,9 @@ proc trunk_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad]} {
+      return {}
+    }
     if {[[$inst getMaster] isPad]} {
       lassign [pad_access $iterm] x y foot_x foot_y side
       set reach [expr {round(400.0 * $dbu)}]
@@ -1052,8 +1055,9 @@ foreach name $trunk_nets {
 detailed_placement
 puts "trunks: $resized trunk drivers sized up to drive 4"
 
-# every trunk, shortest first
-# Short trunks have the fewest ways to their pins; long ones can move their spines.
+# every trunk, longest first
+# The long trunks carry most of the trunk wire and the clock's upper levels,
+# so they take the room first.
 array unset trunk_misses
 set trunk_order {}
 foreach name $trunk_nets {
@@ -1062,7 +1066,7 @@ foreach name $trunk_nets {
 }
 set drawn {}
 set left {}
-foreach entry [lsort -integer -increasing -index 0 $trunk_order] {
+foreach entry [lsort -integer -decreasing -index 0 $trunk_order] {
   set name [lindex $entry 1]
   if {[plan_trunk [$block findNet $name]]} {
     lappend drawn $name
