@@ -132,6 +132,7 @@ foreach {name master} {out_clock_pad_delay sg13g2_dlygate4sd1_1 out_clock_pad_bu
   $driver disconnect
   $driver connect $net
   [$cell findITerm A] connect $net
+  $net setSigType CLOCK
   $net setDoNotTouch 1
   [$cell findITerm X] connect $pad_net
   set driver [$cell findITerm X]
