@@ -149,16 +149,20 @@ so it is held to 60% of the area that the kit's cumulative antenna ratio of
 200 allows for that gate, and an upright spine touches no load on TopMetal1
 unless its driver's stack stands on it too.
 
-The net from a clock pad leaves the pad's inner edge on the pad pin's own
-metal and climbs in the ring channel 7 µm outside the pad. From the clk pad
-on the west edge and the tck pad on the east edge it crosses the channel and
-the core ring on TopMetal2, over the ring's TopMetal1 lines, to the root
-buffer. From the lane_clk pad on the south edge it crosses on TopMetal1,
-under the ring's TopMetal2 lines. The nets from the clk tree into the out_clk
-multiplexer are trunks like any other. The forwarded clock leaves the
-multiplexer on a signal net to a buffer at the out_clk pad's pin, which
-drives the pad, so that the pad's input load leaves the multiplexer's slew
-alone.
+The net from a clock pad to its root buffer crosses the ring channel and the
+core ring. The drawing can place it, on TopMetal2 over the ring's TopMetal1
+lines from the clk pad on the west edge and the tck pad on the east edge, and
+on TopMetal1 under the ring's TopMetal2 lines from the lane_clk pad on the
+south edge. The pad's output carries no diffusion area in the kit's LEF,
+though, so the antenna check counts the whole drawn crossing against the root
+buffer's gate, 260 against the ratio of 200 at the clk pad (clock-2). These three nets
+are therefore left to the router, which crosses on the top metals where it
+can and gives the root buffer a diode.
+
+The nets from the clk tree into the out_clk multiplexer are trunks like any
+other. The forwarded clock leaves the multiplexer on a clock net to a delay
+cell and a buffer at the out_clk pad's pin, which drives the pad, so that the
+pad's input load leaves the multiplexer's slew alone.
 
 A trunk for which the tracks between the straps and the trunks already drawn
 leave no room is routed by the router on the top metals as far as it can,
