@@ -56,10 +56,10 @@ puts "eco: [llength $upsized] clock buffers of output registers sized up: $upsiz
 
 # leaf buffers for the typical corner's clock slew
 # Sign-off holds the registers' clock pins to 150 ps at the typical corner,
-# which the flow does not time. About 190 ps at the slow corner in the flow's
+# which the flow does not time. About 160 ps at the slow corner in the flow's
 # own extraction stands for it, and a leaf buffer above that takes the next
 # drive up, unless a drawn trunk holds it.
-set slow_slew_for_typical 0.19
+set slow_slew_for_typical 0.16
 set leaves {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   if {[get_property $pin slew_max] <= $slow_slew_for_typical} {
