@@ -480,7 +480,7 @@ proc trunk_pins {net} {
 proc own_stacks_apart {stacks stack_x stack_y track_x landing} {
   foreach stack $stacks {
     lassign $stack other_stack_x other_stack_y other_track_x other_landing
-    if {$other_landing == $landing && min($stack_x, $track_x) < max($other_stack_x, $other_track_x) + 1000
+    if {abs($other_landing - $landing) < 1000 && min($stack_x, $track_x) < max($other_stack_x, $other_track_x) + 1000
         && max($stack_x, $track_x) > min($other_stack_x, $other_track_x) - 1000} {
       return 0
     }
@@ -838,7 +838,7 @@ proc trunk_width {layer} {
 # drawn while the other nets are routed, and the wire is drawn again
 # afterwards. The placement checks take special wires over a cell for a
 # supply wire that blocks its pins, so the trunks turn special only after the
-# last of them, and the vias into the cells' pins stay out.
+# last of them.
 proc hold_trunk {net} {
   set pen_shapes $::trunk_shapes([$net getName])
   odb::dbWire_destroy [$net getWire]
@@ -853,9 +853,7 @@ proc hold_trunk {net} {
       odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
     } else {
       lassign $shape kind via x y
-      if {[[$via getBottomLayer] getName] ne "Metal1"} {
-        odb::dbSBox_create $swire $via $x $y STRIPE
-      }
+      odb::dbSBox_create $swire $via $x $y STRIPE
     }
   }
 }
