@@ -45,6 +45,7 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}
 set signal_layers Metal2-Metal5
 set trunk_layers TopMetal1-TopMetal2
+set draw_trunks 0
 
 # pads
 set spec_file doc/spec.rst

@@ -1036,6 +1036,18 @@ if {[info exists trunk_plans]} {
   return
 }
 
+# drawn or left to the router
+# The drawn trunks break sign-off's antenna check at 31 small loads (clock-2),
+# whose gates the stacks of all the trunk's pins are counted against, so the
+# release routes every trunk with the router until the drawing allows for it.
+array unset plans
+if {!$draw_trunks} {
+  set drawn {}
+  set left $trunk_nets
+  puts "trunks: none drawn, [llength $trunk_nets] trunk nets left to the router"
+  return
+}
+
 # drivers sized for the drawn wire
 # The tree builder sized each driver for the wire that the router would give
 # its net. A drawn trunk is longer, and once drawn its cells are held, so no
