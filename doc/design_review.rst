@@ -7,9 +7,9 @@ fix now in the specification and the test or run that covers it. Rows R1 to
 R12 come from the first review of the plan, rows S1 to S6 from a second, and
 S7 and S8 from the first measurements on the routed layout, S9 to S12
 from a review of the changed delay line, rows S13 to S15 from a review of
-the changed eye scan's selection rule and the retraining rule, and rows from
-S16 on from a review of the drawn clock trunks and the definition of
-utilization.
+the changed eye scan's selection rule and the retraining rule, rows S16 to
+S20 from a review of the drawn clock trunks and the definition of
+utilization, and S21 and S22 from the first layouts with drawn trunks.
 Coverage names a testbench run (``+test=``) or a flow or sign-off step.
 
 ========  ========  ==================================================  ==================================================  ===========================
@@ -194,4 +194,16 @@ S20       medium    The trunk section gave widths only on the top       The sect
                     that a trunk may carry had no definition of its     trunk, and defines the current as C·V·f at 1.2 V
                     voltage and load.                                   and the clock's frequency against half the LEF's
                                                                         density of the narrowest wire or single cut.
+S21       medium    A clock pad's output carries no diffusion area in   The nets from the clock pads to their root buffers  the flow's antenna check
+                    the kit's LEF, so the antenna check counts a drawn  stay with the router, which gives the root buffer   and sign-off's antenna
+                    crossing of the ring channel against the root       a diode (Trunks as drawn).                          group
+                    buffer's gate alone: 260 against the ratio of 200
+                    at the clk pad's buf_16 in a layout of clock-2.
+S22       high      Sign-off's antenna check counts the stacks and      Release 1.2 routes every trunk with the router, as  sign-off's antenna group on
+                    steps of all of a drawn trunk's pins against each   release 1.1 did, and the drawing stays in the flow  the trial layout of
+                    load's gate, where the drawing had held only the    switched off until its budget takes in the whole    clock-2 and on signoff-7
+                    load's own TopMetal1 branch to 60% of the ratio.    net's lower metal.
+                    On a trial layout 209 loads of 63 drawn trunks  
+                    broke it, such as an inv_4 input at 215 against
+                    200 on TopMetal1.
 ========  ========  ==================================================  ==================================================  ===========================

@@ -114,9 +114,17 @@ tck         east edge     inside the core ring        the TAP and its synchroniz
 Trunks as drawn
 ~~~~~~~~~~~~~~~
 
-The trunks are drawn by the flow once the tree is built and repaired, before
-any signal net is routed, and their cells keep their places from then on.
-Each trunk has one spine and one branch for each pin.
+The flow can draw the trunks itself once the tree is built and repaired,
+before any signal net is routed, and their cells then keep their places.
+Drawn, they pass the project's trunk check wherever the drawing finds room,
+but sign-off's antenna check counts the stacks of all of a trunk's pins
+against each small load's gate and fails 209 loads of 63 trunks (clock-2).
+Release 1.2 therefore leaves every trunk to the router, which keeps them on
+the top metals at twice the width as far as it finds room, and the drawing
+stays in the flow, switched off, until it allows for that count. This section
+gives the trunks as drawn.
+
+Each drawn trunk has one spine and one branch for each pin.
 
 =================  ===========  ============  ===========================================
 segment            layer        width         spacing to other trunks and signal nets

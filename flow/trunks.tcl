@@ -1037,9 +1037,10 @@ if {[info exists trunk_plans]} {
 }
 
 # drawn or left to the router
-# The drawn trunks break sign-off's antenna check at 31 small loads (clock-2),
-# whose gates the stacks of all the trunk's pins are counted against, so the
-# release routes every trunk with the router until the drawing allows for it.
+# The drawn trunks break sign-off's antenna check at 209 loads of 63 trunks
+# (clock-2), whose gates the stacks of all the trunk's pins are counted
+# against, so the release routes every trunk with the router until the
+# drawing allows for it.
 array unset plans
 if {!$draw_trunks} {
   set drawn {}
