@@ -152,25 +152,25 @@ the interface description states.
 Open items
 ----------
 
-As of signoff-6, the whole sign-off run of release 1.1, these items stand
+As of signoff-7, the whole sign-off run of release 1.2, these items stand
 open in the Status section of the Lemgo-DAQ overview and in the testbench's
 list of pending rows, which give each one's figure.
 
 ============================  ======================================================================
 item                          effect on integration
 ============================  ======================================================================
-clock trunks                  about eight tenths of the trunk wire runs on the top metals at twice
-                              the width; the nets nearest the clock pads stay on Metal2 to Metal5
-utilization                   the routed layout lies 0.4 points above the one-point tolerance
-                              around 52%, inside the frozen die
+clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
+                              the width; 180 of 347 trunk nets keep some wire below them
+clock slew                    one input of the clk tree sees 274 ps at the slow corner against
+                              250 ps; every register's clock pin stays within the limit
+delay line step               lane 9 steps 0.806 ns from tap 23 to tap 24 at the slow corner
+                              against 0.8 ns, which narrows the centring margin of that one step
 retraining step               the eye keeps 0.5 ns only within 10 K of the training temperature at
                               the slow corner, so the host retrains at every 10 K step; the chip
                               cannot see the step itself
 testbench limits              four surviving mutants and two in control logic, one seed for the
                               reset sweep, the sign-off list over its time budget, the pads' edge
                               delays not modelled
-netlist simulation limits     the four-state run has no delays, the SDF's wires to bond pads and
-                              antenna diodes are not applied, and the slow-SDF TAP test fires hold
-                              checks at the SPI pin synchronizer's first stage
-hand-off timing models        hold arcs of lane_d up to 90 ps above the netlist's timing
+netlist simulation limits     the four-state run has no delays, and the SDF's wires to bond pads
+                              and antenna diodes are not applied
 ============================  ======================================================================

@@ -815,41 +815,42 @@ must stay under the same limit.
 Layout as built
 ---------------
 
-The figures below are those of signoff-6, the whole sign-off run of release
-1.1 (commit a15d23c) on a clean build, from sign-off's reports, the project's
-own checks and timing sessions on the run's layout and parasitics.
+The figures below are those of signoff-7, the whole sign-off run of release
+1.2 (commit 56ead2c) on a clean build, from sign-off's reports, the project's
+own checks and sign-off's timing facts of the run.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================
-figure                                 signoff-6
+figure                                 signoff-7
 =====================================  ==================================
 die                                    4,140 x 2,284 µm, the outline at freeze
 core                                   3,519.84 x 1,659.42 µm
 utilization at the floorplan           51.96%
-utilization of the routed layout       53.39%, 1,006,936 µm² of cells
-cells of the routed layout             53,956 without fill
+utilization of the routed layout       52.98%, 982,931 µm² of cells
+cells of the routed layout             52,317 without fill
 =====================================  ==================================
 
 Clock tree
 ~~~~~~~~~~
 
-Trunks run on TopMetal1 and TopMetal2 at twice the minimum width and spacing
-wherever the router found room, 33,859 of their 41,115 µm of wire, and the
-leaf nets on Metal2 to Metal5. TopMetal2 keeps 5 µm free beside the core
-ring's lines, which are wider than 5 µm. Latency is the clock arrival at the
-registers' clock pins from the clock's port, as sign-off's timing facts give
-it for each register.
+The router routes every trunk on TopMetal1 and TopMetal2 at twice the minimum
+width and spacing wherever it finds room, 93,777 of their 101,759 µm of wire,
+and the leaf nets on Metal2 to Metal5. TopMetal2 keeps 5 µm free beside the
+core ring's lines, which are wider than 5 µm. The memories take their clock
+from four buf_16 beside the clk tree's root buffer, one for each column of
+two. Latency is the clock arrival at the registers' clock pins from the
+clock's port, as sign-off's timing facts give it for each register.
 
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-lane capture registers, rising edge    2.04 to 2.15 ns     0.82 to 0.85 ns
-lane capture registers, falling edge   2.54 to 2.55 ns     1.05 to 1.06 ns
-output registers                       2.06 to 2.15 ns     0.85 to 0.90 ns
-output port skew, registers            95 ps               44 ps
-worst clock pin slew                   198 ps              105 ps
+lane capture registers, rising edge    2.15 to 2.25 ns     0.85 to 0.89 ns
+lane capture registers, falling edge   2.67 to 2.69 ns     1.10 to 1.11 ns
+output registers                       2.16 to 2.24 ns     0.87 to 0.91 ns
+output port skew, registers            84 ps               42 ps
+worst clock pin or tree input slew     274 ps              131 ps
 =====================================  ==================  ==================
 
 Power grid
@@ -868,8 +869,8 @@ Delay line
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-longest step, capture register         0.764 ns
-shortest span, 55 steps                                    13.401 ns
-span with the lead-in                                      16.683 ns
+longest step, capture register         0.806 ns
+shortest span, 55 steps                                    13.382 ns
+span with the lead-in                                      16.674 ns
 hold at tap 0, worst lane                                  0.315 ns
 =====================================  ==================  ==================

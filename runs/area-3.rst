@@ -1,12 +1,12 @@
 area-3: cell area fixed where it grows
 ======================================
 
-Draft. The figures are those of a flow run of commit cf16bef's flow files
-from the release 1.1 grid through the final stage, in a scratch folder, which
-``make final`` in the area worktree's build folder then repeated to the same
-finish line, against the release 1.1 flow results that this build folder
-held before. No sign-off run and no GDS were made of the new layout, and the
-integrator's final run replaces the figures.
+The figures of the stages and the added cells are those of a flow run of
+commit cf16bef's flow files from the release 1.1 grid through the final
+stage. The release build of commit 56ead2c, whose flow also buffers the
+out_clk pad and sizes up seven leaf buffers in the ECO, finished at
+982,960 um², 52.98%, and the own check on its sign-off run (signoff-7) reads
+the same 52.98%.
 
 The routed layout of release 1.1 holds 1,006,936 um² of standard cells,
 53.39% of the core with the memories, against the specification's 52% and
@@ -95,16 +95,16 @@ Results
 The placement's worst setup slack is on a packetizer path under ideal
 clocks, which the tree stage's repair closes.
 
-==========  ====================  ====================
-stage       release 1.1           area-3
-==========  ====================  ====================
-netlist     923,450 um², 51.96%   923,450 um², 51.96%
-placement   960,692 um², 52.60%   951,988 um², 52.45%
-scan        968,115 um², 52.73%   960,852 um², 52.60%
-clock tree  999,061 um², 53.26%   977,548 um², 52.89%
-route       1,005,887 um², 53.37% 982,695 um², 52.98%
-final       1,006,936 um², 53.39% 982,648 um², 52.98%
-==========  ====================  ====================
+==========  ======================  ======================
+stage       release 1.1             area-3
+==========  ======================  ======================
+netlist     923,450 um², 51.96%     923,450 um², 51.96%
+placement   960,692 um², 52.60%     951,988 um², 52.45%
+scan        968,115 um², 52.73%     960,852 um², 52.60%
+clock tree  999,061 um², 53.26%     977,548 um², 52.89%
+route       1,005,887 um², 53.37%   982,695 um², 52.98%
+final       1,006,936 um², 53.39%   982,648 um², 52.98%
+==========  ======================  ======================
 
 Cells added over all stages by the repair that named them, in cells and um²
 (placement also takes out the netlist's 3,144 buffers, 27,664 um², in both
@@ -176,9 +176,22 @@ stage's limit report held 162 lane tree leaf inputs over the clock slew
 limit of 0.25 ns, up to 0.49 ns. With the cures on through placement the
 report holds 38 slew markers where release 1.1 had 27. The new ones are the
 lane clock's root into clk_mux at 0.35 ns and the clk tree's fifth level at
-0.28 ns, which were not mended. The limit report also holds 58 clock nets
-over the fanout limit where release 1.1 had 23, and whether these are
-antenna diodes, which sign-off leaves out of the count, was not checked.
+0.28 ns, which were not mended. On the release build the project's clock
+slew check reads the fifth level's input, clkbuf_5_1_0__000643_/A, at 274 ps
+at the slow corner against 250 ps, while every register's clock pin stays
+within it and sign-off's clock and electrical groups pass (signoff-7). The
+limit report also holds 58 clock nets over the fanout limit where release
+1.1 had 23. Sign-off counts antenna diodes as capacitance and not as fanout,
+and its electrical group passes.
+
+The release build's delay line of lane 9 takes 0.806 ns from tap 23 to tap
+24 (fall) at the slow corner against the specification's 0.8 ns, where every
+other step of every lane stays under 0.731 ns and signoff-6's longest was
+0.764 ns. The net between the two taps is a few micrometres long, but the
+outputs of lane 9's multiplexers behind tap 24 on the first and second level
+run 88 and 141 µm, against 61 to 79 and 115 to 118 µm in lanes 8 and 10, so
+the router's detours there are the likely cause; it was not confirmed by a
+path report.
 
 The lead that the tree stage reads on the placement's estimates is smaller
 than the routed one, so 578 hold cells on write data remain. A memory clock
@@ -186,5 +199,4 @@ hung straight on the buffer's long wire, without the leaf buffer, came later,
 not earlier, since that wire is no trunk. The route stage adds 367 fanout
 buffers, and the 5,010 timing cells of placement include 1,301 on nets
 within the fanout limit, which were left as they are. The routed layout
-meets the bound by 0.02 points only. Sign-off, the equivalence check and the
-GDS were not run on this layout.
+meets the bound by 0.02 points only.
