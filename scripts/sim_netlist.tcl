@@ -38,6 +38,11 @@ if {[info exists ::env(SIM_FAULT)] && $::env(SIM_FAULT) ne ""} {
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] sim_fault_tie]
   set net [odb::dbNet_create $block sim_fault_$word]
   [$tie findITerm $output] connect $net
+  # placement holds the reset trees' nets from repair, which also refuses the tie
+  set held [$term getNet]
+  if {$held ne "NULL" && $held ne ""} {
+    $held setDoNotTouch 0
+  }
   $term disconnect
   $term connect $net
   puts "sim_netlist: [$victim getName] $pin tied $word"
