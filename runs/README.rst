@@ -23,8 +23,12 @@ retraining step from signoff-5's layout. closure-1 is the layout of commit
 f7e9242 with the new delay line, trunks on the top metals and the port nets as
 sign-off reads them; ``dl-1``, ``hold-1``, ``clock-1`` and ``area-2`` record
 it class by class, with sign-off's slack, electrical and gatesim groups and
-the own timing checks run on it. ``area-3`` is a draft of the flow alone on
-the cell area that the back end adds, before any sign-off of its layout.
+the own timing checks run on it. ``area-3`` records the cell area that the
+back end adds, class by class, and ``clock-2`` the third attempt at the clock
+trunks, drawn before routing, with its trial layouts. signoff-7, release-3
+and ``handoff-4`` are the whole sign-off, the release run and the hand-off
+views of release 1.2, commit 56ead2c. signoff-7 had not ended when it was
+recorded, so ``signoff.csv`` still holds release 1.1's figures.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -49,9 +53,12 @@ closure-2 (3)  sign-off, own       0.000     0.00     0.048   0         0      1
 signoff-6      whole sign-off      0.000     0.00     0.048   0         0      1,006,936
 release-2      release run         0.000     0.00     0.048   0         0      1,006,936
 area-3         final stage         0.000     0.00     0.083   n/a       0      982,648
+clock-2        sign-off, partial   0.000     0.00     0.041   0         0      982,993
+signoff-7      sign-off, no DRC    0.000     0.00     0.085   0         n/a    982,931
+release-3      release run         0.000     0.00     0.085   0         0      982,931
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of signoff-6 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-7 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 

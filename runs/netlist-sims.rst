@@ -47,6 +47,62 @@ clk cycles. In functional use nothing may change, and with lane_clk running
 the counter must follow lane_clk. In test mode the counter must step on every
 clk cycle and each capture register must follow lane_d.
 
+Release 1.2's layout
+--------------------
+
+The netlist simulations ran again on the final layout of signoff-7 (commit
+56ead2c) with that run's parasitics, into a folder of their own, while its
+DRC was still going. The TAP and scan shift benches with the kit's models now
+read an SDF in which the first stage of each synchronizer that the sign-off
+configuration's crossing list names carries no timing check. In mode func that
+is 134 registers of crossing entries 1, 3, 4 and 7, and 2,278 checks.
+
+======================  ================  =====================================  ======
+target                  models, delays    result                                 time
+======================  ================  =====================================  ======
+scan-shift              Liberty, none     pass, 4 chains                         4 s
+tap-sim                 Liberty, none     pass, 37 checks                        5 s
+xprop-sim               Liberty, none     pass, 60,541 samples, 8 blocks         12 s
+xprop-tck-sim           Liberty, none     pass, 60,541 samples, 8 blocks         13 s
+xprop-sim-kit           kit, none         pass, 60,541 samples, 8 blocks         46 s
+tap-sim-kit-none        kit, none         pass, 0 timing checks                  3 s
+tap-sim-kit-slow        kit, slow SDF     pass, 392 checks in 7 windows, 0 out   17 s
+tap-sim-kit-fast        kit, fast SDF     pass, 0 timing checks                  13 s
+scan-shift-kit-none     kit, none         pass, 0 timing checks                  47 s
+scan-shift-kit-slow     kit, slow SDF     pass, 0 timing checks                  51 s
+scan-shift-kit-fast     kit, fast SDF     pass, 4 checks in 3 windows            38 s
+======================  ================  =====================================  ======
+
+::
+
+  sdf_untimed: 2278 timing checks of 134 instances left out
+  tap_sim: PASS, 37 checks in 50.6 us
+  kit_sim: 392 timing checks fired, 392 inside 7 held windows, 0 outside
+  xprop_sim: PASS, 4 control outputs known in 60541 samples, 8 blocks with good CRC
+
+Every bad input failed its bench as it must (tap-sim-bad,
+tap-lane-clock-bad, scan-shift-cut, tap-sim-kit-bad, scan-shift-kit-cut,
+kit-violations-bad, kit-sync-bad and sync-names-bad at commit 56ead2c). The
+new kit-sync-bad moves the hold fault to the synchronizer's second stage,
+``u_spi_regs.u_pin_sync.stage2_q[1]``, which keeps its checks, and the run
+then fires checks outside the held windows. sync-names-bad names a register
+that does not exist in a crossing entry, and the script that lists the first
+stages stops on it.
+
+The four bad inputs of the four-state benches (xprop-sim-bad,
+xprop-traffic-bad, xprop-tck-sim-bad, xprop-sim-kit-bad) could not be built
+at commit 56ead2c. Placement now holds the reset trees' nets from repair, and
+the router's database refused to take ``RESET_B`` of
+``u_packetizer.word_q[0]`` off such a net (ODB-0372). Commit bfce772 frees the
+net before the tie, and on the same layout all four then failed their
+benches with the first failing lines that the bad input table under Results
+gives.
+
+The slow SDF leaves 396 entries unapplied, with or without the first stages'
+checks, against 66 on signoff-2. They were not identified. With the first
+stages' checks kept, the TAP bench fired 403 checks and passed its own
+checks; which of them lay outside the held windows was not counted.
+
 Kit cell models and layout delays
 ---------------------------------
 
