@@ -159,6 +159,9 @@ list of pending rows, which give each one's figure.
 ============================  ======================================================================
 item                          effect on integration
 ============================  ======================================================================
+sign-off verdict              signoff-7's DRC with the kit's extra rules had not finished, so the
+                              release has no recorded verdict; without those rules the GDS shows
+                              no DRC marker and every other group passed
 clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
                               the width; 180 of 347 trunk nets keep some wire below them
 clock slew                    one input of the clk tree sees 274 ps at the slow corner against

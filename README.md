@@ -18,109 +18,131 @@ The RTL was frozen at commit d31395d with a die of 4,140 x 2,284 um
 (9,455,760 um², the locked goal on die_area_um2) and a core of
 3,519.84 x 1,659.42 um. The seal ring adds 62 um on each side, for a chip of
 4,264 x 2,408 um. Two functional changes followed, each for findings of the
-design review. For S7 and S8 (commit b61778c) each tap of the delay line
-drives one load, with `LANE_TAPS` 56 and `LEAD_CELLS` 11. For S9, S10 and the
-centre rule's rounding (commit f37c0ba) the eye scan takes the first usable
-eye, an eye cut by tap 0 included, and the earlier middle tap of an even run,
-and the specification derives a retraining step of 10 K from the margins of
-every corner (eye-1). The die outline, pinout, floorplan and clock plan did
-not change.
+design review: each tap of the delay line drives one load (S7, S8, commit
+b61778c), and the eye scan takes the first usable eye with a retraining step
+of 10 K (S9, S10, commit f37c0ba). Since release 1.1 the RTL, the testbench,
+the test cases and `design.json` stand in the locked sign-off set.
 
-Release 1.1 is commit a15d23c. A clean clone of it beside the locked limits,
-with an empty build, ran `make gds` and then `make signoff`, which runs
+Release 1.2 is commit 56ead2c, a change of the layout only; its function is
+release 1.1's. A clean clone of it beside the locked set, with an empty
+build, ran `make gds` and then `make signoff`, which runs
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
-at every corner, and then the project's own checks (signoff-6). Its verdict
-was SIGNOFF PASS, with 29 groups passed, lock, DRC and LVS among them, and
-frozen, rebuilt, levels, faults and record with nothing to judge.
+at every corner, and then the project's own checks (signoff-7). When this
+release was recorded, each of the 27 groups that had ended had passed and
+DRC with the kit's extra rules was still running, so signoff-7 has no
+verdict and `runs/signoff.csv` still holds release 1.1's figures.
 `signoff run signoff/lemgo_daq.toml --release` on the same build gave
-SIGNOFF PASS with 30 groups passed, the record 19 of 19 among them
-(release-2). The project's own checks pass but for the clock trunk width, the
-routed utilization and the TAP test with the kit's models at the slow SDF,
-which stay open below. The run records are in
-`runs/`, and every open item stands in `tb/pending` with its figure.
+SIGNOFF FAIL on the record alone, since the layout holds 2.4% less cell area
+than that file, with its DRC and LVS passed (release-3). `make handoff` with
+its cross-check passed all 17 items, the arcs of every corner among them
+(handoff-4). The run records are in `runs/`, and every open item
+stands in `tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns at a scan lockup latch that borrows; register to register 0.624 ns in func and 17.087 ns in shift, memory to register 0.521 ns in func | signoff-6 |
-| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.048 ns | signoff-6 |
-| output port | lag of 1.0 to 6.0 ns into 10 pF | 3.74 to 5.66 ns slow, 1.31 to 2.43 ns fast; setup slack 0.043 ns | signoff-6, data sheet |
-| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.09 ns at training (slow corner), kept within 10 K of the training temperature, the retraining step | eye-1 |
-| utilization | 52% | 51.96% at the floorplan, 53.39% routed (own check fails at 1 point) | signoff-6 |
-| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-6 |
-| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-6 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-6 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff-6 |
-| routing | no overflow, no router violation | routing group 4 of 4 | signoff-6 |
-| DRC | clean, no waiver | 0 markers, 863 rules with density (591 in the release run) | signoff-6, release-2 |
-| LVS | clean | 25 of 25 items | signoff-6 |
-| static IR drop | under 1.6% at the workload | 0.67% (8.01 mV) on VDD, 0.53% (6.31 mV) on VSS | signoff-6 |
-| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 74.9% of that limit, worst via 49.1% | own check on signoff-6 |
-| delay line span | at least 13.0 ns at the fast corner | 13.401 ns (lane 3) | own check on signoff-6 |
-| delay line step | under 0.8 ns at the slow corner | 0.764 ns (lane 11) | own check on signoff-6 |
-| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-6 gatesim |
-| output port skew | within 300 ps | 95 ps slow, 44 ps fast | own check on signoff-6 |
-| clock slew | at most 250 ps at every clock pin and clock tree input | clock pins 198 ps slow, 105 ps fast; tree inputs 432 ps slow at the out_clk pad's core input, open, and 186 ps fast; both modes | own check on signoff-6 |
-| clock trunks | TopMetal, twice minimum width | 33,859 of 41,115 um, open | own check on signoff-6 |
-| clock trunk current | under 50% of DC current density | worst 25.6% of that limit | own check on signoff-6 |
-| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-6 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | scan shift of 4 chains, TAP (37 checks), four-state with traffic and with TCK running pass; with the kit's models the slow-SDF TAP test fails on 8 hold checks at the SPI pin synchronizer's first stage (open), the others pass | signoff-6 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-7 |
+| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.085 ns | signoff-7 |
+| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-7 |
+| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.09 ns at training (slow corner) on signoff-5's layout, kept within 10 K of the training temperature | eye-1 |
+| utilization | 52% within one percentage point on the routed layout | 52.98%, 982,931 um² of cells and 2,111,569 um² of memories | own check on signoff-7 |
+| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-7 |
+| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-7 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-7 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff-7 |
+| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-7 |
+| DRC | clean, no waiver | 0 markers without the kit's extra rules (release-3); with them not finished | signoff-7, release-3 |
+| LVS | clean | 25 of 25 items | signoff-7 |
+| static IR drop | under 1.6% at the workload | 0.66% (7.92 mV) on VDD, 0.52% (6.28 mV) on VSS | signoff-7 |
+| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 74.4% of that limit, worst via 48.5% | own check on signoff-7 |
+| delay line span | at least 13.0 ns at the fast corner | 13.382 ns (lane 15) | own check on signoff-7 |
+| delay line step | under 0.8 ns at the slow corner | 0.806 ns (lane 9, tap 24 fall), open; every other lane under 0.731 ns | own check on signoff-7 |
+| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-7 gatesim |
+| output port skew | within 300 ps | 84 ps slow, 42 ps fast | own check on signoff-7 |
+| clock slew | at most 250 ps at every clock pin and clock tree input | 274 ps slow at clkbuf_5_1_0__000643_/A, open, 131 ps fast; every register's clock pin within the limit | own check on signoff-7 |
+| clock trunks | TopMetal, twice minimum width | 93,777 of 101,759 um, 180 of 347 trunk nets short, open | own check on signoff-7 |
+| clock trunk current | under 50% of DC current density | worst 35.1% of that limit | own check on signoff-7 |
+| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-7 |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | all pass, the TAP test with the kit's models at the slow SDF among them | netlist simulations on signoff-7's layout |
+| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.016 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-4 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
-borrows time in both modes, so its path ends at 0.000 ns. The register to
-register figures are the worst endpoint slacks of the setup checks in
-signoff-6's timing facts for each mode, with the paths from and to the
-lockup latches, from ports and from the memories left out:
-`u_dp_ctrl.active_mode_q[1]` to `u_chan_asm.group_byte_q[1][3]` in func and
-the half-cycle path into `fall_hold_q` of lane 7 in shift, where the scan
-clock's period is 40 ns.
+borrows time in both modes, so its path ends at 0.000 ns.
 
-Open items, each with its row in `tb/pending`:
+## Release 1.2
 
-- the clock trunks: 33,859 of 41,115 um of trunk wire on the top metals at
-  twice the width; the router keeps the nets nearest the clock pads below
-  them (clock-1),
-- utilization of the routed layout, 53.39% against 52% within one point,
-  after area-2 took out the added area that had a fixable cause,
+Release 1.2 changes the layout only.
+
+- **Cell area** (area-3). Placement no longer buffers scan_en, which the scan
+  stage rebuilds anyway, and gives both domain resets trees of eight sinks a
+  buffer by location. The scan_en tree is of inverters sized for the 40 ns
+  shift clock. The memories take their clock from buffers of their own on the
+  root buffer's net, a lead of 1.2 ns at the slow corner over their write
+  registers, which takes most of the write data's hold cells away. The
+  repairs' crosstalk cures, which no limit asks for, stay off from the scan
+  stage on. The routed layout holds 52.98% of the core, within the 52% target's
+  one percentage point, where release 1.1 held 53.39%.
+- **Clock trunks** (clock-2). The flow can draw the trunks before routing,
+  and a trial layout so reached 89.2% of the trunk wire at twice the width on
+  the top metals with no drawn trunk short. Sign-off's antenna check then
+  failed 209 loads of 63 drawn trunks, so the release routes every trunk with
+  the router and keeps the drawing switched off (design review S22). The trunk
+  check now counts every trunk, also one that carries an antenna diode.
+- **Forwarded clock.** A delay cell and a buffer at the out_clk pad's pin drive
+  the pad, whose input took 432 ps of slew behind the multiplexer.
+- **ECO.** Leaf buffers whose clock slew would pass 150 ps at the typical
+  corner are sized up.
+- **Hand-off views.** The router's timer writes the models with the inputs of
+  a gate that carry one signal timed apart, as sign-off times them, so the
+  hold arcs of lane_d and tms fall within the cross-check's tolerance.
+- **TAP test with the kit's models.** The first stage of each synchronizer
+  that the sign-off configuration's crossing list names runs without timing
+  checks, by instance, from an SDF that a script writes without them; every
+  other check stays on.
+- **Own checks.** The clock slew check reads every input of the clock tree,
+  the tree's buffers, multiplexers and gates among them, as the requirements
+  ask, and the trunk check no longer drops a trunk that carries a diode.
+- **Plan.** The specification's Clock plan, Trunks as drawn and Floorplan
+  sections describe the trunks and the one definition of utilization, and
+  the design review adds S16 to S22.
+
+Closed in this release: the routed utilization, the TAP test with the kit's
+models at the slow SDF, the hand-off models' hold arcs and the
+out_clk pad's input slew. Still open, each with its row in `tb/pending`:
+
+- the verdict of signoff-7, whose DRC with the kit's extra rules had not
+  finished when the release was recorded, and with it the record of
+  release 1.2's figures and a release run that compares against them,
+- the clock trunks after the third attempt: 93,777 of 101,759 um of trunk wire
+  at twice the width on the top metals, 180 of 347 trunk nets short
+  (signoff-7). TopMetal1 carries a supply strap every 18.9 um over the cells,
+  which leaves room for one trunk wire between two straps, the router keeps
+  part of the wire below the top metals and writes wire near pins as taper,
+  and the drawn trunks break sign-off's antenna count (clock-1, clock-2),
+- the clock slew at one input of the clk tree, 274 ps at the slow corner
+  against 250 ps at clkbuf_5_1_0__000643_/A, while every register's clock pin
+  stays within it and sign-off's clock groups pass,
+- the delay line step of lane 9 from tap 23 to tap 24, 0.806 ns at the slow
+  corner against 0.8 ns, most likely from detours of its multiplexer nets
+  behind tap 24 (area-3),
 - the retraining step: the lanes hold 0.5 ns of margin only within 10 K of
   their training temperature at the slow corner, so the host retrains at
   every 10 K step (eye-1), and the margins rest on SPICE coefficients of four
   cells and a changed diode model of the input pad,
-- the bench's limits: four surviving mutants and two in control logic, one
-  of them (93, in the new selection rule) without a test or an argument, the
-  sign-off list at 65.5 s against its 40 s budget, the pads' edge delays not
-  modelled, a lane near the eighth tap switching eyes between trainings, and
-  the reset sweep, the request collisions and the drift over the whole
-  temperature range only in `make regress`,
-- the TAP test with the kit's models and the slow SDF, which fails on 8 hold
-  checks at the SPI pin synchronizer's first stage, an asynchronous input
-  that the check does not set apart,
-- the clock slew at the out_clk pad's core input, 432 ps at the slow corner
-  against 250 ps, behind the out_clk multiplexer (own-checks),
+- the bench's limits, left to a later bench release: four surviving mutants
+  and two in control logic, one of them (93, in the new selection rule)
+  without a test or an argument, the sign-off list's time against its 40 s
+  budget, the pads' edge delays not modelled, and a lane near the eighth tap
+  switching eyes between trainings,
 - the netlist simulations' limits: the four-state run without delays, SDF
-  wires to the bond pads and antenna diodes not applied, 44 TAP probe ties
-  argued and not proved,
-- the hand-off models' hold arcs of lane_d and tms, up to 92 ps above the
-  netlist's timing against a tolerance of 10 ps or 1%, since the timer that
-  writes them adds a term for inputs that switch together (handoff-2).
-  Models written by OpenROAD match the netlist's timing but write the supply
-  pins as inputs and lack early output arcs, so the router's stay.
+  wires to the bond pads and antenna diodes not applied, 396 entries of the
+  slow SDF not applied and not identified, 44 TAP probe ties argued and not
+  proved.
 
 ## Release 1.1
 
-Release 1.1 is commit a15d23c. Its release run,
-`signoff run signoff/lemgo_daq.toml --release`, gave SIGNOFF PASS with 30
-groups passed and frozen, rebuilt, levels and faults with nothing to judge
-(release-2, 34.5 minutes). As a release of over 10,000 cells, its DRC left
-out the kit's extra rules, which the whole sign-off of the same build ran
-(signoff-6). The own checks, the netlist simulations and the
-hand-off views of that build are recorded in `runs/signoff-6.rst`,
-`runs/own-checks.rst`, `runs/netlist-sims.rst` and `runs/handoff-3.rst`, and
-the layout's closure in `runs/closure-2.rst`. The chip is signed off by the
-sign-off command. The open items above are the project's own targets and
-checks that it does not judge, and each stays listed. Commits after a15d23c
-change the reference model, run records, documents and pending rows only.
-Release 1.0, commit b38cd40, is recorded in `runs/signoff-5.rst` and
-`runs/release-1.rst`.
+Release 1.1 is commit a15d23c, recorded in `runs/signoff-6.rst`,
+`runs/release-2.rst` and `runs/handoff-3.rst`, and release 1.0, commit
+b38cd40, in `runs/signoff-5.rst` and `runs/release-1.rst`.
 
 ## Building and testing
 
@@ -159,23 +181,28 @@ Each target prints its PASS and FAIL lines and then
 
 `make signoff` exits with an error, make's exit 2, when the sign-off command
 fails or when any own check fails, so it fails even when the verdict is
-SIGNOFF PASS. In release 1.0 two own checks fail, the clock trunk width and the routed
-utilization, and in release 1.1 also tap-sim-kit-slow, all listed in
-`tb/pending`. Their lines,
-`FAIL utilization` and `FAIL trunk_width`, are printed in the output of
-`make own-checks`, a few lines above `own check utilization: FAILED` and
-`own check clock-trunks: FAILED`. The summary
-`own checks: 4 passed, 2 failed, 0 items not judged` and
-`own check own-checks: FAILED` follow, and the lines stand also in
-`build/own/utilization.log` and `build/own/clock_trunks.log`. The sign-off
-verdict is printed before all of them. `make signoff` took 153.6 minutes
-in signoff-6, most of it in DRC with the kit's extra rules, while other runs
-shared the machine.
+SIGNOFF PASS. In release 1.2 three own checks fail, all listed in
+`tb/pending`: the clock trunk width (`FAIL trunk_width` in
+`build/own/clock_trunks.log`), the clock slew at one input of the clk tree
+(`FAIL clock_slew` in `build/own/port_clock_func_slow.log` and the shift
+mode's log) and the delay line step of lane 9 (`FAIL step` in
+`build/own/delay_line_slow.log`). Each prints its FAIL line in the output of
+`make own-checks`, a few lines above `own check clock-trunks: FAILED`,
+`own check port-clock: FAILED` and `own check delay-line: FAILED`, and the
+summary `own check own-checks: FAILED` follows. The sign-off verdict is
+printed before all of them. At the release commit 56ead2c the four bad
+inputs of the four-state benches also fail, since the script that ties the
+fault could not take a pin off a reset tree net that placement holds, and
+commit bfce772 mends that script. In signoff-7 `make signoff` had run for over
+two hours, most of it in DRC with the kit's extra rules, and had not ended
+when the release was recorded.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
-after `make gds`. It took 34.5 minutes in release-2, since a release of this
-size leaves out the kit's extra DRC rules.
+after `make gds`. It took 45.5 minutes in release-3, since a release
+of this size leaves out the kit's extra DRC rules. It compares its figures
+with `runs/signoff.csv`, which a whole sign-off of the same layout must have
+written first.
 
 ## Layout of the repository
 
