@@ -1,5 +1,5 @@
-own-checks: the project's own layout checks on signoff-2, signoff-4, signoff-5 and signoff-6
-=============================================================================================
+own-checks: the project's own layout checks on signoff-2, signoff-4, signoff-5, signoff-6 and signoff-7
+=======================================================================================================
 
 The project's own checks judge what sign-off leaves to the project: the
 delay line's span and step, supply electromigration, the clock trunks, the
@@ -11,6 +11,50 @@ checks passed and three failed. Each script and its target are in
 ``scripts/``. The layout figures are those of the layout that signoff-2
 exported, ``layout/final.odb`` and ``layout/final.def`` of the run, with its
 extracted parasitics and its static supply solution.
+
+Checks on signoff-7
+-------------------
+
+``make own-checks`` ran on signoff-7, the whole sign-off run of the clean
+checkout of release 1.2 (56ead2c), whose layout carries the smaller cell area
+of area-3, the forwarded clock's delay cell and buffer at the out_clk pad and
+every clock trunk routed by the router. The check of the port clocks reads
+the tree pins as on signoff-6. Seven checks passed and three failed.
+
+=============  ==============================================  ================================================  ======
+check          figure on signoff-6                             figure on signoff-7                               result
+=============  ==============================================  ================================================  ======
+span           13.401 ns (lane 3), 16.683 ns with the lead-in  13.382 ns (lane 15), 16.674 ns with the lead-in   PASS
+step           0.764 ns into tap 40 (lane 11, fall)            0.806 ns into tap 24 (lane 9, fall)               FAIL
+port_skew      95 ps slow, 44 ps fast                          84 ps slow, 42 ps fast                            PASS
+clock_slew     432 ps slow at the out_clk pad, 186 ps fast     274 ps slow at clkbuf_5_1_0__000643_/A, 131 fast  FAIL
+utilization    53.39%                                          52.98%                                            PASS
+rail           Metal1 74.9% (VDD), 74.7% (VSS)                 Metal1 74.4% (VDD), 62.8% (VSS)                   PASS
+via            TopVia2 49.1% (VDD), Via1 34.0% (VSS)           TopVia2 48.5% (VDD), Via1 33.2% (VSS)             PASS
+trunk_width    82,687 of 95,388 um, 233 of 415 nets short      93,777 of 101,759 um, 180 of 347 nets short       FAIL
+clock_current  worst 25.6% of the limit                        worst 35.1% of the limit                          PASS
+tm2_bR         no run beside a line wider than 5 um            no run beside a line wider than 5 um              PASS
+=============  ==============================================  ================================================  ======
+
+The signoff-6 trunk figure is that of the check as it now stands, which
+also counts the trunk nets that carry an antenna diode (clock-2). The step
+of lane 9 likely comes from two of its tap multiplexer outputs of 88 and
+141 um, longer than in the lanes beside it (area-3), which no path report has
+confirmed. The slew of 274 ps
+is the input of one buffer of the clk tree, which the ECO's leaf sizing does
+not reach. Every register's clock pin stays within the limit. All three
+misses are listed in ``tb/pending``.
+
+::
+
+  FAIL trunk_width      93777 of 101759 um of trunk wire on TopMetal1 or TopMetal2 at twice the minimum width, 180 of 347 trunk nets short of it, such as _000643_, _000648_, _000653_
+  FAIL step             longest 0.806 ns on lane 9 into tap 24 fall, specification under 0.8 ns at slow_1p08V_125C
+  FAIL clock_slew       worst 274 ps at clkbuf_5_1_0__000643_/A (tree) of 11158 clock and tree pins, limit 250 ps at slow_1p08V_125C, func
+  PASS utilization      52.98% of a core of 3520 x 1659 um, 52317 cells 982931 um2 and macros 2111569 um2, target 52% +-1
+
+``make own-checks-bad`` ran on the same build at commit 56ead2c, and each of
+the six bad inputs failed its check (``own checks on bad inputs: 6 passed,
+0 failed``).
 
 Checks on signoff-6
 -------------------
