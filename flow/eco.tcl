@@ -14,6 +14,115 @@ set port_setup_margin 0.1
 set design_margins {-cap_margin 15 -slew_margin 10}
 remove_fillers
 
+# tree nets too heavy for their driver
+# The tree stage drives every fifth-level buffer of clk from one buffer of the
+# strongest drive over about 4 mm of wide trunk, and that load passes the
+# constraints' clock slew at its output. A copy of such a buffer beside it,
+# on the same input net, takes the loads west of their median and the diodes
+# beside them, so both halves keep the level count and nearly the arrival.
+set tree_slew_limit 0.25
+proc load_cell {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+set heavy {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![string match sg13g2_antenna* [load_cell $iterm]]} {
+      lappend loads $iterm
+      set buffers_only [expr {$buffers_only && [regexp {^sg13g2_(buf|inv)_\d+$} [load_cell $iterm]]}]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || !$buffers_only || ![regexp {^sg13g2_(buf|inv)_\d+$} [load_cell $driver]]} {
+    continue
+  }
+  set slew [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
+  if {$slew > $tree_slew_limit} {
+    lappend heavy [list $net $driver $loads]
+    puts [format "eco: %s drives %s with %.0f ps at its output" [[$driver getInst] getName] [$net getName] [expr {$slew * 1000}]]
+  }
+}
+
+set split_nets {}
+if {[llength $heavy] > 0} {
+  global_route -start_incremental
+}
+foreach item $heavy {
+  lassign $item net driver loads
+  set inst [$driver getInst]
+  set input [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setOrient [$inst getOrient]
+  $copy setPlacementStatus PLACED
+  set part [odb::dbNet_create $block "[$net getName]_split"]
+  $part setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $part
+    }
+  }
+
+  # western loads and their diodes
+  set by_x [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  set moved [lmap pair [lrange $by_x 0 [expr {[llength $by_x] / 2 - 1}]] {lindex $pair 0}]
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [load_cell $iterm]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest [lindex [lsort -integer -index 1 [lmap load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      list $load [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    }]] 0 0]
+    if {$nearest in $moved} {
+      lappend moved $iterm
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $part
+  }
+  puts "eco: [$copy getName] takes [join [lmap iterm $moved {[$iterm getInst] getName}] {, }]"
+
+  # the input net now carries two inputs of the strongest buffer
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} [load_cell $iterm] -> kind drive]} {
+      set source [$iterm getInst]
+      replace_cell [get_cells [$source getName]] sg13g2_${kind}_[expr {2 * $drive}]
+      foreach pin [$source getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$pin getNet] getWire]
+        }
+      }
+      puts "eco: [$source getName] sized up to sg13g2_${kind}_[expr {2 * $drive}]"
+      break
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  lappend split_nets [$part getName]
+}
+if {[llength $split_nets] > 0} {
+  global_connect
+  detailed_placement
+  set_net_routing -layers $trunk_layers [get_nets $split_nets]
+  rule_trunks $split_nets
+  global_route -end_incremental
+}
+puts "eco: [llength $split_nets] tree nets split"
+
 # weak buffers in the output registers' own clock branches
 # The output port keeps tens of ps of setup at the slow corner, and a buffer
 # of the smallest drives in a register's branch can take them. Buffers that
@@ -123,6 +232,48 @@ source flow/trunks.tcl
 hold_trunks
 detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
 release_trunks
+
+# delay line nets led round a detour
+# Every lane's delay line has the same placement, so the same multiplexer net
+# should have about the same length in each lane. A detour in one lane moves
+# the steps of its taps against each other. A net more than a tenth and 4 um
+# longer than the median of its lanes is routed again.
+set detour_ratio 1.1
+set detour_slack_um 4
+set lengths {}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane_rx\.u_delay_line\.g_level\\?\[(\d+)\\?\]\.g_mux\\?\[(\d+)\\?\]\.u_cell$} \
+      [$inst getName] -> lane level mux]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {[llength [$net getITerms]] == 2} {
+    dict set lengths $level,$mux $lane [list $net [expr {[[$net getWire] getLength] / double($dbu)}]]
+  }
+}
+set detoured {}
+dict for {key lanes} $lengths {
+  set median [lindex [lsort -real [lmap {lane item} $lanes {lindex $item 1}]] [expr {[dict size $lanes] / 2}]]
+  dict for {lane item} $lanes {
+    lassign $item net length
+    if {$length > $detour_ratio * $median + $detour_slack_um} {
+      lappend detoured $net
+      puts [format "eco: lane %d multiplexer %s runs %.0f um against a median of %.0f um" $lane $key $length $median]
+    }
+  }
+}
+if {[llength $detoured] > 0} {
+  global_route -start_incremental
+  foreach net $detoured {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  hold_trunks
+  detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+  release_trunks
+}
+puts "eco: [llength $detoured] delay line nets routed again"
+
 set antennas [check_antennas -report_file $reports/$stage.antenna.txt]
 puts "eco: $antennas nets break antenna rules"
 
