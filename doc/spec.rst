@@ -111,6 +111,13 @@ tck         east edge     inside the core ring        the TAP and its synchroniz
                           beside the pad
 ==========  ============  ==========================  ================================================
 
+The tree builder drives all fifth-level buffers of clk from one buffer over
+about 4 mm of trunk, a load that takes its output past the clock slew limit.
+The ECO stage places a copy of that buffer beside it on the same input net,
+which takes the two western loads and the diodes beside them, and doubles
+the drive of the buffer ahead of both. Each half then stays within the limit
+and the tree keeps its number of levels.
+
 Trunks as drawn
 ~~~~~~~~~~~~~~~
 
@@ -363,6 +370,12 @@ leaf. Synthesis keeps each delay line's cells and wires as the RTL has them,
 and the flow holds the line's cells and nets and the net from the pad to the
 first lead-in cell from the first repair of placement on, so that no repair
 buffers or resizes them.
+
+With the same placement in every lane, each net of the line should have
+about the same length in all sixteen lanes. The router sometimes leads one
+lane's net round a detour, which moves that lane's taps against each other.
+The ECO stage therefore routes again each net of the line that runs more than
+a tenth and 4 µm longer than the median of the same net over the lanes.
 
 The span and step on routed parasitics are measured on every lane by the
 project's own script at each corner.
