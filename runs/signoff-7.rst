@@ -6,14 +6,12 @@ empty build, ran ``make gds`` from synthesis to the filled GDS in 23.7
 minutes and then ``make signoff``, which ran
 ``signoff run signoff/lemgo_daq.toml --record`` in both modes at every corner
 and then the project's own checks. The release run (release-3) and the
-hand-off views (handoff-4) read the same build beside it. When this record
-was written, 2 hours 25 minutes into ``make signoff``, each of the 27 groups
-that had ended had passed, and DRC with the kit's extra rules was still
-running in one thread. The run had therefore given no verdict and had not
-yet written its figures into ``runs/signoff.csv``, which still holds
-signoff-6's. The figures below are those that the groups printed, and the
-own checks and netlist simulations ran on the same build beside the run.
-
+hand-off views (handoff-4) read the same build beside it. The sign-off run
+ended 2 hours 39 minutes in with SIGNOFF PASS, after DRC with the kit's
+extra rules had taken 9,570 s in one thread, and wrote its figures into
+``runs/signoff.csv``, which commit 55ed1c3 holds. The own checks that
+``make signoff`` runs after it were stopped by the end of the session after
+the netlist simulations, so they ran on the same build beside the run.
 The layout is the release's: the cell area of area-3, the forwarded clock's
 delay cell and buffer at the out_clk pad, seven leaf buffers sized up by the
 ECO for the clock slew at the typical corner, and every clock trunk routed by
@@ -48,11 +46,13 @@ the router, since the drawn trunks of clock-2 break sign-off's antenna check.
   PASS  gatesim      24 of 24 items passed, 2576 s
   PASS  lvs          25 of 25 items passed, 3382 s
   PASS  mutants      3 of 3 items passed, 3781 s
+  PASS  drc          3 of 3 items passed, 9570 s
+  SIGNOFF PASS lemgo_daq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ==============================  ===============  ===============
 figure                          signoff-6        signoff-7
 ==============================  ===============  ===============
-verdict                         PASS             none yet
+verdict                         PASS             PASS
 lock                            2 of 2           3 of 3
 setup slack                     0.000 ns         0.000 ns
 hold slack                      0.048 ns         0.085 ns
@@ -60,7 +60,7 @@ cell area                       1,006,936 um2    982,931 um2
 utilization                     53.39%           52.98%
 power at the workload           116.6 mW         116.0 mW
 static IR drop                  0.67%            0.66%
-DRC markers, rules              0, 863           not finished
+DRC markers, rules              0, 863           0, 863
 LVS                             25 of 25         25 of 25
 mutants, control                26 of 30, 18/20  26 of 30, 18/20
 coverage, lines and branches    99.2%, 98.1%     99.2%, 98.1%
@@ -68,8 +68,8 @@ gate-level runs                 24 of 24         24 of 24
 bench time                      61.5 s           85 s
 ==============================  ===============  ===============
 
-The DRC without the kit's extra rules found no marker on 591 rules in the
-release run on the same GDS (release-3).
+The DRC counted 935 markers inside the kit's black boxes, where a bond pad
+meets its I/O cell, and none outside them.
 
 Own checks and netlist simulations
 ----------------------------------
