@@ -152,22 +152,15 @@ the interface description states.
 Open items
 ----------
 
-As of signoff-7, the whole sign-off run of release 1.2, these items stand
+As of signoff-9, the whole sign-off run of release 1.2, these items stand
 open in the Status section of the Lemgo-DAQ overview and in the testbench's
 list of pending rows, which give each one's figure.
 
 ============================  ======================================================================
 item                          effect on integration
 ============================  ======================================================================
-sign-off verdict              signoff-7's DRC with the kit's extra rules had not finished, so the
-                              release has no recorded verdict; without those rules the GDS shows
-                              no DRC marker and every other group passed
 clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
-                              the width; 180 of 347 trunk nets keep some wire below them
-clock slew                    one input of the clk tree sees 274 ps at the slow corner against
-                              250 ps; every register's clock pin stays within the limit
-delay line step               lane 9 steps 0.806 ns from tap 23 to tap 24 at the slow corner
-                              against 0.8 ns, which narrows the centring margin of that one step
+                              the width; 175 of 348 trunk nets keep some wire below them
 retraining step               the eye keeps 0.5 ns only within 10 K of the training temperature at
                               the slow corner, so the host retrains at every 10 K step; the chip
                               cannot see the step itself

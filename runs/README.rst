@@ -27,8 +27,13 @@ the own timing checks run on it. ``area-3`` records the cell area that the
 back end adds, class by class, and ``clock-2`` the third attempt at the clock
 trunks, drawn before routing, with its trial layouts. signoff-7, release-3
 and ``handoff-4`` are the whole sign-off, the release run and the hand-off
-views of release 1.2, commit 56ead2c. signoff-7 had not ended when it was
-recorded, so ``signoff.csv`` still holds release 1.1's figures.
+views of the first layout of release 1.2, commit 56ead2c. signoff-7 ended
+with SIGNOFF PASS, and its figures went into ``signoff.csv`` at commit
+55ed1c3, whose release run is release-4 and whose whole sign-off signoff-8
+was stopped. ``eco-1`` records the ECO that mends the delay line step and
+the clk trunk's slew, and signoff-9, release-5 and ``handoff-5`` the whole
+sign-off, the release run and the hand-off views of release 1.2, commit
+ca8acc1, whose figures ``signoff.csv`` now holds.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -54,11 +59,16 @@ signoff-6      whole sign-off      0.000     0.00     0.048   0         0      1
 release-2      release run         0.000     0.00     0.048   0         0      1,006,936
 area-3         final stage         0.000     0.00     0.083   n/a       0      982,648
 clock-2        sign-off, partial   0.000     0.00     0.041   0         0      982,993
-signoff-7      sign-off, no DRC    0.000     0.00     0.085   0         n/a    982,931
+signoff-7      whole sign-off      0.000     0.00     0.085   0         0      982,931
 release-3      release run         0.000     0.00     0.085   0         0      982,931
+release-4      release run         0.000     0.00     0.085   0         0      982,931
+signoff-8      sign-off, stopped   0.000     0.00     0.085   0         n/a    982,931
+eco-1          sign-off, own       0.000     0.00     0.069   0         0      983,058
+signoff-9      whole sign-off      0.000     0.00     0.069   0         0      983,058
+release-5      release run         0.000     0.00     0.069   0         0      983,058
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of signoff-7 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-9 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 

@@ -47,6 +47,34 @@ clk cycles. In functional use nothing may change, and with lane_clk running
 the counter must follow lane_clk. In test mode the counter must step on every
 clk cycle and each capture register must follow lane_d.
 
+Release 1.2 after the ECO
+-------------------------
+
+The netlist simulations ran again on the final layout of signoff-9 (commit
+ca8acc1) with that run's parasitics, from a copy of its flow folder, once the
+run's DRC had ended. Every bench passed and every bad input failed its bench
+as it must, 23 targets in all, with the benches and windows of the section
+below.
+
+======================  ================  =====================================
+target                  models, delays    result
+======================  ================  =====================================
+scan-shift              Liberty, none     pass, 4 chains
+tap-sim                 Liberty, none     pass, 37 checks
+xprop-sim               Liberty, none     pass, 60,541 samples, 8 blocks
+xprop-sim-kit           kit, none         pass, 60,541 samples, 8 blocks
+tap-sim-kit-slow        kit, slow SDF     pass, 332 checks in 7 windows, 0 out
+scan-shift-kit-fast     kit, fast SDF     pass, 3 checks in 3 windows
+======================  ================  =====================================
+
+::
+
+  sdf_untimed: 2278 timing checks of 134 instances left out
+  kit_sim: 332 timing checks fired, 332 inside 7 held windows, 0 outside
+
+The simulator leaves 410 entries of each SDF of this layout unapplied, 14
+more than on signoff-7's, and they were not identified.
+
 Release 1.2's layout
 --------------------
 

@@ -1,5 +1,5 @@
-own-checks: the project's own layout checks on signoff-2, signoff-4, signoff-5, signoff-6 and signoff-7
-=======================================================================================================
+own-checks: the project's own layout checks on signoff-2, signoff-4, signoff-5, signoff-6, signoff-7 and signoff-9
+==================================================================================================================
 
 The project's own checks judge what sign-off leaves to the project: the
 delay line's span and step, supply electromigration, the clock trunks, the
@@ -11,6 +11,42 @@ checks passed and three failed. Each script and its target are in
 ``scripts/``. The layout figures are those of the layout that signoff-2
 exported, ``layout/final.odb`` and ``layout/final.def`` of the run, with its
 extracted parasitics and its static supply solution.
+
+Checks on signoff-9
+-------------------
+
+``make own-checks`` and ``make own-checks-bad`` ran on signoff-9, the whole
+sign-off run of the clean checkout of release 1.2 (ca8acc1), beside that run
+while its DRC with the kit's extra rules was still going. Its layout adds the
+ECO of eco-1 to signoff-7's, the split of the clk trunk to the fifth-level
+buffers and the second route of delay line nets that ran longer than their
+lanes' median. Nine checks passed and one failed, and each of the six bad
+inputs failed its check (``own checks on bad inputs: 6 passed, 0 failed``).
+
+=============  ================================================  ================================================  ======
+check          figure on signoff-7                               figure on signoff-9                               result
+=============  ================================================  ================================================  ======
+span           13.382 ns (lane 15), 16.674 ns with the lead-in   13.378 ns (lane 15), 16.671 ns with the lead-in   PASS
+step           0.806 ns into tap 24 (lane 9, fall)               0.744 ns into tap 48 (lane 5, fall)               PASS
+port_skew      84 ps slow, 42 ps fast                            147 ps slow, 78 ps fast                           PASS
+clock_slew     274 ps slow at clkbuf_5_1_0__000643_/A, 131 fast  239 ps slow at clkbuf_5_1_0__000643_/A, 145 fast  PASS
+utilization    52.98%                                            52.98%                                            PASS
+rail           Metal1 74.4% (VDD), 62.8% (VSS)                   Metal1 74.5% (VDD), 62.9% (VSS)                   PASS
+via            TopVia2 48.5% (VDD), Via1 33.2% (VSS)             TopVia2 48.5% (VDD), Via1 33.4% (VSS)             PASS
+trunk_width    93,777 of 101,759 um, 180 of 347 nets short       96,247 of 104,313 um, 175 of 348 nets short       FAIL
+clock_current  worst 35.1% of the limit                          worst 26.9% of the limit                          PASS
+tm2_bR         no run beside a line wider than 5 um              no run beside a line wider than 5 um              PASS
+=============  ================================================  ================================================  ======
+
+::
+
+  PASS step             longest 0.744 ns on lane 5 into tap 48 fall, specification under 0.8 ns at slow_1p08V_125C
+  PASS clock_slew       worst 239 ps at clkbuf_5_1_0__000643_/A (tree) of 11173 clock and tree pins, limit 250 ps at slow_1p08V_125C, func
+  PASS clock_slew       worst 239 ps at clkbuf_5_1_0__000643_/A (tree) of 11169 clock and tree pins, limit 250 ps at slow_1p08V_125C, shift
+  FAIL trunk_width      96247 of 104313 um of trunk wire on TopMetal1 or TopMetal2 at twice the minimum width, 175 of 348 trunk nets short of it, such as _000643_, _000648_, _000653_
+
+The trunk check counts the copy's net as one more trunk. The trunk width
+stays listed in ``tb/pending`` after its third attempt.
 
 Checks on signoff-7
 -------------------

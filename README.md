@@ -23,47 +23,42 @@ b61778c), and the eye scan takes the first usable eye with a retraining step
 of 10 K (S9, S10, commit f37c0ba). Since release 1.1 the RTL, the testbench,
 the test cases and `design.json` stand in the locked sign-off set.
 
-Release 1.2 is commit 56ead2c, a change of the layout only; its function is
-release 1.1's. A clean clone of it beside the locked set, with an empty
+Release 1.2 is commit ca8acc1, a change of the layout only; its function
+is release 1.1's. A clean clone of it beside the locked set, with an empty
 build, ran `make gds` and then `make signoff`, which runs
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
-at every corner, and then the project's own checks (signoff-7). When this
-release was recorded, each of the 27 groups that had ended had passed and
-DRC with the kit's extra rules was still running, so signoff-7 has no
-verdict and `runs/signoff.csv` still holds release 1.1's figures.
-`signoff run signoff/lemgo_daq.toml --release` on the same build gave
-SIGNOFF FAIL on the record alone, since the layout holds 2.4% less cell area
-than that file, with its DRC and LVS passed (release-3). `make handoff` with
-its cross-check passed all 17 items, the arcs of every corner among them
-(handoff-4). The run records are in `runs/`, and every open item
-stands in `tb/pending` with its figure.
+at every corner, and then the project's own checks (signoff-9). It gave
+SIGNOFF PASS. `signoff run signoff/lemgo_daq.toml --release` on the same
+build gave SIGNOFF PASS too (release-5), and `make handoff` with its
+cross-check passed all 17 items (handoff-5). The run records are in `runs/`,
+and every open item stands in `tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-7 |
-| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.085 ns | signoff-7 |
-| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-7 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-9 |
+| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.069 ns | signoff-9 |
+| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-9 |
 | lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.09 ns at training (slow corner) on signoff-5's layout, kept within 10 K of the training temperature | eye-1 |
-| utilization | 52% within one percentage point on the routed layout | 52.98%, 982,931 um² of cells and 2,111,569 um² of memories | own check on signoff-7 |
-| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-7 |
-| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-7 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-7 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff-7 |
-| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-7 |
-| DRC | clean, no waiver | 0 markers without the kit's extra rules (release-3); with them not finished | signoff-7, release-3 |
-| LVS | clean | 25 of 25 items | signoff-7 |
-| static IR drop | under 1.6% at the workload | 0.66% (7.92 mV) on VDD, 0.52% (6.28 mV) on VSS | signoff-7 |
-| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 74.4% of that limit, worst via 48.5% | own check on signoff-7 |
-| delay line span | at least 13.0 ns at the fast corner | 13.382 ns (lane 15) | own check on signoff-7 |
-| delay line step | under 0.8 ns at the slow corner | 0.806 ns (lane 9, tap 24 fall), open; every other lane under 0.731 ns | own check on signoff-7 |
-| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-7 gatesim |
-| output port skew | within 300 ps | 84 ps slow, 42 ps fast | own check on signoff-7 |
-| clock slew | at most 250 ps at every clock pin and clock tree input | 274 ps slow at clkbuf_5_1_0__000643_/A, open, 131 ps fast; every register's clock pin within the limit | own check on signoff-7 |
-| clock trunks | TopMetal, twice minimum width | 93,777 of 101,759 um, 180 of 347 trunk nets short, open | own check on signoff-7 |
-| clock trunk current | under 50% of DC current density | worst 35.1% of that limit | own check on signoff-7 |
-| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-7 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | all pass, the TAP test with the kit's models at the slow SDF among them | netlist simulations on signoff-7's layout |
-| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.016 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-4 |
+| utilization | 52% within one percentage point on the routed layout | 52.98%, 983,058 um² of cells and 2,111,569 um² of memories | own check on signoff-9 |
+| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-9 |
+| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-9 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-9 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff-9 |
+| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-9 |
+| DRC | clean, no waiver | 0 markers on 863 rules with the kit's extra rules | signoff-9 |
+| LVS | clean | 25 of 25 items | signoff-9 |
+| static IR drop | under 1.6% at the workload | 0.66% (7.93 mV) on VDD, 0.52% (6.29 mV) on VSS | signoff-9 |
+| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 74.5% of that limit, worst via 48.5% | own check on signoff-9 |
+| delay line span | at least 13.0 ns at the fast corner | 13.378 ns (lane 15) | own check on signoff-9 |
+| delay line step | under 0.8 ns at the slow corner | 0.744 ns (lane 5, tap 48 fall) | own check on signoff-9 |
+| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-9 gatesim |
+| output port skew | within 300 ps | 147 ps slow, 78 ps fast | own check on signoff-9 |
+| clock slew | at most 250 ps at every clock pin and clock tree input | 239 ps slow at clkbuf_5_1_0__000643_/A, 145 ps fast | own check on signoff-9 |
+| clock trunks | TopMetal, twice minimum width | 96,247 of 104,313 um, 175 of 348 trunk nets short, open | own check on signoff-9 |
+| clock trunk current | under 50% of DC current density | worst 26.9% of that limit | own check on signoff-9 |
+| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-9 |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | all pass, the TAP test with the kit's models at the slow SDF among them | netlist simulations on signoff-9's layout |
+| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.015 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-5 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
 borrows time in both modes, so its path ends at 0.000 ns.
@@ -89,8 +84,14 @@ Release 1.2 changes the layout only.
   check now counts every trunk, also one that carries an antenna diode.
 - **Forwarded clock.** A delay cell and a buffer at the out_clk pad's pin drive
   the pad, whose input took 432 ps of slew behind the multiplexer.
-- **ECO.** Leaf buffers whose clock slew would pass 150 ps at the typical
-  corner are sized up.
+- **ECO** (eco-1). Leaf buffers whose clock slew would pass 150 ps at the
+  typical corner are sized up. The one buffer that drove all fifth-level
+  buffers of clk over 4 mm of trunk gets a copy beside it for the western
+  half, which takes the tree's inputs from 274 to 239 ps at the slow corner.
+  Each delay line net that the router led more than a tenth and 4 um longer
+  than the same net's median over the lanes is routed again, which takes
+  lane 9's longest step from 0.806 to 0.721 ns. Sign-off's worst hold slack
+  falls from 0.085 to 0.069 ns with the trunk's new arrival.
 - **Hand-off views.** The router's timer writes the models with the inputs of
   a gate that carry one signal timed apart, as sign-off times them, so the
   hold arcs of lane_d and tms fall within the cross-check's tolerance.
@@ -105,25 +106,17 @@ Release 1.2 changes the layout only.
   sections describe the trunks and the one definition of utilization, and
   the design review adds S16 to S22.
 
-Closed in this release: the routed utilization, the TAP test with the kit's
-models at the slow SDF, the hand-off models' hold arcs and the
-out_clk pad's input slew. Still open, each with its row in `tb/pending`:
+Closed in this release: the routed utilization, the clock slew at every
+clock and tree pin, the delay line step, the TAP test with the kit's models
+at the slow SDF, the hand-off models' hold arcs and the out_clk pad's input
+slew. Still open, each with its row in `tb/pending`:
 
-- the verdict of signoff-7, whose DRC with the kit's extra rules had not
-  finished when the release was recorded, and with it the record of
-  release 1.2's figures and a release run that compares against them,
-- the clock trunks after the third attempt: 93,777 of 101,759 um of trunk wire
-  at twice the width on the top metals, 180 of 347 trunk nets short
-  (signoff-7). TopMetal1 carries a supply strap every 18.9 um over the cells,
+- the clock trunks after the third attempt: 96,247 of 104,313 um of trunk wire
+  at twice the width on the top metals, 175 of 348 trunk nets short
+  (signoff-9). TopMetal1 carries a supply strap every 18.9 um over the cells,
   which leaves room for one trunk wire between two straps, the router keeps
   part of the wire below the top metals and writes wire near pins as taper,
   and the drawn trunks break sign-off's antenna count (clock-1, clock-2),
-- the clock slew at one input of the clk tree, 274 ps at the slow corner
-  against 250 ps at clkbuf_5_1_0__000643_/A, while every register's clock pin
-  stays within it and sign-off's clock groups pass,
-- the delay line step of lane 9 from tap 23 to tap 24, 0.806 ns at the slow
-  corner against 0.8 ns, most likely from detours of its multiplexer nets
-  behind tap 24 (area-3),
 - the retraining step: the lanes hold 0.5 ns of margin only within 10 K of
   their training temperature at the slow corner, so the host retrains at
   every 10 K step (eye-1), and the margins rest on SPICE coefficients of four
@@ -134,7 +127,7 @@ out_clk pad's input slew. Still open, each with its row in `tb/pending`:
   budget, the pads' edge delays not modelled, and a lane near the eighth tap
   switching eyes between trainings,
 - the netlist simulations' limits: the four-state run without delays, SDF
-  wires to the bond pads and antenna diodes not applied, 396 entries of the
+  wires to the bond pads and antenna diodes not applied, 410 entries of the
   slow SDF not applied and not identified, 44 TAP probe ties argued and not
   proved.
 
@@ -181,25 +174,17 @@ Each target prints its PASS and FAIL lines and then
 
 `make signoff` exits with an error, make's exit 2, when the sign-off command
 fails or when any own check fails, so it fails even when the verdict is
-SIGNOFF PASS. In release 1.2 three own checks fail, all listed in
-`tb/pending`: the clock trunk width (`FAIL trunk_width` in
-`build/own/clock_trunks.log`), the clock slew at one input of the clk tree
-(`FAIL clock_slew` in `build/own/port_clock_func_slow.log` and the shift
-mode's log) and the delay line step of lane 9 (`FAIL step` in
-`build/own/delay_line_slow.log`). Each prints its FAIL line in the output of
-`make own-checks`, a few lines above `own check clock-trunks: FAILED`,
-`own check port-clock: FAILED` and `own check delay-line: FAILED`, and the
-summary `own check own-checks: FAILED` follows. The sign-off verdict is
-printed before all of them. At the release commit 56ead2c the four bad
-inputs of the four-state benches also fail, since the script that ties the
-fault could not take a pin off a reset tree net that placement holds, and
-commit bfce772 mends that script. In signoff-7 `make signoff` had run for over
-two hours, most of it in DRC with the kit's extra rules, and had not ended
-when the release was recorded.
+SIGNOFF PASS. In release 1.2 one own check fails, listed in `tb/pending`:
+the clock trunk width (`FAIL trunk_width` in `build/own/clock_trunks.log`),
+which prints its FAIL line in the output of `make own-checks`, a few lines
+above `own check clock-trunks: FAILED`, and the summary
+`own check own-checks: FAILED` follows. The sign-off verdict is printed
+before it. In signoff-9 the sign-off command took 3 hours 11 minutes, most of it in
+DRC with the kit's extra rules.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
-after `make gds`. It took 45.5 minutes in release-3, since a release
+after `make gds`. It took 44.8 minutes in release-5, since a release
 of this size leaves out the kit's extra DRC rules. It compares its figures
 with `runs/signoff.csv`, which a whole sign-off of the same layout must have
 written first.
