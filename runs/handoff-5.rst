@@ -6,7 +6,9 @@ on the clean build of signoff-9 (commit ca8acc1) with that run's parasitics,
 into a hand-off folder of their own, while that run's DRC with the kit's
 extra rules was still going. The views are made as in handoff-4, each
 corner's timing model in a session of its own with only that corner's
-Liberty loaded.
+Liberty loaded. The same three targets ran again on that build once
+``make signoff`` had ended, into the default hand-off folder, with the same
+arcs and the same verdicts.
 
 Check
 -----

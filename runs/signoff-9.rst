@@ -45,7 +45,9 @@ Own checks and netlist simulations
 
 The project's own checks on this build are recorded as Checks on signoff-9
 in the own checks record. Nine pass and the trunk width fails, as listed in
-``tb/pending``. The netlist simulations on this layout are
+``tb/pending``. ``make signoff`` ran them again after the sign-off run, with
+the same figures, and so ended with make's exit 2 after 3 hours 29 minutes,
+on ``own check clock-trunks: FAILED`` alone. The netlist simulations on this layout are
 recorded as Release 1.2 after the ECO in the netlist simulations record; all
 23 targets passed, the bad inputs failing their benches as they must.
 
