@@ -36,3 +36,13 @@ hold slack             0.085 ns        0.069 ns
 
 The own checks of eco-1 read this run's layout and parasitics first, and
 signoff-9's again.
+
+A second release run compared against signoff-9's own figures. It ran at
+commit 05f2444, which adds them to ``runs/signoff.csv`` and changes no input
+of the layout, on a copy of signoff-9's flow folder, and took 46.8 minutes::
+
+  PASS  drc          3 of 3 items passed, 2794 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS lemgo_daq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equalled signoff-9's.

@@ -29,7 +29,8 @@ build, ran `make gds` and then `make signoff`, which runs
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
 at every corner, and then the project's own checks (signoff-9). It gave
 SIGNOFF PASS. `signoff run signoff/lemgo_daq.toml --release` on the same
-build gave SIGNOFF PASS too (release-5), and `make handoff` with its
+build gave SIGNOFF PASS too (release-5), as it did again against signoff-9's
+own figures at commit 05f2444, and `make handoff` with its
 cross-check passed all 17 items (handoff-5). The run records are in `runs/`,
 and every open item stands in `tb/pending` with its figure.
 
