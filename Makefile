@@ -255,6 +255,7 @@ $(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/gds.sha
 SIGNOFF_DIR = build/signoff
 
 include scripts/checks.mk
+include scripts/layout.mk
 include tools/netlist_sims.mk
 include tools/handoff.mk
 include scripts/growth.mk
