@@ -25,16 +25,16 @@ byte for byte. The GDS files have the same 19,067,853 records, and the
 records that differ are the library's and 283 cells' creation dates (BGNLIB
 and BGNSTR), 1,136 bytes in all.
 
-==========================  ====================  ==========================
-figure                      signoff-9 (ca8acc1)  gds-1 (40f8e9b)
-==========================  ====================  ==========================
-DEF components              238,300             238,300
-DEF nets                    52,520              52,520
-DEF bytes                   89,261,844          89,261,844, equal
-GDS records                 19,067,853          19,067,853
-GDS records that differ     n/a                 284, dates only
-digest lines                2,078               2,078, equal
-==========================  ====================  ==========================
+==========================  ====================  ====================
+figure                      signoff-9 (ca8acc1)   gds-1 (40f8e9b)
+==========================  ====================  ====================
+DEF components              238,300               238,300
+DEF nets                    52,520                52,520
+DEF bytes                   89,261,844            89,261,844, equal
+GDS records                 19,067,853            19,067,853
+GDS records that differ     n/a                   284, dates only
+digest lines                2,078                 2,078, equal
+==========================  ====================  ====================
 
 ``make layout-compare-bad`` moves one component by a factor of ten in x in a
 copy of the DEF and adds one Metal1 box to the top cell in a copy of the
