@@ -108,6 +108,7 @@ xprop-tck-sim-bad:
 KIT_REFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS = $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REFS)/sg13g2_io/verilog/sg13g2_io.v
+BOND_PAD_MODEL = scripts/bondpad_70x70.v
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_SRAM_LIB = $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
 SDF_LIBS_slow = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -122,6 +123,7 @@ KIT_SIM_FAULT ?=
 KIT_SCAN_CUT ?=
 KIT_SIM_WINDOWS ?= held from
 KIT_HOLD_FAULT ?=
+KIT_SDF_FAULT ?=
 PYTHON_EXE ?= python3
 
 # timing checks outside the bench's held windows
@@ -138,9 +140,9 @@ define kit_violations
 	    exit (outside > 0) }' $(1)
 endef
 
-# netlist writers: run directory
+# netlist writers: run directory, corner
 kit_netlist_tap_sim_tb = FLOW_DIR=$(FLOW_DIR) SIM_DB=$(SIM_DB) SIM_NETLIST=$(NSIM_DIR)/$(1)/netlist.v \
-  SIM_FAULT='$(KIT_SIM_FAULT)' $(NSIM_PNR) scripts/sim_netlist.tcl
+  SIM_FAULT='$(KIT_SIM_FAULT)' SIM_SDF=$(filter-out none,$(2)) $(NSIM_PNR) scripts/sim_netlist.tcl
 kit_netlist_xprop_tb = $(kit_netlist_tap_sim_tb)
 kit_netlist_scan_shift_tb = FLOW_DIR=$(FLOW_DIR) SCAN_DB=$(SIM_DB) SCAN_SIM_DIR=$(NSIM_DIR)/$(1) \
   SCAN_CUT=$(KIT_SCAN_CUT) SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt $(NSIM_PNR) scripts/scan_netlist.tcl
@@ -180,26 +182,51 @@ define kit_untime
 	  $(NSIM_DIR)/$(1)/$(2)_untimed.sdf
 endef
 
+# SDF entries left unapplied
+# Every entry that the simulator leaves unapplied must be a wire to an antenna
+# diode or bond pad that the netlist leaves out, as write_sdf.tcl lists them.
+# Poppy gives only their count, which a second line or another wording would
+# leave unread, and that fails the run.
+# run directory, annotated SDF, corner
+define kit_unapplied
+	@lines=$$(grep -c 'not applied' $(NSIM_DIR)/$(1)/sim.log); \
+	  count=$$(sed -nE 's/^poppy: warning: .*: ([0-9]+) entr(y was|ies were) not applied$$/\1/p' $(NSIM_DIR)/$(1)/sim.log); \
+	  [ "$$lines" -eq "$$(printf '%s' "$$count" | grep -c .)" ] \
+	  || { echo "kit_sim: unread line on unapplied SDF entries in $(NSIM_DIR)/$(1)/sim.log"; exit 1; }; \
+	  $(PYTHON_EXE) scripts/sdf_unapplied.py $(2) $(NSIM_DIR)/$(1)/netlist.v $(NSIM_DIR)/$(1)/$(3)_cells.txt \
+	    --unapplied $${count:-0}
+endef
+
+# SDF, for a bad-input test: KIT_SDF_FAULT is a sed substitution that must change one line
+define kit_sdf_fault
+	sed -E '$(KIT_SDF_FAULT)' $(1) > $(1).fault
+	test "$$(diff $(1) $(1).fault | grep -c '^>')" -eq 1 \
+	  || { echo "kit_sim: KIT_SDF_FAULT must change one line of $(1)"; exit 1; }
+	mv $(1).fault $(1)
+endef
+
 # run directory, bench, corner or none
 define kit_sim
 	@test -f $(SIM_DB) || { echo "netlist_sims: no layout $(SIM_DB)"; exit 1; }
 	rm -rf $(NSIM_DIR)/$(1) && mkdir -p $(NSIM_DIR)/$(1)
-	$(call kit_netlist_$(2),$(1)) > $(NSIM_DIR)/$(1)/netlist.log 2>&1 || { tail -20 $(NSIM_DIR)/$(1)/netlist.log; exit 1; }
+	$(call kit_netlist_$(2),$(1),$(3)) > $(NSIM_DIR)/$(1)/netlist.log 2>&1 || { tail -20 $(NSIM_DIR)/$(1)/netlist.log; exit 1; }
 	@grep -E '^(sim|scan)_netlist:' $(NSIM_DIR)/$(1)/netlist.log || true
 	if [ $(3) != none ]; then \
 	  FLOW_DIR=$(FLOW_DIR) SIM_DB=$(SIM_DB) SDF_LIBS='$(SDF_LIBS_$(3))' SDF_SPEF=$(SDF_SPEF_$(3)) \
-	    SDF_OUT=$(NSIM_DIR)/$(1)/$(3).sdf $(NSIM_PNR) scripts/write_sdf.tcl > $(NSIM_DIR)/$(1)/sdf.log 2>&1 \
-	    || { tail -20 $(NSIM_DIR)/$(1)/sdf.log; exit 1; }; \
+	    SDF_OUT=$(NSIM_DIR)/$(1)/$(3).sdf SDF_CELLS=$(NSIM_DIR)/$(1)/$(3)_cells.txt $(NSIM_PNR) scripts/write_sdf.tcl \
+	    > $(NSIM_DIR)/$(1)/sdf.log 2>&1 || { tail -20 $(NSIM_DIR)/$(1)/sdf.log; exit 1; }; \
 	  grep -E '^write_sdf:|unannotated drivers|have no parasitics' $(NSIM_DIR)/$(1)/sdf.log; \
 	fi
+	$(if $(KIT_SDF_FAULT),$(call kit_sdf_fault,$(NSIM_DIR)/$(1)/$(3).sdf))
 	$(if $(and $(filter-out none,$(3)),$(kit_untimed_$(2))),$(call kit_untime,$(1),$(3)))
-	printf '%s\n' +incdir+$(NSIM_DIR)/$(1) $(KIT_CELL_MODELS) $(call kit_memories,$(2)) $(NSIM_DIR)/$(1)/netlist.v \
+	printf '%s\n' +incdir+$(NSIM_DIR)/$(1) $(KIT_CELL_MODELS) $(BOND_PAD_MODEL) $(call kit_memories,$(2)) $(NSIM_DIR)/$(1)/netlist.v \
 	  scripts/$(2).sv > $(NSIM_DIR)/$(1)/files.f
 	$(NSIM_SIM) -f $(NSIM_DIR)/$(1)/files.f --top $(2) --seed $(NSIM_SEED) $(KIT_SIM_ARGS) \
 	  $(if $(filter-out none,$(3)),+sdf=$(call kit_sdf,$(1),$(2),$(3)) $(if $(filter tap_sim_tb,$(2)),+early_ns=$(KIT_EARLY_NS))) \
 	  > $(NSIM_DIR)/$(1)/sim.log 2>&1; \
 	  status=$$?; grep -E '^(tap_sim|scan_shift|xprop_sim)|^poppy|ERROR' $(NSIM_DIR)/$(1)/sim.log | grep -vE ': (ok|held|block) ' \
 	  | head -20; [ $$status -eq 0 ] && grep -qE '^(tap_sim|scan_shift|xprop_sim): PASS' $(NSIM_DIR)/$(1)/sim.log
+	$(if $(filter-out none,$(3)),$(call kit_unapplied,$(1),$(call kit_sdf,$(1),$(2),$(3)),$(3)))
 	$(call kit_violations,$(NSIM_DIR)/$(1)/sim.log)
 endef
 
@@ -208,10 +235,10 @@ KIT_TAP_TARGETS = $(addprefix tap-sim-kit-,$(KIT_CORNERS))
 KIT_SCAN_TARGETS = $(addprefix scan-shift-kit-,$(KIT_CORNERS))
 
 .PHONY: $(KIT_TAP_TARGETS) $(KIT_SCAN_TARGETS) tap-sim-kit-bad scan-shift-kit-cut kit-violations-bad xprop-sim-kit \
-  xprop-sim-kit-bad sync-stages sync-names-bad kit-sync-bad
+  xprop-sim-kit-bad sync-stages sync-names-bad kit-sync-bad kit-unapplied-bad
 
 $(KIT_TAP_TARGETS): tap-sim-kit-%:
-	$(call kit_sim,tap_kit_$*$(if $(KIT_SIM_FAULT),_bad)$(if $(filter-out held from,$(KIT_SIM_WINDOWS)),_nowindows)$(if $(KIT_HOLD_FAULT),_hold),tap_sim_tb,$*)
+	$(call kit_sim,tap_kit_$*$(if $(KIT_SIM_FAULT),_bad)$(if $(filter-out held from,$(KIT_SIM_WINDOWS)),_nowindows)$(if $(KIT_HOLD_FAULT),_hold)$(if $(KIT_SDF_FAULT),_unapplied),tap_sim_tb,$*)
 
 $(KIT_SCAN_TARGETS): scan-shift-kit-%:
 	$(call kit_sim,scan_kit_$*$(if $(KIT_SCAN_CUT),_cut),scan_shift_tb,$*)
@@ -265,3 +292,12 @@ kit-sync-bad:
 	  $(NSIM_DIR)/kit_sync_bad.log
 	grep -q 'hold failed in tap_sim_tb.dut.u_spi_regs.u_pin_sync.stage2_q\[1\]' $(NSIM_DIR)/kit_sync_bad.log
 	! grep -q 'failed in tap_sim_tb.dut.u_spi_regs.u_pin_sync.stage1_q' $(NSIM_DIR)/tap_kit_slow_hold/sim.log
+
+# the slow TAP run with the wire from the clk pin to a pin that the clk pad has
+# not, which only the simulator's count of unapplied entries shows
+KIT_UNAPPLIED_BAD_FAULT = s/^( *\(INTERCONNECT clk u_pad_ring\\\.u_pad_clk)\.pad /\1.bond /
+kit-unapplied-bad:
+	! $(NSIM_SELF) tap-sim-kit-slow KIT_SDF_FAULT='$(KIT_UNAPPLIED_BAD_FAULT)' 2>&1 | tee $(NSIM_DIR)/kit_unapplied_bad.log
+	grep -q '^tap_sim: PASS' $(NSIM_DIR)/tap_kit_slow_unapplied/sim.log
+	grep -q '^sdf_unapplied: the simulator left 1 entries unapplied, 0 of them reach cells the netlist leaves out' \
+	  $(NSIM_DIR)/kit_unapplied_bad.log
