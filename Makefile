@@ -274,7 +274,7 @@ OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock
   xprop-traffic-bad xprop-tck-sim xprop-tck-sim-bad xprop-sim-kit xprop-sim-kit-bad \
   tap-sim-kit-none tap-sim-kit-slow tap-sim-kit-fast tap-sim-kit-bad \
   scan-shift-kit-none scan-shift-kit-slow scan-shift-kit-fast scan-shift-kit-cut kit-violations-bad kit-sync-bad \
-  sync-names-bad \
+  sync-names-bad kit-unapplied-bad \
   own-checks own-checks-bad
 
 .PHONY: own-after-signoff

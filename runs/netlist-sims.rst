@@ -72,8 +72,13 @@ scan-shift-kit-fast     kit, fast SDF     pass, 3 checks in 3 windows
   sdf_untimed: 2278 timing checks of 134 instances left out
   kit_sim: 332 timing checks fired, 332 inside 7 held windows, 0 outside
 
-The simulator leaves 410 entries of each SDF of this layout unapplied, 14
-more than on signoff-7's, and they were not identified.
+The simulator left 410 entries of each SDF of this layout unapplied, 14
+more than on signoff-7's. sdf-1 identifies them as 355 wires to antenna
+diodes and 55 zero-delay wires to bond pads, cells that the netlist left
+out. The TAP test's netlist now keeps both cells and applies every entry at
+both corners, while the scan shift test still leaves those 410 unapplied.
+Each run with SDF now fails on an unapplied entry of any other class, and
+kit-unapplied-bad shows it failing.
 
 Release 1.2's layout
 --------------------
