@@ -52,5 +52,22 @@ if {[info exists ::env(SCAN_CUT)] && $::env(SCAN_CUT) ne ""} {
 }
 
 # physical cells carry no function
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} \
-  $out/netlist.v
+# The layout's SDF has wires to the antenna diodes and the bond pads, so a
+# netlist for a run with SDF keeps them.
+set physical {sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_decap_*}
+set wired {bondpad_70x70 sg13g2_antennanp}
+if {[info exists ::env(SCAN_SDF)] && $::env(SCAN_SDF) ne ""} {
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $wired} {
+      dict incr kept $master
+    }
+  }
+  dict for {master count} $kept {
+    puts "scan_netlist: $count cells $master kept for the SDF"
+  }
+} else {
+  lappend physical {*}$wired
+}
+write_verilog -remove_cells $physical $out/netlist.v
