@@ -145,7 +145,8 @@ kit_netlist_tap_sim_tb = FLOW_DIR=$(FLOW_DIR) SIM_DB=$(SIM_DB) SIM_NETLIST=$(NSI
   SIM_FAULT='$(KIT_SIM_FAULT)' SIM_SDF=$(filter-out none,$(2)) $(NSIM_PNR) scripts/sim_netlist.tcl
 kit_netlist_xprop_tb = $(kit_netlist_tap_sim_tb)
 kit_netlist_scan_shift_tb = FLOW_DIR=$(FLOW_DIR) SCAN_DB=$(SIM_DB) SCAN_SIM_DIR=$(NSIM_DIR)/$(1) \
-  SCAN_CUT=$(KIT_SCAN_CUT) SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt $(NSIM_PNR) scripts/scan_netlist.tcl
+  SCAN_CUT=$(KIT_SCAN_CUT) SCAN_SDF=$(filter-out none,$(2)) SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
+  $(NSIM_PNR) scripts/scan_netlist.tcl
 
 # memories: the stand-in, and for the four-state bench the kit's functional model
 kit_memories = $(if $(filter xprop_tb,$(1)),$(XPROP_SRAM_MODELS),scripts/sram_stub.v)
