@@ -167,6 +167,5 @@ retraining step               the eye keeps 0.5 ns only within 10 K of the train
 testbench limits              four surviving mutants and two in control logic, one seed for the
                               reset sweep, the sign-off list over its time budget, the pads' edge
                               delays not modelled
-netlist simulation limits     the four-state run has no delays, and the scan shift run leaves the
-                              SDF's wires to bond pads and antenna diodes unapplied
+netlist simulation limits     the four-state run has no delays
 ============================  ======================================================================

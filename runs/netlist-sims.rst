@@ -75,9 +75,9 @@ scan-shift-kit-fast     kit, fast SDF     pass, 3 checks in 3 windows
 The simulator left 410 entries of each SDF of this layout unapplied, 14
 more than on signoff-7's. sdf-1 identifies them as 355 wires to antenna
 diodes and 55 zero-delay wires to bond pads, cells that the netlist left
-out. The TAP test's netlist now keeps both cells and applies every entry at
-both corners, while the scan shift test still leaves those 410 unapplied.
-Each run with SDF now fails on an unapplied entry of any other class, and
+out. The TAP and scan shift tests' netlists for a run with SDF now keep both
+cells, and both tests apply every entry at both corners, the scan shift test
+since commit c617f4e. Each run with SDF now fails on any unapplied entry, and
 kit-unapplied-bad shows it failing.
 
 Release 1.2's layout

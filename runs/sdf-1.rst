@@ -6,8 +6,9 @@ SDF at the slow and the fast corner. On release 1.2's layout (signoff-9,
 commit ca8acc1) the simulator left 410 entries of each SDF unapplied, against
 396 on signoff-7 and 66 on signoff-2, and it gives their count alone. The runs
 below took the final database of signoff-9 and its slow and fast parasitics,
-copied into a build folder of their own, before the fix at commit 40f8e9b and
-after it at commit 5c59219.
+copied into a build folder of their own, before the fix at commit 40f8e9b,
+after its TAP part at commit 5c59219 and after its scan shift part at commit
+c617f4e.
 
 Classes
 -------
@@ -51,9 +52,11 @@ pin and an empty specify block. It has no model of the bond pad, so
 simulator still left the 55 bond pad wires unapplied in a trial run.
 
 The scan shift test takes its netlist from ``scripts/scan_netlist.tcl``, which
-still leaves both cells out. In a trial with that script's list of left-out
-cells cut to fillers, corners, fill and decap cells, the slow scan shift run
-applied every entry, passed, and fired no timing check, as before.
+at commit 5c59219 still left both cells out. At commit c617f4e it keeps them
+in the same way for a run with SDF, so the scan shift runs apply both classes
+too. Without an SDF it still leaves them out, so the plain scan shift runs with
+the Liberty models and scan-shift-kit-none read the same netlist as before,
+byte for byte.
 
 Each run with SDF now also checks the simulator's count. ``write_sdf.tcl``
 lists the layout's diodes and bond pads, and ``sdf_unapplied.py`` counts the
@@ -66,6 +69,8 @@ cannot be read.
 
   sim_netlist: 73 cells bondpad_70x70 kept for the SDF
   sim_netlist: 355 cells sg13g2_antennanp kept for the SDF
+  scan_netlist: 73 cells bondpad_70x70 kept for the SDF
+  scan_netlist: 355 cells sg13g2_antennanp kept for the SDF
   write_sdf: 428 antenna diodes and bond pads listed
   sdf_unapplied: 51817 cells and 142808 wires, 0 entries reach cells the netlist leaves out: none
   sdf_unapplied: the simulator applied every entry
@@ -76,41 +81,51 @@ cannot be read.
 Results
 -------
 
-=====================  ==========  =========  =====================================
-run                    unapplied   unapplied  result after
-                       before      after
-=====================  ==========  =========  =====================================
-tap-sim-kit-slow       410         0          pass, 332 checks in 7 windows, 0 out
-tap-sim-kit-fast       410         0          pass, 0 timing checks
-scan-shift-kit-slow    410         410        pass, 0 timing checks
-scan-shift-kit-fast    410         410        pass, 3 checks in 3 windows, 0 out
-=====================  ==========  =========  =====================================
+The commit columns give the simulator's count of unapplied entries at each
+commit.
 
-The scan shift runs' 410 are the 355 diode and 55 bond pad wires, which the
-check now counts and accepts. Apart from the line on unapplied entries, the
-slow and fast TAP runs' logs are line for line those of signoff-9's netlist
-simulations, so the applied wires changed no check and no timing check.
+=====================  =======  =======  =======  =====================================
+run                    40f8e9b  5c59219  c617f4e  result at c617f4e
+=====================  =======  =======  =======  =====================================
+tap-sim-kit-slow       410      0        0        pass, 332 checks in 7 windows, 0 out
+tap-sim-kit-fast       410      0        0        pass, 0 timing checks
+scan-shift-kit-slow    410      410      0        pass, 0 timing checks
+scan-shift-kit-fast    410      410      0        pass, 3 checks in 3 windows, 0 out
+scan-shift-kit-cut     not run  410      0        fails as it must, chain 2
+=====================  =======  =======  =======  =====================================
 
-All 23 netlist simulation targets that ``make signoff`` runs after sign-off
-passed, each bad input failing its bench as it must, and so did the new
-kit-unapplied-bad. Times
-are wall times on three threads with other runs on the machine.
+At commit 5c59219 the scan shift runs' 410 were the 355 diode and 55 bond pad
+wires, which the check counted and accepted. At commit c617f4e the check
+expects none, and the simulator leaves none. Apart from the line on
+unapplied entries, the slow and fast TAP runs' logs are line for line those
+of signoff-9's netlist simulations, and the slow and fast scan shift runs'
+logs line for line those at commit 5c59219, the fast run's three setup checks
+at ``u_lane_ctrl`` and a lane FIFO firing at the same ticks inside the third
+held window. The applied wires therefore changed no check and no timing
+check.
+
+At commit c617f4e all 24 netlist simulation targets that ``make signoff``
+runs after sign-off passed, each bad input failing its bench as it must.
+Times are wall times on three threads with other runs on the machine (load
+10.6 at the start and 15.5 at the end, ``build/all_after``).
 
 =====================  =====  ================================================
 target                 time   first failing line or result
 =====================  =====  ================================================
-tap-sim-kit-none       3 s    pass, 0 timing checks
-tap-sim-kit-bad        16 s   ``idcode_after_reset: read 94c44001``
-scan-shift-kit-none    49 s   pass, 0 timing checks
+tap-sim-kit-none       4 s    pass, 0 timing checks
+tap-sim-kit-bad        13 s   ``idcode_after_reset: read 94c44001``
+scan-shift-kit-none    48 s   pass, 0 timing checks
+scan-shift-kit-slow    36 s   pass, every entry applied
+scan-shift-kit-fast    38 s   pass, every entry applied
 scan-shift-kit-cut     35 s   ``chain 2 does not shift its pattern``
-kit-violations-bad     16 s   ``332 timing checks fired, 0 inside 0 held
+kit-violations-bad     15 s   ``332 timing checks fired, 0 inside 0 held
                               windows, 332 outside``
-kit-sync-bad           19 s   ``357 timing checks fired, 335 inside 7 held
+kit-sync-bad           18 s   ``357 timing checks fired, 335 inside 7 held
                               windows, 22 outside``
-xprop-sim-kit          53 s   pass, 60,541 samples, 8 blocks
-xprop-sim-kit-bad      46 s   ``spi_miso unknown in 20 of 60541 samples,
+xprop-sim-kit          56 s   pass, 60,541 samples, 8 blocks
+xprop-sim-kit-bad      52 s   ``spi_miso unknown in 20 of 60541 samples,
                               first at 25096.0 ns in configuration``
-kit-unapplied-bad      19 s   ``the simulator left 1 entries unapplied, 0 of
+kit-unapplied-bad      18 s   ``the simulator left 1 entries unapplied, 0 of
                               them reach cells the netlist leaves out``
 =====================  =====  ================================================
 
@@ -121,21 +136,34 @@ itself passes. By hand, the same check failed on a wire renamed to a pad
 ``u_pad_clock`` that the netlist lacks, and on a log whose line gave the count
 in another wording.
 
+Three bad inputs ran by hand on the scan shift test at commit c617f4e, each
+into a folder of its own. With chain 2 cut, the fast run failed as the slow
+one does, with 53 mismatches in chain 2. With the same wire led to ``bond``,
+the slow and the fast run each passed the bench and failed on the count::
+
+  scan_shift: PASS, 4 chains shift their patterns
+  sdf_unapplied: 51817 cells and 142808 wires, 0 entries reach cells the netlist leaves out: none
+  sdf_unapplied: the simulator left 1 entries unapplied, 0 of them reach cells the netlist leaves out
+
 The Liberty-model runs (scan-shift, scan-shift-cut, tap-sim, tap-sim-bad,
 tap-lane-clock-bad, the four xprop runs and sync-names-bad) take netlists
-that did not change and passed as well. scan-shift-cut's inner make does not
-take the layout as given and rebuilt the flow from the RTL in the build
-folder, which took 10 minutes. The rebuilt ``6_final.odb``, ``6_final.def``,
-``final.def`` and ``6_final.v`` are byte for byte those of signoff-9, so the
-runs after it ran on the same layout.
+that did not change and passed as well. At commit 5c59219 scan-shift-cut's
+inner make did not take the layout as given and rebuilt the flow from the RTL
+in the build folder, which took 10 minutes. The rebuilt ``6_final.odb``,
+``6_final.def``, ``final.def`` and ``6_final.v`` are byte for byte those of
+signoff-9, so the runs after it ran on the same layout. At commit c617f4e
+every stage's stamp equalled the one its inputs give, and the runs left each
+stage's database and stamp with the same modification time, so nothing was
+rebuilt and scan-shift-cut took 5 s.
 
-What stays unapplied
---------------------
+What stays open
+---------------
 
-The scan shift test's 355 diode wires and 55 bond pad wires at each corner
-stay unapplied until its netlist keeps those cells. The memories' entries
-apply to the stand-in, whose read data stays 0; 74 of the 332 timing checks
-of the slow TAP run fired there, all inside held windows.
+No entry stays unapplied in any run with SDF on release 1.2's layout. The
+memories' entries apply to the stand-in, whose read data stays 0, and 74 of
+the 332 timing checks of the slow TAP run fired there, all inside held
+windows. That limit belongs to the netlist simulations' models and stays
+listed with them.
 
 Not checked
 -----------
@@ -143,5 +171,7 @@ Not checked
 The runs went on signoff-9's layout only, not on a clean build of a new
 commit. The classes of signoff-7's 396 entries were inferred from its cell
 counts. The check trusts the simulator's count and does not name the
-unapplied entries, so two errors of opposite sign would cancel. The timing
-checks inside the held windows were not gone through one by one.
+unapplied entries. With every run now expecting none, two errors of opposite
+sign can no longer cancel, but an entry that the simulator applies to the
+wrong pin would go unseen. The timing checks inside the held windows were not
+gone through one by one.
