@@ -16,10 +16,15 @@ CASES = (
 BLOCKS_PER_CHANNEL = 2
 SEED = 0x4C44
 EYE_JITTER_PS = 300
-EYE_CORNERS = ("fast", "slow")
-CLEAN_CELL_PS = 625
-CLEAN_LANES = 0xAAAA
-LATE_SCALE_PCT = 120
+EYE_CORNERS = ("fast", "typ", "slow")
+PAD_CORNERS = ("fast", "typ", "slow")
+PADS_FILE = "pad_edges.hex"
+LATE_CELL_PS = 625
+LATE_CLEAN_LANES = 0xAAAA
+DRIFT_TEMPERATURES = range(-40, 126)
+DRIFT_PER_K_PCT = 0.12
+EYE_FILES = ("eye_offsets.hex", "eye_taps_fast.hex", "eye_taps_typ.hex", "eye_taps_slow.hex", "late_taps.hex",
+             "drift_taps.hex")
 MARGIN_LIMIT_PS = 500
 SIZE_LIMIT_BYTES = 3 * 1024 * 1024
 DEFAULT_OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -77,52 +82,67 @@ def eye_offsets():
     return [spread[step] for step in order]
 
 
-def write_eye(directory):
+def read_pads(path, corner):
+    values = model.read_hex(path)
+    if len(values) != 4 * len(PAD_CORNERS):
+        raise SystemExit(f"{path} holds {len(values)} values, not {4 * len(PAD_CORNERS)}")
+    row = 4 * PAD_CORNERS.index(corner)
+    return values[row:row + 4]
+
+
+def write_taps(path, scans):
+    write_lines(path, [f"{scan['tap']:04x}" for scan in scans] + [f"{scan['optimistic_tap']:04x}" for scan in scans])
+
+
+def write_eye(directory, pads_path, centre):
     offsets = eye_offsets()
     write_lines(directory / "eye_offsets.hex", [f"{offset & 0xFFFF:04x}" for offset in offsets])
-
-    taps = []
+    if (directory / PADS_FILE).resolve() != pads_path.resolve():
+        (directory / PADS_FILE).write_text(pads_path.read_text())
     summary = []
+
+    # the eye runs, each corner's cells and pads
     for corner in EYE_CORNERS:
-        for lane, offset in enumerate(offsets):
-            scan = model.eye_scan(offset, EYE_JITTER_PS, model.CELL_PS[corner])
-            taps.append(f"{scan['tap']:04x}")
-            hidden = model.hidden_bands(offset, EYE_JITTER_PS, model.CELL_PS[corner])
-            summary.append((corner, lane, offset, scan["tap"], scan["margin_ps"], scan["error"], hidden))
-    write_lines(directory / "eye_expected.hex", taps)
+        pads = read_pads(pads_path, corner)
+        delays = model.LineDelays(*model.LIBERTY_CELL_PS[corner])
+        scans = [model.edge_scan(model.lane_band(offset, EYE_JITTER_PS), pads, delays, centre) for offset in offsets]
+        write_taps(directory / f"eye_taps_{corner}.hex", scans)
+        summary += [(f"eye_{corner}", lane, offset, scan) for lane, (offset, scan) in enumerate(zip(offsets, scans))]
 
-    # a cell delay of one twentieth of a bit, and lanes without jitter
-    clean_taps = []
+    # the late run, one cell delay of a twentieth of a bit and lanes without jitter
+    pads = read_pads(pads_path, "slow")
+    delays = model.LineDelays(LATE_CELL_PS, LATE_CELL_PS)
+    scans = []
     for lane, offset in enumerate(offsets):
-        jitter = 0 if CLEAN_LANES >> lane & 1 else EYE_JITTER_PS
-        scan = model.eye_scan(offset, jitter, CLEAN_CELL_PS)
-        clean_taps.append(f"{scan['tap']:04x}")
-        hidden = model.hidden_bands(offset, jitter, CLEAN_CELL_PS)
-        summary.append(("clean", lane, offset, scan["tap"], scan["margin_ps"], scan["error"], hidden))
-    write_lines(directory / "eye_clean_expected.hex", clean_taps)
+        jitter = 0 if LATE_CLEAN_LANES >> lane & 1 else EYE_JITTER_PS
+        scans.append(model.edge_scan(model.lane_band(offset, jitter), pads, delays, centre))
+    write_taps(directory / "late_taps.hex", scans)
+    summary += [("late", lane, offset, scan) for lane, (offset, scan) in enumerate(zip(offsets, scans))]
 
-    # slow cells at the hot end
-    late_taps = []
-    for lane, offset in enumerate(offsets):
-        scan = model.eye_scan(offset, EYE_JITTER_PS, model.CELL_PS["slow"], LATE_SCALE_PCT / 100)
-        late_taps.append(f"{scan['tap']:04x}")
-        hidden = model.hidden_bands(offset, EYE_JITTER_PS, model.CELL_PS["slow"], LATE_SCALE_PCT / 100)
-        summary.append((f"slow{LATE_SCALE_PCT}", lane, offset, scan["tap"], scan["margin_ps"], scan["error"], hidden))
-    write_lines(directory / "late_expected.hex", late_taps)
+    # the drift run, the whole window at each training temperature, off the tick grid
+    scans = []
+    for celsius in DRIFT_TEMPERATURES:
+        scale = model.temperature_scale_ppm(celsius, model.CORNER_C["slow"], DRIFT_PER_K_PCT)
+        delays = model.LineDelays(*model.LIBERTY_CELL_PS["slow"], scale, grid=False)
+        scans.append(model.edge_scan(model.WINDOW_PS, pads, delays, centre))
+    write_taps(directory / "drift_taps.hex", scans)
+    summary += [("drift", celsius, None, scan) for celsius, scan in zip(DRIFT_TEMPERATURES, scans)]
     return summary
 
 
 def tree_size(directory):
     names = [name for name, _, _ in CASES]
     files = [path for name in names for path in (directory / name).glob("*.hex")]
-    files += [directory / name for name in ("eye_offsets.hex", "eye_expected.hex", "eye_clean_expected.hex",
-                                            "late_expected.hex")]
+    files += [directory / name for name in EYE_FILES + (PADS_FILE,)]
     return sum(path.stat().st_size for path in files)
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="gen_cases")
     parser.add_argument("--output", type=pathlib.Path, default=DEFAULT_OUTPUT)
+    parser.add_argument("--pads", type=pathlib.Path, default=DEFAULT_OUTPUT / PADS_FILE)
+    parser.add_argument("--later-middle", action="store_true",
+                        help="a deliberately wrong rule that takes the later middle tap of an even run")
     arguments = parser.parse_args(argv)
     arguments.output.mkdir(parents=True, exist_ok=True)
 
@@ -130,16 +150,11 @@ def main(argv=None):
         strobes = write_case(arguments.output, name, lanes, wide, SEED + index)
         print(f"{name}: {strobes} strobes, {model.channel_count(lanes) * BLOCKS_PER_CHANNEL} blocks")
 
-    print("corner lane offset_ps tap margin_ps")
-    for corner, lane, offset, tap, margin, error, hidden in write_eye(arguments.output):
-        flags = []
-        if error:
-            flags.append("no passing tap")
-        if margin < MARGIN_LIMIT_PS:
-            flags.append("margin under 0.5 ns")
-        if hidden:
-            flags.append(f"band between taps at {hidden}")
-        print(f"{corner} {lane} {offset} {tap} {margin} {' '.join(flags)}".rstrip())
+    centre = model.later_middle if arguments.later_middle else model.earlier_middle
+    print("case lane_or_celsius offset_ps tap optimistic_tap margin_ps")
+    for case, lane, offset, scan in write_eye(arguments.output, arguments.pads, centre):
+        flag = " margin under 0.5 ns" if scan["margin_ps"] < MARGIN_LIMIT_PS else ""
+        print(f"{case} {lane} {'-' if offset is None else offset} {scan['tap']} {scan['optimistic_tap']} {scan['margin_ps']}{flag}")
 
     size = tree_size(arguments.output)
     print(f"total {size} bytes")

@@ -1,6 +1,7 @@
 import argparse
 import bisect
 import collections
+import math
 import random
 import sys
 
@@ -223,7 +224,15 @@ def passing_runs(passing, snapshots=None):
     return runs
 
 
-def choose_tap(passing, snapshots=None):
+def earlier_middle(first, length):
+    return first + (length - 1) // 2
+
+
+def later_middle(first, length):
+    return first + length // 2
+
+
+def choose_tap(passing, snapshots=None, centre=earlier_middle):
     last = len(passing) - 1
     runs = passing_runs(passing, snapshots)
     if not runs:
@@ -234,10 +243,10 @@ def choose_tap(passing, snapshots=None):
         if first + length - 1 == last:
             continue
         if length >= (CUT_TAPS if first == 0 else MINIMUM_EYE_TAPS):
-            return first + (length - 1) // 2, False
+            return centre(first, length), False
 
     first, length = max(runs, key=lambda run: (run[1], -run[0]))
-    return first + (length - 1) // 2, False
+    return centre(first, length), False
 
 
 def eye_scan(offset_ps, jitter_ps, cell_ps, scale=1.0, extra_ps=0):
@@ -265,6 +274,145 @@ def hidden_bands(offset_ps, jitter_ps, cell_ps, scale=1.0, extra_ps=0):
             hidden.append((low, high))
         centre += BIT_PS
     return hidden
+
+
+# eye scan with two edges on the tick grid of the testbench's delay cells
+# The cells delay a rising and a falling input by their own Liberty figures
+# and move on a common tick of the faster edge's delay. The pads delay each
+# data edge and each lane clock edge by their own figures too, so a band of
+# transitions reaches the capture registers in four kinds: data rising or
+# falling (bit 0 of the kind) against the rising or the falling lane clock
+# edge (bit 1).
+
+LIBERTY_CELL_PS = {"fast": (265, 272), "typ": (390, 404), "slow": (618, 646)}
+CORNER_C = {"fast": -40, "typ": 25, "slow": 125}
+WINDOW_PS = (-2000, 5000)
+SURE_PS = 100
+EDGE_KINDS = 4
+
+
+def sv_divide(value, divisor):
+    # integer division as SystemVerilog does it, toward zero
+    quotient = abs(value) // abs(divisor)
+    return quotient if (value >= 0) == (divisor > 0) else -quotient
+
+
+def temperature_scale_ppm(celsius, corner_c, per_k_pct=0.12, scale_pct=100):
+    scale = 10_000.0 * scale_pct * (1.0 + per_k_pct / 100.0 * (celsius - corner_c))
+    return int(math.floor(scale + 0.5))
+
+
+class LineDelays:
+
+    def __init__(self, rise_ps, fall_ps, scale_ppm=1_000_000, grid=True):
+        self.rise_ps = rise_ps
+        self.fall_ps = fall_ps
+        self.scale_ppm = scale_ppm
+        self.grid = grid
+
+    def cell_ps(self, falling):
+        delay = self.fall_ps if falling else self.rise_ps
+        return (delay * self.scale_ppm + 500_000) // 1_000_000
+
+    def edge_is_slow(self, falling):
+        return self.fall_ps > self.rise_ps if falling else self.rise_ps > self.fall_ps
+
+    def tick_ps(self):
+        return self.cell_ps(self.fall_ps < self.rise_ps)
+
+    def slow_ticks(self, cells, round_up):
+        fast = min(self.rise_ps, self.fall_ps)
+        slow = max(self.rise_ps, self.fall_ps)
+        return (cells * slow + fast - 1) // fast if round_up else cells * slow // fast
+
+    def sampling(self, tap, falling):
+        # earliest and latest sampling instant of one edge at a tap, in ps from the capture edge
+        cells = LEAD_CELLS + 1 + tap
+        tick = self.tick_ps()
+        if not self.edge_is_slow(falling):
+            early = -cells * tick
+            return early, early if self.grid else early + tick
+        early = -self.slow_ticks(cells, True) * tick
+        return early, -self.slow_ticks(cells if self.grid else cells - 1, False) * tick
+
+
+def lane_band(offset_ps, jitter_ps):
+    return max(offset_ps - jitter_ps, WINDOW_PS[0]), min(offset_ps + jitter_ps, WINDOW_PS[1])
+
+
+def edge_bands(band, pads):
+    # pads: data rising, data falling, clock rising, clock falling, in ps
+    return [(band[0] + pads[kind % 2] - pads[2 + kind // 2], band[1] + pads[kind % 2] - pads[2 + kind // 2])
+            for kind in range(EDGE_KINDS)]
+
+
+def band_distance(band, early, late):
+    shift = (early // BIT_PS) * BIT_PS
+    low, high = early - shift, late - shift
+    gap_before = gap_after = 1_000_000
+    meets = False
+    for repeat in range(-1, 3):
+        band_low, band_high = band[0] + BIT_PS * repeat, band[1] + BIT_PS * repeat
+        if low <= band_high and high >= band_low:
+            meets = True
+        if band_high < low:
+            gap_before = min(gap_before, low - band_high)
+        if band_low > high:
+            gap_after = min(gap_after, band_low - high)
+    if meets:
+        return True, 0, 0
+    return False, gap_before, gap_after
+
+
+def band_class(band, early, late):
+    # 1 inside the band, 0 outside it, each by SURE_PS or more, and 2 unsure
+    meets, gap_before, gap_after = band_distance(band, early, late)
+    if not meets:
+        return 0 if gap_before >= SURE_PS and gap_after >= SURE_PS else 2
+    for repeat in range(-2, 3):
+        period = early // BIT_PS + repeat
+        if early - (band[0] + BIT_PS * period) >= SURE_PS and band[1] + BIT_PS * period - late >= SURE_PS:
+            return 1
+    return 2
+
+
+def edge_taps(bands, delays):
+    # per tap: sure pass, sure fail, and the sampled bit if all kinds agree on it
+    taps = []
+    for tap in range(LANE_TAPS):
+        classes = []
+        bits = []
+        for kind, band in enumerate(bands):
+            early, late = delays.sampling(tap, kind % 2)
+            classes.append(band_class(band, early, late))
+            bits.append((sv_divide(early + late, 2) - band[0]) // BIT_PS)
+        same_bit = all(bit == bits[0] for bit in bits)
+        taps.append((all(found == 0 for found in classes), any(found == 1 for found in classes), same_bit, bits[0]))
+    return taps
+
+
+def edge_choice(bands, delays, optimistic=False, centre=earlier_middle):
+    taps = edge_taps(bands, delays)
+    passing = [(not sure_fail if optimistic else sure_pass) and same_bit for sure_pass, sure_fail, same_bit, _ in taps]
+    return choose_tap(passing, [bit for _, _, _, bit in taps], centre)[0]
+
+
+def edge_margin_ps(bands, delays, tap):
+    worst = 1_000_000
+    for kind, band in enumerate(bands):
+        _, gap_before, gap_after = band_distance(band, *delays.sampling(tap, kind % 2))
+        worst = min(worst, gap_before, gap_after)
+    return worst
+
+
+def edge_scan(band, pads, delays, centre=earlier_middle):
+    bands = edge_bands(band, pads)
+    tap = edge_choice(bands, delays, False, centre)
+    return {
+        "tap": tap,
+        "optimistic_tap": edge_choice(bands, delays, True, centre),
+        "margin_ps": edge_margin_ps(bands, delays, tap),
+    }
 
 
 # bit-level lane

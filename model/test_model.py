@@ -261,6 +261,51 @@ class EyeRuleTest(unittest.TestCase):
                 self.assertLessEqual(abs(tap - model.eye_scan(offset, 300, cell)["tap"]), 2)
 
 
+class EdgeModelTest(unittest.TestCase):
+
+    PADS = (100, 700, 150, 750)
+
+    def test_grid_sampling(self):
+        delays = model.LineDelays(618, 646)
+        self.assertEqual(delays.tick_ps(), 618)
+        self.assertEqual(delays.sampling(0, False), (-12 * 618, -12 * 618))
+        # the slower edge needs 12 x 646 / 618 ticks, 12.54, rounded each way
+        self.assertEqual(delays.sampling(0, True), (-13 * 618, -12 * 618))
+        self.assertEqual(model.LineDelays(618, 646, grid=False).sampling(0, False), (-12 * 618, -11 * 618))
+
+    def test_scale_and_rounding(self):
+        self.assertEqual(model.temperature_scale_ppm(125, 125), 1_000_000)
+        self.assertEqual(model.temperature_scale_ppm(-40, 125), 802_000)
+        self.assertEqual(model.LineDelays(618, 646, 802_000).cell_ps(False), 496)
+        self.assertEqual((model.sv_divide(-7, 2), model.sv_divide(7, 2)), (-3, 3))
+
+    def test_pads_move_the_bands(self):
+        bands = model.edge_bands((0, 600), self.PADS)
+        self.assertEqual(bands, [(-50, 550), (550, 1150), (-650, -50), (-50, 550)])
+
+    def test_band_classes(self):
+        self.assertEqual(model.band_class((0, 600), -12_200, -12_200), 1)
+        self.assertEqual(model.band_class((0, 600), -12_450, -12_450), 2)
+        self.assertEqual(model.band_class((0, 600), -6_000, -6_000), 0)
+
+    def test_clock_pad_splits_a_clean_band(self):
+        # sampling between the two clock edges' copies of a clean band reads two bits
+        taps = model.edge_taps(model.edge_bands((1000, 1000), (0, 0, 0, 600)), model.LineDelays(625, 625))
+        mixed = [tap for tap, (_, _, same_bit, _) in enumerate(taps) if not same_bit]
+        self.assertEqual(mixed, [7, 27, 47])
+
+    def test_pads_narrow_the_margin(self):
+        delays = model.LineDelays(618, 646)
+        without = model.edge_scan((-300, 300), (0, 0, 0, 0), delays)
+        with_pads = model.edge_scan((-300, 300), self.PADS, delays)
+        self.assertLess(with_pads["margin_ps"], without["margin_ps"])
+        self.assertLessEqual(without["tap"] - with_pads["tap"], 1)
+
+    def test_later_middle_of_an_even_run(self):
+        self.assertEqual(model.choose_tap(pattern("..PPPP..."))[0], 3)
+        self.assertEqual(model.choose_tap(pattern("..PPPP..."), centre=model.later_middle)[0], 4)
+
+
 class TrainingTest(unittest.TestCase):
 
     def test_pattern_windows(self):
@@ -378,7 +423,7 @@ class CaseFilesTest(unittest.TestCase):
                         committed = CASES_DIRECTORY / name / file
                         self.assertTrue(committed.exists(), committed)
                         self.assertTrue(filecmp.cmp(committed, pathlib.Path(scratch) / name / file, shallow=False))
-            for file in ("eye_offsets.hex", "eye_expected.hex"):
+            for file in gen_cases.EYE_FILES + (gen_cases.PADS_FILE,):
                 with self.subTest(file=file):
                     self.assertTrue(filecmp.cmp(CASES_DIRECTORY / file, pathlib.Path(scratch) / file, shallow=False))
 
@@ -398,7 +443,26 @@ class CaseFilesTest(unittest.TestCase):
         offsets = [value - 0x10000 if value & 0x8000 else value
                    for value in model.read_hex(CASES_DIRECTORY / "eye_offsets.hex")]
         self.assertEqual((offsets[0], offsets[3], min(offsets), max(offsets)), (-2000, 5000, -2000, 5000))
-        self.assertEqual(len(model.read_hex(CASES_DIRECTORY / "eye_expected.hex")), 32)
+        for corner in gen_cases.EYE_CORNERS:
+            self.assertEqual(len(model.read_hex(CASES_DIRECTORY / f"eye_taps_{corner}.hex")), 32)
+        self.assertEqual(len(model.read_hex(CASES_DIRECTORY / "late_taps.hex")), 32)
+        self.assertEqual(len(model.read_hex(CASES_DIRECTORY / "drift_taps.hex")), 2 * len(gen_cases.DRIFT_TEMPERATURES))
+
+    def test_pad_edges(self):
+        values = model.read_hex(CASES_DIRECTORY / gen_cases.PADS_FILE)
+        self.assertEqual(len(values), 12)
+        for corner in gen_cases.PAD_CORNERS:
+            data_rise, data_fall, clock_rise, clock_fall = gen_cases.read_pads(CASES_DIRECTORY / gen_cases.PADS_FILE, corner)
+            with self.subTest(corner=corner):
+                self.assertLess(data_rise, data_fall)
+                self.assertLess(clock_rise, clock_fall)
+
+    def test_wrong_rule_moves_a_tap(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            with contextlib.redirect_stdout(io.StringIO()):
+                gen_cases.main(["--output", scratch, "--later-middle"])
+            self.assertFalse(filecmp.cmp(CASES_DIRECTORY / "eye_taps_fast.hex", pathlib.Path(scratch) / "eye_taps_fast.hex",
+                                         shallow=False))
 
 
 if __name__ == "__main__":
