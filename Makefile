@@ -116,9 +116,25 @@ clean-flow:
 
 # reference model
 model:
+	python3 model/pad_edges.py
 	python3 model/gen_cases.py
 	python3 model/test_model.py
 	git diff --exit-code --stat -- tests/cases
+
+# The fast eye run on cases that a deliberately wrong rule wrote, which takes
+# the later middle tap of an even run. It passes only if the run fails through
+# the check of the cases. EYE_CASES_BAD_BIN names a bench already built.
+EYE_CASES_BAD_DIR = build/eye_cases_bad
+EYE_CASES_BAD_BIN ?=
+
+eye-cases-bad:
+	rm -rf $(EYE_CASES_BAD_DIR) && mkdir -p $(EYE_CASES_BAD_DIR)
+	$(if $(EYE_CASES_BAD_BIN),,$(MAKE) --no-print-directory regress-build)
+	python3 model/gen_cases.py --later-middle --output $(EYE_CASES_BAD_DIR)/cases > $(EYE_CASES_BAD_DIR)/gen_cases.log
+	! $(or $(EYE_CASES_BAD_BIN),$(REGRESS_BIN)) +test=eye +corner=fast +seed=2 +cases=$(EYE_CASES_BAD_DIR)/cases \
+	  +period_ns=10 > $(EYE_CASES_BAD_DIR)/run.log 2>&1
+	grep -m3 '^FAILED eye_model_tap_case ' $(EYE_CASES_BAD_DIR)/run.log
+	! grep -qx 'BENCH PASS' $(EYE_CASES_BAD_DIR)/run.log
 
 # sign-off groups of a landing
 SIGNOFF_CONFIG := signoff/lemgo_daq.toml
@@ -140,7 +156,7 @@ early: $(PLACED)
 ci:
 	bash scripts/ci_checks.sh model bench mutants coverage place equiv early check-floorplan
 
-.PHONY: model bench mutants coverage early ci
+.PHONY: model eye-cases-bad bench mutants coverage early ci
 
 # back end
 SCAN := $(FLOW_DIR)/4_1_scan.odb

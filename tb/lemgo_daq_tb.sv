@@ -97,6 +97,10 @@ module lemgo_daq_tb;
   bit trace_epochs = 0;
   realtime watchdog_ns = 3_000_000.0;
   realtime lane_t0 = 0.0;
+  string case_folder = "tests/cases/";
+  // input pads' delays in ps, rising edge first
+  int pad_data_ps[2] = '{0, 0};
+  int pad_clock_ps[2] = '{0, 0};
 
   // results
   int errors = 0;
@@ -199,7 +203,7 @@ module lemgo_daq_tb;
     string folder;
     int lines;
     int words;
-    folder = {"tests/cases/", case_names[index], "/"};
+    folder = {case_folder, case_names[index], "/"};
     if (!file_exists({folder, "params.hex"}) || !file_exists({folder, "lanes.hex"}) || !file_exists({folder, "expected.hex"})) begin
       fail("case_files", {"missing files in ", folder});
       return;
@@ -240,7 +244,8 @@ module lemgo_daq_tb;
 
   // The lane clock stops low and restarts only at every 48th edge, 24 cycles
   // or one converter frame apart, so that the chip's strobe and frame counts
-  // keep their phase to the converters' words across a stop.
+  // keep their phase to the converters' words across a stop. Each edge
+  // reaches the pin after the lane clock pad's delay for its direction.
   bit lane_clk_hold = 0;
   bit lane_clk_stopped = 0;
   int lane_clk_skip = 0;
@@ -263,10 +268,12 @@ module lemgo_daq_tb;
       end
       if (skip_left > 0)
         skip_left--;
-      else if (!lane_clk_stopped)
+      else if (!lane_clk_stopped) begin
+        #(pad_clock_ps[lane_clk] / 1000.0);
         lane_clk = ~lane_clk;
+      end
       edge_count++;
-      #12.5;
+      #(lane_t0 + 12.5 * edge_count - time_now());
     end
   end
 
@@ -431,8 +438,8 @@ module lemgo_daq_tb;
     offset = random_range(lane_band_low_ps[lane], lane_band_high_ps[lane]);
     if (!tick_grid)
       return offset;
-    // effective instants lie on the ticks on which the edge moves, inside the band where it holds one
-    edge_ps = longint'(edge_ns * 1000.0);
+    // effective instants past the pad lie on the ticks on which the edge moves, inside the band where it holds one
+    edge_ps = longint'(edge_ns * 1000.0) + pad_data_ps[!rising];
     instant = edge_ps + offset;
     tick = edge_is_slow(!rising) ? instant * 1000 / (longint'(cell_delay_ps(!rising)) * 1000) : (instant + base_tick_ps() / 2) / base_tick_ps();
     if (move_time(tick, !rising) < edge_ps + lane_band_low_ps[lane])
@@ -483,7 +490,7 @@ module lemgo_daq_tb;
             edge_low_ps[!value[lane]][lane] = offset;
           if (offset > edge_high_ps[!value[lane]][lane])
             edge_high_ps[!value[lane]][lane] = offset;
-          start_ns[lane] = edge_ns + offset / 1000.0;
+          start_ns[lane] = edge_ns + (offset + pad_data_ps[!value[lane]]) / 1000.0;
           if (tick_grid)
             start_ns[lane] += base_tick_ps() / 2000.0;
         end
@@ -1556,10 +1563,23 @@ module lemgo_daq_tb;
     end
   endfunction
 
-  // Distances from a window of sampling instants to the lane's band of
-  // transitions of one edge before and after it, and to the nearest edge of
-  // the band. Returns 1 where the window meets the band.
-  function automatic bit band_distance(int lane, bit falling, int early, int late, output int gap_before, output int gap_after, output int edge_gap);
+  // A band of transitions as the capture registers see it. Kind k takes the
+  // falling data edge where its bit 0 is set and the falling lane clock edge
+  // where its bit 1 is set. The lane's band of that data edge, as measured
+  // in the run or as the run sets it (nominal), moves by the data pad's
+  // delay for that edge less the lane clock pad's delay for the capturing
+  // edge.
+  function automatic void edge_band(int lane, int kind, bit nominal, output int band_low, output int band_high);
+    int shift;
+    shift = pad_data_ps[kind % 2] - pad_clock_ps[kind / 2];
+    band_low = (nominal ? lane_band_low_ps[lane] : edge_low_ps[kind % 2][lane]) + shift;
+    band_high = (nominal ? lane_band_high_ps[lane] : edge_high_ps[kind % 2][lane]) + shift;
+  endfunction
+
+  // Distances from a window of sampling instants to a band of transitions
+  // before and after it, and to the nearest edge of the band. Returns 1
+  // where the window meets the band.
+  function automatic bit band_distance(int band_low, int band_high, int early, int late, output int gap_before, output int gap_after, output int edge_gap);
     int shift;
     int low;
     int high;
@@ -1573,19 +1593,19 @@ module lemgo_daq_tb;
     meets = 0;
     /*verilator unroll_disable*/
     for (int j = -1; j <= 2; j++) begin
-      int band_low;
-      int band_high;
-      band_low = edge_low_ps[falling][lane] + 12500 * j;
-      band_high = edge_high_ps[falling][lane] + 12500 * j;
-      if (low <= band_high && high >= band_low)
+      int repeat_low;
+      int repeat_high;
+      repeat_low = band_low + 12500 * j;
+      repeat_high = band_high + 12500 * j;
+      if (low <= repeat_high && high >= repeat_low)
         meets = 1;
-      if (band_high < low && low - band_high < gap_before)
-        gap_before = low - band_high;
-      if (band_low > high && band_low - high < gap_after)
-        gap_after = band_low - high;
+      if (repeat_high < low && low - repeat_high < gap_before)
+        gap_before = low - repeat_high;
+      if (repeat_low > high && repeat_low - high < gap_after)
+        gap_after = repeat_low - high;
       for (int k = 0; k < 4; k++) begin
         int distance;
-        distance = (k[0] ? high : low) - (k[1] ? band_high : band_low);
+        distance = (k[0] ? high : low) - (k[1] ? repeat_high : repeat_low);
         if (distance < 0)
           distance = -distance;
         if (distance < edge_gap)
@@ -1599,43 +1619,47 @@ module lemgo_daq_tb;
     return meets;
   endfunction
 
-  // 1 where a window of sampling instants lies inside the band of one edge
-  // with 0.1 ns or more to both of its ends, 0 where it lies outside with
-  // 0.1 ns or more to it, and 2 otherwise
-  function automatic int band_class(int lane, bit falling, int early, int late);
+  // 1 where a window of sampling instants lies inside a band with 0.1 ns or
+  // more to both of its ends, 0 where it lies outside with 0.1 ns or more to
+  // it, and 2 otherwise
+  function automatic int band_class(int band_low, int band_high, int early, int late);
     int gap_before;
     int gap_after;
     int edge_gap;
-    if (!band_distance(lane, falling, early, late, gap_before, gap_after, edge_gap))
+    if (!band_distance(band_low, band_high, early, late, gap_before, gap_after, edge_gap))
       return gap_before >= 100 && gap_after >= 100 ? 0 : 2;
     /*verilator unroll_disable*/
     for (int j = -2; j <= 2; j++) begin
-      int band_low;
-      int band_high;
-      band_low = edge_low_ps[falling][lane] + 12500 * (floor_div(early, 12500) + j);
-      band_high = edge_high_ps[falling][lane] + 12500 * (floor_div(early, 12500) + j);
-      if (early - band_low >= 100 && band_high - late >= 100)
+      int repeat_low;
+      int repeat_high;
+      repeat_low = band_low + 12500 * (floor_div(early, 12500) + j);
+      repeat_high = band_high + 12500 * (floor_div(early, 12500) + j);
+      if (early - repeat_low >= 100 && repeat_high - late >= 100)
         return 1;
     end
     return 2;
   endfunction
 
-  // margin of a tap to the lane's band, both edges each at its own delay
+  // margin of a tap to the lane's measured band, each data edge at its own
+  // delay and against both lane clock edges
   function automatic int tap_margin_ps(int lane, int tap);
     int worst;
     worst = 1_000_000;
-    for (int falling = 0; falling < 2; falling++) begin
+    for (int kind = 0; kind < 4; kind++) begin
       int early;
       int late;
+      int band_low;
+      int band_high;
       int gap_before;
       int gap_after;
       int edge_gap;
-      tap_sampling(tap, falling[0], early, late);
+      tap_sampling(tap, kind[0], early, late);
       if (inject == "eye") begin
         early -= 6250;
         late -= 6250;
       end
-      void'(band_distance(lane, falling[0], early, late, gap_before, gap_after, edge_gap));
+      edge_band(lane, kind, 0, band_low, band_high);
+      void'(band_distance(band_low, band_high, early, late, gap_before, gap_after, edge_gap));
       if (gap_before < worst)
         worst = gap_before;
       if (gap_after < worst)
@@ -1645,16 +1669,16 @@ module lemgo_daq_tb;
   endfunction
 
   // the model's choice by the rule of the specification's section Eye scan
-  // A tap ends its run where its two edges sample different bits or other
-  // bits than the tap before. It fails where either edge's window of
-  // sampling instants lies inside that edge's band, passes where both lie
-  // outside, and is unsure otherwise: with jitter a tap near a band's edge
-  // can go either way, and the slower edge's arrival varies by one tick.
-  // Inside and outside mean by 0.1 ns or more.
+  // A tap ends its run where its edges sample different bits or other bits
+  // than the tap before. It fails where any edge's window of sampling
+  // instants lies inside that edge's band, passes where all lie outside,
+  // and is unsure otherwise: with jitter a tap near a band's edge can go
+  // either way, and the slower edge's arrival varies by one tick. Inside and
+  // outside mean by 0.1 ns or more.
   // Unsure taps fail in the pessimistic choice and pass in the optimistic
   // one. The choice is certain when no tap up to the one that closes the
   // chosen run is unsure.
-  function automatic int model_tap(int lane, bit optimistic, bit old_centre, output int run_first, output int run_length, output bit certain);
+  function automatic int model_tap(int lane, bit optimistic, bit old_centre, bit nominal, output int run_first, output int run_length, output bit certain);
     bit passes[LANE_TAPS];
     bit unsure[LANE_TAPS];
     int bit_index[LANE_TAPS];
@@ -1667,25 +1691,32 @@ module lemgo_daq_tb;
     run_length = 0;
     /*verilator unroll_disable*/
     for (int tap = 0; tap < LANE_TAPS; tap++) begin
-      int bits[2];
+      int bits[4];
       bit sure_fail;
       bit sure_pass;
+      bit same_bit;
       sure_fail = 0;
       sure_pass = 1;
-      for (int falling = 0; falling < 2; falling++) begin
+      same_bit = 1;
+      for (int kind = 0; kind < 4; kind++) begin
         int early;
         int late;
+        int band_low;
+        int band_high;
         int class_found;
-        tap_sampling(tap, falling[0], early, late);
-        class_found = band_class(lane, falling[0], early, late);
+        tap_sampling(tap, kind[0], early, late);
+        edge_band(lane, kind, nominal, band_low, band_high);
+        class_found = band_class(band_low, band_high, early, late);
         if (class_found == 1)
           sure_fail = 1;
         if (class_found != 0)
           sure_pass = 0;
-        bits[falling] = floor_div((early + late) / 2 - edge_low_ps[falling][lane], 12500);
+        bits[kind] = floor_div((early + late) / 2 - band_low, 12500);
+        if (bits[kind] != bits[0])
+          same_bit = 0;
       end
       unsure[tap] = !sure_fail && !sure_pass;
-      passes[tap] = (optimistic ? !sure_fail : sure_pass) && bits[0] == bits[1];
+      passes[tap] = (optimistic ? !sure_fail : sure_pass) && same_bit;
       bit_index[tap] = bits[0];
     end
 
@@ -1721,18 +1752,65 @@ module lemgo_daq_tb;
     return old_centre ? run_first + run_length / 2 : run_first + (run_length - 1) / 2;
   endfunction
 
+  // the reference model's eye case
+  // A case gives every lane's tap from the band that the run sets, with
+  // unsure taps failing and then passing, for the delays of one run. The
+  // drift case gives one tap for all lanes at each training temperature
+  // from -40 to 125 C.
+  localparam int DRIFT_TEMPERATURES = 166;
+  string eye_case = "";
+  logic [15:0] case_taps[2 * DRIFT_TEMPERATURES];
+
+  function automatic void select_eye_case();
+    int cell_ps;
+    bit own_cells;
+    own_cells = $test$plusargs("rise_ps=") || $test$plusargs("fall_ps=");
+    if (!$value$plusargs("cell_ps=%d", cell_ps))
+      cell_ps = 0;
+    eye_case = "";
+    if (scale_pct != 100 || own_cells)
+      return;
+    if (test_name == "drift") begin
+      if (corner == "slow" && cell_ps == 0 && clean_lanes == 0 && delay_per_k_pct == 0.12)
+        eye_case = "drift_taps.hex";
+    end else if (cell_ps == 0 && clean_lanes == 0)
+      eye_case = {"eye_taps_", corner, ".hex"};
+    else if (corner == "slow" && cell_ps == 625 && clean_lanes == 16'hAAAA)
+      eye_case = "late_taps.hex";
+    if (eye_case == "")
+      return;
+    if (!file_exists({case_folder, eye_case})) begin
+      fail("case_files", {"missing ", case_folder, eye_case});
+      eye_case = "";
+      return;
+    end
+    for (int row = 0; row < 2 * DRIFT_TEMPERATURES; row++)
+      case_taps[row] = 16'hFFFF;
+    $readmemh({case_folder, eye_case}, case_taps);
+  endfunction
+
+  function automatic int case_row(int lane, bit optimistic);
+    if (test_name == "drift")
+      return (optimistic ? DRIFT_TEMPERATURES : 0) + temperature_c + 40;
+    return (optimistic ? LANES : 0) + lane;
+  endfunction
+
   // margin and the model's tap
   // The jitter is random inside the band, so a tap near its edge may pass or
   // fail, and a lane may end one step from the model's tap. Where the model's
-  // choice is certain, the lane's tap must equal it.
+  // choice is certain, the lane's tap must equal it. On the band that the
+  // run sets, the model must give the case's taps exactly, and the lane's tap
+  // must lie within one step of one of them.
   logic [15:0] lane_tap_seen[LANES];
   int even_runs_checked = 0;
   real eye_margin_worst = 0.0;
 
   task automatic check_eye(string check, string model_check);
     logic [15:0] tap_register;
+    int case_agreed;
     even_runs_checked = 0;
     eye_margin_worst = 1.0e9;
+    case_agreed = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       int tap;
       int model;
@@ -1748,7 +1826,7 @@ module lemgo_daq_tb;
         fail(check, $sformatf("lane %0d LANE_TAP %04h holds a word index above 2", lane, tap_register));
 
       worst_ps = tap_margin_ps(lane, tap);
-      narrowing_ps = (LEAD_CELLS + 1 + tap) * (cell_delay_ps(1) - cell_delay_ps(0));
+      narrowing_ps = (LEAD_CELLS + 1 + tap) * (cell_delay_ps(1) - cell_delay_ps(0)) + pad_data_ps[1] - pad_data_ps[0];
       if (worst_ps / 1000.0 < eye_margin_worst)
         eye_margin_worst = worst_ps / 1000.0;
 
@@ -1757,8 +1835,8 @@ module lemgo_daq_tb;
         int hopeful_first;
         int hopeful_length;
         bit unused;
-        model = model_tap(lane, 0, inject == "centre", run_first, run_length, certain);
-        hopeful = model_tap(lane, 1, inject == "centre", hopeful_first, hopeful_length, unused);
+        model = model_tap(lane, 0, inject == "centre", 0, run_first, run_length, certain);
+        hopeful = model_tap(lane, 1, inject == "centre", 0, hopeful_first, hopeful_length, unused);
         note($sformatf("lane %0d band %0d..%0d ps tap %0d (model %0d, run %0d..%0d%s, optimistic %0d) slip %0d index %0d margin %0.3f ns narrowing %0.3f ns",
           lane, measured_low_ps[lane], measured_high_ps[lane], tap, model, run_first, run_first + run_length - 1, certain ? ", certain" : "", hopeful,
           tap_register[12:8], tap_register[15:14], worst_ps / 1000.0, narrowing_ps / 1000.0));
@@ -1772,27 +1850,81 @@ module lemgo_daq_tb;
           fail({model_check, "_exact"}, $sformatf("lane %0d tap %0d, the model's run %0d..%0d gives %0d", lane, tap, run_first, run_first + run_length - 1, model));
         if (certain && run_length % 2 == 0)
           even_runs_checked++;
+
+        if (eye_case != "") begin
+          int case_tap;
+          int case_hopeful;
+          int own_tap;
+          int own_hopeful;
+          int own_first;
+          int own_length;
+          case_tap = $isunknown(case_taps[case_row(lane, 0)]) ? LANE_TAPS : int'(case_taps[case_row(lane, 0)]);
+          case_hopeful = $isunknown(case_taps[case_row(lane, 1)]) ? LANE_TAPS : int'(case_taps[case_row(lane, 1)]);
+          own_tap = model_tap(lane, 0, inject == "centre", 1, own_first, own_length, unused);
+          own_hopeful = model_tap(lane, 1, inject == "centre", 1, own_first, own_length, unused);
+          if (case_tap >= LANE_TAPS || case_hopeful >= LANE_TAPS)
+            fail({model_check, "_case"}, $sformatf("%s has no tap for lane %0d", eye_case, lane));
+          else if (own_tap != case_tap || own_hopeful != case_hopeful)
+            fail({model_check, "_case"}, $sformatf("lane %0d: on the band %0d..%0d ps the testbench's model gives taps %0d and %0d, %s gives %0d and %0d",
+              lane, lane_band_low_ps[lane], lane_band_high_ps[lane], own_tap, own_hopeful, eye_case, case_tap, case_hopeful));
+          else
+            case_agreed++;
+          if (inject == "tap") begin
+            case_tap += 2;
+            case_hopeful += 2;
+          end
+          if ((tap > case_tap + 1 || tap < case_tap - 1) && (tap > case_hopeful + 1 || tap < case_hopeful - 1))
+            fail({model_check, "_case_tap"}, $sformatf("lane %0d tap %0d, %s gives %0d, or %0d with its unsure taps passing", lane, tap, eye_case, case_tap, case_hopeful));
+        end
       end else
         note($sformatf("lane %0d band %0d..%0d ps tap %0d slip %0d index %0d margin %0.3f ns narrowing %0.3f ns", lane, measured_low_ps[lane], measured_high_ps[lane],
           tap, tap_register[12:8], tap_register[15:14], worst_ps / 1000.0, narrowing_ps / 1000.0));
       if (worst_ps < 500)
         fail(check, $sformatf("lane %0d tap %0d leaves %0.3f ns to its band of transitions", lane, tap, worst_ps / 1000.0));
     end
-    note($sformatf("smallest margin %0.3f ns, %0d lanes with a certain even run", eye_margin_worst, even_runs_checked));
+    note($sformatf("smallest margin %0.3f ns, %0d lanes with a certain even run, %0d lanes whose taps agree with %s", eye_margin_worst, even_runs_checked,
+      case_agreed, eye_case == "" ? "no case" : eye_case));
   endtask
+
+  // The pads' delays at the run's corner, four lines a corner in the order
+  // fast, typ, slow: data rising, data falling, lane clock rising, lane
+  // clock falling.
+  function automatic void load_pad_edges();
+    logic [15:0] edges[12];
+    int row;
+    row = corner == "fast" ? 0 : corner == "typ" ? 4 : corner == "slow" ? 8 : -1;
+    if (row < 0) begin
+      fail("plusargs", {"no pad delays for the corner ", corner});
+      return;
+    end
+    if (!file_exists({case_folder, "pad_edges.hex"})) begin
+      fail("case_files", {"missing ", case_folder, "pad_edges.hex"});
+      return;
+    end
+    for (int i = 0; i < 12; i++)
+      edges[i] = 16'hFFFF;
+    $readmemh({case_folder, "pad_edges.hex"}, edges);
+    for (int i = 0; i < 4; i++)
+      if ($isunknown(edges[row + i]) || edges[row + i] > 5000) begin
+        fail("case_files", $sformatf("pad_edges.hex line %0d holds %04h", row + i, edges[row + i]));
+        return;
+      end
+    pad_data_ps[0] = edges[row];
+    pad_data_ps[1] = edges[row + 1];
+    pad_clock_ps[0] = edges[row + 2];
+    pad_clock_ps[1] = edges[row + 3];
+  endfunction
 
   function automatic void load_eye_offsets();
     logic [15:0] offsets[LANES];
-    if (file_exists("tests/cases/eye_offsets.hex")) begin
-      $readmemh("tests/cases/eye_offsets.hex", offsets);
-      for (int lane = 0; lane < LANES; lane++)
-        lane_offset_ps[lane] = $signed(offsets[lane]);
-    end else begin
-      for (int lane = 0; lane < LANES; lane++)
-        lane_offset_ps[lane] = -2000 + lane * 7000 / 15;
-      lane_offset_ps[3] = 5000;
-      lane_offset_ps[15] = 1500;
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      offsets[lane] = 16'hFFFF;
+    if (file_exists({case_folder, "eye_offsets.hex"}))
+      $readmemh({case_folder, "eye_offsets.hex"}, offsets);
+    else
+      fail("case_files", {"missing ", case_folder, "eye_offsets.hex"});
+    for (int lane = 0; lane < LANES; lane++)
+      lane_offset_ps[lane] = $signed(offsets[lane]);
     for (int lane = 0; lane < LANES; lane++) begin
       int jitter_ps;
       jitter_ps = clean_lanes[lane] ? 0 : 300;
@@ -3109,6 +3241,8 @@ module lemgo_daq_tb;
     void'($value$plusargs("retrain_k=%d", retrain_k));
     void'($value$plusargs("delay_per_k_pct=%f", delay_per_k_pct));
     void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
+    if ($value$plusargs("cases=%s", case_folder) && case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/")
+      case_folder = {case_folder, "/"};
     temperature_c = corner_c;
     start_t0 = test_name != "workload";
     // a run whose delays move has no tick grid
@@ -3128,7 +3262,9 @@ module lemgo_daq_tb;
     reset_band_measurement();
     if (delay_cells) begin
       jitter_on = 1;
+      load_pad_edges();
       load_eye_offsets();
+      select_eye_case();
       if (test_name == "drift")
         for (int lane = 0; lane < LANES; lane++) begin
           lane_band_low_ps[lane] = -2000;
@@ -3145,8 +3281,9 @@ module lemgo_daq_tb;
 
     // A clean lane repeats its samples every 48 bits only if both delays
     // divide the pattern's 600 ns, and so the ticks on which each edge moves.
-    // The lane clock edges keep as far from every tick as they can, at least
-    // 50 ps, so that no transition meets a sampling instant.
+    // The lane clock edges of both directions, each past its pad, keep as far
+    // from every tick as they can, at least 50 ps, so that no transition
+    // meets a sampling instant.
     if (clean_lanes != 0) begin
       int rise_ps;
       int fall_ps;
@@ -3167,9 +3304,9 @@ module lemgo_daq_tb;
           int nearest;
           nearest = 1_000_000;
           /*verilator unroll_disable*/
-          for (int slot = 0; slot < 48; slot++) begin
+          for (int slot = 0; slot < 96; slot++) begin
             int phase;
-            phase = int'((t0_ps + attempt + 12_500 * slot) % base_tick_ps());
+            phase = int'((t0_ps + attempt + 12_500 * (slot / 2) + pad_clock_ps[slot % 2]) % base_tick_ps());
             if (phase < nearest)
               nearest = phase;
             if (base_tick_ps() - phase < nearest)
@@ -3207,6 +3344,8 @@ module lemgo_daq_tb;
     endcase
     note($sformatf("test %s seed %0d period %0.3f ns corner %s cells %0d ps rising %0d ps falling lane phase %0.3f ns offset %0d ps", test_name, seed, period_ns, delay_cells ? corner : "ideal",
       cell_delay_ps(0), cell_delay_ps(1), lane_t0, common_offset_ps));
+    note($sformatf("pads: data %0d ps rising %0d ps falling, lane clock %0d ps rising %0d ps falling, eye case %s", pad_data_ps[0], pad_data_ps[1],
+      pad_clock_ps[0], pad_clock_ps[1], eye_case == "" ? "none" : {case_folder, eye_case}));
 
     check_crc_function();
     fork
