@@ -157,14 +157,14 @@ S14       medium    The Choice of the selection rule says that the      The sect
                     (tap 44 to 32 and 48 to 20, step 45 to 52 K and 50
                     to 154 K).
 S15       medium    The Retraining margins count the narrowing of the   The margins of the Retraining section take the      ``make eye-margins``
-                    line at the chosen tap but not that of the input    routed delays of signoff-5 through the pad          (eye-1); the testbench runs
-                    pad. The kit's Liberty of sg13g2_IOPadIn gives a    (eye-1), which count 0.64 ns of the pad's fall      leave the pads out
-                    fall delay 0.54 to 0.94 ns above the rise delay at  minus rise at the slow corner and the 0.57 ns that
-                    the slow corner (input slew 0.1 to 1.0 ns), 0.35    the lane clock pad adds between the two capture
-                    to 0.79 ns typical and 0.24 to 0.69 ns fast, which  edges. The testbench's model does not yet delay
-                    S9's 0.48 ns at tap 0 leaves out. At tap 20 at the  the pads' edges apart, which stays an open item
-                    slow corner pad and line together narrow a 5.5 ns   (bench_pad_edges).
-                    eye by 1.6 to 2.0 ns.
+                    line at the chosen tap but not that of the input    routed delays of signoff-5 through the pad          (eye-1); ``+test=eye`` at
+                    pad. The kit's Liberty of sg13g2_IOPadIn gives a    (eye-1), which count 0.64 ns of the pad's fall      both corners, ``+test=late``
+                    fall delay 0.54 to 0.94 ns above the rise delay at  minus rise at the slow corner and the 0.57 ns that  and ``+test=drift`` with the
+                    the slow corner (input slew 0.1 to 1.0 ns), 0.35    the lane clock pad adds between the two capture     pads' edges (bench-eye-1)
+                    to 0.79 ns typical and 0.24 to 0.69 ns fast, which  edges. The testbench drives lane_d and lane_clk
+                    S9's 0.48 ns at tap 0 leaves out. At tap 20 at the  through each pad's Liberty rise and fall delay of
+                    slow corner pad and line together narrow a 5.5 ns   the corner, and its eye model counts both
+                    eye by 1.6 to 2.0 ns.                               (bench-eye-1).
 S16       high      A load's TopMetal1 branch joins only its gate       The trunks that the drawing cannot place are        the project's trunk check
                     until TopMetal2 is made, and 60% of the kit's       routed by the router on the top metals around the   on the final layout
                     ratio of 200 lets a mux2 input (0.226 µm² of gate)  drawn ones, which stay as drawn, and the trunk
