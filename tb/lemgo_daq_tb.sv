@@ -269,7 +269,8 @@ module lemgo_daq_tb;
       if (skip_left > 0)
         skip_left--;
       else if (!lane_clk_stopped) begin
-        #(pad_clock_ps[lane_clk] / 1000.0);
+        if (pad_clock_ps[lane_clk] != 0)
+          #(pad_clock_ps[lane_clk] / 1000.0);
         lane_clk = ~lane_clk;
       end
       edge_count++;
