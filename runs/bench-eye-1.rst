@@ -27,12 +27,17 @@ lie within one step of one of them.
 Runs
 ----
 
-All runs are of commit e9ecdbb, in Verilator 5.046.
+The runs are of commit e9ecdbb and, for the sign-off list, of 381acac, which
+keeps the runs without pads free of a zero delay before each lane_clk edge.
+Verilator 5.046.
 
 - ``signoff run signoff/lemgo_daq.toml --only design,bench -j 3 --out
-  build/signoff/bench``: ``PASS design 14 of 14``, ``PASS bench 17 of 17
-  items passed, 133 s``, ``note: the runs took 83 s in all``, at a load of
-  13.9 on the shared machine (08:39 UTC).
+  build/signoff/bench2`` at 381acac: ``PASS design 14 of 14``, ``PASS bench
+  17 of 17 items passed, 123 s``, ``note: the runs took 83 s in all``, at a
+  load of 10.2 to 10.8 on the shared machine (08:52 UTC). The eight runs
+  without ``+corner`` print the same lines as in signoff-9 but for the new
+  pads line, and the four runs with it the same as at e9ecdbb
+  (``build/signoff/bench``, 83 s at a load of 13.9).
 - An own build in ``build/tb`` with the sign-off command's Verilator options
   and the same four runs, each passing with the same taps and margins.
 - ``make eye-cases-bad EYE_CASES_BAD_BIN=build/tb/obj/bench``: passed, the
@@ -61,17 +66,17 @@ Before and after
 ----------------
 
 Before is signoff-9's bench of release 1.2 (reference build, no pads), after
-is ``build/signoff/bench``. Taps are those of the first training, lanes 0 to
+is ``build/signoff/bench2``. Taps are those of the first training, lanes 0 to
 15, with the lanes that moved marked before and after.
 
 ==========  ==========================================  ===================  ==================  ===================
 run         taps that moved                             smallest margin      largest narrowing   Verilator cpu
 ==========  ==========================================  ===================  ==================  ===================
-eye, fast   lanes 1, 2, 4, 9 and 15 one step earlier    2.10 → 1.97 ns       0.22 → 0.46 ns      10.7 → 12.2 s
-eye, slow   lane 2 4 → 3, lanes 4 and 5 3 → 18 and 17   2.45 → 2.20 ns       0.81 → 1.43 ns      12.7 → 13.6 s
-late        lanes 0, 1 and 5 one step earlier, lanes    2.81 → 2.82 ns       0.00 → 0.59 ns      12.4 → 10.3 s
+eye, fast   lanes 1, 2, 4, 9 and 15 one step earlier    2.10 → 1.97 ns       0.22 → 0.46 ns      10.7 → 9.8 s
+eye, slow   lane 2 4 → 3, lanes 4 and 5 3 → 18 and 17   2.45 → 2.20 ns       0.81 → 1.43 ns      12.7 → 12.1 s
+late        lanes 0, 1 and 5 one step earlier, lanes    2.81 → 2.82 ns       0.00 → 0.59 ns      12.4 → 13.6 s
             6 and 7 3 → 17, lane 8 15 → 16
-drift       lanes 3 and 14 22 → 23, lane 13 23 → 22     1.57 → 1.00 ns at    0.78 → 1.37 ns      27.7 → 24.9 s
+drift       lanes 3 and 14 22 → 23, lane 13 23 → 22     1.57 → 1.00 ns at    0.78 → 1.37 ns      27.7 → 22.7 s
                                                         training, 1.35 →
                                                         0.79 ns before a
                                                         retraining
@@ -83,8 +88,8 @@ unsure taps failing and passing are 18 and 4 for lane 4 and 18 and 3 for
 lane 5 of the slow case, and 17 and 3 for lane 6 of the late case, so these
 lanes can go either way (``eye_cut_threshold``). Every run ended at the same
 simulated time as before: 249.8, 527.0, 523.4 and 890.8 µs. The cpu times
-come from two shared machines at unknown and at 13.9 load and say little
-about the bench time.
+come from the shared machine at an unknown load and at a load near 10.5 and
+say little about the bench time.
 
 Failed or unchecked
 -------------------
