@@ -40,7 +40,9 @@ Verilator 5.046.
   (``build/signoff/bench``, 83 s at a load of 13.9).
 - An own build in ``build/tb`` with the sign-off command's Verilator options
   and the same four runs, each passing with the same taps and margins.
-- ``make eye-cases-bad EYE_CASES_BAD_BIN=build/tb/obj/bench``: passed, the
+- ``make eye-cases-bad EYE_CASES_BAD_BIN=build/tb/obj/bench``, and at 617bc17
+  ``make eye-cases-bad REGRESS_BUILD_JOBS=3 REGRESS_DIR=build/regress_eye``
+  with its own build of the regression's testbench in 974 s: both passed, the
   fast eye run ending with 13 lines such as ``FAILED eye_model_tap_case at
   207363.413 ns: lane 1: on the band -1833..-1233 ps the testbench's model
   gives taps 18 and 19, eye_taps_fast.hex gives 18 and 20``.
