@@ -96,7 +96,15 @@ say little about the bench time.
 Failed or unchecked
 -------------------
 
-No run failed. The pads' delays come from the Liberty at one slew and at lane
+No run of the sign-off list failed. The regression's drift over the whole
+range (``+test=drift +corner=slow +seed=31``) ended with ``BENCH FAIL`` at
+the drift run's watchdog of 1.2 ms, during its fifth training at 4 °C, since
+its 16 trainings take 4.7 ms; the watchdog has been 1.2 ms since the
+testbench's first version, so the run fails the same way without the pads.
+A scratch copy with the watchdog at 6 ms (``build/tbw``) passed it with the
+pads in 104 s at a load of 10.6: smallest margin 0.66 ns at a training, and
+0.36 ns 11 K after one, which only informs (``bench_drift_watchdog``). The
+pads' delays come from the Liberty at one slew and at lane
 0's load for every data pad, stay at the slow corner's value through the
 drift run's ramp from −40 °C and have no jitter (``bench_pad_model``). The
 table's slow fall delays are 47 and 49 ps below what the timer gave on
