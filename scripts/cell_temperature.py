@@ -40,6 +40,10 @@ def cell_pins(cell, output, data):
     return f'{output} {data} vdd 0 {cell}'
 
 
+def inverting(cell):
+    return cell.startswith('sg13g2_inv')
+
+
 def chain_bench(cell, copies, extra_loads, wire):
     lines = [
         'vin in 0 pwl(0 0 '
@@ -59,13 +63,13 @@ def chain_bench(cell, copies, extra_loads, wire):
     return lines, 'n1', 'supply'
 
 
-def pad_bench(cell):
+def pad_bench(cell, edge):
     lines = [
         'viovdd iovdd 0 {io_supply}',
         'vsub sub! 0 0',
         'vin n1 0 pwl(0 0 '
-        f'{RISE_TIME} 0 {RISE_TIME + PAD_EDGE} {{io_supply}} '
-        f'{FALL_TIME} {{io_supply}} {FALL_TIME + PAD_EDGE} 0)',
+        f'{RISE_TIME} 0 {RISE_TIME + edge} {{io_supply}} '
+        f'{FALL_TIME} {{io_supply}} {FALL_TIME + edge} 0)',
         f'xdut 0 vdd 0 iovdd n2 n1 {cell}',
         'xload1 ' + cell_pins(DELAY_GATE, 'load1', 'n2'),
         f'cwire_n2 n2 0 {PAD_WIRE}',
@@ -88,7 +92,8 @@ def deck_text(bench, process, temperature):
             '.include sg13g2_io.spi',
             '.global sub!',
         ]
-        body, input_node, input_supply = pad_bench(bench['cell'])
+        body, input_node, input_supply = pad_bench(bench['cell'],
+                                                   bench['edge'])
     else:
         body, input_node, input_supply = chain_bench(
             bench['cell'], bench['copies'], bench['extra_loads'],
@@ -100,10 +105,12 @@ def deck_text(bench, process, temperature):
     ]
     lines += body
     lines.append(f'.tran 1p {STOP_TIME}')
+    # an inverter's output edge follows the other input edge
     for edge in EDGES:
+        cause = EDGES[1 - EDGES.index(edge)] if inverting(bench['cell']) else edge
         lines.append(
             f'.measure tran {edge}_delay '
-            f'trig v({input_node}) val={{{input_supply}/2}} {edge}=1 '
+            f'trig v({input_node}) val={{{input_supply}/2}} {cause}=1 '
             f'targ v(n2) val={{supply/2}} {edge}=1')
     lines.append('.end')
     return '\n'.join(lines) + '\n'
@@ -119,12 +126,15 @@ def benches(arguments):
     for buffer in arguments.buffers:
         result.append({'cell': buffer, 'kind': 'chain', 'copies': 4,
                        'extra_loads': [], 'wire': '20f'})
+    if arguments.pad_only:
+        result = []
     if not arguments.no_pad:
-        result.append({'cell': arguments.pad_cell, 'kind': 'pad'})
+        result.append({'cell': arguments.pad_cell, 'kind': 'pad',
+                       'edge': arguments.pad_edge * 1e-9})
     return result
 
 
-def prepare_folder(build, pdk_root):
+def prepare_folder(build, pdk_root, transit_time):
     build.mkdir(parents=True, exist_ok=True)
     ngspice_folder = pdk_root / 'ihp-sg13g2' / 'libs.tech' / 'ngspice'
     shutil.copyfile(ngspice_folder / '.spiceinit', build / '.spiceinit')
@@ -133,9 +143,10 @@ def prepare_folder(build, pdk_root):
 
     # The antenna diode's 700 ns transit time stops ngspice's transient with
     # a time step too small. The pad keeps these diodes reverse biased, where
-    # the transit time adds no charge, so it is taken out.
+    # the transit time adds no charge, so it is taken out or shortened.
     diodes = (ngspice_folder / 'models' / 'diodes.lib').read_text()
-    diodes, count = re.subn(r'\btt=7\.009E-007', '', diodes)
+    replacement = f'tt={transit_time:.4g}' if transit_time > 0 else ''
+    diodes, count = re.subn(r'\btt=7\.009E-007', replacement, diodes)
     if count != 2:
         sys.exit('error: diode models not as expected, '
                  f'{count} transit times found')
@@ -223,6 +234,11 @@ def main():
     parser.add_argument('--buffers', nargs='+', default=CLOCK_BUFFERS)
     parser.add_argument('--pad-cell', default=PAD)
     parser.add_argument('--no-pad', action='store_true')
+    parser.add_argument('--pad-only', action='store_true')
+    parser.add_argument('--pad-edge', type=float, default=PAD_EDGE * 1e9,
+                        help='0 to 100%% edge at the pad in ns')
+    parser.add_argument('--diode-transit', type=float, default=0.0,
+                        help='antenna diode transit time in s, 0 for none')
     arguments = parser.parse_args()
 
     if not 1 <= arguments.jobs <= MAXIMUM_JOBS:
@@ -232,7 +248,8 @@ def main():
     if shutil.which('ngspice') is None:
         sys.exit('error: ngspice not found')
     build = Path(arguments.build).resolve()
-    prepare_folder(build, Path(os.environ['PDK_ROOT']))
+    prepare_folder(build, Path(os.environ['PDK_ROOT']),
+                   arguments.diode_transit)
 
     # write decks
     jobs = []

@@ -1,36 +1,80 @@
 # eye margins of the lane receivers on a sign-off run's layout
 # The lags come from the run's layout and parasitics (SIGNOFF_OUT) without
 # derates, the delay change with temperature from SPICE runs of the kit's
-# cells. The clock tree cells without a SPICE run take the coefficients of
-# the buffer nearest in kind, and the input pad is shifted by its change of
-# delay, since its rise delay from the pad's 50% point is near zero.
+# cells on the lane paths. The input pad is shifted by its change of delay,
+# since its rise delay from the pad's 50% point is near zero. The slow and
+# fast lags must match the delay line check on the same run, which runs first.
 # eye-margins-bad passes only if the generator fails on lags with a tap left out.
 EYE_DIR ?= build/eye
 EYE_CORNERS = slow typ fast
+EYE_JOBS ?= 3
+EYE_PYTHON = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3
+EYE_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2
+EYE_MARGIN_ARGS = --coefficients $(EYE_DIR)/cells/cell_temperature.csv --additive sg13g2_IOPadIn
+
+# eye-1's estimates, for the clock tree cells that it had no SPICE run of
 EYE_ESTIMATES = sg13g2_buf_1=sg13g2_buf_8 sg13g2_buf_2=sg13g2_buf_8 sg13g2_buf_4=sg13g2_buf_8 \
   sg13g2_inv_2=sg13g2_buf_8 sg13g2_inv_8=sg13g2_buf_8 sg13g2_inv_16=sg13g2_buf_16 sg13g2_mux2_2=sg13g2_mux2_1
-EYE_MARGIN_ARGS = --coefficients $(EYE_DIR)/cells/cell_temperature.csv --additive sg13g2_IOPadIn \
-  $(addprefix --estimate ,$(EYE_ESTIMATES))
 
-.PHONY: eye-margins eye-margins-bad
+.PHONY: eye-margins eye-margins-estimated eye-pad eye-margins-pad eye-margins-bad
 
 eye-margins:
 	rm -rf $(EYE_DIR) && mkdir -p $(EYE_DIR)
-	python3 scripts/cell_temperature.py $(EYE_DIR)/cells > $(EYE_DIR)/cell_temperature.log 2>&1 \
+	$(MAKE) --no-print-directory own-delay-line SIGNOFF_OUT=$(SIGNOFF_OUT)
+	python3 scripts/cell_temperature.py $(EYE_DIR)/cells --jobs $(EYE_JOBS) --buffers $(EYE_CLOCK_CELLS) \
+	  > $(EYE_DIR)/cell_temperature.log 2>&1 \
 	  || { tail -20 $(EYE_DIR)/cell_temperature.log; exit 1; }
 	for corner in $(EYE_CORNERS); do \
+	  if [ $$corner = typ ]; then unset EYE_CHECK_LOG; else export EYE_CHECK_LOG=$(OWN_DIR)/delay_line_$$corner.log; fi; \
 	  FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_CORNER=$$corner CHECK_SDC=constraints/func.sdc \
 	    EYE_OUT=$(EYE_DIR) nice openroad -threads 2 -no_splash -exit scripts/eye_delays.tcl \
 	    > $(EYE_DIR)/eye_delays_$$corner.log 2>&1 || { tail -20 $(EYE_DIR)/eye_delays_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/eye_margin.py $(foreach corner,$(EYE_CORNERS),$(EYE_DIR)/eye_delays_$(corner).csv) \
+	$(EYE_PYTHON) scripts/eye_margin.py $(foreach corner,$(EYE_CORNERS),$(EYE_DIR)/eye_delays_$(corner).csv) \
 	  $(EYE_MARGIN_ARGS) --report $(EYE_DIR)/eye_margin_report.txt > $(EYE_DIR)/eye_margin.log 2>&1 \
 	  || { tail -20 $(EYE_DIR)/eye_margin.log; exit 1; }
-	@sed -n '/^New rule/,/^$$/p;/all corners and lanes/p' $(EYE_DIR)/eye_margin_report.txt
+	@sed -n '/^New rule/,/^Old rule/p;/all corners and lanes/p' $(EYE_DIR)/eye_margin_report.txt
+
+eye-margins-estimated:
+	$(EYE_PYTHON) scripts/eye_margin.py $(foreach corner,$(EYE_CORNERS),$(EYE_DIR)/eye_delays_$(corner).csv) \
+	  $(EYE_MARGIN_ARGS) $(addprefix --estimate ,$(EYE_ESTIMATES)) --report $(EYE_DIR)/estimated/eye_margin_report.txt \
+	  > $(EYE_DIR)/eye_margin_estimated.log 2>&1 || { tail -20 $(EYE_DIR)/eye_margin_estimated.log; exit 1; }
+	@sed -n '/all corners and lanes/p' $(EYE_DIR)/estimated/eye_margin_report.txt
+
+# input pad at each corner's process and temperature over the Liberty's input
+# edges, and with a short diode transit time in place of none
+EYE_PAD_CORNERS = ss:125 tt:25 ff:-40
+EYE_PAD_EDGES = 0.15 0.6 1.5
+EYE_PAD_TRANSIT = 7e-10
+eye-pad:
+	rm -rf $(EYE_DIR)/pad && mkdir -p $(EYE_DIR)/pad
+	for corner in $(EYE_PAD_CORNERS); do \
+	  for edge in $(EYE_PAD_EDGES); do echo "edge_$${edge}_$${corner%:*} $${corner%:*} $${corner#*:} --pad-edge $$edge"; done; \
+	  echo "transit_$(EYE_PAD_TRANSIT)_$${corner%:*} $${corner%:*} $${corner#*:} --diode-transit $(EYE_PAD_TRANSIT)"; \
+	done | xargs -P $(EYE_JOBS) -L 1 sh -c 'python3 scripts/cell_temperature.py $(EYE_DIR)/pad/$$0 --pad-only --jobs 1 \
+	  --processes $$1 --temperatures $$2 $$3 $$4 > $(EYE_DIR)/pad/$$0.log 2>&1 || { tail -5 $(EYE_DIR)/pad/$$0.log >&2; exit 255; }'
+	for run in $(EYE_DIR)/pad/*/; do tail -n +2 $$run/cell_temperature.csv | sed "s/^/$$(basename $$run),/"; done \
+	  > $(EYE_DIR)/pad/pad_delays.csv
+	@cat $(EYE_DIR)/pad/pad_delays.csv
+
+# margins with the input pad's delays moved to its SPICE delays, less the
+# Liberty's, at a 0.48 ns edge and 21.5 fF (eye-pad); the kit's rise arc does
+# not follow the input edge as the SPICE run does
+EYE_PAD_OFFSETS_slow = rise=-0.033 fall=-0.025
+EYE_PAD_OFFSETS_typ = rise=-0.062 fall=-0.020
+EYE_PAD_OFFSETS_fast = rise=-0.086 fall=-0.011
+eye-margins-pad:
+	mkdir -p $(EYE_DIR)/pad_offset
+	$(foreach corner,$(EYE_CORNERS),$(EYE_PYTHON) scripts/eye_margin.py $(EYE_DIR)/eye_delays_$(corner).csv \
+	  $(EYE_MARGIN_ARGS) $(addprefix --offset sg13g2_IOPadIn:,$(EYE_PAD_OFFSETS_$(corner))) \
+	  --report $(EYE_DIR)/pad_offset/$(corner).txt > $(EYE_DIR)/pad_offset/$(corner).log 2>&1 \
+	  || { tail -20 $(EYE_DIR)/pad_offset/$(corner).log; exit 1; };)
+	@for corner in $(EYE_CORNERS); do sed -n '/^New rule/,/^Old rule/p' $(EYE_DIR)/pad_offset/$$corner.txt | grep _1p; done
 
 eye-margins-bad:
 	@mkdir -p $(EYE_DIR)/bad
 	@grep -v '^[^,]*,3,17,' $(EYE_DIR)/eye_delays_slow.csv > $(EYE_DIR)/bad/eye_delays_slow.csv
-	@! python3 scripts/eye_margin.py $(EYE_DIR)/bad/eye_delays_slow.csv $(EYE_MARGIN_ARGS) \
+	@! $(EYE_PYTHON) scripts/eye_margin.py $(EYE_DIR)/bad/eye_delays_slow.csv $(EYE_MARGIN_ARGS) \
 	  --report $(EYE_DIR)/bad/report.txt > $(EYE_DIR)/bad/eye_margin.log 2>&1
 	@tail -1 $(EYE_DIR)/bad/eye_margin.log

@@ -352,8 +352,14 @@ puts "eye_delays: [expr {$lanes * 2 * 2 * $taps}] lags at $corner_name with $del
 set derate [expr {$delay eq "max" ? $late_derate : $early_derate}]
 set last [expr {$taps - 1}]
 set compare ""
-if {[info exists ::env(EYE_CHECK_LOG)] && [file readable $::env(EYE_CHECK_LOG)]} {
+if {[info exists ::env(EYE_CHECK_LOG)]} {
+  if {![file readable $::env(EYE_CHECK_LOG)]} {
+    error "no delay line check log $::env(EYE_CHECK_LOG)"
+  }
   set compare [read_text $::env(EYE_CHECK_LOG)]
+  if {![string match "*check_delay_line: passed at $corner_name*" $compare]} {
+    error "$::env(EYE_CHECK_LOG) is no passed delay line check at $corner_name"
+  }
   puts "comparing with $::env(EYE_CHECK_LOG) at derate $derate"
 } else {
   puts "no delay line check log to compare with"

@@ -334,6 +334,8 @@ def main():
                         help="take SOURCE's temperature coefficient for CELL, reported as an estimate")
     parser.add_argument("--additive", action="append", default=[], metavar="CELL",
                         help="shift CELL by its change of delay instead of scaling it, reported as an estimate")
+    parser.add_argument("--offset", action="append", default=[], metavar="CELL:EDGE=NS",
+                        help="add NS to every delay of CELL at output EDGE, at every temperature")
     parser.add_argument("--a-step", type=float, default=0.02)
     parser.add_argument("--w-step", type=float, default=0.05)
     parser.add_argument("--drift-a-step", type=float, default=0.05)
@@ -362,9 +364,23 @@ def main():
     if temperatures[-1] != 125.0:
         temperatures.append(125.0)
 
+    offsets = {}
+    for item in args.offset:
+        found = re.fullmatch(r"([\w]+):(rise|fall)=([-+]?[0-9.]+)", item)
+        if not found:
+            raise InputError(f"offset {item!r} is not CELL:EDGE=NS")
+        offsets[(found.group(1), found.group(2))] = float(found.group(3))
+
     corners = []
     for path in args.delays:
         data = read_delays(path, taps)
+        # a constant offset moves the part that drift leaves alone
+        for key, value in offsets.items():
+            if key not in data["keys"]:
+                raise InputError(f"{path}: no {key[0]} {key[1]} delay to offset")
+            shift = data["counts"][..., data["keys"].index(key)] * value
+            data["tau"] += shift
+            data["wire"] += shift
         ratio = ratio_function(curves, data["keys"], data["corner"], temperatures, estimates, set(args.additive))
         corners.append((data, ratio))
 
@@ -379,6 +395,9 @@ def main():
         out.append("Estimated coefficients: " + ", ".join(f"{c} from {s}" for c, s in estimates.items()) + ".")
     if args.additive:
         out.append("Shifted by the change of delay, not scaled (estimate): " + ", ".join(args.additive) + ".")
+    if offsets:
+        out.append("Offsets on every instance: " + ", ".join(f"{c} {e} {v:+.3f} ns" for (c, e), v in offsets.items())
+                   + ".")
     out.append("Wires, the registers' setup and hold and the board driver keep their corner values under drift.")
     out.append("")
 
@@ -422,6 +441,7 @@ def main():
             # drift between training and operation
             hot = {t: windows(lane_tau(data, lane, scales[t]), data["setup"][lane], data["hold"][lane])
                    for t in temperatures}
+            own = {"new": {}, "old": {}}
             for t0 in temperatures:
                 passing0, joined0 = scan(*hot[t0], drift_a, drift_w, bit)
                 for rule in ("new", "old"):
@@ -431,6 +451,12 @@ def main():
                         early1, late1 = margins(*hot[t1], drift_a, drift_w, chosen0, bit)
                         value = float(min(early1.min(), late1.min()))
                         worst[(t0, t1)] = min(worst.get((t0, t1), np.inf), value)
+                        own[rule][(t0, t1)] = value
+            for rule in ("new", "old"):
+                step = allowed_step(own[rule], temperatures, need)
+                row = next(row for row in reversed(lane_rows[rule]) if row[0] == corner and row[1] == lane)
+                row += ["none" if step is None else f"{step:.0f} C",
+                        fmt(min(own[rule][(-40.0, 125.0)], own[rule][(125.0, -40.0)]))]
         # path split at the latest tap chosen by the new rule
         state = summary[(corner, "new")]
         parts = data["parts"]
@@ -505,10 +531,11 @@ def main():
     out.append("")
     for rule in ("new", "old"):
         out.append(f"Lanes under the {rule} rule: worst margins at training, chosen taps, tau and narrowing at "
-                   "the latest, margin lost per 1%, the worst band")
+                   "the latest, margin lost per 1%, the worst band, the lane's own allowed step and full-step margin")
         out.append("")
         out.append(table(["corner", "lane", "early ns", "late ns", "taps", "tau ns", "narrowing ns",
-                          "loss ns/%", "worst band", "errors"], lane_rows[rule]))
+                          "loss ns/%", "worst band", "errors", "allowed step", "margin -40<>125"],
+                         lane_rows[rule]))
         out.append("")
     out.append(f"Run time {time.time() - began:.0f} s.")
     text = "\n".join(out)
