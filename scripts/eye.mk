@@ -4,7 +4,8 @@
 # cells on the lane paths. The input pad is shifted by its change of delay,
 # since its rise delay from the pad's 50% point is near zero. The slow and
 # fast lags must match the delay line check on the same run, which runs first.
-# eye-margins-bad passes only if the generator fails on lags with a tap left out.
+# eye-margins-bad passes only if the generator fails on lags with a tap left out
+# and the lags fail against a delay line check with one lane's step moved.
 EYE_DIR ?= build/eye
 EYE_CORNERS = slow typ fast
 EYE_JOBS ?= 3
@@ -78,3 +79,9 @@ eye-margins-bad:
 	@! $(EYE_PYTHON) scripts/eye_margin.py $(EYE_DIR)/bad/eye_delays_slow.csv $(EYE_MARGIN_ARGS) \
 	  --report $(EYE_DIR)/bad/report.txt > $(EYE_DIR)/bad/eye_margin.log 2>&1
 	@tail -1 $(EYE_DIR)/bad/eye_margin.log
+	@awk '$$1 == 3 && NF == 6 {$$4 = sprintf("%.3f", $$4 + 0.01)} {print}' $(OWN_DIR)/delay_line_slow.log \
+	  > $(EYE_DIR)/bad/delay_line_slow.log
+	@! FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_CORNER=slow CHECK_SDC=constraints/func.sdc \
+	  EYE_OUT=$(EYE_DIR)/bad EYE_CHECK_LOG=$(EYE_DIR)/bad/delay_line_slow.log \
+	  nice openroad -threads 2 -no_splash -exit scripts/eye_delays.tcl > $(EYE_DIR)/bad/eye_delays_slow.log 2>&1
+	@grep '^MISMATCH lane 3:' $(EYE_DIR)/bad/eye_delays_slow.log
