@@ -29,6 +29,12 @@ SOURCE_EDGE = 50e-12
 PAD_EDGE = 0.6e-9
 PAD_WIRE = 20e-15
 
+LIBERTY = {
+    'ss': ('sg13g2_io_slow_1p08V_3p0V_125C.lib', 'sg13g2_stdcell_slow_1p08V_125C.lib'),
+    'tt': ('sg13g2_io_typ_1p2V_3p3V_25C.lib', 'sg13g2_stdcell_typ_1p20V_25C.lib'),
+    'ff': ('sg13g2_io_fast_1p32V_3p6V_m40C.lib', 'sg13g2_stdcell_fast_1p32V_m40C.lib'),
+}
+
 MEASURE_PATTERN = re.compile(
     r'^(rise_delay|fall_delay)\s*=\s*([-+]?\d[\d.]*(?:[eE][-+]?\d+)?)\s+targ=',
     re.M)
@@ -177,6 +183,51 @@ def parse_log(log):
     return values, problems
 
 
+# Liberty delay of the pad at the bench's edge and load
+def cell_text(text, cell):
+    found = re.search(r'\bcell\s*\(\s*"?' + cell + r'"?\s*\)', text)
+    if not found:
+        sys.exit(f'error: no cell {cell} in the Liberty')
+    following = re.compile(r'\n\s*cell\s*\(').search(text, found.end())
+    return text[found.end():following.start() if following else len(text)]
+
+
+def axis_point(axis, value):
+    index = 0
+    while index < len(axis) - 2 and value > axis[index + 1]:
+        index += 1
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def table_value(block, arc, slew, load):
+    found = re.search(arc + r'\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]+)"\);\s*'
+                      r'index_2\s*\("([^"]+)"\);\s*values\s*\((.*?)\);', block, re.S)
+    if not found:
+        sys.exit(f'error: no {arc} table in the Liberty')
+    slews = [float(item) for item in found.group(1).split(',')]
+    loads = [float(item) for item in found.group(2).split(',')]
+    values = [[float(item) for item in row.split(',')]
+              for row in re.findall(r'"([^"]+)"', found.group(3))]
+    # linear between the nearest points, and beyond the table's edges
+    row, across = axis_point(slews, slew)
+    column, down = axis_point(loads, load)
+    low = values[row][column] + down * (values[row][column + 1] - values[row][column])
+    high = values[row + 1][column] + down * (values[row + 1][column + 1] - values[row + 1][column])
+    return low + across * (high - low)
+
+
+def liberty_delays(folder, process, edge):
+    pad_file, cell_file = (Path(folder) / name for name in LIBERTY[process])
+    pad = cell_text(pad_file.read_text(), PAD)
+    gate = cell_text(cell_file.read_text(), DELAY_GATE)
+    pin = re.search(r'pin\s*\(\s*"?A"?\s*\)\s*\{[^}]*?\bcapacitance\s*:\s*([0-9.eE+-]+)', gate)
+    if not pin:
+        sys.exit(f'error: no input capacitance of {DELAY_GATE}')
+    load = float(pin.group(1)) + PAD_WIRE * 1e12
+    slew = 0.8 * edge * 1e9
+    return {name: table_value(pad, f'cell_{name}', slew, load) for name in EDGES}
+
+
 def temperature_label(temperature):
     return f'm{-temperature}' if temperature < 0 else str(temperature)
 
@@ -239,6 +290,9 @@ def main():
                         help='0 to 100%% edge at the pad in ns')
     parser.add_argument('--diode-transit', type=float, default=0.0,
                         help='antenna diode transit time in s, 0 for none')
+    parser.add_argument('--pad-liberty', metavar='FOLDER',
+                        help="add the corner's Liberty delay of the pad at "
+                             "the bench's edge and load")
     arguments = parser.parse_args()
 
     if not 1 <= arguments.jobs <= MAXIMUM_JOBS:
@@ -277,12 +331,17 @@ def main():
         if problems:
             failures.append(f'{deck.name}: {", ".join(problems)} (see {log})')
             continue
+        liberty = {}
+        if bench['kind'] == 'pad' and arguments.pad_liberty:
+            liberty = liberty_delays(arguments.pad_liberty, process,
+                                     bench['edge'])
         for edge in EDGES:
             rows.append({
                 'cell': bench['cell'], 'edge': edge, 'process': process,
                 'voltage': CORNERS[process]['voltage'],
                 'temperature': temperature,
                 'delay_ns': values[edge],
+                'liberty_ns': liberty.get(edge),
             })
     if failures:
         for failure in failures:
@@ -295,11 +354,13 @@ def main():
     with open(csv_path, 'w', newline='') as handle:
         writer = csv.writer(handle)
         writer.writerow(['cell', 'edge', 'process', 'voltage', 'temperature',
-                         'delay_ns'])
+                         'delay_ns', 'liberty_ns'])
         for row in rows:
+            liberty = row['liberty_ns']
             writer.writerow([row['cell'], row['edge'], row['process'],
                              f'{row["voltage"]:.2f}', row['temperature'],
-                             f'{row["delay_ns"]:.5f}'])
+                             f'{row["delay_ns"]:.5f}',
+                             '' if liberty is None else f'{liberty:.5f}'])
     table = ratio_table(rows, arguments.processes, arguments.temperatures)
     (build / 'cell_temperature_ratios.txt').write_text(table)
     print(table, end='')

@@ -44,34 +44,40 @@ eye-margins-estimated:
 	@sed -n '/all corners and lanes/p' $(EYE_DIR)/estimated/eye_margin_report.txt
 
 # input pad at each corner's process and temperature over the Liberty's input
-# edges, and with a short diode transit time in place of none
-EYE_PAD_CORNERS = ss:125 tt:25 ff:-40
+# edges, beside the corner's Liberty delay, and with a short diode transit time
+# in place of none
+EYE_PAD_CORNERS = slow:ss:125 typ:tt:25 fast:ff:-40
 EYE_PAD_EDGES = 0.15 0.6 1.5
 EYE_PAD_TRANSIT = 7e-10
 eye-pad:
 	rm -rf $(EYE_DIR)/pad && mkdir -p $(EYE_DIR)/pad
 	for corner in $(EYE_PAD_CORNERS); do \
-	  for edge in $(EYE_PAD_EDGES); do echo "edge_$${edge}_$${corner%:*} $${corner%:*} $${corner#*:} --pad-edge $$edge"; done; \
-	  echo "transit_$(EYE_PAD_TRANSIT)_$${corner%:*} $${corner%:*} $${corner#*:} --diode-transit $(EYE_PAD_TRANSIT)"; \
+	  set -- $$(echo $$corner | tr : ' '); \
+	  for edge in $(EYE_PAD_EDGES); do echo "edge_$${edge}_$$2 $$2 $$3 --pad-edge $$edge"; done; \
+	  echo "transit_$(EYE_PAD_TRANSIT)_$$2 $$2 $$3 --diode-transit $(EYE_PAD_TRANSIT)"; \
 	done | xargs -P $(EYE_JOBS) -L 1 sh -c 'python3 scripts/cell_temperature.py $(EYE_DIR)/pad/$$0 --pad-only --jobs 1 \
-	  --processes $$1 --temperatures $$2 $$3 $$4 > $(EYE_DIR)/pad/$$0.log 2>&1 || { tail -5 $(EYE_DIR)/pad/$$0.log >&2; exit 255; }'
+	  --processes $$1 --temperatures $$2 $$3 $$4 --pad-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+	  > $(EYE_DIR)/pad/$$0.log 2>&1 || { tail -5 $(EYE_DIR)/pad/$$0.log >&2; exit 255; }'
 	for run in $(EYE_DIR)/pad/*/; do tail -n +2 $$run/cell_temperature.csv | sed "s/^/$$(basename $$run),/"; done \
 	  > $(EYE_DIR)/pad/pad_delays.csv
 	@cat $(EYE_DIR)/pad/pad_delays.csv
 
-# margins with the input pad's delays moved to its SPICE delays, less the
-# Liberty's, at a 0.48 ns edge and 21.5 fF (eye-pad); the kit's rise arc does
-# not follow the input edge as the SPICE run does
-EYE_PAD_OFFSETS_slow = rise=-0.033 fall=-0.025
-EYE_PAD_OFFSETS_typ = rise=-0.062 fall=-0.020
-EYE_PAD_OFFSETS_fast = rise=-0.086 fall=-0.011
+# margins with the input pad's delays moved by its SPICE delay less the
+# Liberty's at a 0.48 ns edge (eye-pad), for data and clock pads alike
+EYE_PAD_OFFSET_RUN = edge_0.6
 eye-margins-pad:
-	mkdir -p $(EYE_DIR)/pad_offset
-	$(foreach corner,$(EYE_CORNERS),$(EYE_PYTHON) scripts/eye_margin.py $(EYE_DIR)/eye_delays_$(corner).csv \
-	  $(EYE_MARGIN_ARGS) $(addprefix --offset sg13g2_IOPadIn:,$(EYE_PAD_OFFSETS_$(corner))) \
-	  --report $(EYE_DIR)/pad_offset/$(corner).txt > $(EYE_DIR)/pad_offset/$(corner).log 2>&1 \
-	  || { tail -20 $(EYE_DIR)/pad_offset/$(corner).log; exit 1; };)
-	@for corner in $(EYE_CORNERS); do sed -n '/^New rule/,/^Old rule/p' $(EYE_DIR)/pad_offset/$$corner.txt | grep _1p; done
+	rm -rf $(EYE_DIR)/pad_offset && mkdir -p $(EYE_DIR)/pad_offset
+	for corner in $(EYE_PAD_CORNERS); do \
+	  set -- $$(echo $$corner | tr : ' '); \
+	  offsets=$$(awk -F, -v run=$(EYE_PAD_OFFSET_RUN)_$$2 '$$1 == run && $$8 != "" \
+	    {printf " --offset %s:%s=%.4f", $$2, $$3, $$7 - $$8}' $(EYE_DIR)/pad/pad_delays.csv); \
+	  [ $$(echo $$offsets | wc -w) -eq 4 ] || { echo "no pad delays of $$2 in $(EYE_DIR)/pad"; exit 1; }; \
+	  echo "$$1:$$offsets"; \
+	  $(EYE_PYTHON) scripts/eye_margin.py $(EYE_DIR)/eye_delays_$$1.csv $(EYE_MARGIN_ARGS) $$offsets \
+	    --report $(EYE_DIR)/pad_offset/$$1.txt > $(EYE_DIR)/pad_offset/$$1.log 2>&1 \
+	    || { tail -20 $(EYE_DIR)/pad_offset/$$1.log; exit 1; }; \
+	  sed -n '/^New rule/,/^Old rule/p' $(EYE_DIR)/pad_offset/$$1.txt | grep _1p; \
+	done
 
 eye-margins-bad:
 	@mkdir -p $(EYE_DIR)/bad
