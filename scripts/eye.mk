@@ -44,8 +44,8 @@ eye-margins-estimated:
 	@sed -n '/all corners and lanes/p' $(EYE_DIR)/estimated/eye_margin_report.txt
 
 # input pad at each corner's process and temperature over the Liberty's input
-# edges, beside the corner's Liberty delay, and with a short diode transit time
-# in place of none
+# edges and at the edges that the lags' log gives at the lane pads, beside the
+# corner's Liberty delay, and with a short diode transit time in place of none
 EYE_PAD_CORNERS = slow:ss:125 typ:tt:25 fast:ff:-40
 EYE_PAD_EDGES = 0.15 0.6 1.5
 EYE_PAD_TRANSIT = 7e-10
@@ -55,21 +55,26 @@ eye-pad:
 	  set -- $$(echo $$corner | tr : ' '); \
 	  for edge in $(EYE_PAD_EDGES); do echo "edge_$${edge}_$$2 $$2 $$3 --pad-edge $$edge"; done; \
 	  echo "transit_$(EYE_PAD_TRANSIT)_$$2 $$2 $$3 --diode-transit $(EYE_PAD_TRANSIT)"; \
-	done | xargs -P $(EYE_JOBS) -L 1 sh -c 'python3 scripts/cell_temperature.py $(EYE_DIR)/pad/$$0 --pad-only --jobs 1 \
+	  for edge in rise fall; do \
+	    slew=$$(sed -n "s/^eye_delays: $$edge edge at the lane pads .* to \([0-9.]*\) ns$$/\1/p" $(EYE_DIR)/eye_delays_$$1.log); \
+	    [ -n "$$slew" ] || { echo "no $$edge edge at the lane pads in $(EYE_DIR)/eye_delays_$$1.log" >&2; exit 1; }; \
+	    echo "layout_$${edge}_$$2 $$2 $$3 --pad-edge $$(awk "BEGIN {print $$slew / 0.8}")"; \
+	  done; \
+	done > $(EYE_DIR)/pad/runs.txt
+	xargs -P $(EYE_JOBS) -L 1 sh -c 'python3 scripts/cell_temperature.py $(EYE_DIR)/pad/$$0 --pad-only --jobs 1 \
 	  --processes $$1 --temperatures $$2 $$3 $$4 --pad-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
-	  > $(EYE_DIR)/pad/$$0.log 2>&1 || { tail -5 $(EYE_DIR)/pad/$$0.log >&2; exit 255; }'
+	  > $(EYE_DIR)/pad/$$0.log 2>&1 || { tail -5 $(EYE_DIR)/pad/$$0.log >&2; exit 255; }' < $(EYE_DIR)/pad/runs.txt
 	for run in $(EYE_DIR)/pad/*/; do tail -n +2 $$run/cell_temperature.csv | sed "s/^/$$(basename $$run),/"; done \
 	  > $(EYE_DIR)/pad/pad_delays.csv
 	@cat $(EYE_DIR)/pad/pad_delays.csv
 
 # margins with the input pad's delays moved by its SPICE delay less the
-# Liberty's at a 0.48 ns edge (eye-pad), for data and clock pads alike
-EYE_PAD_OFFSET_RUN = edge_0.6
+# Liberty's at the layout's edges (eye-pad), for data and clock pads alike
 eye-margins-pad:
 	rm -rf $(EYE_DIR)/pad_offset && mkdir -p $(EYE_DIR)/pad_offset
 	for corner in $(EYE_PAD_CORNERS); do \
 	  set -- $$(echo $$corner | tr : ' '); \
-	  offsets=$$(awk -F, -v run=$(EYE_PAD_OFFSET_RUN)_$$2 '$$1 == run && $$8 != "" \
+	  offsets=$$(awk -F, -v process=$$2 '$$1 == "layout_" $$3 "_" process && $$8 != "" \
 	    {printf " --offset %s:%s=%.4f", $$2, $$3, $$7 - $$8}' $(EYE_DIR)/pad/pad_delays.csv); \
 	  [ $$(echo $$offsets | wc -w) -eq 4 ] || { echo "no pad delays of $$2 in $(EYE_DIR)/pad"; exit 1; }; \
 	  echo "$$1:$$offsets"; \

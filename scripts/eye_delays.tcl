@@ -346,6 +346,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 close $csv
 puts "eye_delays: [expr {$lanes * 2 * 2 * $taps}] lags at $corner_name with $delay delays in [expr {[clock seconds] - $start_time}] s"
 
+# input edges at the pads, which the pad's own SPICE runs should match
+set pad_pins [list u_pad_ring.u_pad_lane_clk/pad]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend pad_pins u_pad_ring.u_pad_lane_d_$lane/pad
+}
+foreach edge {rise fall} {
+  set slews [lsort -real [lmap name $pad_pins {get_property [pin_object $name] slew_${delay}_$edge}]]
+  puts [format "eye_delays: %s edge at the lane pads %.3f to %.3f ns" $edge [lindex $slews 0] [lindex $slews end]]
+}
+
 # span and step as the delay line check measures them
 # The check's figures carry the constraints' derate, which scales every delay
 # of the path alike, so the nominal figures are scaled by it to compare.
