@@ -81,13 +81,14 @@ alignment add a few strobes. STATUS.TRAIN_ERROR flags a failed training,
 and LANE_ERROR names the lanes that caused it.
 
 The host retrains after a lane error, after a change of supply, and
-whenever the junction temperature has moved by more than 10 K from its value
-at the last training (the data sheet's lane inputs and the Retraining
-section of the specification). The part has no temperature sensor, so the
-board places one beside it, and the host estimates the junction temperature
-from that reading plus the part's power, about 118 mW at the peak workload,
-times the thermal resistance between junction and sensor. The host retrains
-once its estimate has moved by the 10 K less the error of the estimate.
+whenever the junction temperature has moved by more than the retraining step
+from its value at the last training (the Retraining section of the
+specification, and the data sheet's lane inputs). The part has no
+temperature sensor, so the board places one beside it, and the host
+estimates the junction temperature from that reading plus the part's power,
+about 118 mW at the peak workload, times the thermal resistance between
+junction and sensor. The host retrains once its estimate has moved by the
+step less the error of the estimate.
 Each training stops capture for about 0.2 ms and needs the converters to
 send the training pattern again, so the board lets the host switch them to
 the pattern while it retrains.
@@ -161,9 +162,9 @@ item                          effect on integration
 ============================  ======================================================================
 clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
                               the width; 175 of 348 trunk nets keep some wire below them
-retraining step               the eye keeps 0.5 ns only within 10 K of the training temperature at
-                              the slow corner, so the host retrains at every 10 K step; the chip
-                              cannot see the step itself
+retraining step               the eye keeps its margin only within the retraining step of the
+                              specification's Retraining section, so the host retrains at every
+                              step; the chip cannot see the step itself
 testbench limits              four surviving mutants and two in control logic, one seed for the
                               reset sweep, the sign-off list over its time budget, the pads' edge
                               delays not modelled

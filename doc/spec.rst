@@ -516,37 +516,44 @@ that the selection rule can choose, and the drift between the training
 temperature and any other junction temperature from -40 to 125 °C.
 
 The table gives the margins of the rule at each corner, from the routed
-delays of signoff-5 without derates, the kit's Liberty and the kit's device
-models (run eye-1). The lanes' transitions sweep every band inside the input
-window up to its full 7 ns, which leaves a 5.5 ns eye. Early and late are
+delays of signoff-9, the layout of release 1.2 with the ECO's second route of
+the delay line, without derates, the kit's Liberty and the kit's device
+models of every cell on the lane paths (run eye-2). The lanes' transitions
+sweep every band inside the input window up to its full 7 ns, which leaves a
+5.5 ns eye. Early and late are
 the least margins to the eye's earlier and later edge at training over all
 lanes and bands, at the corner's own temperature. The narrowing is the
 falling edge's lag behind the rising edge at the latest tap, the input pad's
 0.64 ns at the slow corner included (design review S15). Both capture
 registers sample the same tap, and the lane clock pad delays the falling
-clock edge 0.57 ns more than the rising one at the slow corner, which the
-margins also count. The step is the largest change of junction temperature
-after training that keeps 0.5 ns to both edges.
+clock edge 0.65 ns more than the rising one at the slow corner, so that the
+falling edge reaches its capture register up to 0.58 ns later than half a
+lane clock period after the rising edge reaches the other. The margins also
+count this. The step is the largest change of junction temperature after
+training that keeps 0.5 ns to both edges.
 
 ===============  ==========  =========  ==========  ======================  ===========  ========
 corner           latest tap  lag there  narrowing   early and late margin   loss per 1%  step
 ===============  ==========  =========  ==========  ======================  ===========  ========
-slow             21          20.7 ns    1.86 ns     1.43 ns, 1.09 ns        0.207 ns     10 K
-typical          34          18.0 ns    1.24 ns     1.53 ns, 1.57 ns        0.180 ns     35 K
-fast             21          8.6 ns     0.53 ns     2.11 ns, 2.60 ns        0.086 ns     155 K
+slow             21          20.8 ns    1.86 ns     1.39 ns, 1.03 ns        0.208 ns     10 K
+typical          34          18.0 ns    1.24 ns     1.52 ns, 1.55 ns        0.180 ns     35 K
+fast             21          8.7 ns     0.53 ns     2.11 ns, 2.57 ns        0.087 ns     150 K
 ===============  ==========  =========  ==========  ======================  ===========  ========
 
 The delay cell is the only cell in these paths whose delay changes much with
 temperature. Its delay grows by 24% from -40 to 125 °C at the slow process
-and supply, 30% at the typical and 34% at the fast, while the multiplexer
-and the clock buffers change by less than 12%. The lag of a late tap is
-mostly delay cells, so a lane loses about 0.2 ns of margin for each 1% of
-delay change. A lane of the slow process trained at -40 °C keeps 0.80 ns at
-training, 0.54 ns after 10 K and 0.41 ns after 15 K. Without retraining, the
-full change from -40 to 125 °C leaves -2.69 ns, so the eye is lost.
+and supply, 30% at the typical and 34% at the fast, while the multiplexers
+and the clock tree's buffers and inverters change by 12% or less. The lag of
+a late tap is mostly delay cells, so a lane loses about 0.2 ns of margin for
+each 1% of delay change. The worst lane of the slow process, trained at
+-25 °C, keeps 0.78 ns at training, 0.52 ns after cooling by 10 K and 0.38 ns
+after 15 K. Without retraining, the full change from -40 to 125 °C leaves
+-2.69 ns, so the eye is lost.
 
-The retraining step is therefore 10 K at any corner. The bench's drift run
-holds the rule to account at the slow corner.
+The retraining step is therefore 10 K at any corner. The slow corner sets it
+with little to spare, so the error of the host's temperature estimate below
+counts in full. The bench's drift run holds the rule to account at the slow
+corner.
 
 The part has no temperature sensor. The host takes the junction temperature
 from a board sensor beside the part, adds the part's power times the thermal
