@@ -518,7 +518,7 @@ def main():
             cells = []
             for step in shown:
                 value, pair = worst_at_step(worst, temperatures, step)
-                cells.append(f"{value:.2f} ({pair[0]:.0f}>{pair[1]:.0f})")
+                cells.append(f"{value:.3f} ({pair[0]:.0f}>{pair[1]:.0f})")
             step_rows.append([rule, data["corner"], *cells])
     out.append("Worst margin (ns) against the temperature step, training T0 > operation T1 in C of the worst pair")
     out.append("")
