@@ -57,8 +57,10 @@ Results
   eye_delays: spans and steps agree with the delay line check at slow_1p08V_125C
   eye_delays: spans and steps agree with the delay line check at fast_1p32V_m40C
 
-The layout moves the margins by up to 0.06 ns and the clock tree cells' own
-coefficients by 0.01 ns. The middle column takes eye-2's lags with eye-1's
+The layout moves each corner's least margins by up to 0.06 ns and the clock
+tree cells' own coefficients move the margins after a step by 0.01 ns. A
+single lane's least margin moves by up to 0.37 ns, as its worst band and
+chosen tap change. The middle column takes eye-2's lags with eye-1's
 coefficients (``eye-margins-estimated``).
 
 =========================================  ==============  ==================  ==============
