@@ -60,7 +60,7 @@ Results
 The layout moves each corner's least margins by up to 0.06 ns and the clock
 tree cells' own coefficients move the margins after a step by 0.01 ns. A
 single lane's least margin moves by up to 0.37 ns, lane 5's early margin at
-chosen tap change. The middle column takes eye-2's lags with eye-1's
+the slow corner. The middle column takes eye-2's lags with eye-1's
 coefficients (``eye-margins-estimated``).
 
 =========================================  ==============  ==================  ==============
