@@ -29,6 +29,12 @@ SOURCE_EDGE = 50e-12
 PAD_EDGE = 0.6e-9
 PAD_WIRE = 20e-15
 
+LIBERTY = {
+    'ss': ('sg13g2_io_slow_1p08V_3p0V_125C.lib', 'sg13g2_stdcell_slow_1p08V_125C.lib'),
+    'tt': ('sg13g2_io_typ_1p2V_3p3V_25C.lib', 'sg13g2_stdcell_typ_1p20V_25C.lib'),
+    'ff': ('sg13g2_io_fast_1p32V_3p6V_m40C.lib', 'sg13g2_stdcell_fast_1p32V_m40C.lib'),
+}
+
 MEASURE_PATTERN = re.compile(
     r'^(rise_delay|fall_delay)\s*=\s*([-+]?\d[\d.]*(?:[eE][-+]?\d+)?)\s+targ=',
     re.M)
@@ -38,6 +44,10 @@ def cell_pins(cell, output, data):
     if cell.startswith('sg13g2_mux2'):
         return f'{output} {data} 0 0 vdd 0 {cell}'
     return f'{output} {data} vdd 0 {cell}'
+
+
+def inverting(cell):
+    return cell.startswith('sg13g2_inv')
 
 
 def chain_bench(cell, copies, extra_loads, wire):
@@ -59,13 +69,13 @@ def chain_bench(cell, copies, extra_loads, wire):
     return lines, 'n1', 'supply'
 
 
-def pad_bench(cell):
+def pad_bench(cell, edge):
     lines = [
         'viovdd iovdd 0 {io_supply}',
         'vsub sub! 0 0',
         'vin n1 0 pwl(0 0 '
-        f'{RISE_TIME} 0 {RISE_TIME + PAD_EDGE} {{io_supply}} '
-        f'{FALL_TIME} {{io_supply}} {FALL_TIME + PAD_EDGE} 0)',
+        f'{RISE_TIME} 0 {RISE_TIME + edge} {{io_supply}} '
+        f'{FALL_TIME} {{io_supply}} {FALL_TIME + edge} 0)',
         f'xdut 0 vdd 0 iovdd n2 n1 {cell}',
         'xload1 ' + cell_pins(DELAY_GATE, 'load1', 'n2'),
         f'cwire_n2 n2 0 {PAD_WIRE}',
@@ -88,7 +98,8 @@ def deck_text(bench, process, temperature):
             '.include sg13g2_io.spi',
             '.global sub!',
         ]
-        body, input_node, input_supply = pad_bench(bench['cell'])
+        body, input_node, input_supply = pad_bench(bench['cell'],
+                                                   bench['edge'])
     else:
         body, input_node, input_supply = chain_bench(
             bench['cell'], bench['copies'], bench['extra_loads'],
@@ -100,10 +111,12 @@ def deck_text(bench, process, temperature):
     ]
     lines += body
     lines.append(f'.tran 1p {STOP_TIME}')
+    # an inverter's output edge follows the other input edge
     for edge in EDGES:
+        cause = EDGES[1 - EDGES.index(edge)] if inverting(bench['cell']) else edge
         lines.append(
             f'.measure tran {edge}_delay '
-            f'trig v({input_node}) val={{{input_supply}/2}} {edge}=1 '
+            f'trig v({input_node}) val={{{input_supply}/2}} {cause}=1 '
             f'targ v(n2) val={{supply/2}} {edge}=1')
     lines.append('.end')
     return '\n'.join(lines) + '\n'
@@ -119,12 +132,15 @@ def benches(arguments):
     for buffer in arguments.buffers:
         result.append({'cell': buffer, 'kind': 'chain', 'copies': 4,
                        'extra_loads': [], 'wire': '20f'})
+    if arguments.pad_only:
+        result = []
     if not arguments.no_pad:
-        result.append({'cell': arguments.pad_cell, 'kind': 'pad'})
+        result.append({'cell': arguments.pad_cell, 'kind': 'pad',
+                       'edge': arguments.pad_edge * 1e-9})
     return result
 
 
-def prepare_folder(build, pdk_root):
+def prepare_folder(build, pdk_root, transit_time):
     build.mkdir(parents=True, exist_ok=True)
     ngspice_folder = pdk_root / 'ihp-sg13g2' / 'libs.tech' / 'ngspice'
     shutil.copyfile(ngspice_folder / '.spiceinit', build / '.spiceinit')
@@ -133,9 +149,10 @@ def prepare_folder(build, pdk_root):
 
     # The antenna diode's 700 ns transit time stops ngspice's transient with
     # a time step too small. The pad keeps these diodes reverse biased, where
-    # the transit time adds no charge, so it is taken out.
+    # the transit time adds no charge, so it is taken out or shortened.
     diodes = (ngspice_folder / 'models' / 'diodes.lib').read_text()
-    diodes, count = re.subn(r'\btt=7\.009E-007', '', diodes)
+    replacement = f'tt={transit_time:.4g}' if transit_time > 0 else ''
+    diodes, count = re.subn(r'\btt=7\.009E-007', replacement, diodes)
     if count != 2:
         sys.exit('error: diode models not as expected, '
                  f'{count} transit times found')
@@ -164,6 +181,51 @@ def parse_log(log):
     if 'Timestep too small' in text or 'simulation(s) aborted' in text:
         problems.append('transient aborted')
     return values, problems
+
+
+# Liberty delay of the pad at the bench's edge and load
+def cell_text(text, cell):
+    found = re.search(r'\bcell\s*\(\s*"?' + cell + r'"?\s*\)', text)
+    if not found:
+        sys.exit(f'error: no cell {cell} in the Liberty')
+    following = re.compile(r'\n\s*cell\s*\(').search(text, found.end())
+    return text[found.end():following.start() if following else len(text)]
+
+
+def axis_point(axis, value):
+    index = 0
+    while index < len(axis) - 2 and value > axis[index + 1]:
+        index += 1
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def table_value(block, arc, slew, load):
+    found = re.search(arc + r'\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]+)"\);\s*'
+                      r'index_2\s*\("([^"]+)"\);\s*values\s*\((.*?)\);', block, re.S)
+    if not found:
+        sys.exit(f'error: no {arc} table in the Liberty')
+    slews = [float(item) for item in found.group(1).split(',')]
+    loads = [float(item) for item in found.group(2).split(',')]
+    values = [[float(item) for item in row.split(',')]
+              for row in re.findall(r'"([^"]+)"', found.group(3))]
+    # linear between the nearest points, and beyond the table's edges
+    row, across = axis_point(slews, slew)
+    column, down = axis_point(loads, load)
+    low = values[row][column] + down * (values[row][column + 1] - values[row][column])
+    high = values[row + 1][column] + down * (values[row + 1][column + 1] - values[row + 1][column])
+    return low + across * (high - low)
+
+
+def liberty_delays(folder, process, edge):
+    pad_file, cell_file = (Path(folder) / name for name in LIBERTY[process])
+    pad = cell_text(pad_file.read_text(), PAD)
+    gate = cell_text(cell_file.read_text(), DELAY_GATE)
+    pin = re.search(r'pin\s*\(\s*"?A"?\s*\)\s*\{[^}]*?\bcapacitance\s*:\s*([0-9.eE+-]+)', gate)
+    if not pin:
+        sys.exit(f'error: no input capacitance of {DELAY_GATE}')
+    load = float(pin.group(1)) + PAD_WIRE * 1e12
+    slew = 0.8 * edge * 1e9
+    return {name: table_value(pad, f'cell_{name}', slew, load) for name in EDGES}
 
 
 def temperature_label(temperature):
@@ -223,6 +285,14 @@ def main():
     parser.add_argument('--buffers', nargs='+', default=CLOCK_BUFFERS)
     parser.add_argument('--pad-cell', default=PAD)
     parser.add_argument('--no-pad', action='store_true')
+    parser.add_argument('--pad-only', action='store_true')
+    parser.add_argument('--pad-edge', type=float, default=PAD_EDGE * 1e9,
+                        help='0 to 100%% edge at the pad in ns')
+    parser.add_argument('--diode-transit', type=float, default=0.0,
+                        help='antenna diode transit time in s, 0 for none')
+    parser.add_argument('--pad-liberty', metavar='FOLDER',
+                        help="add the corner's Liberty delay of the pad at "
+                             "the bench's edge and load")
     arguments = parser.parse_args()
 
     if not 1 <= arguments.jobs <= MAXIMUM_JOBS:
@@ -232,7 +302,8 @@ def main():
     if shutil.which('ngspice') is None:
         sys.exit('error: ngspice not found')
     build = Path(arguments.build).resolve()
-    prepare_folder(build, Path(os.environ['PDK_ROOT']))
+    prepare_folder(build, Path(os.environ['PDK_ROOT']),
+                   arguments.diode_transit)
 
     # write decks
     jobs = []
@@ -260,12 +331,17 @@ def main():
         if problems:
             failures.append(f'{deck.name}: {", ".join(problems)} (see {log})')
             continue
+        liberty = {}
+        if bench['kind'] == 'pad' and arguments.pad_liberty:
+            liberty = liberty_delays(arguments.pad_liberty, process,
+                                     bench['edge'])
         for edge in EDGES:
             rows.append({
                 'cell': bench['cell'], 'edge': edge, 'process': process,
                 'voltage': CORNERS[process]['voltage'],
                 'temperature': temperature,
                 'delay_ns': values[edge],
+                'liberty_ns': liberty.get(edge),
             })
     if failures:
         for failure in failures:
@@ -278,11 +354,13 @@ def main():
     with open(csv_path, 'w', newline='') as handle:
         writer = csv.writer(handle)
         writer.writerow(['cell', 'edge', 'process', 'voltage', 'temperature',
-                         'delay_ns'])
+                         'delay_ns', 'liberty_ns'])
         for row in rows:
+            liberty = row['liberty_ns']
             writer.writerow([row['cell'], row['edge'], row['process'],
                              f'{row["voltage"]:.2f}', row['temperature'],
-                             f'{row["delay_ns"]:.5f}'])
+                             f'{row["delay_ns"]:.5f}',
+                             '' if liberty is None else f'{liberty:.5f}'])
     table = ratio_table(rows, arguments.processes, arguments.temperatures)
     (build / 'cell_temperature_ratios.txt').write_text(table)
     print(table, end='')
