@@ -260,6 +260,7 @@ include tools/handoff.mk
 include scripts/growth.mk
 include scripts/datasheet.mk
 include scripts/eye.mk
+include scripts/proofs.mk
 include tools/regress.mk
 
 slack: $(FINAL_DEF) $(NETLIST)

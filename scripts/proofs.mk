@@ -1,0 +1,154 @@
+# proofs of the argued survivors and the TAP probe ties
+# Each proof builds a miter of two designs in Yosys, whose one output rises
+# where they differ, and asks ABC whether that output can rise. A proof passes
+# only where ABC proves it low, and each bad input passes only where ABC finds
+# a counterexample. A time-out or no answer fails both.
+PROOF_DIR ?= build/proofs
+PROOF_TIMEOUT ?= 1200
+PROOF_NETLIST ?= $(FLOW_DIR)/6_final.v
+PROOF_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+PROOF_CELLS = $(PROOF_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
+PROOF_IO = $(PROOF_LIBS)/sg13g2_io_typ_1p2V_3p3V_25C.lib
+PROOF_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+PROVE = python3 scripts/proofs/prove.py --timeout $(PROOF_TIMEOUT) --memory-gb 10
+MUTATE = python3 scripts/proofs/mutate.py
+PROOF_CASES = tests/cases/proofs
+
+# units
+# The lane receiver and lane_ctrl take the cells that their RTL instantiates,
+# with the Liberty functions and the clock gate's latch, and run on every edge
+# of each clock.
+RX_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/delay_line.sv rtl/lane_fifo.sv rtl/lane_rx.sv
+RX_CLOCKS = --liberty $(PROOF_CELLS) --verilog scripts/sg13g2_slgcp_1.v \
+  --clock lane_clock --clock clk --reset-low lane_rst_n --reset-low rst_n --multiclock
+CTRL_RTL = rtl/sync_2ff.sv rtl/clk_gate.sv rtl/lane_ctrl.sv
+CTRL_CLOCKS = --verilog scripts/sg13g2_slgcp_1.v --clock lane_clock --reset-low lane_rst_n --multiclock
+BANK_SHARED = $(foreach bank,0 1 2 3 4 5 6 7, \
+  --connect '\g_mutant[$(bank)].u_sram_bank.u_macro.read_value=\g_original[$(bank)].u_sram_bank.u_macro.read_value')
+RX_IDLE = --connect 'state=\u_miter.u_original.state_q' --connect 'result_valid=\u_miter.u_original.result_valid_q'
+RX_PICK = $(foreach signal,cycle result_valid usable_found in_run run_start run_length, \
+  --connect '$(signal)=\u_miter.u_original.$(signal)_q') \
+  $(foreach copy,original mutant,$(foreach signal,best_start best_length, \
+  --connect '$(copy)_$(signal)=\u_miter.u_$(copy).$(signal)_q'))
+
+# case, expected verdict: the mutated unit in the case's folder
+define mutant
+	@mkdir -p $(PROOF_DIR)/$(1)
+	$(MUTATE) $(PROOF_CASES)/$(1).txt $(PROOF_DIR)/$(1)/mutant.sv
+endef
+
+# case of a single receiver's property, with the RTL unit or a bad copy of it
+define lane_property
+	@mkdir -p $(PROOF_DIR)/$(1)
+	$(if $(4),$(MUTATE) --keep-name $(PROOF_CASES)/$(4).txt $(PROOF_DIR)/$(1)/lane_rx.sv)
+	$(PROVE) --name $(1) --out $(PROOF_DIR)/$(1) --harness scripts/proofs/$(2).sv --top $(2) --unit lane_rx \
+	  --rtl $(filter-out $(if $(4),rtl/lane_rx.sv),$(RX_RTL)) $(if $(4),$(PROOF_DIR)/$(1)/lane_rx.sv) $(RX_CLOCKS) $(5) \
+	  --expect $(3)
+endef
+
+# case, harness, expected verdict, internal signals, constraint
+define lane_miter
+	$(call mutant,$(1))
+	$(PROVE) --name $(1)_$(2) --out $(PROOF_DIR)/$(1)_$(2) --harness scripts/proofs/lane_rx_miter_$(2).sv \
+	  --top lane_rx_miter_$(2) --unit lane_rx --unit lane_rx_mutant --rtl $(RX_RTL) $(PROOF_DIR)/$(1)/mutant.sv \
+	  --verilog scripts/proofs/lane_rx_miter.sv \
+	  $(RX_CLOCKS) $(4) --constraint $(5) --expect $(3)
+endef
+
+PROOF_TARGETS = proof-mutant-103 proof-mutant-23 \
+  proof-mutant-21 proof-mutant-25 proof-packetizer proof-packetizer-bad \
+  proof-lane-done proof-lane-done-bad proof-mutant-6 proof-mutant-6-any-lanes proof-mutant-29 \
+  proof-lane-idle proof-lane-idle-bad proof-mutant-13 proof-mutant-24-idle \
+  proof-lane-cycle proof-lane-cycle-bad proof-mutant-18 proof-mutant-24-pick \
+  proof-ties
+
+.PHONY: proofs $(PROOF_TARGETS)
+
+# chan_asm: mutant 103, and mutant 23, which the bench catches
+proof-mutant-103 proof-mutant-23: proof-mutant-%:
+	$(call mutant,mutant_$*)
+	$(PROVE) --name mutant_$* --out $(PROOF_DIR)/mutant_$* --harness scripts/proofs/chan_asm_miter.sv --top chan_asm_miter \
+	  --unit chan_asm --unit chan_asm_mutant --rtl rtl/chan_asm.sv $(PROOF_DIR)/mutant_$*/mutant.sv \
+	  --clock clk --reset-low rst_n --expect $(if $(filter 103,$*),proved,counterexample)
+
+# buf_mgr with the memory banks: mutant 21, and mutant 25, which the bench catches
+proof-mutant-21 proof-mutant-25: proof-mutant-%:
+	$(call mutant,mutant_$*)
+	$(PROVE) --name mutant_$* --out $(PROOF_DIR)/mutant_$* --harness scripts/proofs/bank_miter.sv --top bank_miter \
+	  --unit buf_mgr --unit buf_mgr_mutant --unit sram_bank --rtl rtl/buf_mgr.sv rtl/sram_bank.sv \
+	  $(PROOF_DIR)/mutant_$*/mutant.sv --verilog scripts/proofs/sram_read_value.sv $(BANK_SHARED) \
+	  --clock clk --reset-low rst_n --expect $(if $(filter 21,$*),proved,counterexample)
+
+# the packetizer takes read_data only with read_data_valid, which mutant 21 assumes
+proof-packetizer proof-packetizer-bad: proof-packetizer%:
+	@mkdir -p $(PROOF_DIR)/packetizer$*
+	$(if $*,$(MUTATE) --keep-name $(PROOF_CASES)/bad_packetizer.txt $(PROOF_DIR)/packetizer$*/packetizer.sv)
+	$(PROVE) --name packetizer$* --out $(PROOF_DIR)/packetizer$* --harness scripts/proofs/packetizer_read_data.sv \
+	  --top packetizer_read_data --unit packetizer --rtl $(if $*,$(PROOF_DIR)/packetizer$*/packetizer.sv,rtl/packetizer.sv) \
+	  --clock clk --reset-low rst_n --expect $(if $*,counterexample,proved)
+
+# lane_ctrl: mutant 6 with the lanes' side, which proof-lane-done proves; the same
+# with any lanes, and mutant 29, which the bench catches
+proof-lane-done:
+	$(call lane_property,lane_rx_done,lane_rx_done,proved)
+
+proof-lane-done-bad:
+	$(call lane_property,lane_rx_done_bad,lane_rx_done,counterexample,bad_lane_rx_done)
+
+proof-mutant-6 proof-mutant-29: proof-mutant-%:
+	$(call mutant,mutant_$*)
+	$(PROVE) --name mutant_$* --out $(PROOF_DIR)/mutant_$* --harness scripts/proofs/lane_ctrl_miter.sv --top lane_ctrl_miter \
+	  --unit lane_ctrl --unit lane_ctrl_mutant --rtl $(CTRL_RTL) $(PROOF_DIR)/mutant_$*/mutant.sv $(CTRL_CLOCKS) \
+	  --expect $(if $(filter 6,$*),proved,counterexample)
+
+proof-mutant-6-any-lanes:
+	$(call mutant,mutant_6_any_lanes)
+	$(PROVE) --name mutant_6_any_lanes --out $(PROOF_DIR)/mutant_6_any_lanes --harness scripts/proofs/lane_ctrl_miter.sv \
+	  --top lane_ctrl_miter --define ANY_LANES --unit lane_ctrl --unit lane_ctrl_mutant --rtl $(CTRL_RTL) \
+	  $(PROOF_DIR)/mutant_6_any_lanes/mutant.sv $(CTRL_CLOCKS) --expect counterexample
+
+# lane receiver: mutant 13 given that an idle receiver holds no scan result,
+# mutant 18 given that no scan result stands in cycle 1 of a tap, each property
+# proved of the receiver alone, and mutant 24, which the bench catches, on both
+proof-lane-idle:
+	$(call lane_property,lane_rx_idle,lane_rx_idle,proved,,--connect 'state=\u_lane_rx.state_q' \
+	  --connect 'result_valid=\u_lane_rx.result_valid_q')
+
+proof-lane-idle-bad:
+	$(call lane_property,lane_rx_idle_bad,lane_rx_idle,counterexample,bad_lane_rx_idle,--connect 'state=\u_lane_rx.state_q' \
+	  --connect 'result_valid=\u_lane_rx.result_valid_q')
+
+proof-lane-cycle:
+	$(call lane_property,lane_rx_cycle,lane_rx_cycle,proved,,--connect 'cycle=\u_lane_rx.cycle_q' \
+	  --connect 'result_valid=\u_lane_rx.result_valid_q')
+
+proof-lane-cycle-bad:
+	$(call lane_property,lane_rx_cycle_bad,lane_rx_cycle,counterexample,bad_lane_rx_idle,--connect 'cycle=\u_lane_rx.cycle_q' \
+	  --connect 'result_valid=\u_lane_rx.result_valid_q')
+
+proof-mutant-13:
+	$(call lane_miter,mutant_13,idle,proved,$(RX_IDLE),zz_idle_fails)
+
+proof-mutant-24-idle:
+	$(call lane_miter,mutant_24,idle,counterexample,$(RX_IDLE),zz_idle_fails)
+
+proof-mutant-18:
+	$(call lane_miter,mutant_18,pick,proved,$(RX_PICK),zz_cycle_fails)
+
+proof-mutant-24-pick:
+	$(call lane_miter,mutant_24,pick,counterexample,$(RX_PICK),zz_cycle_fails)
+
+# TAP probe ties on a layout's netlist, with the ties that the TAP test catches as bad inputs
+proof-ties:
+	@test -f $(PROOF_NETLIST) || { echo "proofs: no netlist $(PROOF_NETLIST)"; exit 1; }
+	python3 scripts/proofs/prove_ties.py --netlist $(PROOF_NETLIST) --stdcell-lib $(PROOF_CELLS) --io-lib $(PROOF_IO) \
+	  --sram-lib $(PROOF_SRAM) --ties $(PROOF_CASES)/tap_ties.txt --out $(PROOF_DIR)/ties --timeout $(PROOF_TIMEOUT)
+
+# every proof and bad input, one at a time, with a verdict line each
+proofs:
+	@mkdir -p $(PROOF_DIR)/logs
+	@status=0; for target in $(PROOF_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > $(PROOF_DIR)/logs/$$target.log 2>&1; \
+	  then echo "$$target: passed"; else echo "$$target: FAILED"; status=1; fi; \
+	  grep -h '^proof' $(PROOF_DIR)/logs/$$target.log; \
+	done; exit $$status
