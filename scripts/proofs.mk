@@ -59,7 +59,7 @@ PROOF_TARGETS = proof-mutant-103 proof-mutant-23 \
   proof-mutant-21 proof-mutant-25 proof-packetizer proof-packetizer-bad \
   proof-lane-done proof-lane-done-bad proof-mutant-6 proof-mutant-6-any-lanes proof-mutant-29 \
   proof-lane-idle proof-lane-idle-bad proof-mutant-13 proof-mutant-24-idle \
-  proof-lane-cycle proof-lane-cycle-bad proof-mutant-18 proof-mutant-24-pick \
+  proof-lane-cycle proof-lane-cycle-bad proof-mutant-18 proof-mutant-24-pick proof-mutant-18-shadow \
   proof-ties
 
 .PHONY: proofs $(PROOF_TARGETS)
@@ -102,10 +102,10 @@ proof-mutant-6 proof-mutant-29: proof-mutant-%:
 	  --expect $(if $(filter 6,$*),proved,counterexample)
 
 proof-mutant-6-any-lanes:
-	$(call mutant,mutant_6_any_lanes)
+	$(call mutant,mutant_6)
 	$(PROVE) --name mutant_6_any_lanes --out $(PROOF_DIR)/mutant_6_any_lanes --harness scripts/proofs/lane_ctrl_miter.sv \
 	  --top lane_ctrl_miter --define ANY_LANES --unit lane_ctrl --unit lane_ctrl_mutant --rtl $(CTRL_RTL) \
-	  $(PROOF_DIR)/mutant_6_any_lanes/mutant.sv $(CTRL_CLOCKS) --expect counterexample
+	  $(PROOF_DIR)/mutant_6/mutant.sv $(CTRL_CLOCKS) --expect counterexample
 
 # lane receiver: mutant 13 given that an idle receiver holds no scan result,
 # mutant 18 given that no scan result stands in cycle 1 of a tap, each property
@@ -137,6 +137,14 @@ proof-mutant-18:
 
 proof-mutant-24-pick:
 	$(call lane_miter,mutant_24,pick,counterexample,$(RX_PICK),zz_cycle_fails)
+
+# mutant 18 on one receiver, with the mutant's best run computed beside it
+RX_SHADOW = $(foreach signal,train_clock candidate_valid candidate_usable, --connect '$(signal)=\u_lane_rx.$(signal)') \
+  $(foreach signal,state cycle result_valid usable_found in_run run_start run_length best_start best_length, \
+  --connect '$(signal)=\u_lane_rx.$(signal)_q')
+
+proof-mutant-18-shadow:
+	$(call lane_property,mutant_18_shadow,lane_rx_shadow,proved,,$(RX_SHADOW) --constraint zz_cycle_fails)
 
 # TAP probe ties on a layout's netlist, with the ties that the TAP test catches as bad inputs
 proof-ties:

@@ -122,8 +122,8 @@ def main():
         # then folded into the miter output.
         if args.constraint:
             order = [line.split()[-1] for line in (out / "miter.map").read_text().splitlines() if line.startswith("output")]
-            if order != ["mismatch", args.constraint]:
-                sys.exit(f"prove: outputs {order}, not the miter output and then {args.constraint}")
+            if len(order) != 2 or order[1] != args.constraint:
+                sys.exit(f"prove: outputs {order}, not one output and then {args.constraint}")
             steps += "scorr -c -N 1 -v; print_stats; fold; "
         status = run(["yosys-abc", "-c", steps + f"dprove -v -T {remaining}"], out / "abc.log", remaining + 30,
                      args.memory_gb)
@@ -133,7 +133,7 @@ def main():
         for name, pattern in VERDICTS.items():
             if status == 0 and pattern.search(text):
                 verdict = name
-                detail = pattern.search(text).group(0)
+                detail = " ".join(pattern.search(text).group(0).split())
         stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", text)
         if stats:
             detail += f", {stats.group(3)} registers, {stats.group(4)} gates"
