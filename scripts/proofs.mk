@@ -62,7 +62,7 @@ PROOF_TARGETS = proof-mutant-103 proof-mutant-23 \
   proof-lane-cycle proof-lane-cycle-bad proof-mutant-18 proof-mutant-24-pick proof-mutant-18-shadow \
   proof-ties
 
-.PHONY: proofs $(PROOF_TARGETS)
+.PHONY: proofs $(PROOF_TARGETS) proof-ties-caught
 
 # chan_asm: mutant 103, and mutant 23, which the bench catches
 proof-mutant-103 proof-mutant-23: proof-mutant-%:
@@ -151,6 +151,13 @@ proof-ties:
 	@test -f $(PROOF_NETLIST) || { echo "proofs: no netlist $(PROOF_NETLIST)"; exit 1; }
 	python3 scripts/proofs/prove_ties.py --netlist $(PROOF_NETLIST) --stdcell-lib $(PROOF_CELLS) --io-lib $(PROOF_IO) \
 	  --sram-lib $(PROOF_SRAM) --ties $(PROOF_CASES)/tap_ties.txt --out $(PROOF_DIR)/ties --timeout $(PROOF_TIMEOUT)
+
+# the other 68 ties of the netlist simulations' probe, which the TAP test catches
+proof-ties-caught:
+	@test -f $(PROOF_NETLIST) || { echo "proofs: no netlist $(PROOF_NETLIST)"; exit 1; }
+	python3 scripts/proofs/prove_ties.py --netlist $(PROOF_NETLIST) --stdcell-lib $(PROOF_CELLS) --io-lib $(PROOF_IO) \
+	  --sram-lib $(PROOF_SRAM) --ties $(PROOF_CASES)/tap_ties_caught.txt --out $(PROOF_DIR)/ties_caught \
+	  --timeout $(PROOF_TIMEOUT)
 
 # every proof and bad input, one at a time, with a verdict line each
 proofs:
