@@ -70,6 +70,18 @@ module xprop_tb;
     $error("xprop_sim: %s", text);
   endfunction
 
+  // With +stop_at_failure the run ends at its first failure, as the probe of
+  // the reset ties needs no more than that.
+  bit stop_at_failure = 0;
+  bit reporting = 0;
+
+  always @(failures) begin
+    if (stop_at_failure && !reporting) begin
+      report();
+      $finish;
+    end
+  end
+
   // converters
   // Every lane sends the training pattern from power-up, one bit per lane_clk
   // edge, most significant bit first, changing LANE_OFFSET after the edge.
@@ -247,6 +259,10 @@ module xprop_tb;
   always @(clk) begin
     if (sampling) begin
       #1 sample_pins();
+      if (stop_at_failure && !reporting && (unknown.sum() > 0 || data_unknown_valid > 0)) begin
+        report();
+        $finish;
+      end
     end
   end
 
@@ -313,6 +329,7 @@ module xprop_tb;
     logic [15:0] data;
     realtime trained_at;
     void'($value$plusargs("tck_running=%d", tck_running));
+    void'($value$plusargs("stop_at_failure=%d", stop_at_failure));
     tck_run = tck_running;
 
     // power-up with every register unknown
@@ -398,15 +415,10 @@ module xprop_tb;
 
   // results, also after a time-out
   task automatic report();
+    reporting = 1;
     sampling = 0;
     $display("xprop_sim: %0d words received, %0d data words sent per lane", words_received, data_words);
 
-    if (blocks < BLOCKS) begin
-      fail($sformatf("%0d of %0d blocks received", blocks, BLOCKS));
-    end
-    if (channels_seen !== 4'hF) begin
-      fail($sformatf("blocks came from channels %b only", channels_seen));
-    end
     for (int index = 0; index < CONTROLS; index++) begin
       if (unknown[index] != 0) begin
         fail($sformatf("%s unknown in %0d of %0d samples, first at %0.1f ns in %s", CONTROL_NAMES[index],
@@ -416,6 +428,12 @@ module xprop_tb;
     if (data_unknown_valid != 0) begin
       fail($sformatf("out_d unknown with out_valid high in %0d samples, first at %0.1f ns", data_unknown_valid,
         first_data_unknown));
+    end
+    if (blocks < BLOCKS) begin
+      fail($sformatf("%0d of %0d blocks received", blocks, BLOCKS));
+    end
+    if (channels_seen !== 4'hF) begin
+      fail($sformatf("blocks came from channels %b only", channels_seen));
     end
     $display("xprop_sim: data: out_d unknown with out_valid low in %0d, scan_out unknown in %0d of %0d samples",
       data_unknown_idle, scan_unknown, samples);
