@@ -96,6 +96,59 @@ xprop-tck-sim-bad:
 	! $(NSIM_SELF) xprop-sim XPROP_SIM_ARGS=+tck_running=1 XPROP_SIM_FAULT='$(XPROP_BAD_FAULT)'
 	grep -q 'xprop_sim: out_valid unknown' $(NSIM_DIR)/xprop_tck_bad/sim.log
 
+# four-state probe of the reset ties
+# The probe's netlist holds RESET_B high on one register at a time, chosen at
+# run time by +probe_tie, among the registers of XPROP_PROBE_UNITS that reach a
+# control output within XPROP_PROBE_DEPTH register stages and all registers of
+# XPROP_PROBE_ALWAYS. With the netlist and cells of xprop-sim, which must pass
+# first, the bench runs with traffic once without a tie and once for each tie,
+# ending at its first failure. A run that neither passes nor fails the bench
+# fails the probe.
+XPROP_PROBE_DIR = $(NSIM_DIR)/xprop_probe$(if $(XPROP_PROBE_ONLY),_only)
+XPROP_PROBE_UNITS = u_jtag_tap,u_spi_regs,u_out_port,u_packetizer,u_dp_ctrl
+XPROP_PROBE_ALWAYS = u_core_rst_sync,u_lane_rst_sync
+XPROP_PROBE_OUTPUTS = out_valid,out_clk,spi_miso,tdo
+XPROP_PROBE_DEPTH ?= 64
+XPROP_PROBE_ONLY ?=
+XPROP_PROBE_BAD = u_dp_ctrl.trained_q,u_packetizer.word_q[0]
+
+.PHONY: xprop-probe xprop-probe-report xprop-probe-bad
+
+xprop-probe:
+	$(NSIM_SELF) xprop-sim XPROP_SIM_FAULT= XPROP_SIM_ARGS=
+	rm -rf $(XPROP_PROBE_DIR) && mkdir -p $(XPROP_PROBE_DIR)
+	$(PYTHON_EXE) scripts/xprop_probe.py $(NSIM_DIR)/xprop/netlist.v --liberty $(STDCELL_LIB) $(IO_LIB) \
+	  --outputs $(XPROP_PROBE_OUTPUTS) --units $(XPROP_PROBE_UNITS) --always $(XPROP_PROBE_ALWAYS) \
+	  --depth $(XPROP_PROBE_DEPTH) $(if $(XPROP_PROBE_ONLY),--only '$(XPROP_PROBE_ONLY)') \
+	  --ties $(XPROP_PROBE_DIR)/ties.txt --out $(XPROP_PROBE_DIR)/netlist.v
+	sed 's|^$(NSIM_DIR)/xprop/netlist.v$$|$(XPROP_PROBE_DIR)/netlist.v|' $(NSIM_DIR)/xprop/files.f > $(XPROP_PROBE_DIR)/files.f
+	grep -qx '$(XPROP_PROBE_DIR)/netlist.v' $(XPROP_PROBE_DIR)/files.f
+	$(NSIM_SIM) -f $(XPROP_PROBE_DIR)/files.f --top xprop_tb --seed $(NSIM_SEED) > $(XPROP_PROBE_DIR)/untied.log 2>&1
+	grep -q '^xprop_sim: PASS' $(XPROP_PROBE_DIR)/untied.log
+	while read index register stage net; do \
+	  $(NSIM_SIM) -f $(XPROP_PROBE_DIR)/files.f --top xprop_tb --seed $(NSIM_SEED) +probe_tie=$$index \
+	    +stop_at_failure=1 < /dev/null > $(XPROP_PROBE_DIR)/tie_$$index.log 2>&1; \
+	  echo $$? > $(XPROP_PROBE_DIR)/tie_$$index.status; \
+	done < $(XPROP_PROBE_DIR)/ties.txt
+	$(NSIM_SELF) xprop-probe-report
+
+# the first failing line of each run, then the list of caught and passing ties
+xprop-probe-report:
+	for log in $(XPROP_PROBE_DIR)/tie_*.log; do \
+	  sed -n '/^ERROR: .*xprop_sim: /{s/^ERROR: .*xprop_sim: //p;q}' $$log > $${log%.log}.first; \
+	done
+	$(PYTHON_EXE) scripts/xprop_probe_report.py $(XPROP_PROBE_DIR) > $(XPROP_PROBE_DIR)/report.txt; \
+	  status=$$?; grep -vE '^xprop_probe: (caught|pass) [0-9]' $(XPROP_PROBE_DIR)/report.txt; exit $$status
+
+# the ties of two registers whose resets the bench is known to need
+xprop-probe-bad:
+	$(NSIM_SELF) xprop-probe XPROP_PROBE_ONLY='$(XPROP_PROBE_BAD)'
+	grep -qE '^xprop_probe: caught .* u_dp_ctrl.trained_q .*spi_miso unknown in .* in configuration' \
+	  $(NSIM_DIR)/xprop_probe_only/report.txt
+	grep -qE '^xprop_probe: caught .* u_packetizer.word_q\[0\] .*out_valid unknown in .* in idle' \
+	  $(NSIM_DIR)/xprop_probe_only/report.txt
+	grep -q '^xprop_probe: 2 ties, 2 caught, 0 pass' $(NSIM_DIR)/xprop_probe_only/report.txt
+
 # TAP, scan shift and four-state runs with the kit's cell models
 # The kit's Verilog models replace the Liberty ones, with zero delay, or for
 # the TAP and scan shift benches with the delays of the final layout at one
