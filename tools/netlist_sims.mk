@@ -140,14 +140,19 @@ xprop-probe-report:
 	$(PYTHON_EXE) scripts/xprop_probe_report.py $(XPROP_PROBE_DIR) > $(XPROP_PROBE_DIR)/report.txt; \
 	  status=$$?; grep -vE '^xprop_probe: (caught|pass) [0-9]' $(XPROP_PROBE_DIR)/report.txt; exit $$status
 
-# the ties of two registers whose resets the bench is known to need
+# the ties of two registers whose resets the bench is known to need, and a
+# caught run given a passing status, which the report must find undecided
 xprop-probe-bad:
 	$(NSIM_SELF) xprop-probe XPROP_PROBE_ONLY='$(XPROP_PROBE_BAD)'
-	grep -qE '^xprop_probe: caught .* u_dp_ctrl.trained_q .*spi_miso unknown in .* in configuration' \
+	grep -qE '^xprop_probe: caught .* u_dp_ctrl.trained_q .*: spi_miso unknown in .* in configuration$$' \
 	  $(NSIM_DIR)/xprop_probe_only/report.txt
-	grep -qE '^xprop_probe: caught .* u_packetizer.word_q\[0\] .*out_valid unknown in .* in idle' \
+	grep -qE '^xprop_probe: caught .* u_packetizer.word_q\[0\] .*: out_valid unknown in .* in idle$$' \
 	  $(NSIM_DIR)/xprop_probe_only/report.txt
-	grep -q '^xprop_probe: 2 ties, 2 caught, 0 pass' $(NSIM_DIR)/xprop_probe_only/report.txt
+	grep -q '^xprop_probe: 2 ties, 2 caught, 0 pass, 0 undecided' $(NSIM_DIR)/xprop_probe_only/report.txt
+	rm -rf $(NSIM_DIR)/xprop_probe_undecided && cp -r $(NSIM_DIR)/xprop_probe_only $(NSIM_DIR)/xprop_probe_undecided
+	echo 0 > $(NSIM_DIR)/xprop_probe_undecided/tie_0.status
+	! $(NSIM_SELF) xprop-probe-report XPROP_PROBE_DIR=$(NSIM_DIR)/xprop_probe_undecided
+	grep -q '^xprop_probe: undecided 0 ' $(NSIM_DIR)/xprop_probe_undecided/report.txt
 
 # TAP, scan shift and four-state runs with the kit's cell models
 # The kit's Verilog models replace the Liberty ones, with zero delay, or for
