@@ -20,7 +20,9 @@ module xprop_tb;
   localparam logic [6:0] REG_CTRL = 7'h01;
   localparam logic [6:0] REG_MODE = 7'h02;
   localparam logic [6:0] REG_ACTIVE = 7'h03;
+  localparam logic [6:0] REG_CHAN_RESET = 7'h04;
   localparam logic [6:0] REG_STATUS = 7'h05;
+  localparam logic [6:0] REG_CHAN_BUSY = 7'h06;
   localparam logic [6:0] REG_LANE_ERROR = 7'h07;
   localparam logic [6:0] REG_TS_LOAD0 = 7'h08;
   localparam logic [6:0] REG_TS0 = 7'h0C;
@@ -366,6 +368,21 @@ module xprop_tb;
     phase = "configuration";
     spi_expect(REG_ID, 16'hFFFF, 16'h4C44);
     spi_expect(REG_STATUS, 16'hFFFF, 16'h0000);
+
+    // reset values
+    // A register that the run writes or reads only later would otherwise
+    // hide a missing reset until then.
+    spi_expect(REG_CTRL, 16'hFFFF, 16'h0000);
+    spi_expect(REG_MODE, 16'hFFFF, 16'h0000);
+    spi_expect(REG_ACTIVE, 16'hFFFF, 16'h0000);
+    spi_expect(REG_CHAN_RESET, 16'hFFFF, 16'h0000);
+    spi_expect(REG_CHAN_BUSY, 16'hFFFF, 16'h0000);
+    spi_expect(REG_LANE_ERROR, 16'hFFFF, 16'h0000);
+    for (int index = 0; index < 3; index++) begin
+      spi_expect(REG_TS_LOAD0 + 7'(index), 16'hFFFF, 16'h0000);
+    end
+    spi_expect(REG_TS0 + 7'd1, 16'hFFFF, 16'h0000);
+    spi_expect(REG_TS0 + 7'd2, 16'hFFFF, 16'h0000);
     spi_write(REG_MODE, MODE);
     spi_expect(REG_MODE, 16'hFFFF, MODE);
     spi_write(REG_TS_LOAD0, 16'h1234);
