@@ -40,7 +40,9 @@ same pin, both name spi_miso first unknown at 25,096.0 ns in configuration.
 After the first run the bench also reads CTRL, MODE, ACTIVE, CHAN_RESET,
 CHAN_BUSY, LANE_ERROR, TS_LOAD0 to TS_LOAD2, TS1 and TS2 at their reset value
 0 before it configures the chip (commit be2cfd8). The 130 passing ties of the
-registers behind those reads ran again on that bench.
+registers behind those reads ran again on that bench, and so did the 122
+passing ties of the classes below whose reasons rest on the order of SPI
+accesses and sequences.
 
 Results
 -------
@@ -51,6 +53,7 @@ Results
   xprop_probe: caught by phase: configuration 2, idle 29, reset 2, traffic 7, training 5
   xprop_probe: 130 ties, 114 caught, 16 pass, 0 undecided
   xprop_probe: caught by phase: configuration 114
+  xprop_probe: 122 ties, 0 caught, 122 pass, 0 undecided
 
 =====================  =====  =================  ==============  ======
 unit                   ties   caught, first run  caught, reads   pass
@@ -89,8 +92,9 @@ with spi_miso unknown.
 Passing ties
 ------------
 
-The 414 ties that pass fall into six classes. The reasons come from the RTL
-and are argued, not proved.
+The 414 ties that pass fall into five classes. The reasons come from the RTL
+and are argued, not proved. Those of the second, third and fourth class all
+passed the bench with the reads at reset as well.
 
 ====================================  =====  ===============================================
 class                                 ties   registers
@@ -139,14 +143,15 @@ call undecided. It passed on both benches::
   xprop_probe: undecided 0 u_packetizer.word_q[0] stage 3: status 0, no PASS, first failing line 'out_valid unknown in 1 of 7 samples, first at 156.0 ns in idle'
 
 ``xprop-sim``, ``xprop-sim-bad`` and ``xprop-traffic-bad`` pass with the reads
-at reset. The first run of 573 ties took 105.5 minutes on three threads and
-the second run of 130 took 10.6 minutes.
+at reset. The first run of 573 ties took 105.5 minutes on three threads, the
+run of 130 took 10.6 minutes and that of 122 took 21.6 minutes.
 
 Not checked
 -----------
 
-The 398 passing ties outside the registers behind the new reads, and the 45
-caught ones, ran only on the bench before those reads. A tie is caught by the
+The 276 passing ties of the first and last class, and the 45 caught in the
+first run, ran only on the bench before the reads at reset, and a whole
+``make xprop-probe`` on the bench with them was not run. A tie is caught by the
 bench's own failure, and a tie that changes out_d while out_valid is low or
 changes scan_out passes. The bench runs one mode, four lanes per channel with
 24-bit samples, with no flush, channel reset or stall, so ties of channels 4
