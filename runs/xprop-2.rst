@@ -33,9 +33,9 @@ exits cleanly with the bench's PASS line passes, one that fails with a
 failing line of the bench is caught, and anything else fails the probe.
 
 The OR acts as the router's tie cell does. With ``u_dp_ctrl.trained_q`` the
-probe's first failing line and that of
-``xprop-traffic-bad``, whose netlist the router writes with a tie cell on the
-same pin, both name spi_miso first unknown at 25,096.0 ns in configuration.
+probe's first failing line and that of ``xprop-traffic-bad``, whose netlist
+the router writes with a tie cell on the same pin, both name spi_miso first
+unknown at 25,096.0 ns in configuration.
 
 After the first run the bench also reads CTRL, MODE, ACTIVE, CHAN_RESET,
 CHAN_BUSY, LANE_ERROR, TS_LOAD0 to TS_LOAD2, TS1 and TS2 at their reset value
@@ -108,9 +108,9 @@ is still low                                 read stages and command pulses, scl
                                              tx_valid_q, filled_q, idle_q, take_valid_q,
                                              chan_active_q, both stages of each reset
                                              synchronizer
-cleared while spi_cs_n is high,      36     bit_count_q, shift_q, read_q,
-three clk edges after release, before        miso_shift_q[14:0]
-any reaches spi_miso
+cleared while spi_cs_n is high,       36     bit_count_q, shift_q, read_q,
+three clk edges after release,               miso_shift_q[14:0]
+before any reaches spi_miso
 loaded by an SPI access before its    75     addr_q at each address phase,
 value is used                                lost_write_chan_q and lost_write_value_q at
                                              each write, used only with lost_write_q,
