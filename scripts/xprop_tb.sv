@@ -20,7 +20,9 @@ module xprop_tb;
   localparam logic [6:0] REG_CTRL = 7'h01;
   localparam logic [6:0] REG_MODE = 7'h02;
   localparam logic [6:0] REG_ACTIVE = 7'h03;
+  localparam logic [6:0] REG_CHAN_RESET = 7'h04;
   localparam logic [6:0] REG_STATUS = 7'h05;
+  localparam logic [6:0] REG_CHAN_BUSY = 7'h06;
   localparam logic [6:0] REG_LANE_ERROR = 7'h07;
   localparam logic [6:0] REG_TS_LOAD0 = 7'h08;
   localparam logic [6:0] REG_TS0 = 7'h0C;
@@ -69,6 +71,18 @@ module xprop_tb;
     failures++;
     $error("xprop_sim: %s", text);
   endfunction
+
+  // With +stop_at_failure the run ends at its first failure, as the probe of
+  // the reset ties needs no more than that.
+  bit stop_at_failure = 0;
+  bit reporting = 0;
+
+  always @(failures) begin
+    if (stop_at_failure && !reporting) begin
+      report();
+      $finish;
+    end
+  end
 
   // converters
   // Every lane sends the training pattern from power-up, one bit per lane_clk
@@ -247,6 +261,10 @@ module xprop_tb;
   always @(clk) begin
     if (sampling) begin
       #1 sample_pins();
+      if (stop_at_failure && !reporting && (unknown.sum() > 0 || data_unknown_valid > 0)) begin
+        report();
+        $finish;
+      end
     end
   end
 
@@ -313,6 +331,7 @@ module xprop_tb;
     logic [15:0] data;
     realtime trained_at;
     void'($value$plusargs("tck_running=%d", tck_running));
+    void'($value$plusargs("stop_at_failure=%d", stop_at_failure));
     tck_run = tck_running;
 
     // power-up with every register unknown
@@ -349,6 +368,21 @@ module xprop_tb;
     phase = "configuration";
     spi_expect(REG_ID, 16'hFFFF, 16'h4C44);
     spi_expect(REG_STATUS, 16'hFFFF, 16'h0000);
+
+    // reset values
+    // A register that the run writes or reads only later would otherwise
+    // hide a missing reset until then.
+    spi_expect(REG_CTRL, 16'hFFFF, 16'h0000);
+    spi_expect(REG_MODE, 16'hFFFF, 16'h0000);
+    spi_expect(REG_ACTIVE, 16'hFFFF, 16'h0000);
+    spi_expect(REG_CHAN_RESET, 16'hFFFF, 16'h0000);
+    spi_expect(REG_CHAN_BUSY, 16'hFFFF, 16'h0000);
+    spi_expect(REG_LANE_ERROR, 16'hFFFF, 16'h0000);
+    for (int index = 0; index < 3; index++) begin
+      spi_expect(REG_TS_LOAD0 + 7'(index), 16'hFFFF, 16'h0000);
+    end
+    spi_expect(REG_TS0 + 7'd1, 16'hFFFF, 16'h0000);
+    spi_expect(REG_TS0 + 7'd2, 16'hFFFF, 16'h0000);
     spi_write(REG_MODE, MODE);
     spi_expect(REG_MODE, 16'hFFFF, MODE);
     spi_write(REG_TS_LOAD0, 16'h1234);
@@ -398,15 +432,10 @@ module xprop_tb;
 
   // results, also after a time-out
   task automatic report();
+    reporting = 1;
     sampling = 0;
     $display("xprop_sim: %0d words received, %0d data words sent per lane", words_received, data_words);
 
-    if (blocks < BLOCKS) begin
-      fail($sformatf("%0d of %0d blocks received", blocks, BLOCKS));
-    end
-    if (channels_seen !== 4'hF) begin
-      fail($sformatf("blocks came from channels %b only", channels_seen));
-    end
     for (int index = 0; index < CONTROLS; index++) begin
       if (unknown[index] != 0) begin
         fail($sformatf("%s unknown in %0d of %0d samples, first at %0.1f ns in %s", CONTROL_NAMES[index],
@@ -416,6 +445,12 @@ module xprop_tb;
     if (data_unknown_valid != 0) begin
       fail($sformatf("out_d unknown with out_valid high in %0d samples, first at %0.1f ns", data_unknown_valid,
         first_data_unknown));
+    end
+    if (blocks < BLOCKS) begin
+      fail($sformatf("%0d of %0d blocks received", blocks, BLOCKS));
+    end
+    if (channels_seen !== 4'hF) begin
+      fail($sformatf("blocks came from channels %b only", channels_seen));
     end
     $display("xprop_sim: data: out_d unknown with out_valid low in %0d, scan_out unknown in %0d of %0d samples",
       data_unknown_idle, scan_unknown, samples);
