@@ -417,7 +417,28 @@ module lemgo_daq_tb;
 
   // one bit in 60 inverted on the lanes of lane_bit_errors
   function automatic bit bit_error(int lane, int slot);
-    return lane_bit_errors[lane] && slot % 60 == 0 && lane_t0 + 12.5 * slot < bit_errors_until;
+    return (lane_bit_errors[lane] && slot % 60 == 0 && lane_t0 + 12.5 * slot < bit_errors_until) || tap_error(lane, slot);
+  endfunction
+
+  // Without delay cells every tap samples the same bits, so bit errors in
+  // the compare cycles of chosen taps make exactly those taps fail. They fall
+  // in cycles 48 to 111 of each such tap, counted from failing_taps_from, the
+  // expected start of the eye scan, which leaves 16 cycles either way.
+  logic [LANE_TAPS-1:0] failing_taps[LANES];
+  realtime failing_taps_from = 0.0;
+
+  function automatic bit tap_error(int lane, int slot);
+    realtime since;
+    int cycle;
+    if (failing_taps_from == 0.0)
+      return 0;
+    since = lane_t0 + 12.5 * slot - failing_taps_from;
+    if (since < 0.0 || slot % 30 != 0)
+      return 0;
+    cycle = int'($floor(since / 25.0));
+    if (cycle / 128 >= LANE_TAPS || cycle % 128 < 48 || cycle % 128 >= 112)
+      return 0;
+    return failing_taps[lane][cycle / 128];
   endfunction
 
   // effective transition instant of one lane relative to its edge, in ps
@@ -2762,9 +2783,31 @@ module lemgo_daq_tb;
     lane_bit_errors = '0;
 
     // TRAIN written again during training is ignored, and so is a flush
+    // The training also shapes every lane's eye with failing taps (section
+    // Eye scan of the specification). On even lanes taps 4, 8 and 15 fail,
+    // which leaves a cut run of four taps, a run of three and a run of six
+    // from tap 9, the first usable one, whose earlier middle tap is 11. On
+    // odd lanes taps 5, 9 and so on to 49, and 52, fail, which leaves no
+    // usable run. The widest is the cut run of taps 0 to 4, which gives tap
+    // 2, ahead of the run of taps 53 to 55 that stays open. The open run is
+    // offered in the second cycle of PICK, the one cycle in which its length
+    // has just been written, so only there can a fault in that register show.
+    for (int lane = 0; lane < LANES; lane++) begin
+      failing_taps[lane] = '0;
+      if (lane % 2 == 0) begin
+        failing_taps[lane][4] = 1;
+        failing_taps[lane][8] = 1;
+        failing_taps[lane][15] = 1;
+      end else begin
+        for (int tap = 5; tap <= 49; tap += 4)
+          failing_taps[lane][tap] = 1;
+        failing_taps[lane][52] = 1;
+      end
+    end
     spi_write(REG_MODE, 16'h0002);
     set_active_mode(16'h0002);
     spi_write(REG_CTRL, 16'h0002);
+    failing_taps_from = spi_last_edge + 16 * 25.0;
     epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, -1);
     trained_at = time_now();
     spi_expect(REG_STATUS, 16'h0009, 16'h0008, "spi_train_busy");
@@ -2782,6 +2825,17 @@ module lemgo_daq_tb;
     note($sformatf("training with ignored requests ended after %0.1f us", (time_now() - trained_at) / 1000.0));
     if (time_now() - trained_at > 225_000.0)
       fail("spi_train_ignored", $sformatf("training ended %0.1f us after the first request, so the second was taken", (time_now() - trained_at) / 1000.0));
+    failing_taps_from = 0.0;
+    spi_expect(REG_STATUS, 16'h0003, 16'h0001, "spi_eye_rule_status");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int expected_tap;
+      expected_tap = lane % 2 == 0 ? 11 : 2;
+      if (inject == "rule" && lane == 11)
+        expected_tap++;
+      spi_read(REG_LANE_TAP + lane, data);
+      if (data[5:0] != expected_tap)
+        fail("spi_eye_rule", $sformatf("lane %0d tap %0d with failing taps %h, expected %0d", lane, data[5:0], failing_taps[lane], expected_tap));
+    end
     spi_expect(REG_ACTIVE, 16'h0007, 16'h0002, "spi_flush_ignored");
     converters_to_data(-1, start_word);
     epoch_anchor_all(start_word);
