@@ -496,6 +496,19 @@ error. After alignment every lane of a channel delivers the same frame word
 at each strobe, and a per-lane phase counter, loaded from the reference index,
 marks the first word of each three-word group.
 
+An alignment error sets the LANE_ERROR bits of every lane of the channel and
+STATUS.TRAIN_ERROR, but the channel is released at the end of the training
+like the others. Its phase counters are loaded as for reference index 0, and
+no lane adds 16 to its slip, so each lane delivers the word at its own slip.
+While the converters send the pattern, the lanes of such a channel hold
+different pattern words at every frame boundary, so the first frame word is
+not T0 on all of them and capture starts at once. The channel then sends the
+training pattern as data, in blocks with valid headers and CRC, until
+CHAN_RESET holds it or a training without the error releases it again. This
+breaks the rule of section Resets that nothing is captured while the
+converters send the pattern, so the host holds every channel that LANE_ERROR
+names through CHAN_RESET as soon as it reads STATUS.TRAIN_ERROR.
+
 Retraining
 ~~~~~~~~~~
 

@@ -2045,13 +2045,19 @@ module lemgo_daq_tb;
   endtask
 
   // Channel 1's lanes 4 to 6 send the pattern zero, one and two words late,
-  // so that they find three different word indices. The specification does
-  // not say whether such a channel starts capture, so the channels are held
-  // from the end of that training on.
+  // so that they find three different word indices. The converters keep
+  // sending the pattern after that training, as the host keeps them until
+  // STATUS.TRAINED reads 1, so no channel may capture anything (section
+  // Resets of the specification). The channels are held once that has been
+  // watched for ALIGN_WATCH_NS, a block and a half of a four-lane channel.
+  localparam realtime ALIGN_WATCH_NS = 40_000.0;
+
   task automatic test_late();
     int start_word;
     int shifted[LANES];
+    int blocks_before[4];
     logic [15:0] expected_error;
+    realtime trained_at;
     out_ready = 1;
     power_on_reset(200.0);
     spi_after_reset("reset_first_access");
@@ -2059,8 +2065,9 @@ module lemgo_daq_tb;
     lane_pattern_delay[5] = 1;
     lane_pattern_delay[6] = 2;
     train(16'h0002, -1, start_word, 0);
-    spi_write(REG_CHAN_RESET, 16'h000F);
-    epoch_restart(16'h000F, 1.0e12, 1, -1);
+    trained_at = time_now();
+    for (int c = 0; c < 4; c++)
+      blocks_before[c] = channel_blocks[c];
     spi_expect(REG_STATUS, 16'h000B, 16'h0002, "align_status");
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
