@@ -37,6 +37,7 @@ module lemgo_daq_tb;
   logic rst_n = 1;
   logic lane_clk = 0;
   logic [15:0] lane_d = '0;
+  logic [15:0] lane_pins = '0;
   wire out_clk;
   wire [15:0] out_d;
   wire out_valid;
@@ -57,7 +58,7 @@ module lemgo_daq_tb;
     .clk(clk),
     .rst_n(rst_n),
     .lane_clk(lane_clk),
-    .lane_d(lane_d),
+    .lane_d(lane_pins),
     .out_clk(out_clk),
     .out_d(out_d),
     .out_valid(out_valid),
@@ -75,6 +76,12 @@ module lemgo_daq_tb;
     .scan_out(scan_out)
   );
 
+  // The pins take the converter model's lane_d through an update event.
+  // Logic fed straight from a timed process is evaluated again at every time
+  // step of any timed process, and the delay lines are most of that logic.
+  always @(lane_d)
+    lane_pins <= lane_d;
+
   // run settings
   string test_name = "workload";
   int unsigned seed = 1;
@@ -89,6 +96,7 @@ module lemgo_daq_tb;
   int retrain_k = 10;
   real delay_per_k_pct = 0.12;
   real drift_ns_per_k = 100.0;
+  int late_boundary = -1;
   int temperature_c = 0;
   int corner_c = 25;
   bit start_t0 = 0;
@@ -2040,8 +2048,8 @@ module lemgo_daq_tb;
     check_eye("eye_margin", "eye_model_tap");
     wait_blocks(4, 1, 60_000.0, "eye_blocks");
     // the earliest usable eye puts lanes of the eye case a bit later only at the slow corner
-    if (corner == "slow")
-      late_lane(0, 16'h0002, lane_pattern_delay, "eye_late");
+    if (corner == "slow" && late_boundary >= 0)
+      late_lane(late_boundary, 16'h0002, lane_pattern_delay, "eye_late");
   endtask
 
   // Channel 1's lanes 4 to 6 send the pattern zero, one and two words late,
@@ -2077,7 +2085,7 @@ module lemgo_daq_tb;
     shifted = lane_pattern_delay;
     lane_pattern_delay[5] = 0;
     lane_pattern_delay[6] = 0;
-    late_lane(corner == "slow" ? 32 : 16, 16'h0002, shifted, "late");
+    late_lane(late_boundary >= 0 ? late_boundary : corner == "slow" ? 0 : 16, 16'h0002, shifted, "late");
   endtask
 
   // The lanes' transitions spread over the whole input window, which leaves
@@ -3170,6 +3178,7 @@ module lemgo_daq_tb;
     void'($value$plusargs("retrain_k=%d", retrain_k));
     void'($value$plusargs("delay_per_k_pct=%f", delay_per_k_pct));
     void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
+    void'($value$plusargs("late_boundary=%d", late_boundary));
     temperature_c = corner_c;
     start_t0 = test_name != "workload";
     // a run whose delays move has no tick grid

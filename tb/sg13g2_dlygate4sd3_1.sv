@@ -30,9 +30,12 @@ module sg13g2_dlygate4sd3_1 (X, A);
 
   assign X = sg13g2_dlygate4sd3_1_timing::ideal ? A : delayed;
 
+  // A rising input moves when rise_moves is set and a falling one when
+  // fall_moves is set. The update has no branch on A, which would be taken
+  // for every cell at every tick and mispredicted about half the time.
   always @(sg13g2_dlygate4sd3_1_timing::tick)
-    if (A === 1'b1 ? sg13g2_dlygate4sd3_1_timing::rise_moves : sg13g2_dlygate4sd3_1_timing::fall_moves)
-      delayed <= A;
+    delayed <= (A & (delayed | sg13g2_dlygate4sd3_1_timing::rise_moves))
+             | (delayed & (A | !sg13g2_dlygate4sd3_1_timing::fall_moves));
 
   // one cell runs the tick for all
   initial begin
