@@ -2080,8 +2080,19 @@ module lemgo_daq_tb;
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
     check_eye("align_margin", "align_model_tap");
-    if (even_runs_checked == 0)
+    // certain lanes need one delay for both edges
+    if (even_runs_checked == 0 && cell_delay_ps(0) == cell_delay_ps(1))
       fail("late_even_run", "no lane has a certain run of even length, so the earlier middle tap goes unchecked");
+
+    // what the channels send while the converters keep the pattern
+    wait_until(trained_at + ALIGN_WATCH_NS);
+    spi_write(REG_CHAN_RESET, 16'h000F);
+    epoch_restart(16'h000F, 1.0e12, 1, -1);
+    wait_idle_port(3000.0);
+    for (int c = 0; c < 4; c++)
+      if (channel_blocks[c] != blocks_before[c])
+        fail("align_capture", $sformatf("channel %0d sent %0d blocks while the converters sent the training pattern, the last one of training words only: %0d",
+          c, channel_blocks[c] - blocks_before[c], payload_is_training()));
     shifted = lane_pattern_delay;
     lane_pattern_delay[5] = 0;
     lane_pattern_delay[6] = 0;
@@ -3262,7 +3273,8 @@ module lemgo_daq_tb;
       "late": watchdog_ns = 800_000.0;
       "reset_sweep": watchdog_ns = 700_000.0 * (phase_last - phase_first + 1) + 500_000.0;
       "requests": watchdog_ns = 6_000_000.0;
-      "drift": watchdog_ns = 1_200_000.0;
+      "drift": watchdog_ns = 600_000.0 + 350_000.0 * ((end_c == 999 ? (train_c > 42 ? train_c + 40 : 125 - train_c)
+                                                      : (end_c > train_c ? end_c - train_c : train_c - end_c)) / (retrain_k + 1));
       "modes": watchdog_ns = 2_500_000.0;
       "overflow": watchdog_ns = 3_500_000.0;
       "ready": watchdog_ns = 800_000.0;
