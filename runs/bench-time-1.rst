@@ -123,5 +123,7 @@ out its 6 s or so. The pads' edge delays that
 release 1.3 adds to the lane stimulus are not in this bench. The gate-level
 and mutants groups were not run here, so their times before and after are
 not given. The late run fails on the chip's fault, so sign-off's bench check
-stays open on it. The gate-level and mutants groups need every run to pass
-on the design, so they will fail on it as well, which was not run here.
+stays open on it. Sign-off's coverage check needs every run to pass, and
+ended in ERROR on the late run (``build/signoff/coverage-1``), so coverage
+with the moved checks was not measured. The gate-level and mutants groups
+need the same, so they will fail on it as well, which was not run here.

@@ -2816,8 +2816,8 @@ module lemgo_daq_tb;
     // odd lanes taps 5, 9 and so on to 49, and 52, fail, which leaves no
     // usable run. The widest is the cut run of taps 0 to 4, which gives tap
     // 2, ahead of the run of taps 53 to 55 that stays open. The open run is
-    // offered in the second cycle of PICK, the one cycle in which its length
-    // has just been written, so only there can a fault in that register show.
+    // offered in the second cycle of PICK, right after its length was
+    // written, where every other run is offered 127 cycles after that.
     for (int lane = 0; lane < LANES; lane++) begin
       failing_taps[lane] = '0;
       if (lane % 2 == 0) begin
