@@ -346,14 +346,30 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 close $csv
 puts "eye_delays: [expr {$lanes * 2 * 2 * $taps}] lags at $corner_name with $delay delays in [expr {[clock seconds] - $start_time}] s"
 
+# input edges at the pads, which the pad's own SPICE runs should match
+set pad_pins [list u_pad_ring.u_pad_lane_clk/pad]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend pad_pins u_pad_ring.u_pad_lane_d_$lane/pad
+}
+foreach edge {rise fall} {
+  set slews [lsort -real [lmap name $pad_pins {get_property [pin_object $name] slew_${delay}_$edge}]]
+  puts [format "eye_delays: %s edge at the lane pads %.3f to %.3f ns" $edge [lindex $slews 0] [lindex $slews end]]
+}
+
 # span and step as the delay line check measures them
 # The check's figures carry the constraints' derate, which scales every delay
 # of the path alike, so the nominal figures are scaled by it to compare.
 set derate [expr {$delay eq "max" ? $late_derate : $early_derate}]
 set last [expr {$taps - 1}]
 set compare ""
-if {[info exists ::env(EYE_CHECK_LOG)] && [file readable $::env(EYE_CHECK_LOG)]} {
+if {[info exists ::env(EYE_CHECK_LOG)]} {
+  if {![file readable $::env(EYE_CHECK_LOG)]} {
+    error "no delay line check log $::env(EYE_CHECK_LOG)"
+  }
   set compare [read_text $::env(EYE_CHECK_LOG)]
+  if {![string match "*check_delay_line: passed at $corner_name*" $compare]} {
+    error "$::env(EYE_CHECK_LOG) is no passed delay line check at $corner_name"
+  }
   puts "comparing with $::env(EYE_CHECK_LOG) at derate $derate"
 } else {
   puts "no delay line check log to compare with"
