@@ -97,6 +97,7 @@ module lemgo_daq_tb;
   real delay_per_k_pct = 0.12;
   real drift_ns_per_k = 100.0;
   int late_boundary = -1;
+  string align_capture = "pattern";
   int temperature_c = 0;
   int corner_c = 25;
   bit start_t0 = 0;
@@ -809,6 +810,9 @@ module lemgo_daq_tb;
   int ep_blocks[CHANNELS_MAX];
   int channel_blocks[CHANNELS_MAX];
   int lost_seen[CHANNELS_MAX];
+  int ep_phase[LANES];
+  localparam int PATTERN_ANCHOR = -3;
+  localparam logic [15:0] PATTERN[3] = '{T0, T1, T2};
 
   // Restarts wait in a queue per channel, ordered by the instant from which
   // they hold. A block takes the latest one that held when it started.
@@ -1066,10 +1070,8 @@ module lemgo_daq_tb;
     int seq;
     int lost;
     longint block;
-    longint timestamp;
     logic [31:0] crc;
     int mismatches;
-    int strobe;
     int bytes;
 
     // faults of the bench's own making show that its checks can fail
@@ -1116,6 +1118,10 @@ module lemgo_daq_tb;
       fail("block_word7", $sformatf("channel %0d header word 7 is %04h", c, block_words[7]));
     block = longint'(seq) + longint'(lost - ep_lost_base[c]);
 
+    if (ep_anchor[c] == PATTERN_ANCHOR) begin
+      check_pattern_payload(c, block, bytes);
+      return;
+    end
     if (ep_anchor[c] == -1 && anchor_search && payload_is_training()) begin
       note($sformatf("channel %0d block %0d carries training words only", c, block));
       return;
@@ -1179,8 +1185,13 @@ module lemgo_daq_tb;
       end
     end
 
+    check_timestamp(c, block, ep_anchor[c] + int'(block * bytes / (2 * ep_lanes[c])));
+    ep_blocks[c]++;
+  endfunction
+
+  function automatic void check_timestamp(int c, longint block, int strobe);
+    longint timestamp;
     timestamp = {block_words[2], block_words[3], block_words[4]};
-    strobe = ep_anchor[c] + int'(block * bytes / (2 * ep_lanes[c]));
     if (!ep_ts_set[c]) begin
       ep_ts_set[c] = 1;
       ep_ts_first[c] = timestamp;
@@ -1193,7 +1204,67 @@ module lemgo_daq_tb;
       if (timestamp_check && (delta - expected_delta > timestamp_tolerance || expected_delta - delta > timestamp_tolerance))
         fail("block_timestamp", $sformatf("channel %0d block %0d timestamp %0d cycles after the epoch's first, expected %0.1f", c, block, timestamp - ep_ts_first[c], expected_delta));
     end
+  endfunction
+
+  // A channel released in alignment error delivers each lane's own pattern
+  // word at every strobe (specification, section Slip and alignment). Its
+  // first block sets each lane's phase in the pattern from the lane's first
+  // word, and every later payload byte of the epoch must continue it.
+  function automatic void check_pattern_payload(int c, longint block, int bytes);
+    int lanes;
+    int mismatches;
+    lanes = ep_lanes[c];
+    if (ep_blocks[c] == 0) begin
+      if (block != 0) begin
+        fail("align_capture", $sformatf("channel %0d starts its pattern blocks at block %0d", c, block));
+        return;
+      end
+      for (int k = 0; k < lanes; k++) begin
+        logic [15:0] word;
+        int lane;
+        lane = c * lanes + k;
+        word = {block_words[8 + k / 2][k % 2 ? 7 : 15 -: 8], block_words[8 + (lanes + k) / 2][(lanes + k) % 2 ? 7 : 15 -: 8]};
+        ep_phase[lane] = word === T0 ? 0 : word === T1 ? 1 : word === T2 ? 2 : -1;
+        if (ep_phase[lane] < 0) begin
+          fail("align_capture", $sformatf("channel %0d lane %0d starts its first block with %04h, no pattern word", c, lane, word));
+          return;
+        end
+        if (inject == "pattern" && k == 1)
+          ep_phase[lane] = (ep_phase[lane] + 1) % 3;
+      end
+    end
+    mismatches = 0;
+    for (int r = 0; r < 2 * 512; r++) begin
+      longint position;
+      longint strobe;
+      int index;
+      int lane;
+      logic [15:0] word;
+      logic [7:0] expected;
+      if (bytes % 2 == 1 && r == 2 * 511 + 1)
+        continue;
+      position = block * bytes + r;
+      strobe = position / (2 * lanes);
+      index = int'(position % (2 * lanes));
+      lane = c * lanes + index % lanes;
+      word = PATTERN[(ep_phase[lane] + int'(strobe % 3)) % 3];
+      expected = index < lanes ? word[15:8] : word[7:0];
+      if (block_words[8 + r / 2][r % 2 ? 7 : 15 -: 8] !== expected) begin
+        if (mismatches < 3)
+          fail("align_capture", $sformatf("channel %0d block %0d payload byte %0d is %02h, lane %0d's pattern gives %02h", c, block, r,
+            block_words[8 + r / 2][r % 2 ? 7 : 15 -: 8], lane, expected));
+        mismatches++;
+      end
+    end
+    check_timestamp(c, block, int'(block * bytes / (2 * lanes)));
     ep_blocks[c]++;
+  endfunction
+
+  function automatic void epoch_expect_pattern(int c);
+    if (nx_count[c] > 0)
+      nx_anchor[c][nx_count[c] - 1] = PATTERN_ANCHOR;
+    else
+      ep_anchor[c] = PATTERN_ANCHOR;
   endfunction
 
   // completed blocks of a channel that the converters have delivered by now
@@ -2188,9 +2259,12 @@ module lemgo_daq_tb;
   // Channel 1's lanes 4 to 6 send the pattern zero, one and two words late,
   // so that they find three different word indices. The converters keep
   // sending the pattern after that training, as the host keeps them until
-  // STATUS.TRAINED reads 1, so no channel may capture anything (section
-  // Resets of the specification). The channels are held once that has been
-  // watched for ALIGN_WATCH_NS, a block and a half of a four-lane channel.
+  // STATUS.TRAINED reads 1. Channels 0, 2 and 3 must not capture it (section
+  // Resets of the specification). Channel 1 must send its lanes' pattern
+  // words as section Slip and alignment states for this revision, or with
+  // +align_capture=none nothing, as section Resets asks. The channels are
+  // held once that has been watched for ALIGN_WATCH_NS, a block and a half
+  // of a four-lane channel.
   localparam realtime ALIGN_WATCH_NS = 40_000.0;
 
   task automatic test_late();
@@ -2209,6 +2283,8 @@ module lemgo_daq_tb;
     trained_at = time_now();
     for (int c = 0; c < 4; c++)
       blocks_before[c] = channel_blocks[c];
+    if (align_capture != "none")
+      epoch_expect_pattern(1);
     spi_expect(REG_STATUS, 16'h000B, 16'h0002, "align_status");
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
@@ -2223,7 +2299,29 @@ module lemgo_daq_tb;
     epoch_restart(16'h000F, 1.0e12, 1, -1);
     wait_idle_port(3000.0);
     for (int c = 0; c < 4; c++)
-      if (channel_blocks[c] != blocks_before[c])
+      if (c == 1 && align_capture != "none") begin
+        if (channel_blocks[c] == blocks_before[c])
+          fail("align_capture", "channel 1 sent no block while released in alignment error");
+        else begin
+          int slip_max;
+          int shift[LANES];
+          note($sformatf("channel 1 sent %0d blocks of its lanes' pattern words, lanes 4 to 7 starting with T%0d T%0d T%0d T%0d",
+            channel_blocks[c] - blocks_before[c], ep_phase[4], ep_phase[5], ep_phase[6], ep_phase[7]));
+
+          // each lane's word at its own slip: a lane whose slip lies 8 or more
+          // below the channel's latest delivers the converters' next word
+          slip_max = 0;
+          for (int lane = 4; lane < 8; lane++)
+            if (lane_tap_seen[lane][11:8] > slip_max)
+              slip_max = lane_tap_seen[lane][11:8];
+          for (int lane = 4; lane < 8; lane++)
+            shift[lane] = (slip_max - lane_tap_seen[lane][11:8] >= 8 ? 1 : 0) - lane_pattern_delay[lane];
+          for (int lane = 5; lane < 8; lane++)
+            if (ep_phase[lane] != (ep_phase[4] + shift[lane] - shift[4] + 6) % 3)
+              fail("align_capture", $sformatf("lane %0d starts with T%0d where lane 4 starts with T%0d, expected T%0d from the lanes' slips and pattern delays",
+                lane, ep_phase[lane], ep_phase[4], (ep_phase[4] + shift[lane] - shift[4] + 6) % 3));
+        end
+      end else if (channel_blocks[c] != blocks_before[c])
         fail("align_capture", $sformatf("channel %0d sent %0d blocks while the converters sent the training pattern, the last one of training words only: %0d",
           c, channel_blocks[c] - blocks_before[c], payload_is_training()));
     shifted = lane_pattern_delay;
@@ -3323,6 +3421,9 @@ module lemgo_daq_tb;
     void'($value$plusargs("delay_per_k_pct=%f", delay_per_k_pct));
     void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
     void'($value$plusargs("late_boundary=%d", late_boundary));
+    void'($value$plusargs("align_capture=%s", align_capture));
+    if (align_capture != "pattern" && align_capture != "none")
+      fail("plusargs", {"+align_capture takes pattern or none, not ", align_capture});
     if ($value$plusargs("cases=%s", case_folder) && case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/")
       case_folder = {case_folder, "/"};
     temperature_c = corner_c;

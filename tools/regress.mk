@@ -6,10 +6,12 @@ REGRESS_BIN = $(REGRESS_DIR)/verilator/Vlemgo_daq_tb
 # runs outside the sign-off list, as plusargs joined by commas
 # The request run needs the assertions that the build binds into the units
 # with REQUEST_CHECKS. The reset sweep is split into four runs of five
-# cycles of a word transfer each, which run side by side. The last three
-# hold checks that left the sign-off list for its time: the slow eye run's
-# late lane check, the late run's indices 1 and 2, and the drift run's
-# retrainings at -29 and -18 C.
+# cycles of a word transfer each, which run side by side. Three runs hold
+# checks that left the sign-off list for its time: the slow eye run's late
+# lane check, the late run's indices 1 and 2, and the drift run's
+# retrainings at -29 and -18 C. The late run with +align_capture=none
+# expects nothing from a channel in alignment error while the pattern lasts,
+# as the specification's section Resets asks, and fails on the chip's fault.
 REGRESS_RUNS = \
   test=requests,seed=21 \
   test=reset_sweep,phase_first=0,phase_last=4,seed=22 \
@@ -20,7 +22,8 @@ REGRESS_RUNS = \
   test=drift,corner=slow,seed=31 \
   test=eye,corner=slow,late_boundary=0,seed=11 \
   test=late,corner=slow,cell_ps=625,clean_lanes=aaaa,late_boundary=32,seed=12 \
-  test=drift,corner=slow,end_c=-15,seed=3
+  test=drift,corner=slow,end_c=-15,seed=3 \
+  test=late,corner=slow,cell_ps=625,clean_lanes=aaaa,align_capture=none,seed=12
 
 .PHONY: regress regress-build
 
