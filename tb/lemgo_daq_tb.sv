@@ -260,10 +260,37 @@ module lemgo_daq_tb;
   int lane_clk_skip = 0;
   int lane_clk_skips_done = 0;
 
+  // runs without pads keep release 1.2's half-period step and event order
   initial begin
     int edge_count;
     int skip_left;
     wait (lane_t0 > 0.0);
+    wait (pad_clock_ps[0] == 0 && pad_clock_ps[1] == 0);
+    #(lane_t0);
+    edge_count = 0;
+    skip_left = 0;
+    forever begin
+      if (edge_count % 48 == 0) begin
+        lane_clk_stopped = lane_clk_hold;
+        skip_left = lane_clk_skip;
+        if (lane_clk_skip > 0)
+          lane_clk_skips_done++;
+        lane_clk_skip = 0;
+      end
+      if (skip_left > 0)
+        skip_left--;
+      else if (!lane_clk_stopped)
+        lane_clk = ~lane_clk;
+      edge_count++;
+      #12.5;
+    end
+  end
+
+  initial begin
+    int edge_count;
+    int skip_left;
+    wait (lane_t0 > 0.0);
+    wait (pad_clock_ps[0] != 0 || pad_clock_ps[1] != 0);
     #(lane_t0);
     edge_count = 0;
     skip_left = 0;
