@@ -170,7 +170,6 @@ retraining step               the eye keeps its margin only within the retrainin
                               specification's Retraining section, so the host retrains at every
                               step; the chip cannot see the step itself
 testbench limits              four surviving mutants and two in control logic, one seed for the
-                              reset sweep, the sign-off list over its time budget, the pads' edge
-                              delays not modelled
+                              reset sweep, the sign-off list over its time budget
 netlist simulation limits     the four-state run has no delays
 ============================  ======================================================================

@@ -93,6 +93,23 @@ simulated time as before: 249.8, 527.0, 523.4 and 890.8 µs. The cpu times
 come from the shared machine at an unknown load and at a load near 10.5 and
 say little about the bench time.
 
+After the merge with the bench-time branch
+------------------------------------------
+
+The pads' edges came together with the faster bench of bench-time-1 in
+commit 3dcb4b4. The data pad's delay lies in the converter model's
+transition instants, which the lane pins follow through their update
+process, and the lane clock keeps its pad delay per edge direction. The
+sign-off list on the merged bench (``build/signoff/merged``, all twelve runs
+passing) gave every eye check's taps, margins and case agreement as in
+``build/signoff/bench2``: smallest margins 1.971, 2.197 and 2.823 ns in the
+fast eye, slow eye and late runs, 16 lanes agreeing with each case. The
+drift run, which now ends at −30 °C, left 1.084 ns at its training and
+0.825 ns at −30 °C. In make regress the drift over the whole range passed
+with the watchdog that grows with the range (regress-2), and its pending
+row is closed. ``make eye-cases-bad`` and ``make model`` passed
+on the merged tree.
+
 Failed or unchecked
 -------------------
 
@@ -103,7 +120,7 @@ its 16 trainings take 4.7 ms; the watchdog has been 1.2 ms since the
 testbench's first version, so the run fails the same way without the pads.
 A scratch copy with the watchdog at 6 ms (``build/tbw``) passed it with the
 pads in 104 s at a load of 10.6: smallest margin 0.66 ns at a training, and
-0.36 ns 11 K after one, which only informs (``bench_drift_watchdog``). The
+0.36 ns 11 K after one, which only informs. The
 pads' delays come from the Liberty at one slew and at lane
 0's load for every data pad, stay at the slow corner's value through the
 drift run's ramp from −40 °C and have no jitter (``bench_pad_model``). The

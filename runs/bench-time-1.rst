@@ -1,5 +1,5 @@
-bench-time-1: the sign-off list within its bench time
-=====================================================
+bench-time-1: the sign-off list's bench time
+============================================
 
 The twelve runs of the sign-off list took 65.5 s (signoff b2) to 89.8 s
 (signoff-9) of simulator time together, against the 40 s that sign-off
@@ -55,10 +55,10 @@ Three trainings left the list, which leaves five:
   retrains. The earlier run to −15 °C, with its retrainings at −29 and
   −18 °C, runs in make regress, beside the run across the whole range.
 
-Each moved check passed in make regress (regress-2), except that both late
-runs fail there on the chip's fault as the sign-off list's late run does.
-The mutants that the runs with delay cells catch in signoff-9 were run again
-on sign-off's mutated design (``build/mut``) with the new runs: 97 and 107
+Each moved check passed in make regress with the pads (regress-2). The
+mutants that the runs with delay cells catch in signoff-9 were run again on
+sign-off's mutated design (``build/mut``) with the new runs, on the bench
+before the pads came in: 97 and 107
 still fail the fast eye run, 1 the drift run, with wrong payload words before
 its first retraining, and 20 the late run through ``align_model_tap`` and
 ``late_model_tap`` besides the fault. Control mutant 91 now fails the spi run
@@ -70,60 +70,94 @@ check::
 
     FAILED spi_eye_rule at 844521.040 ns: lane 11 tap 56 with failing taps 12222222222220, expected 2
 
+The pads' edge delays (bench-eye-1) then came in with a merge. The data
+pad's delay lies in the converter model's transition instants, so the lane
+pins take it through their update process unchanged, and the lane clock
+process waits for the pad delay of each edge's direction before it toggles
+lane_clk. After the merge the eight runs without delay cells took about a
+third more CPU time than before it, with no pad delay in them. The lane
+clock process had come to take each edge's instant from the run's start
+and to hold a delay before each edge that runs without pads skip. Runs
+without pads now have their own lane clock process as in release 1.2, which
+keeps their event order, but the passes under Results did not show that
+this won the time back, and the cause stays open.
+
+The late run's watch of a channel in alignment error checks what that
+channel sends, as the specification's section Slip and alignment states
+for this revision, and adds no training. Its expectation of section Resets,
+that nothing is captured while the pattern lasts, runs in make regress as
+its own late run with ``+align_capture=none``, which fails on the chip's
+fault (``rtl_alignment_capture``).
+
 Results
 -------
 
-The old and the new list were run on one binary each, the i-th run of both
-side by side, twice, and the table gives the mean CPU time of each run as
-the process's user and system time. The new late run ends with ``BENCH
-FAIL`` on the chip's fault, and the simulator prints no CPU figure for a run
-that stops at ``$error``. Load before and after the two passes::
+The list of release 1.2 and the list of release 1.3 were run side by side on
+one binary each, built with the sign-off command's options (the i-th run of
+both at once, ``build/tbm/pair4``). The new binary is the sign-off command's
+own build of ``build/signoff/merged3``, with the pads' edge delays. The table
+gives each run's CPU time as the process's user and system time. Load
+before and after the pass::
 
-     09:57:08 up 1 day, 20:43,  0 users,  load average: 7.18, 8.10, 9.64
-     09:59:33 up 1 day, 20:46,  0 users,  load average: 7.55, 8.00, 9.39
+     11:16:15 up 1 day, 22:03,  0 users,  load average: 3.90, 4.77, 5.73
+     11:17:29 up 1 day, 22:04,  0 users,  load average: 3.82, 4.54, 5.58
 
-``signoff run signoff/lemgo_daq.toml --only design,bench`` on three cores
-(``build/signoff/bench-time-2``, load 7.5 to 8.1) then gave
-``rtl_simulation_s`` 32.3 s for the eleven runs that print a figure, and the
-bench check open on the late run alone::
+``signoff run signoff/lemgo_daq.toml --only design,bench -j 2 --out
+build/signoff/merged3`` passed all twelve runs and gave ``rtl_simulation_s``
+45.4 s at a load of 4.1 to 4.8::
 
-    OPEN  bench        16 of 17 items passed, 104 s
-            fail run/test=late,corner=slow,cell_ps=625,clean_lanes=aaaa,seed=12: BENCH FAIL, after: FAILED block_unexpected at 222677.850 ns: channel 1 sent a block before its data started
+    PASS  bench        17 of 17 items passed, 138 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
 
 ==================  ==========  =========  ================================  ================================
 run                 before (s)  after (s)  checks before                     checks after
 ==================  ==========  =========  ================================  ================================
-workload            2.13        1.39       as listed in the manual           the same
-eye, fast           10.18       7.87       eye check, case l4_w16            the same
-eye, slow           10.62       3.19       eye check, case l4_w16, late      eye check, case l4_w16
-                                           lane check, indices 2 and 0
-late                9.93        6.29       eye check with one delay,         the same, late lane check at
-                                           alignment error, late lane        indices 2 and 0, and what a
-                                           check at indices 1 and 2          channel in alignment error sends
-drift               20.06       5.28       trainings at −40, −29, −18 °C,    training at −40 °C, blocks at
-                                           blocks at each step               −30 °C
-modes               2.81        2.17       as listed in the manual           the same
-overflow            4.72        2.76       as listed in the manual           the same
-ready               1.09        0.93       as listed in the manual           the same
-resets              2.69        2.11       as listed in the manual           the same
-flush               1.99        1.48       as listed in the manual           the same
-spi                 3.50        2.50       as listed in the manual           the same, and every lane's tap
+workload            2.04        1.67       as listed in the manual           the same
+eye, fast           7.99        6.20       eye check                         the same, with the pads and the
+                                                                             case eye_taps_fast
+eye, slow           10.48       3.81       eye check, late lane check,       eye check with the pads and the
+                                           indices 2 and 0                   case eye_taps_slow
+late                7.40        7.66       eye check with one delay,         the same with the pads and the
+                                           alignment error, late lane        case late_taps, late lane check
+                                           check at indices 1 and 2          at indices 2 and 0, and the
+                                                                             pattern words of the channel in
+                                                                             alignment error
+drift               24.67       6.57       trainings at −40, −29, −18 °C,    training at −40 °C with the pads
+                                           blocks at each step               and the case drift_taps, blocks
+                                                                             at −30 °C
+modes               3.31        3.45       as listed in the manual           the same
+overflow            4.98        3.67       as listed in the manual           the same
+ready               1.15        1.27       as listed in the manual           the same
+resets              3.20        3.47       as listed in the manual           the same
+flush               1.98        1.83       as listed in the manual           the same
+spi                 4.06        4.25       as listed in the manual           the same, and every lane's tap
                                                                              in shaped eyes
-tap                 0.64        0.49       as listed in the manual           the same
-twelve runs         70.38       36.47
+tap                 0.60        0.75       as listed in the manual           the same
+twelve runs         71.86       44.60
 ==================  ==========  =========  ================================  ================================
+
+Before the pads came in, the same kind of pass gave 72.3 s against 37.5 s
+(``build/sim/pair-final2``). Side by side with that bench
+(``build/tbm/pair5``), the list of release 1.3 took 44.7 s against 38.2 s,
+the late run passing where it failed before. Most of the difference lies in
+the eight runs without delay cells (modes 3.15 against 2.28 s, overflow 5.12
+against 3.44 s, spi 3.52 against 2.12 s), and its cause was not found. A
+copy of commit 1311962 whose lane clock process had no pad delay ran the
+flush run in 1.50 s against 2.20 s and the modes run in 2.46 s against
+3.38 s. Giving the runs without pads their own process as in release 1.2
+(``build/signoff/merged3``) did not show the same gain in the pass above.
 
 What failed or was not checked
 ------------------------------
 
-The list has not been measured on a quiet machine, and a run's CPU time
-varied by up to a third from one loaded pass to the next (the fast eye run
-took 5.4, 7.2 and 8.5 s). While the late run fails, sign-off's figure leaves
-out its 6 s or so. The pads' edge delays that
-release 1.3 adds to the lane stimulus are not in this bench. The gate-level
-and mutants groups were not run here, so their times before and after are
-not given. The late run fails on the chip's fault, so sign-off's bench check
-stays open on it. Sign-off's coverage check needs every run to pass, and
-ended in ERROR on the late run (``build/signoff/coverage-1``), so coverage
-with the moved checks was not measured. The gate-level and mutants groups
-need the same, so they will fail on it as well, which was not run here.
+The list took 45.4 s in sign-off's figure, over the 40 s allowed, and has not
+been measured on a quiet machine. A run's CPU time varied by up to a third
+from one loaded pass to the next: the modes run of release 1.2 took 2.39,
+2.57 and 3.31 s in three passes. The extra time of the runs without delay
+cells since the merge is not explained (``bench_sign_off_list``). The
+gate-level and mutants groups were not run here, so their times before and
+after are not given. The mutant runs of the Changes section were made on the
+bench before the pads. Sign-off's coverage check passed on the list with
+99.0% of lines and 97.9% of branches (``build/signoff/coverage``, commit
+1311962), against 99.2% and 98.1% in ``build/signoff/b2``, since the late
+run's indices 1 and 2 left the list for make regress.
