@@ -87,7 +87,12 @@ channel sends, as the specification's section Slip and alignment states
 for this revision, and adds no training. Its expectation of section Resets,
 that nothing is captured while the pattern lasts, runs in make regress as
 its own late run with ``+align_capture=none``, which fails on the chip's
-fault (``rtl_alignment_capture``).
+fault (``rtl_alignment_capture``). With ``+inject=pattern`` the sign-off late
+run expects lane 5 one pattern word later and fails
+(``build/tbm/bad/final_inject_pattern.log``, commit 4a8ac85)::
+
+    FAILED align_capture at 222677.850 ns: channel 1 block 0 payload byte 1 is 64, lane 5's pattern gives 22
+    FAILED align_capture at 251277.850 ns: lane 5 starts with T0 where lane 4 starts with T0, expected T2 from the lanes' slips and pattern delays
 
 Results
 -------
@@ -158,6 +163,7 @@ cells since the merge is not explained (``bench_sign_off_list``). The
 gate-level and mutants groups were not run here, so their times before and
 after are not given. The mutant runs of the Changes section were made on the
 bench before the pads. Sign-off's coverage check passed on the list with
-99.0% of lines and 97.9% of branches (``build/signoff/coverage``, commit
-1311962), against 99.2% and 98.1% in ``build/signoff/b2``, since the late
+99.0% of lines and 97.9% of branches (``build/signoff/coverage`` at commit
+1311962, and ``build/signoff/coverage2`` at 4a8ac85 with the same points
+uncovered), against 99.2% and 98.1% in ``build/signoff/b2``, since the late
 run's indices 1 and 2 left the list for make regress.

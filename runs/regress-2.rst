@@ -104,6 +104,9 @@ needs a repeated training to meet its plan, as the specification leaves the
 strobe at which the word index counts open. The windows of the request run
 and the reset sweep's seeds are those of regress-1. The regression ran on
 commit 1311962, before the lane clock of runs without pads went back to its
-half-period step. That changes only the runs without ``+corner``, the
-request run and the reset sweep, which were not run again with it. Wall times are on a
+half-period step. That changes only the runs without ``+corner``. At
+commit 4a8ac85 the four runs of the reset sweep passed on the sign-off
+command's build (``build/tbm/sweep``), and the fault's run failed there with
+the same three lines (``build/tbm/bad/final_align_none.log``). The request
+run, which needs the regression's own build, was not run again. Wall times are on a
 shared machine and only show the order of cost.
