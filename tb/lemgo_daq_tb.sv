@@ -37,6 +37,7 @@ module lemgo_daq_tb;
   logic rst_n = 1;
   logic lane_clk = 0;
   logic [15:0] lane_d = '0;
+  logic [15:0] lane_pins = '0;
   wire out_clk;
   wire [15:0] out_d;
   wire out_valid;
@@ -57,7 +58,7 @@ module lemgo_daq_tb;
     .clk(clk),
     .rst_n(rst_n),
     .lane_clk(lane_clk),
-    .lane_d(lane_d),
+    .lane_d(lane_pins),
     .out_clk(out_clk),
     .out_d(out_d),
     .out_valid(out_valid),
@@ -75,6 +76,12 @@ module lemgo_daq_tb;
     .scan_out(scan_out)
   );
 
+  // The pins take the converter model's lane_d through an update event.
+  // Logic fed straight from a timed process is evaluated again at every time
+  // step of any timed process, and the delay lines are most of that logic.
+  always @(lane_d)
+    lane_pins <= lane_d;
+
   // run settings
   string test_name = "workload";
   int unsigned seed = 1;
@@ -89,6 +96,8 @@ module lemgo_daq_tb;
   int retrain_k = 10;
   real delay_per_k_pct = 0.12;
   real drift_ns_per_k = 100.0;
+  int late_boundary = -1;
+  string align_capture = "pattern";
   int temperature_c = 0;
   int corner_c = 25;
   bit start_t0 = 0;
@@ -251,10 +260,37 @@ module lemgo_daq_tb;
   int lane_clk_skip = 0;
   int lane_clk_skips_done = 0;
 
+  // runs without pads keep release 1.2's half-period step and event order
   initial begin
     int edge_count;
     int skip_left;
     wait (lane_t0 > 0.0);
+    wait (pad_clock_ps[0] == 0 && pad_clock_ps[1] == 0);
+    #(lane_t0);
+    edge_count = 0;
+    skip_left = 0;
+    forever begin
+      if (edge_count % 48 == 0) begin
+        lane_clk_stopped = lane_clk_hold;
+        skip_left = lane_clk_skip;
+        if (lane_clk_skip > 0)
+          lane_clk_skips_done++;
+        lane_clk_skip = 0;
+      end
+      if (skip_left > 0)
+        skip_left--;
+      else if (!lane_clk_stopped)
+        lane_clk = ~lane_clk;
+      edge_count++;
+      #12.5;
+    end
+  end
+
+  initial begin
+    int edge_count;
+    int skip_left;
+    wait (lane_t0 > 0.0);
+    wait (pad_clock_ps[0] != 0 || pad_clock_ps[1] != 0);
     #(lane_t0);
     edge_count = 0;
     skip_left = 0;
@@ -425,7 +461,28 @@ module lemgo_daq_tb;
 
   // one bit in 60 inverted on the lanes of lane_bit_errors
   function automatic bit bit_error(int lane, int slot);
-    return lane_bit_errors[lane] && slot % 60 == 0 && lane_t0 + 12.5 * slot < bit_errors_until;
+    return (lane_bit_errors[lane] && slot % 60 == 0 && lane_t0 + 12.5 * slot < bit_errors_until) || tap_error(lane, slot);
+  endfunction
+
+  // Without delay cells every tap samples the same bits, so bit errors in
+  // the compare cycles of chosen taps make exactly those taps fail. They fall
+  // in cycles 48 to 111 of each such tap, counted from failing_taps_from, the
+  // expected start of the eye scan, which leaves 16 cycles either way.
+  logic [LANE_TAPS-1:0] failing_taps[LANES];
+  realtime failing_taps_from = 0.0;
+
+  function automatic bit tap_error(int lane, int slot);
+    realtime since;
+    int cycle;
+    if (failing_taps_from == 0.0)
+      return 0;
+    since = lane_t0 + 12.5 * slot - failing_taps_from;
+    if (since < 0.0 || slot % 30 != 0)
+      return 0;
+    cycle = int'($floor(since / 25.0));
+    if (cycle / 128 >= LANE_TAPS || cycle % 128 < 48 || cycle % 128 >= 112)
+      return 0;
+    return failing_taps[lane][cycle / 128];
   endfunction
 
   // effective transition instant of one lane relative to its edge, in ps
@@ -780,6 +837,9 @@ module lemgo_daq_tb;
   int ep_blocks[CHANNELS_MAX];
   int channel_blocks[CHANNELS_MAX];
   int lost_seen[CHANNELS_MAX];
+  int ep_phase[LANES];
+  localparam int PATTERN_ANCHOR = -3;
+  localparam logic [15:0] PATTERN[3] = '{T0, T1, T2};
 
   // Restarts wait in a queue per channel, ordered by the instant from which
   // they hold. A block takes the latest one that held when it started.
@@ -1037,10 +1097,8 @@ module lemgo_daq_tb;
     int seq;
     int lost;
     longint block;
-    longint timestamp;
     logic [31:0] crc;
     int mismatches;
-    int strobe;
     int bytes;
 
     // faults of the bench's own making show that its checks can fail
@@ -1087,6 +1145,10 @@ module lemgo_daq_tb;
       fail("block_word7", $sformatf("channel %0d header word 7 is %04h", c, block_words[7]));
     block = longint'(seq) + longint'(lost - ep_lost_base[c]);
 
+    if (ep_anchor[c] == PATTERN_ANCHOR) begin
+      check_pattern_payload(c, block, bytes);
+      return;
+    end
     if (ep_anchor[c] == -1 && anchor_search && payload_is_training()) begin
       note($sformatf("channel %0d block %0d carries training words only", c, block));
       return;
@@ -1150,8 +1212,13 @@ module lemgo_daq_tb;
       end
     end
 
+    check_timestamp(c, block, ep_anchor[c] + int'(block * bytes / (2 * ep_lanes[c])));
+    ep_blocks[c]++;
+  endfunction
+
+  function automatic void check_timestamp(int c, longint block, int strobe);
+    longint timestamp;
     timestamp = {block_words[2], block_words[3], block_words[4]};
-    strobe = ep_anchor[c] + int'(block * bytes / (2 * ep_lanes[c]));
     if (!ep_ts_set[c]) begin
       ep_ts_set[c] = 1;
       ep_ts_first[c] = timestamp;
@@ -1164,7 +1231,67 @@ module lemgo_daq_tb;
       if (timestamp_check && (delta - expected_delta > timestamp_tolerance || expected_delta - delta > timestamp_tolerance))
         fail("block_timestamp", $sformatf("channel %0d block %0d timestamp %0d cycles after the epoch's first, expected %0.1f", c, block, timestamp - ep_ts_first[c], expected_delta));
     end
+  endfunction
+
+  // A channel released in alignment error delivers each lane's own pattern
+  // word at every strobe (specification, section Slip and alignment). Its
+  // first block sets each lane's phase in the pattern from the lane's first
+  // word, and every later payload byte of the epoch must continue it.
+  function automatic void check_pattern_payload(int c, longint block, int bytes);
+    int lanes;
+    int mismatches;
+    lanes = ep_lanes[c];
+    if (ep_blocks[c] == 0) begin
+      if (block != 0) begin
+        fail("align_capture", $sformatf("channel %0d starts its pattern blocks at block %0d", c, block));
+        return;
+      end
+      for (int k = 0; k < lanes; k++) begin
+        logic [15:0] word;
+        int lane;
+        lane = c * lanes + k;
+        word = {block_words[8 + k / 2][k % 2 ? 7 : 15 -: 8], block_words[8 + (lanes + k) / 2][(lanes + k) % 2 ? 7 : 15 -: 8]};
+        ep_phase[lane] = word === T0 ? 0 : word === T1 ? 1 : word === T2 ? 2 : -1;
+        if (ep_phase[lane] < 0) begin
+          fail("align_capture", $sformatf("channel %0d lane %0d starts its first block with %04h, no pattern word", c, lane, word));
+          return;
+        end
+        if (inject == "pattern" && k == 1)
+          ep_phase[lane] = (ep_phase[lane] + 1) % 3;
+      end
+    end
+    mismatches = 0;
+    for (int r = 0; r < 2 * 512; r++) begin
+      longint position;
+      longint strobe;
+      int index;
+      int lane;
+      logic [15:0] word;
+      logic [7:0] expected;
+      if (bytes % 2 == 1 && r == 2 * 511 + 1)
+        continue;
+      position = block * bytes + r;
+      strobe = position / (2 * lanes);
+      index = int'(position % (2 * lanes));
+      lane = c * lanes + index % lanes;
+      word = PATTERN[(ep_phase[lane] + int'(strobe % 3)) % 3];
+      expected = index < lanes ? word[15:8] : word[7:0];
+      if (block_words[8 + r / 2][r % 2 ? 7 : 15 -: 8] !== expected) begin
+        if (mismatches < 3)
+          fail("align_capture", $sformatf("channel %0d block %0d payload byte %0d is %02h, lane %0d's pattern gives %02h", c, block, r,
+            block_words[8 + r / 2][r % 2 ? 7 : 15 -: 8], lane, expected));
+        mismatches++;
+      end
+    end
+    check_timestamp(c, block, int'(block * bytes / (2 * lanes)));
     ep_blocks[c]++;
+  endfunction
+
+  function automatic void epoch_expect_pattern(int c);
+    if (nx_count[c] > 0)
+      nx_anchor[c][nx_count[c] - 1] = PATTERN_ANCHOR;
+    else
+      ep_anchor[c] = PATTERN_ANCHOR;
   endfunction
 
   // completed blocks of a channel that the converters have delivered by now
@@ -2152,18 +2279,27 @@ module lemgo_daq_tb;
     check_eye("eye_margin", "eye_model_tap");
     wait_blocks(4, 1, 60_000.0, "eye_blocks");
     // the earliest usable eye puts lanes of the eye case a bit later only at the slow corner
-    if (corner == "slow")
-      late_lane(0, 16'h0002, lane_pattern_delay, "eye_late");
+    if (corner == "slow" && late_boundary >= 0)
+      late_lane(late_boundary, 16'h0002, lane_pattern_delay, "eye_late");
   endtask
 
   // Channel 1's lanes 4 to 6 send the pattern zero, one and two words late,
-  // so that they find three different word indices. The specification does
-  // not say whether such a channel starts capture, so the channels are held
-  // from the end of that training on.
+  // so that they find three different word indices. The converters keep
+  // sending the pattern after that training, as the host keeps them until
+  // STATUS.TRAINED reads 1. Channels 0, 2 and 3 must not capture it (section
+  // Resets of the specification). Channel 1 must send its lanes' pattern
+  // words as section Slip and alignment states for this revision, or with
+  // +align_capture=none nothing, as section Resets asks. The channels are
+  // held once that has been watched for ALIGN_WATCH_NS, a block and a half
+  // of a four-lane channel.
+  localparam realtime ALIGN_WATCH_NS = 40_000.0;
+
   task automatic test_late();
     int start_word;
     int shifted[LANES];
+    int blocks_before[4];
     logic [15:0] expected_error;
+    realtime trained_at;
     out_ready = 1;
     power_on_reset(200.0);
     spi_after_reset("reset_first_access");
@@ -2171,18 +2307,54 @@ module lemgo_daq_tb;
     lane_pattern_delay[5] = 1;
     lane_pattern_delay[6] = 2;
     train(16'h0002, -1, start_word, 0);
-    spi_write(REG_CHAN_RESET, 16'h000F);
-    epoch_restart(16'h000F, 1.0e12, 1, -1);
+    trained_at = time_now();
+    for (int c = 0; c < 4; c++)
+      blocks_before[c] = channel_blocks[c];
+    if (align_capture != "none")
+      epoch_expect_pattern(1);
     spi_expect(REG_STATUS, 16'h000B, 16'h0002, "align_status");
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
     check_eye("align_margin", "align_model_tap");
-    if (even_runs_checked == 0)
+    // certain lanes need one delay for both edges
+    if (even_runs_checked == 0 && cell_delay_ps(0) == cell_delay_ps(1))
       fail("late_even_run", "no lane has a certain run of even length, so the earlier middle tap goes unchecked");
+
+    // what the channels send while the converters keep the pattern
+    wait_until(trained_at + ALIGN_WATCH_NS);
+    spi_write(REG_CHAN_RESET, 16'h000F);
+    epoch_restart(16'h000F, 1.0e12, 1, -1);
+    wait_idle_port(3000.0);
+    for (int c = 0; c < 4; c++)
+      if (c == 1 && align_capture != "none") begin
+        if (channel_blocks[c] == blocks_before[c])
+          fail("align_capture", "channel 1 sent no block while released in alignment error");
+        else begin
+          int slip_max;
+          int shift[LANES];
+          note($sformatf("channel 1 sent %0d blocks of its lanes' pattern words, lanes 4 to 7 starting with T%0d T%0d T%0d T%0d",
+            channel_blocks[c] - blocks_before[c], ep_phase[4], ep_phase[5], ep_phase[6], ep_phase[7]));
+
+          // each lane's word at its own slip: a lane whose slip lies 8 or more
+          // below the channel's latest delivers the converters' next word
+          slip_max = 0;
+          for (int lane = 4; lane < 8; lane++)
+            if (lane_tap_seen[lane][11:8] > slip_max)
+              slip_max = lane_tap_seen[lane][11:8];
+          for (int lane = 4; lane < 8; lane++)
+            shift[lane] = (slip_max - lane_tap_seen[lane][11:8] >= 8 ? 1 : 0) - lane_pattern_delay[lane];
+          for (int lane = 5; lane < 8; lane++)
+            if (ep_phase[lane] != (ep_phase[4] + shift[lane] - shift[4] + 6) % 3)
+              fail("align_capture", $sformatf("lane %0d starts with T%0d where lane 4 starts with T%0d, expected T%0d from the lanes' slips and pattern delays",
+                lane, ep_phase[lane], ep_phase[4], (ep_phase[4] + shift[lane] - shift[4] + 6) % 3));
+        end
+      end else if (channel_blocks[c] != blocks_before[c])
+        fail("align_capture", $sformatf("channel %0d sent %0d blocks while the converters sent the training pattern, the last one of training words only: %0d",
+          c, channel_blocks[c] - blocks_before[c], payload_is_training()));
     shifted = lane_pattern_delay;
     lane_pattern_delay[5] = 0;
     lane_pattern_delay[6] = 0;
-    late_lane(corner == "slow" ? 32 : 16, 16'h0002, shifted, "late");
+    late_lane(late_boundary >= 0 ? late_boundary : corner == "slow" ? 0 : 16, 16'h0002, shifted, "late");
   endtask
 
   // The lanes' transitions spread over the whole input window, which leaves
@@ -2895,9 +3067,31 @@ module lemgo_daq_tb;
     lane_bit_errors = '0;
 
     // TRAIN written again during training is ignored, and so is a flush
+    // The training also shapes every lane's eye with failing taps (section
+    // Eye scan of the specification). On even lanes taps 4, 8 and 15 fail,
+    // which leaves a cut run of four taps, a run of three and a run of six
+    // from tap 9, the first usable one, whose earlier middle tap is 11. On
+    // odd lanes taps 5, 9 and so on to 49, and 52, fail, which leaves no
+    // usable run. The widest is the cut run of taps 0 to 4, which gives tap
+    // 2, ahead of the run of taps 53 to 55 that stays open. The open run is
+    // offered in the second cycle of PICK, right after its length was
+    // written, where every other run is offered 127 cycles after that.
+    for (int lane = 0; lane < LANES; lane++) begin
+      failing_taps[lane] = '0;
+      if (lane % 2 == 0) begin
+        failing_taps[lane][4] = 1;
+        failing_taps[lane][8] = 1;
+        failing_taps[lane][15] = 1;
+      end else begin
+        for (int tap = 5; tap <= 49; tap += 4)
+          failing_taps[lane][tap] = 1;
+        failing_taps[lane][52] = 1;
+      end
+    end
     spi_write(REG_MODE, 16'h0002);
     set_active_mode(16'h0002);
     spi_write(REG_CTRL, 16'h0002);
+    failing_taps_from = spi_last_edge + 16 * 25.0;
     epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, -1);
     trained_at = time_now();
     spi_expect(REG_STATUS, 16'h0009, 16'h0008, "spi_train_busy");
@@ -2915,6 +3109,17 @@ module lemgo_daq_tb;
     note($sformatf("training with ignored requests ended after %0.1f us", (time_now() - trained_at) / 1000.0));
     if (time_now() - trained_at > 225_000.0)
       fail("spi_train_ignored", $sformatf("training ended %0.1f us after the first request, so the second was taken", (time_now() - trained_at) / 1000.0));
+    failing_taps_from = 0.0;
+    spi_expect(REG_STATUS, 16'h0003, 16'h0001, "spi_eye_rule_status");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int expected_tap;
+      expected_tap = lane % 2 == 0 ? 11 : 2;
+      if (inject == "rule" && lane == 11)
+        expected_tap++;
+      spi_read(REG_LANE_TAP + lane, data);
+      if (data[5:0] != expected_tap)
+        fail("spi_eye_rule", $sformatf("lane %0d tap %0d with failing taps %h, expected %0d", lane, data[5:0], failing_taps[lane], expected_tap));
+    end
     spi_expect(REG_ACTIVE, 16'h0007, 16'h0002, "spi_flush_ignored");
     converters_to_data(-1, start_word);
     epoch_anchor_all(start_word);
@@ -3242,6 +3447,10 @@ module lemgo_daq_tb;
     void'($value$plusargs("retrain_k=%d", retrain_k));
     void'($value$plusargs("delay_per_k_pct=%f", delay_per_k_pct));
     void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
+    void'($value$plusargs("late_boundary=%d", late_boundary));
+    void'($value$plusargs("align_capture=%s", align_capture));
+    if (align_capture != "pattern" && align_capture != "none")
+      fail("plusargs", {"+align_capture takes pattern or none, not ", align_capture});
     if ($value$plusargs("cases=%s", case_folder) && case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/")
       case_folder = {case_folder, "/"};
     temperature_c = corner_c;
@@ -3330,7 +3539,8 @@ module lemgo_daq_tb;
       "late": watchdog_ns = 800_000.0;
       "reset_sweep": watchdog_ns = 700_000.0 * (phase_last - phase_first + 1) + 500_000.0;
       "requests": watchdog_ns = 6_000_000.0;
-      "drift": watchdog_ns = 1_200_000.0;
+      "drift": watchdog_ns = 600_000.0 + 350_000.0 * ((end_c == 999 ? (train_c > 42 ? train_c + 40 : 125 - train_c)
+                                                      : (end_c > train_c ? end_c - train_c : train_c - end_c)) / (retrain_k + 1));
       "modes": watchdog_ns = 2_500_000.0;
       "overflow": watchdog_ns = 3_500_000.0;
       "ready": watchdog_ns = 800_000.0;

@@ -1,0 +1,169 @@
+bench-time-1: the sign-off list's bench time
+============================================
+
+The twelve runs of the sign-off list took 65.5 s (signoff b2) to 89.8 s
+(signoff-9) of simulator time together, against the 40 s that sign-off
+allows them. Sign-off's ``rtl_simulation_s`` is the sum of the CPU times that
+the simulator prints at the end of each run. In signoff-9 the twelve figures
+add up to its 89.79 s exactly, on a loaded machine. The four runs with delay
+cells took three quarters of it.
+
+Where the time went
+-------------------
+
+With ``+corner`` every delay cell, 1,072 in the lanes' delay lines and the
+output port's stages besides, moves on one common tick of the faster edge's
+delay, 0.265 ns at the fast corner and 0.618 ns at the slow one. Every tick
+evaluates all cells, their outputs and the lanes' multiplexer trees. A
+training takes 189 µs, about 300,000 ticks at the slow corner, and the four
+runs held eight. A profile of the fast eye run gave 29% of its time to the
+cells' updates and 21% to their outputs and the trees.
+
+The trees and the cells' outputs were also evaluated at every time step of
+every timed process in the bench, in the runs without delay cells too, where
+they took 33% of the overflow run. The lane pins were written by the
+converter model, a timed process, and the simulator evaluates logic fed by
+such a variable again whenever any timed process resumes, since it cannot
+tell which variables that process changed. The cells' update also branched
+on the input's value, which the processor mispredicts for about half the
+cells at every tick.
+
+Changes
+-------
+
+The pins now take the converter model's ``lane_d`` through an update
+process, so the delay lines are evaluated when a pin changes or a tick moves
+them. In a side-by-side run at a load near 15 the eight runs without delay
+cells fell from 19.5 to 13.3 s, and the runs with delay cells by 3%.
+
+The delay cell model updates without a branch and with the same result for
+every input: a rising input moves on the ticks where its edge moves, and a
+falling one likewise. At a load near 15 this took the fast eye run from 10.1
+to 8.1 s, the slow eye run from 11.0 to 10.2 s and the drift run from 17.6
+to 15.1 s.
+
+Three trainings left the list, which leaves five:
+
+- The slow eye run's late lane check, indices 2 and 0 with two delays, runs
+  in make regress with ``+late_boundary=0``. The late run makes the same
+  check in the sign-off list with one delay of 0.625 ns, at word boundary 0
+  where it was at 32.
+- The late run's check of indices 1 and 2, at word boundary 32, runs in make
+  regress.
+- The drift run ends at −30 °C, the whole retraining step of 10 K from its
+  training, with two blocks of every channel there, and so no longer
+  retrains. The earlier run to −15 °C, with its retrainings at −29 and
+  −18 °C, runs in make regress, beside the run across the whole range.
+
+Each moved check passed in make regress with the pads (regress-2). The
+mutants that the runs with delay cells catch in signoff-9 were run again on
+sign-off's mutated design (``build/mut``) with the new runs, on the bench
+before the pads came in: 97 and 107
+still fail the fast eye run, 1 the drift run, with wrong payload words before
+its first retraining, and 20 the late run through ``align_model_tap`` and
+``late_model_tap`` besides the fault. Control mutant 91 now fails the spi run
+first, through its shaped eyes. Control mutant 93 fails the spi run through
+``spi_eye_rule``: lane 11 takes tap 56 where the rule gives 2, because its
+open run of three taps is offered as seven in the second cycle of PICK. The
+spi run passes there with no mutant, and ``+inject=rule`` fails the same
+check::
+
+    FAILED spi_eye_rule at 844521.040 ns: lane 11 tap 56 with failing taps 12222222222220, expected 2
+
+The pads' edge delays (bench-eye-1) then came in with a merge. The data
+pad's delay lies in the converter model's transition instants, so the lane
+pins take it through their update process unchanged, and the lane clock
+process waits for the pad delay of each edge's direction before it toggles
+lane_clk. After the merge the eight runs without delay cells took about a
+third more CPU time than before it, with no pad delay in them. The lane
+clock process had come to take each edge's instant from the run's start
+and to hold a delay before each edge that runs without pads skip. Runs
+without pads now have their own lane clock process as in release 1.2, which
+keeps their event order, but the passes under Results did not show that
+this won the time back, and the cause stays open.
+
+The late run's watch of a channel in alignment error checks what that
+channel sends, as the specification's section Slip and alignment states
+for this revision, and adds no training. Its expectation of section Resets,
+that nothing is captured while the pattern lasts, runs in make regress as
+its own late run with ``+align_capture=none``, which fails on the chip's
+fault (``rtl_alignment_capture``). With ``+inject=pattern`` the sign-off late
+run expects lane 5 one pattern word later and fails
+(``build/tbm/bad/final_inject_pattern.log``, commit 4a8ac85)::
+
+    FAILED align_capture at 222677.850 ns: channel 1 block 0 payload byte 1 is 64, lane 5's pattern gives 22
+    FAILED align_capture at 251277.850 ns: lane 5 starts with T0 where lane 4 starts with T0, expected T2 from the lanes' slips and pattern delays
+
+Results
+-------
+
+The list of release 1.2 and the list of release 1.3 were run side by side on
+one binary each, built with the sign-off command's options (the i-th run of
+both at once, ``build/tbm/pair4``). The new binary is the sign-off command's
+own build of ``build/signoff/merged3``, with the pads' edge delays. The table
+gives each run's CPU time as the process's user and system time. Load
+before and after the pass::
+
+     11:16:15 up 1 day, 22:03,  0 users,  load average: 3.90, 4.77, 5.73
+     11:17:29 up 1 day, 22:04,  0 users,  load average: 3.82, 4.54, 5.58
+
+``signoff run signoff/lemgo_daq.toml --only design,bench -j 2 --out
+build/signoff/merged3`` passed all twelve runs and gave ``rtl_simulation_s``
+45.4 s at a load of 4.1 to 4.8::
+
+    PASS  bench        17 of 17 items passed, 138 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+
+==================  ==========  =========  ================================  ================================
+run                 before (s)  after (s)  checks before                     checks after
+==================  ==========  =========  ================================  ================================
+workload            2.04        1.67       as listed in the manual           the same
+eye, fast           7.99        6.20       eye check                         the same, with the pads and the
+                                                                             case eye_taps_fast
+eye, slow           10.48       3.81       eye check, late lane check,       eye check with the pads and the
+                                           indices 2 and 0                   case eye_taps_slow
+late                7.40        7.66       eye check with one delay,         the same with the pads and the
+                                           alignment error, late lane        case late_taps, late lane check
+                                           check at indices 1 and 2          at indices 2 and 0, and the
+                                                                             pattern words of the channel in
+                                                                             alignment error
+drift               24.67       6.57       trainings at −40, −29, −18 °C,    training at −40 °C with the pads
+                                           blocks at each step               and the case drift_taps, blocks
+                                                                             at −30 °C
+modes               3.31        3.45       as listed in the manual           the same
+overflow            4.98        3.67       as listed in the manual           the same
+ready               1.15        1.27       as listed in the manual           the same
+resets              3.20        3.47       as listed in the manual           the same
+flush               1.98        1.83       as listed in the manual           the same
+spi                 4.06        4.25       as listed in the manual           the same, and every lane's tap
+                                                                             in shaped eyes
+tap                 0.60        0.75       as listed in the manual           the same
+twelve runs         71.86       44.60
+==================  ==========  =========  ================================  ================================
+
+Before the pads came in, the same kind of pass gave 72.3 s against 37.5 s
+(``build/sim/pair-final2``). Side by side with that bench
+(``build/tbm/pair5``), the list of release 1.3 took 44.7 s against 38.2 s,
+the late run passing where it failed before. Most of the difference lies in
+the eight runs without delay cells (modes 3.15 against 2.28 s, overflow 5.12
+against 3.44 s, spi 3.52 against 2.12 s), and its cause was not found. A
+copy of commit 1311962 whose lane clock process had no pad delay ran the
+flush run in 1.50 s against 2.20 s and the modes run in 2.46 s against
+3.38 s. Giving the runs without pads their own process as in release 1.2
+(``build/signoff/merged3``) did not show the same gain in the pass above.
+
+What failed or was not checked
+------------------------------
+
+The list took 45.4 s in sign-off's figure, over the 40 s allowed, and has not
+been measured on a quiet machine. A run's CPU time varied by up to a third
+from one loaded pass to the next: the modes run of release 1.2 took 2.39,
+2.57 and 3.31 s in three passes. The extra time of the runs without delay
+cells since the merge is not explained (``bench_sign_off_list``). The
+gate-level and mutants groups were not run here, so their times before and
+after are not given. The mutant runs of the Changes section were made on the
+bench before the pads. Sign-off's coverage check passed on the list with
+99.0% of lines and 97.9% of branches (``build/signoff/coverage`` at commit
+1311962, and ``build/signoff/coverage2`` at 4a8ac85 with the same points
+uncovered), against 99.2% and 98.1% in ``build/signoff/b2``, since the late
+run's indices 1 and 2 left the list for make regress.
