@@ -33,7 +33,15 @@ with SIGNOFF PASS, and its figures went into ``signoff.csv`` at commit
 was stopped. ``eco-1`` records the ECO that mends the delay line step and
 the clk trunk's slew, and signoff-9, release-5 and ``handoff-5`` the whole
 sign-off, the release run and the hand-off views of release 1.2, commit
-ca8acc1, whose figures ``signoff.csv`` now holds.
+ca8acc1, whose figures ``signoff.csv`` now holds. Release 1.3 changes the
+bench, the model and the netlist simulations and keeps release 1.2's layout:
+``gds-1`` holds a clean build's layout to release 1.2's, ``sdf-1`` names and
+applies the SDF entries that the netlist simulations left unapplied,
+``bench-eye-1`` brings the pads' edge delays and the model's cases into the
+bench, ``eye-2`` derives the eye margins and the retraining step again on
+release 1.2's layout, ``bench-time-1`` and ``regress-2`` record the bench's
+time and the regression, ``proofs-1`` the proofs of the argued survivors and
+TAP probe ties, and ``xprop-2`` the reset-tie probe with traffic.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area

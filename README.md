@@ -20,8 +20,9 @@ The RTL was frozen at commit d31395d with a die of 4,140 x 2,284 um
 4,264 x 2,408 um. Two functional changes followed, each for findings of the
 design review: each tap of the delay line drives one load (S7, S8, commit
 b61778c), and the eye scan takes the first usable eye with a retraining step
-of 10 K (S9, S10, commit f37c0ba). Since release 1.1 the RTL, the testbench,
-the test cases and `design.json` stand in the locked sign-off set.
+of 10 K (S9, S10, commit f37c0ba). The RTL stands in the locked sign-off
+set, and from release 1.3 on the testbench, the test cases and `design.json`
+are the project's again.
 
 Release 1.2 is commit ca8acc1, a change of the layout only; its function
 is release 1.1's. A clean clone of it beside the locked set, with an empty
@@ -34,12 +35,18 @@ own figures at commit 05f2444, and `make handoff` with its
 cross-check passed all 17 items (handoff-5). The run records are in `runs/`,
 and every open item stands in `tb/pending` with its figure.
 
+Release 1.3 changes the bench, the model, the netlist simulations and the
+documents, and keeps release 1.2's RTL and layout. Its work is described
+below under Release 1.3. The release runs of its clean checkout are not yet
+recorded, so the figures of the table are release 1.2's where no other run is
+named.
+
 | target | requirement | measured | run |
 |---|---|---|---|
 | clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-9 |
 | hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.069 ns | signoff-9 |
 | output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-9 |
-| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.09 ns at training (slow corner) on signoff-5's layout, kept within 10 K of the training temperature | eye-1 |
+| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.03 ns at training (slow corner) on release 1.2's layout, 0.52 ns after a 10 K change of temperature | eye-2 |
 | utilization | 52% within one percentage point on the routed layout | 52.98%, 983,058 um² of cells and 2,111,569 um² of memories | own check on signoff-9 |
 | die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-9 |
 | throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-9 |
@@ -58,7 +65,7 @@ and every open item stands in `tb/pending` with its figure.
 | clock trunks | TopMetal, twice minimum width | 96,247 of 104,313 um, 175 of 348 trunk nets short, open | own check on signoff-9 |
 | clock trunk current | under 50% of DC current density | worst 26.9% of that limit | own check on signoff-9 |
 | TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-9 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | all pass, the TAP test with the kit's models at the slow SDF among them | netlist simulations on signoff-9's layout |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | all pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | sdf-1 on signoff-9's layout |
 | hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.015 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-5 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
