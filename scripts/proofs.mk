@@ -60,6 +60,7 @@ PROOF_TARGETS = proof-mutant-103 proof-mutant-23 \
   proof-lane-done proof-lane-done-bad proof-mutant-6 proof-mutant-6-any-lanes proof-mutant-29 \
   proof-lane-idle proof-lane-idle-bad proof-mutant-13 proof-mutant-24-idle \
   proof-lane-cycle proof-lane-cycle-bad proof-mutant-18 proof-mutant-24-pick proof-mutant-18-shadow \
+  proof-mutant-18-shadow-unset \
   proof-ties
 
 .PHONY: proofs $(PROOF_TARGETS) proof-ties-caught
@@ -76,7 +77,7 @@ proof-mutant-21 proof-mutant-25: proof-mutant-%:
 	$(call mutant,mutant_$*)
 	$(PROVE) --name mutant_$* --out $(PROOF_DIR)/mutant_$* --harness scripts/proofs/bank_miter.sv --top bank_miter \
 	  --unit buf_mgr --unit buf_mgr_mutant --unit sram_bank --rtl rtl/buf_mgr.sv rtl/sram_bank.sv \
-	  $(PROOF_DIR)/mutant_$*/mutant.sv --verilog scripts/proofs/sram_read_value.sv $(BANK_SHARED) \
+	  $(PROOF_DIR)/mutant_$*/mutant.sv --verilog scripts/proofs/sram_read_value.sv $(BANK_SHARED) --free u_macro.read_value \
 	  --clock clk --reset-low rst_n --expect $(if $(filter 21,$*),proved,counterexample)
 
 # the packetizer takes read_data only with read_data_valid, which mutant 21 assumes
@@ -145,6 +146,11 @@ RX_SHADOW = $(foreach signal,train_clock candidate_valid candidate_usable, --con
 
 proof-mutant-18-shadow:
 	$(call lane_property,mutant_18_shadow,lane_rx_shadow,proved,,$(RX_SHADOW) --constraint zz_cycle_fails)
+
+# the same miter joined as proofs-1 first built it, where the joins cut the
+# selects of the harness's ifs on candidate_usable loose, which must be refused
+proof-mutant-18-shadow-unset:
+	$(call lane_property,mutant_18_shadow_unset,lane_rx_shadow,free-wire,,$(RX_SHADOW) --constraint zz_cycle_fails --unset)
 
 # TAP probe ties on a layout's netlist, with the ties that the TAP test catches as bad inputs
 proof-ties:

@@ -47,9 +47,12 @@ def yosys_script(args, out):
 
     # shared free values, such as a memory's read data in both copies, and
     # internal signals that the harness reads
+    # The harness wires have no driver of their own. Without -nounset the
+    # command also cuts the wires that the reader joined to them, such as the
+    # select of an if on that wire, which then become free inputs.
     for pair in args.connect:
         wire, signal = pair.split("=", 1)
-        lines.append(f"connect -set {wire} {signal}")
+        lines.append(f"connect {'' if args.unset else '-nounset '}-set {wire} {signal}")
     lines += ["memory_map", "opt_clean", "setundef -undriven -expose"]
 
     # start from reset: every register takes its reset value, the others zero
@@ -96,9 +99,11 @@ def main():
     parser.add_argument("--constraint", default="")
     parser.add_argument("--multiclock", action="store_true")
     parser.add_argument("--free-start", action="store_true")
+    parser.add_argument("--free", action="append", default=[])
+    parser.add_argument("--unset", action="store_true")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--memory-gb", type=float, default=10)
-    parser.add_argument("--expect", choices=("proved", "counterexample"), default="proved")
+    parser.add_argument("--expect", choices=("proved", "counterexample", "free-wire"), default="proved")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).resolve()
@@ -109,9 +114,17 @@ def main():
     # the miter, with its one output high where the two designs differ
     status = run(["yosys", "-q", "-l", str(out / "yosys.log"), "-s", str(out / "miter.ys")], out / "yosys.out",
                  args.timeout, args.memory_gb)
+    # a wire left without a driver becomes a free input, which only the
+    # shared free values named by --free may be
+    log = (out / "yosys.log").read_text(errors="replace") if (out / "yosys.log").exists() else ""
+    free = [name for name in re.findall(r"Exposing undriven wire (\S+) as input", log)
+            if not any(name.endswith(allowed) for allowed in args.free)]
     if status != 0:
         verdict = "error"
         detail = "the miter was not built" if status is not None else "the miter timed out"
+    elif free:
+        verdict = "free-wire"
+        detail = "undriven " + " ".join(sorted(free))
     else:
         # sequential equivalence: the output stays low in every reachable state
         remaining = max(1, int(args.timeout - (time.monotonic() - start)))
