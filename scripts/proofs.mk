@@ -60,7 +60,8 @@ PROOF_TARGETS = proof-mutant-103 proof-mutant-23 \
   proof-lane-done proof-lane-done-bad proof-mutant-6 proof-mutant-6-any-lanes proof-mutant-29 \
   proof-lane-idle proof-lane-idle-bad proof-mutant-13 proof-mutant-24-idle \
   proof-lane-cycle proof-lane-cycle-bad proof-mutant-18 proof-mutant-24-pick proof-mutant-18-shadow \
-  proof-mutant-18-shadow-unset \
+  proof-mutant-18-shadow-unset proof-mutant-18-state proof-mutant-24-state proof-mutant-109-state \
+  proof-mutant-18-state-equal proof-mutant-18-state-2 proof-mutant-109-state-2 \
   proof-ties
 
 .PHONY: proofs $(PROOF_TARGETS) proof-ties-caught
@@ -151,6 +152,50 @@ proof-mutant-18-shadow:
 # selects of the harness's ifs on candidate_usable loose, which must be refused
 proof-mutant-18-shadow-unset:
 	$(call lane_property,mutant_18_shadow_unset,lane_rx_shadow,free-wire,,$(RX_SHADOW) --constraint zz_cycle_fails --unset)
+
+# mutant 18 with every register of both copies but the best run compared,
+# the best runs related and the original's invariants that the relation needs,
+# all in the one miter output, and mutant 109, which the flush run catches
+comma := ,
+space := $(subst ,, )
+RX_STATE_REGS = capture_fall_q capture_rise_q fall_hold_q shift_q word_q word_valid_q word_write_q phase_q \
+  state_q cycle_q tap_q mismatch_q snapshot_q changed_q result_valid_q result_pass_q result_changed_q \
+  result_tap_q in_run_q run_bounded_q run_start_q run_length_q usable_found_q no_pass_q slip_q \
+  search_count_q matched_q index_q done_q error_q u_fifo.write_gray_q u_fifo.word_q \
+  u_fifo.read_gray_q u_fifo.u_read_sync.stage1_q \
+  u_fifo.u_read_sync.stage2_q u_fifo.u_write_sync.stage1_q u_fifo.u_write_sync.stage2_q \
+  u_train_gate.u_cell.enable
+rx_state = $(subst $(space),$(comma),$(strip $(foreach reg,$(RX_STATE_REGS),\u_miter.u_$(1).$(reg))))
+RX_STATE = $(foreach copy,original mutant,--connect '$(copy)_state=$(call rx_state,$(copy))') \
+  $(foreach signal,state cycle tap result_valid result_tap usable_found in_run run_start run_length, \
+  --connect '$(signal)=\u_miter.u_original.$(signal)_q') \
+  $(foreach copy,original mutant,$(foreach signal,best_start best_length, \
+  --connect '$(copy)_$(signal)=\u_miter.u_$(copy).$(signal)_q'))
+
+proof-mutant-18-state proof-mutant-24-state proof-mutant-109-state: proof-mutant-%-state:
+	$(call mutant,mutant_$*)
+	$(PROVE) --name mutant_$*_state --out $(PROOF_DIR)/mutant_$*_state --harness scripts/proofs/lane_rx_miter_state.sv \
+	  --top lane_rx_miter_state --unit lane_rx --unit lane_rx_mutant --rtl $(RX_RTL) $(PROOF_DIR)/mutant_$*/mutant.sv \
+	  --verilog scripts/proofs/lane_rx_miter.sv $(RX_CLOCKS) $(RX_STATE) --same-start \
+	  --expect $(if $(filter 18,$*),proved,counterexample)
+
+# mutant 18 with the best runs required equal in every step, which its added
+# offers break one step after the first passing tap
+proof-mutant-18-state-equal:
+	$(call mutant,mutant_18)
+	$(PROVE) --name mutant_18_state_equal --out $(PROOF_DIR)/mutant_18_state_equal \
+	  --harness scripts/proofs/lane_rx_miter_state.sv --top lane_rx_miter_state --define BEST_EQUAL \
+	  --unit lane_rx --unit lane_rx_mutant --rtl $(RX_RTL) $(PROOF_DIR)/mutant_18/mutant.sv \
+	  --verilog scripts/proofs/lane_rx_miter.sv $(RX_CLOCKS) $(RX_STATE) --same-start --expect counterexample
+
+# the same with receivers of two taps, where mutant 109 shows within reach of
+# the proof: at 56 taps its difference lies some 14,400 steps from reset
+proof-mutant-18-state-2 proof-mutant-109-state-2: proof-mutant-%-state-2:
+	$(call mutant,mutant_$*)
+	$(PROVE) --name mutant_$*_state_2 --out $(PROOF_DIR)/mutant_$*_state_2 --harness scripts/proofs/lane_rx_miter_state.sv \
+	  --top lane_rx_miter_state --define TWO_TAPS --parameter LANE_TAPS=2 --unit lane_rx --unit lane_rx_mutant \
+	  --rtl $(RX_RTL) $(PROOF_DIR)/mutant_$*/mutant.sv --verilog scripts/proofs/lane_rx_miter.sv $(RX_CLOCKS) $(RX_STATE) \
+	  --same-start --expect $(if $(filter 18,$*),proved,counterexample)
 
 # TAP probe ties on a layout's netlist, with the ties that the TAP test catches as bad inputs
 proof-ties:

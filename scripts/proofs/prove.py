@@ -38,8 +38,9 @@ def yosys_script(args, out):
         lines.append(f"read_liberty -ignore_miss_func {liberty}")
     if args.verilog:
         lines.append(f"read_verilog -sv {' '.join(args.verilog)}")
+    parameters = "".join(f"-G {pair} " for pair in args.parameter)
     if args.rtl:
-        lines.append(f"read_slang {tops} {' '.join(args.rtl)}")
+        lines.append(f"read_slang {parameters}{tops} {' '.join(args.rtl)}")
     defines = " ".join(f"-D{name}" for name in args.define)
     lines.append(f"read_verilog -sv {defines} {args.harness}")
     lines.append(f"hierarchy -check -top {args.top}")
@@ -70,8 +71,11 @@ def yosys_script(args, out):
         start.append(f"sim {clocks} {resets} -rstlen 1 -n 1 -zinit -w {args.top}")
 
     # one step per clock edge where several clocks or both edges are in use
+    # The clock gate's latch has no reset, and the samples that clk2fflogic adds
+    # none either. With --same-start they start at 0 in both copies, as the
+    # registers do, rather than at any value in each.
     if args.multiclock:
-        lines += ["clk2fflogic"] + start
+        lines += ["clk2fflogic"] + start + (["setundef -init -zero"] if args.same_start else [])
     else:
         lines += ["async2sync"] + start + ["dffunmap", "formalff -clk2ff"]
 
@@ -96,9 +100,11 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--reset-low", action="append", default=[])
     parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--constraint", default="")
     parser.add_argument("--multiclock", action="store_true")
     parser.add_argument("--free-start", action="store_true")
+    parser.add_argument("--same-start", action="store_true")
     parser.add_argument("--free", action="append", default=[])
     parser.add_argument("--unset", action="store_true")
     parser.add_argument("--timeout", type=int, default=600)
