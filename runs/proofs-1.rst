@@ -10,13 +10,17 @@ stimulus, so each gets a proof instead that the changed design equals the
 design at every pin from reset. ``make proofs`` (``scripts/proofs.mk``) runs
 every proof and bad input of this record, one at a time, into
 ``build/proofs``. The figures below come from that run at commit 0ead6e9
-unless another run is named.
+unless another run is named. Those of mutant 18's proof, its bad inputs, the
+refused join and the rerun of mutants 21 and 25 come from a run of their
+targets at commit e00ad37 into the same folder (listed in
+build/proofs-m18.log), but for mutant 109 at 56 taps, whose run with the same
+miter script is in build/m18/proofs.
 
 =====================================  ==============  ============================
 item                                   release 1.2     proofs-1
 =====================================  ==============  ============================
 survivors 6, 13, 21 and 103            argued          proved
-survivor 18                            argued          argued, proof not reached
+survivor 18                            argued          proved
 44 TAP probe ties                      argued          proved
 =====================================  ==============  ============================
 
@@ -25,6 +29,7 @@ survivor 18                            argued          argued, proof not reached
   proof mutant_103: proved in 41.9 s (Networks are equivalent, 2684 registers, 37029 gates)
   proof mutant_13_idle: proved in 5.5 s (no latches. Running CEC. UNSATISFIABLE, 1002 registers, 10259 gates)
   proof mutant_18_pick: undecided in 1229.3 s (time-out, 1004 registers, 10416 gates)
+  proof mutant_18_state: proved in 5.8 s (Networks are equivalent, 998 registers, 10876 gates)
   proof mutant_23: counterexample in 200.2 s (NOT EQUIVALENT, 2572 registers, 34438 gates)
 
 Method
@@ -61,6 +66,16 @@ meets it. Where the copies correspond only given a fact about one copy's
 state, that fact is proved of the unit alone and then given to ABC's signal
 correspondence as a constraint (``scorr -c``).
 
+A harness reads a unit's internal signals through wires of its own that
+Yosys joins to them (``connect -nounset -set``). Without ``-nounset`` the
+command also cuts every wire that the reader had joined to the harness wire,
+and those become free inputs. The first build of this record joined them so,
+which gave mutant 18's spurious counterexample (below). A miter in which any
+wire is left without a driver is now refused with the verdict ``free-wire``,
+except the banks' read value, which is free by design and shared by both
+copies. The first build's join is this check's bad input
+(``proof-mutant-18-shadow-unset``).
+
 Tools: Yosys 0.69+post with read_slang, ABC 1.01 as built with Yosys
 (``yosys-abc``), Python 3.11. Each proof runs on one thread with a time limit
 of 1,200 s (``PROOF_TIMEOUT``) and an address space of 10 GB.
@@ -88,10 +103,10 @@ with 6   assumption                          a lane's train_done rises only two 
          enable stuck at 1
 with 13  constraint                          an idle receiver holds no scan result       proved        1.2 s
                                              (lane_rx_idle, any inputs)
-18       ``state_q == PICK`` stuck at 1 in   lane_rx, best runs related, constraint      undecided     1,229 s
-         lane 12's candidate_valid           below
-with 18  constraint                          no scan result stands in cycle 1 of a tap   proved        1.0 s
-                                             (lane_rx_cycle, any inputs)
+18       ``state_q == PICK`` stuck at 1 in   lane_rx, every register of both copies      proved        5.8 s
+         lane 12's candidate_valid           but the best run compared, the best runs
+                                             related, and the original's invariants,
+                                             all in the one output
 =======  ==================================  ==========================================  ============  =======
 
 Mutant 103 holds because a group is taken only while ``serve_lane_q`` is 0:
@@ -122,23 +137,56 @@ clock when that clock runs. The one register whose next value differs,
 that constraint the same miter ran to its time limit (1,230 s,
 build/proto/r13, property directed reachability still at frame 733).
 
-Mutant 18 stays open. Four attempts ended without a proof: the plain miter
-(time-out at 1,230 s, build/proto/r18), the miter whose output also requires
-the mutant's best run to equal the original's or to be a longer part of the
-open run from its start, with lane_rx_cycle as constraint
-(``proof-mutant-18``, time-out at 1,229 s), one receiver with the RTL's
-best-run block beside it taking the mutant's offers, compared where the tap is
-chosen (time-out at 1,230 s, build/proto/rshadow), and the same with the
-relation above and lane_rx_cycle as constraint (``proof-mutant-18-shadow``),
-which gave a counterexample at step 261. Its
-inputs, replayed for 262 steps on the original and the mutated lane receiver
-in Icarus (build/cex18), each input changing half a step after the clock as
-the model samples it, change no pin and keep the relation at every step. The
-counterexample therefore comes from the proof's model and not from the
-design. Its cause in the model was not found: a variant in which the
-registers that clk2fflogic adds start at 0 rather than at any value failed at
-the same step (build/cex18/p). Mutant 18 is neither proved nor seen by a
-test, and stays a listed miss.
+Mutant 18 holds because its added offers come in cycle 1 of a tap or of
+SETTLE, where no scan result stands, so none is usable, and each offers the
+open run, which the original offers later with the same start and at least
+the same length, when the run closes or in cycle 1 of PICK. The mutant's best
+run is thus the original's, or a part of the open run from its start that is
+longer than the original's best, and the two are equal where PICK takes the
+tap from them. The proof (``proof-mutant-18-state``) puts all of this into the
+one miter output, so that one step of induction holds: every pin and every
+register of both receivers but the best run are equal, the best runs are so
+related and equal in cycle 2 of PICK, and the original keeps the invariants
+below, which are thereby proved too.
+
+=============================  ===============================================================
+needed for                     invariant of the original receiver
+=============================  ===============================================================
+added offers never usable      a scan result stands only in cycle 0
+the run's end below 64         the tap in SCAN and the last result's tap are at most 55
+the run's end at a new result  in SCAN, once a result stands or a run is open, the tap is one
+                               past the last result's tap
+no wrap of the run's length    an open run ends at the last result's tap, or one tap before it
+                               while that result stands
+=============================  ===============================================================
+
+ABC's induction proved the output at the first step (K = 1) after signal
+correspondence, 2.8 s into its run (build/proofs/mutant_18_state). Here
+both copies start alike: the clock gate's latch and the samples that
+clk2fflogic adds start at 0 in both (``--same-start``) rather than at any
+value in each. With a free start in each copy, the two latches may differ in
+the first step, which a single chip cannot show, and the miter fails there
+(build/m18/cex0.txt). The latch takes its value from the inputs at the first
+low phase of lane_clock, the same in both copies.
+
+The earlier attempts stay as they were: the plain miter (time-out at 1,230 s,
+build/proto/r18), the miter with the best runs related and lane_rx_cycle as
+constraint (``proof-mutant-18``, time-out at 1,229 s), one receiver with the
+RTL's best-run block beside it taking the mutant's offers (time-out at
+1,230 s, build/proto/rshadow), and the same with the relation and the
+constraint (``proof-mutant-18-shadow``). That last one gave a counterexample at
+step 261 which did not replay in Icarus (build/cex18). Its cause was the
+join. The harness's if on ``candidate_usable`` becomes one select for each of
+the three registers it writes, each a wire that the reader joins to
+``candidate_usable`` (``$procmux$1004_CMP``, ``$procmux$1014_CMP`` and
+``$procmux$1022_CMP``). The join cut all three loose as free inputs, so the
+shadow block could take the usable branch for one register and not for
+another, which no simulation does. The counterexample was not traced through
+the selects, but joined with ``-nounset`` the same proof gives none and runs
+to its limit (undecided in 1,222 s, build/m18/proofs/mutant_18_shadow), where
+the loose one found it in 50 s.
+Both the pick and the shadow attempts stay targets of ``make proofs`` and fail
+there.
 
 TAP probe ties
 --------------
@@ -224,7 +272,9 @@ Bad inputs
 ----------
 
 Each check was run once on an input that must fail it, and each gave a
-counterexample.
+counterexample, but for the check of free wires, which refused its input as
+it must, and mutant 109 on the mutant 18 miter of 56 taps, which was not
+decided.
 
 =====================================  ==============================================  ==============  ========
 check                                  bad input                                       verdict         time
@@ -239,6 +289,12 @@ lane_rx_idle                           result_valid_q kept into IDLE            
 lane_rx_cycle                          the same                                        counterexample  25.8 s
 lane_rx miter, idle constraint         mutant 24, caught by the flush run              counterexample  5.7 s
 lane_rx miter, best runs related       mutant 24                                       counterexample  5.7 s
+mutant 18 miter, whole state           mutant 24                                       counterexample  2.8 s
+mutant 18 miter, whole state           mutant 18 with the best runs required equal     counterexample  42.8 s
+mutant 18 miter, two-tap receivers     mutant 109, the PICK offer removed, caught by   counterexample  228.5 s
+                                       the flush run
+mutant 18 miter, whole state           mutant 109                                      undecided       1,229 s
+free wires in a miter                  the join of this record's first build           refused         0.8 s
 TAP region, ``tie_miter``              ``u_jtag_tap.idcode_shift_q[31]`` D high, the   counterexample  10.6 s
                                        TAP bench's own bad input
 TAP region, ``tie_miter``              ``u_jtag_tap.state_q[0]`` RESET_B high          counterexample  0.7 s
@@ -260,11 +316,29 @@ stand-in may read any value, which covers every content but not the macro's
 timing. Registers without a reset start at 0 in both copies of the RTL
 proofs.
 
-The registers that clk2fflogic adds start at any value. That only widens what
-a proof covers, and an unchanged lane receiver against itself was proved in
-the same model (build/proto/rxsame), but a counterexample may come from the
-model, as mutant 18's did. The bad inputs' counterexamples show that each
-check can fail; they were not traced back to the bad input's change.
+The registers that clk2fflogic adds start at any value, but in the mutant 18
+miter, where they and the clock gate's latch start at 0 in both copies. A
+free start only widens what a proof covers, and an unchanged lane receiver
+against itself was proved in the same model (build/proto/rxsame), but a
+counterexample may come from the model. Mutant 18's earlier one came from the
+join of the harness wires, not from these registers. The bad inputs'
+counterexamples show that each check can fail. Only the one of mutant 24 on
+the mutant 18 miter was traced back to its change: a strobe and then a
+rising lane_clock edge, after which the two copies' word_q differ.
+
+Mutant 109 shows at the end of a scan, some 14,400 steps from reset at 56
+taps, beyond what the proof reaches in its time limit (property directed
+reachability at frame 551 when it ran out), so the whole-state miter's
+failure on it is shown only with receivers of two taps (``LANE_TAPS`` 2),
+where it comes at step 519. The proof of mutant 18 holds at both sizes. A
+start with both copies' latches at 1 was not run.
+
+After the join changed, only the mutant 18 targets and mutants 21 and 25 were
+run again, with the same verdicts (15.4 s and 9.6 s). The other proofs' logs
+of the run at 0ead6e9 show no wire left without a driver, so their miters
+are the same. ``make proofs`` as a whole was not run at e00ad37. It still
+ends FAILED, since the pick and shadow attempts of mutant 18 and mutant 109
+at 56 taps run to their limit.
 
 The TAP test was not rerun with the ties on release 1.2's netlist: the split
 into 44 and 68 is the probe's on signoff-2's netlist. The ties' proof takes
