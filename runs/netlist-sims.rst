@@ -9,6 +9,21 @@ NSIM_DIR at a build folder of its own. A later layout needs only those
 variables. No target names the layout as a prerequisite, so a run never sets
 the flow off to rebuild it.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's layout. The netlist simulations ran again on
+signoff-9's layout, copied into a clean build of commit dda06a6 beside the
+sign-off run's parasitics, with ``make own-after-signoff``: all 24 netlist
+targets passed, the bad inputs failing their benches as they must, in 956 s
+at a load near 4. Three records of this release take up the limits listed
+below. sdf-1 names the 410 SDF entries that were left unapplied (355 wires to
+antenna diodes and 55 zero-delay wires to bond pads), and the TAP and scan
+shift benches with the kit's models now keep those cells and apply every
+entry. xprop-2 runs the reset-tie probe with traffic on a list of 573 ties,
+and proofs-1 proves the 44 TAP probe ties that pass the TAP bench equal to
+the untied netlist at every pin from reset.
+
 Four-state run with traffic
 ---------------------------
 
