@@ -332,7 +332,8 @@ module lemgo_daq_tb;
     int done;
     done = lane_clk_skips_done;
     lane_clk_skip = edges;
-    wait (lane_clk_skips_done != done);
+    while (lane_clk_skips_done == done)
+      @(lane_clk_skips_done);
     #(12.5 * edges + 25.0);
   endtask
 
@@ -605,13 +606,17 @@ module lemgo_daq_tb;
     end
   end
 
+  // A wait on an expression with a task's own variable becomes a trigger of
+  // its own at every call site, and all of them are evaluated at every time
+  // step, so tasks wait on the bench variable's change and compare in a loop.
   task automatic converters_to_data(int case_id, output int start_word);
     int started_count;
     started_count = segments_started;
     request_case = case_id;
     request_pattern = 0;
     request_data = 1;
-    wait (segments_started != started_count);
+    while (segments_started == started_count)
+      @(segments_started);
     start_word = segment_start;
   endtask
 
@@ -620,7 +625,8 @@ module lemgo_daq_tb;
     started_count = patterns_started;
     request_data = 0;
     request_pattern = 1;
-    wait (patterns_started != started_count);
+    while (patterns_started == started_count)
+      @(patterns_started);
     #1000;
   endtask
 
@@ -2570,7 +2576,8 @@ module lemgo_daq_tb;
       if (random_range(0, 3) == 0) begin
         int target;
         target = random_range(1, 7);
-        wait (block_fill == target);
+        while (block_fill != target)
+          @(block_fill);
         #(random_range(100, 9900) / 1000.0);
       end else
         #(random_range(50, 5000) * 1.0 + random_range(0, 999) / 1000.0);
@@ -2948,7 +2955,8 @@ module lemgo_daq_tb;
       end
       // the write started at word target lands 235 words later
       target = random_range(5, BLOCK_WORDS - 1);
-      wait (block_fill == target);
+      while (block_fill != target)
+        @(block_fill);
       #(random_range(0, 9999) / 1000.0);
       fork
         spi_write(REG_CTRL, 16'h0001);
@@ -3054,7 +3062,8 @@ module lemgo_daq_tb;
       begin
         realtime previous_edge;
         previous_edge = train_edge;
-        wait (train_edge != previous_edge);
+        while (train_edge == previous_edge)
+          @(train_edge);
         bit_errors_until = train_edge + BIT_ERRORS_NS;
       end
     join
@@ -3127,7 +3136,8 @@ module lemgo_daq_tb;
 
     // MODE and CHAN_RESET written while a flush waits for a stalled block
     held_blocks = channel_blocks[2];
-    wait (block_fill == 200);
+    while (block_fill != 200)
+      @(block_fill);
     block_channel_at_flush = block_words[0][7:4];
     out_ready = 0;
     spi_write(REG_CTRL, 16'h0001);
@@ -3158,7 +3168,8 @@ module lemgo_daq_tb;
     spi_write(REG_CHAN_RESET, 16'h0000);
 
     // CHAN_RESET while a block of that channel is on the wire
-    wait (block_fill == 100);
+    while (block_fill != 100)
+      @(block_fill);
     value = block_words[0][7:4];
     spi_write(REG_CHAN_RESET, 16'h0001 << value);
     epoch_restart(16'h0001 << value, spi_last_edge + 8 * period_ns, 1, -1);
