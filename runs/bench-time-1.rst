@@ -28,6 +28,20 @@ tell which variables that process changed. The cells' update also branched
 on the input's value, which the processor mispredicts for about half the
 cells at every tick.
 
+After the merge the list still took 45.4 s in sign-off's figure. A profile of
+sign-off's binary of ``build/signoff/merged3`` (perf at 2 kHz, ``build/prof``)
+gave the simulator's evaluation of triggers 12% of the overflow run, the
+resuming of processes that wait on them 13% and their queues 3% more, while
+the lanes' trees took 1.4%. In the fast eye run the same overhead took about a
+quarter, beside 41% for the delay cells' updates, their outputs and the
+trees. The bench's tasks waited on expressions with a variable of their own,
+such as ``wait (segments_started != started_count)``. The simulator inlines a
+task at each call site and makes each such expression a trigger with its own
+scheduler, which it evaluates and polls at every time step whether a process
+waits there or not. The 28 call sites of ``converters_to_data``, 14 of
+``converters_to_pattern`` and eight other waits gave 50 of the binary's 62
+trigger schedulers.
+
 Changes
 -------
 
@@ -94,6 +108,16 @@ run expects lane 5 one pattern word later and fails
     FAILED align_capture at 222677.850 ns: channel 1 block 0 payload byte 1 is 64, lane 5's pattern gives 22
     FAILED align_capture at 251277.850 ns: lane 5 starts with T0 where lane 4 starts with T0, expected T2 from the lanes' slips and pattern delays
 
+The tasks now wait for a change of the bench variable and compare in a loop,
+as in ``while (segments_started == started_count) @(segments_started)``,
+which resumes them in the same time step as before. Their call sites share
+five triggers, and the binary holds 17 trigger schedulers where it held 62.
+Every run of the list prints the same log as before the change but for the
+line number of ``$finish``, so each run checks the same and ends at the same
+simulated time. Side by side with the earlier binary at a load near 8
+(``build/prof/ab1``) the overflow run fell from 4.47 to 2.70 s and the fast
+eye run from 7.94 to 6.21 s.
+
 Results
 -------
 
@@ -152,16 +176,80 @@ flush run in 1.50 s against 2.20 s and the modes run in 2.46 s against
 3.38 s. Giving the runs without pads their own process as in release 1.2
 (``build/signoff/merged3``) did not show the same gain in the pass above.
 
+After the tasks' waits shared their triggers, ``signoff run
+signoff/lemgo_daq.toml --only design,bench -j 1`` passed all twelve runs three
+times, with ``rtl_simulation_s`` 35.0 s at a load of 7.4 to 7.7
+(``build/signoff/t1``), 36.6 s at 5.3 to 6.4 (``build/signoff/t2``) and
+38.5 s at 6.4 to 6.9 (``build/signoff/t3``), on the same bench. Load before and
+after the pass of ``build/signoff/t2``::
+
+     12:01:00 up 1 day, 22:47,  0 users,  load average: 5.28, 6.08, 6.00
+     12:04:47 up 1 day, 22:51,  0 users,  load average: 6.43, 6.14, 6.03
+
+The other engineers' gate-level runs and proofs held the machine near that
+load throughout, and one run's CPU time moved by up to half between the
+passes (the late run 4.96, 7.58 and 7.68 s, the slow eye run 4.15, 3.66 and
+2.53 s). Each run ended at the same simulated time as before the change,
+with the same log.
+
+==================  =========  ==========  ======  ======  ======  ==========
+run                 ends (µs)  before (s)  t1 (s)  t2 (s)  t3 (s)  checks
+==================  =========  ==========  ======  ======  ======  ==========
+workload            635.5      2.23        1.74    1.33    1.42    the same
+eye, fast           249.8      9.12        6.41    5.76    8.39    the same
+eye, slow           249.8      4.58        4.15    3.66    2.53    the same
+late                528.2      7.15        4.96    7.58    7.68    the same
+drift               300.4      5.32        4.34    3.56    3.79    the same
+modes               1,064.4    2.35        1.97    2.45    2.96    the same
+overflow            1,678.1    4.96        4.11    3.67    4.35    the same
+ready               386.3      0.99        0.84    0.87    0.61    the same
+resets              1,052.8    2.25        2.47    1.97    2.34    the same
+flush               621.2      2.28        0.94    1.60    1.07    the same
+spi                 1,323.6    3.65        2.62    3.64    2.75    the same
+tap                 225.0      0.55        0.50    0.54    0.59    the same
+twelve runs                    45.42       35.05   36.63   38.48
+==================  =========  ==========  ======  ======  ======  ==========
+
+The column before is ``build/signoff/merged3`` at a load of 4.1 to 4.8 with
+``-j 2``. The bad inputs still fail on the sign-off binary of
+``build/signoff/t1`` (``build/tbm/bad-t1``): the late run with
+``+inject=pattern`` as above, the spi run with ``+inject=rule`` and the fast
+eye run with ``+inject=tap``::
+
+    FAILED spi_eye_rule at 628371.040 ns: lane 11 tap 2 with failing taps 12222222222220, expected 3
+    FAILED eye_model_tap_case_tap at 204763.413 ns: lane 0 tap 19, eye_taps_fast.hex gives 21, or 22 with its unsure taps passing
+
+On sign-off's mutated design built with this bench (``build/mut/obj_t1``),
+control mutant 93 still fails the spi run, first through
+``block_unexpected`` and then through ``spi_eye_rule`` (lane 11 tap 56,
+expected 2), and the spi run passes with no mutant. ``make eye-cases-bad``
+and ``make model`` pass.
+
+Side by side with the bench before the pads (``build/sim/fin2``, both at
+once, ``build/tbm/pair6``, load 7.2 to 8.2) the eight runs without delay
+cells took 15.0 s against 14.8 s, and the eleven runs besides the late run
+26.2 s against 34.8 s. The late run failed on the earlier bench as before and
+printed no CPU time. The earlier bench had 60
+triggers where the merged one had 64, which does not account for a third
+more time, so what the merge added to the runs without delay cells is still
+not explained. For those eight runs the change saved about as much as the
+merge had added.
+
 What failed or was not checked
 ------------------------------
 
-The list took 45.4 s in sign-off's figure, over the 40 s allowed, and has not
-been measured on a quiet machine. A run's CPU time varied by up to a third
-from one loaded pass to the next: the modes run of release 1.2 took 2.39,
-2.57 and 3.31 s in three passes. The extra time of the runs without delay
-cells since the merge is not explained (``bench_sign_off_list``). The
-gate-level and mutants groups were not run here, so their times before and
-after are not given. The mutant runs of the Changes section were made on the
+The list took 35.0 to 38.5 s in sign-off's figure, under the 40 s allowed,
+but at loads of 5.3 to 7.7. The aim of at most 36 s at a load of 5 or less
+was not shown, since the machine did not fall to that load, and the list has
+not been measured on a quiet machine. A run's CPU time varied by up to half
+from one loaded pass to the next. The delay cells' updates, their outputs,
+the lanes' trees and the copies of their nonblocking updates still take
+about half of the runs with delay cells, which are now the larger part of the
+list. No check left the list in this change. The extra time of the runs
+without delay cells since the merge is not explained
+(``bench_sign_off_list``). Make regress was not run on the changed bench.
+The gate-level and mutants groups were not run here, so their times before
+and after are not given. The mutant runs of the Changes section were made on the
 bench before the pads. Sign-off's coverage check passed on the list with
 99.0% of lines and 97.9% of branches (``build/signoff/coverage`` at commit
 1311962, and ``build/signoff/coverage2`` at 4a8ac85 with the same points
