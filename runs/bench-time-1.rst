@@ -30,9 +30,9 @@ cells at every tick.
 
 After the merge the list still took 45.4 s in sign-off's figure. A profile of
 sign-off's binary of ``build/signoff/merged3`` (perf at 2 kHz, ``build/prof``)
-gave the simulator's evaluation of triggers 12% of the overflow run, the
-resuming of processes that wait on them 13% and their queues 3% more, while
-the lanes' trees took 1.4%. In the fast eye run the same overhead took about a
+gave the simulator's evaluation of triggers 13% of the overflow run, the
+trigger schedulers that resume the processes waiting on them 13% and the
+steps that call them 5% more, while the lanes' trees took 1.4%. In the fast eye run the same overhead took about a
 quarter, beside 41% for the delay cells' updates, their outputs and the
 trees. The bench's tasks waited on expressions with a variable of their own,
 such as ``wait (segments_started != started_count)``. The simulator inlines a
@@ -186,8 +186,8 @@ after the pass of ``build/signoff/t2``::
      12:01:00 up 1 day, 22:47,  0 users,  load average: 5.28, 6.08, 6.00
      12:04:47 up 1 day, 22:51,  0 users,  load average: 6.43, 6.14, 6.03
 
-The other engineers' gate-level runs and proofs held the machine near that
-load throughout, and one run's CPU time moved by up to half between the
+Other jobs' gate-level runs and proofs held the machine near that load
+throughout, and one run's CPU time moved by up to half between the
 passes (the late run 4.96, 7.58 and 7.68 s, the slow eye run 4.15, 3.66 and
 2.53 s). Each run ended at the same simulated time as before the change,
 with the same log.
