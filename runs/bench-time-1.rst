@@ -177,38 +177,38 @@ flush run in 1.50 s against 2.20 s and the modes run in 2.46 s against
 (``build/signoff/merged3``) did not show the same gain in the pass above.
 
 After the tasks' waits shared their triggers, ``signoff run
-signoff/lemgo_daq.toml --only design,bench -j 1`` passed all twelve runs three
-times, with ``rtl_simulation_s`` 35.0 s at a load of 7.4 to 7.7
-(``build/signoff/t1``), 36.6 s at 5.3 to 6.4 (``build/signoff/t2``) and
-38.5 s at 6.4 to 6.9 (``build/signoff/t3``), on the same bench. Load before and
-after the pass of ``build/signoff/t2``::
+signoff/lemgo_daq.toml --only design,bench -j 1`` passed all twelve runs four
+times on the same bench. ``rtl_simulation_s`` was 27.2 s at a load of 3.0 to
+4.7 (``build/signoff/t4``), and 35.0 s at 7.4 to 7.7 (``build/signoff/t1``),
+36.6 s at 5.3 to 6.4 (``build/signoff/t2``) and 38.5 s at 6.4 to 6.9
+(``build/signoff/t3``) while other jobs' gate-level runs and proofs loaded the
+machine. Load before and after the pass of ``build/signoff/t4``::
 
-     12:01:00 up 1 day, 22:47,  0 users,  load average: 5.28, 6.08, 6.00
-     12:04:47 up 1 day, 22:51,  0 users,  load average: 6.43, 6.14, 6.03
+     12:10:42 up 1 day, 22:57,  0 users,  load average: 4.74, 6.22, 6.23
+     12:14:40 up 1 day, 23:01,  0 users,  load average: 3.02, 4.41, 5.47
 
-Other jobs' gate-level runs and proofs held the machine near that load
-throughout, and one run's CPU time moved by up to half between the
-passes (the late run 4.96, 7.58 and 7.68 s, the slow eye run 4.15, 3.66 and
-2.53 s). Each run ended at the same simulated time as before the change,
-with the same log.
+One run's CPU time moved by up to half between the loaded passes (the late
+run 4.96, 7.58 and 7.68 s, the slow eye run 4.15, 3.66 and 2.53 s). Each
+run ended at the same simulated time as before the change, with the same
+log.
 
-==================  =========  ==========  ======  ======  ======  ==========
-run                 ends (µs)  before (s)  t1 (s)  t2 (s)  t3 (s)  checks
-==================  =========  ==========  ======  ======  ======  ==========
-workload            635.5      2.23        1.74    1.33    1.42    the same
-eye, fast           249.8      9.12        6.41    5.76    8.39    the same
-eye, slow           249.8      4.58        4.15    3.66    2.53    the same
-late                528.2      7.15        4.96    7.58    7.68    the same
-drift               300.4      5.32        4.34    3.56    3.79    the same
-modes               1,064.4    2.35        1.97    2.45    2.96    the same
-overflow            1,678.1    4.96        4.11    3.67    4.35    the same
-ready               386.3      0.99        0.84    0.87    0.61    the same
-resets              1,052.8    2.25        2.47    1.97    2.34    the same
-flush               621.2      2.28        0.94    1.60    1.07    the same
-spi                 1,323.6    3.65        2.62    3.64    2.75    the same
-tap                 225.0      0.55        0.50    0.54    0.59    the same
-twelve runs                    45.42       35.05   36.63   38.48
-==================  =========  ==========  ======  ======  ======  ==========
+==================  =========  ==========  ======  ======  ======  ======  ========
+run                 ends (µs)  before (s)  t1 (s)  t2 (s)  t3 (s)  t4 (s)  checks
+==================  =========  ==========  ======  ======  ======  ======  ========
+workload            635.5      2.23        1.74    1.33    1.42    1.25    the same
+eye, fast           249.8      9.12        6.41    5.76    8.39    4.51    the same
+eye, slow           249.8      4.58        4.15    3.66    2.53    2.30    the same
+late                528.2      7.15        4.96    7.58    7.68    4.63    the same
+drift               300.4      5.32        4.34    3.56    3.79    2.94    the same
+modes               1,064.4    2.35        1.97    2.45    2.96    1.61    the same
+overflow            1,678.1    4.96        4.11    3.67    4.35    2.44    the same
+ready               386.3      0.99        0.84    0.87    0.61    0.67    the same
+resets              1,052.8    2.25        2.47    1.97    2.34    2.03    the same
+flush               621.2      2.28        0.94    1.60    1.07    0.99    the same
+spi                 1,323.6    3.65        2.62    3.64    2.75    3.20    the same
+tap                 225.0      0.55        0.50    0.54    0.59    0.60    the same
+twelve runs                    45.42       35.05   36.63   38.48   27.17
+==================  =========  ==========  ======  ======  ======  ======  ========
 
 The column before is ``build/signoff/merged3`` at a load of 4.1 to 4.8 with
 ``-j 2``. The bad inputs still fail on the sign-off binary of
@@ -238,11 +238,10 @@ merge had added.
 What failed or was not checked
 ------------------------------
 
-The list took 35.0 to 38.5 s in sign-off's figure, under the 40 s allowed,
-but at loads of 5.3 to 7.7. The aim of at most 36 s at a load of 5 or less
-was not shown, since the machine did not fall to that load, and the list has
-not been measured on a quiet machine. A run's CPU time varied by up to half
-from one loaded pass to the next. The delay cells' updates, their outputs,
+The list took 27.2 s in sign-off's figure at a load of 3.0 to 4.7, and 35.0
+to 38.5 s at loads of 5.3 to 7.7, under the 40 s allowed in every pass. It
+has not been measured on a quiet machine, with no other run on it. A run's
+CPU time varied by up to half from one loaded pass to the next. The delay cells' updates, their outputs,
 the lanes' trees and the copies of their nonblocking updates still take
 about half of the runs with delay cells, which are now the larger part of the
 list. No check left the list in this change. The extra time of the runs
