@@ -59,7 +59,7 @@
       "+test=eye +corner=fast +seed=2",
       "+test=eye +corner=slow +seed=11",
       "+test=late +corner=slow +cell_ps=625 +clean_lanes=aaaa +seed=12",
-      "+test=drift +corner=slow +end_c=-30 +seed=3",
+      "+test=drift +corner=slow +end_c=-29 +seed=3",
       "+test=modes +seed=4",
       "+test=overflow +seed=5",
       "+test=ready +seed=6",

@@ -78,11 +78,12 @@ writes CTRL.TRAIN and waits for STATUS.TRAINED, as the Training pattern and
 Retraining sections of the specification describe. The eye scan alone takes
 56 taps of 128 lane clock cycles, 179 µs at 40 MHz, and the slip search and
 alignment add a few strobes. STATUS.TRAIN_ERROR flags a failed training,
-and LANE_ERROR names the lanes that caused it. In this revision a channel
-whose lanes found three word indices is released all the same and sends the
-training pattern as data, a known fault that the specification's section
-Slip and alignment describes, so the host holds every channel that
-LANE_ERROR names through CHAN_RESET until a training ends without the error.
+and LANE_ERROR names the lanes that caused it. A channel whose lanes found
+three word indices should capture nothing, but this revision releases it and
+sends the training pattern as data, a known fault that the specification's
+section Slip and alignment describes. The host therefore holds every channel
+that LANE_ERROR names through CHAN_RESET until a training ends without the
+error.
 
 The host retrains after a lane error, after a change of supply, and
 whenever the junction temperature has moved by more than the retraining step

@@ -497,21 +497,22 @@ at each strobe, and a per-lane phase counter, loaded from the reference index,
 marks the first word of each three-word group.
 
 An alignment error sets the LANE_ERROR bits of every lane of the channel and
-STATUS.TRAIN_ERROR. In this revision the channel is then released at the end
-of the training like the others, which is a known fault. Its phase counters
-are loaded as for reference index 0, and no lane adds 16 to its slip, so
-each lane delivers the pattern word at its own slip. While the converters
-send the pattern, the lanes of such a channel hold different pattern words
-at every frame boundary, so the first frame word is not T0 on all of them
-and capture starts at once, against the rule of section Resets that nothing
-is captured while the converters send the pattern. The channel then sends
-its lanes' pattern words as data, each lane's in pattern order from block to
-block, in blocks with valid headers, sequence numbers and CRC, until
-CHAN_RESET holds it or a training without the error releases it again.
+STATUS.TRAIN_ERROR. The channel then captures nothing while the converters
+send the pattern, as for any channel by the rule of section Resets, and the
+host retrains it.
 
-The host works round the fault. As soon as it reads STATUS.TRAIN_ERROR, it
-sets CHAN_RESET for every channel that LANE_ERROR names, and clears those
-bits only after a training that ends without the error.
+This revision has a known fault here. It releases a channel in alignment
+error at the end of the training like the others, loads its phase counters
+as for reference index 0, and adds 16 to the slip of none of its lanes. A
+lane that found word index j therefore delivers Tj as the first word of each
+frame. While the converters send the pattern, the lanes of such a channel
+hold different pattern words at every frame boundary, so capture starts at
+once. The channel sends its lanes' pattern words as data, in blocks with
+valid headers, sequence numbers, timestamps and CRC, until CHAN_RESET holds
+it or a training without the error releases it again. The host works round
+the fault. As soon as it reads STATUS.TRAIN_ERROR, it sets CHAN_RESET for
+every channel that LANE_ERROR names, and clears those bits only after a
+training that ends without the error.
 
 Retraining
 ~~~~~~~~~~

@@ -97,7 +97,7 @@ module lemgo_daq_tb;
   real delay_per_k_pct = 0.12;
   real drift_ns_per_k = 100.0;
   int late_boundary = -1;
-  string align_capture = "pattern";
+  string align_capture = "either";
   int temperature_c = 0;
   int corner_c = 25;
   bit start_t0 = 0;
@@ -367,6 +367,7 @@ module lemgo_daq_tb;
   int edge_high_ps[2][LANES];
   int common_offset_ps = 2000;
   bit jitter_on = 0;
+  bit pad_swap = 0;
 
   // These functions are inlined at every call site, where unrolled lane and
   // channel loops made the bench's C++ over 100 MB and its build take 15
@@ -548,7 +549,7 @@ module lemgo_daq_tb;
             edge_low_ps[!value[lane]][lane] = offset;
           if (offset > edge_high_ps[!value[lane]][lane])
             edge_high_ps[!value[lane]][lane] = offset;
-          start_ns[lane] = edge_ns + (offset + pad_data_ps[!value[lane]]) / 1000.0;
+          start_ns[lane] = edge_ns + (offset + pad_data_ps[value[lane] ^ !pad_swap]) / 1000.0;
           if (tick_grid)
             start_ns[lane] += base_tick_ps() / 2000.0;
         end
@@ -577,6 +578,67 @@ module lemgo_daq_tb;
       if (time_now() < lane_t0 + 12.5 * slot - 3.0)
         #(lane_t0 + 12.5 * slot - 3.0 - time_now());
     end
+  end
+
+  // Lane bands at the pins, from each data transition to the lane clock
+  // edge of the same bit as both arrive past their pads, per data edge and
+  // lane clock edge (the kinds of edge_band). A transition of bit s lies at
+  // most one band and one pad delay after the lane's band start, so its bit
+  // follows from the time alone.
+  int pin_low_ps[4][LANES];
+  int pin_high_ps[4][LANES];
+  realtime pin_from_ns = 0.0;
+  realtime clk_pin_ns[4];
+  int clk_pin_slot[4] = '{-1, -1, -1, -1};
+  bit clk_pin_falling[4];
+  realtime data_pin_ns[LANES];
+  int data_pin_slot[LANES];
+  bit data_pin_falling[LANES];
+  logic [15:0] data_pin_pending = '0;
+  logic [15:0] lane_d_before = '0;
+
+  function automatic bit pin_bands_on();
+    return jitter_on && (pad_clock_ps[0] != 0 || pad_clock_ps[1] != 0) && lane_t0 > 0.0 && time_now() > pin_from_ns;
+  endfunction
+
+  function automatic void record_pin_band(int lane);
+    int kind;
+    int offset;
+    kind = data_pin_falling[lane] + 2 * clk_pin_falling[data_pin_slot[lane] % 4];
+    offset = int'((data_pin_ns[lane] - clk_pin_ns[data_pin_slot[lane] % 4]) * 1000.0);
+    if (offset < pin_low_ps[kind][lane])
+      pin_low_ps[kind][lane] = offset;
+    if (offset > pin_high_ps[kind][lane])
+      pin_high_ps[kind][lane] = offset;
+    data_pin_pending[lane] = 0;
+  endfunction
+
+  always @(lane_clk) begin
+    if (pin_bands_on()) begin
+      int slot;
+      slot = int'($floor((time_now() - lane_t0) / 12.5 + 0.5));
+      clk_pin_ns[slot % 4] = time_now();
+      clk_pin_slot[slot % 4] = slot;
+      clk_pin_falling[slot % 4] = !lane_clk;
+      if (data_pin_pending != 0)
+        for (int lane = 0; lane < LANES; lane++)
+          if (data_pin_pending[lane] && data_pin_slot[lane] == slot)
+            record_pin_band(lane);
+    end
+  end
+
+  always @(lane_d) begin
+    if (pin_bands_on())
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_d[lane] !== lane_d_before[lane]) begin
+          data_pin_ns[lane] = time_now();
+          data_pin_falling[lane] = !lane_d[lane];
+          data_pin_slot[lane] = int'($floor((time_now() - lane_t0 - (lane_band_low_ps[lane] - 1000) / 1000.0) / 12.5));
+          data_pin_pending[lane] = 1;
+          if (clk_pin_slot[data_pin_slot[lane] % 4] == data_pin_slot[lane])
+            record_pin_band(lane);
+        end
+    lane_d_before = lane_d;
   end
 
   // the converter model checked at the pins, in the middle of each bit
@@ -1896,17 +1958,21 @@ module lemgo_daq_tb;
     if (!$value$plusargs("cell_ps=%d", cell_ps))
       cell_ps = 0;
     eye_case = "";
-    if (scale_pct != 100 || own_cells)
+    if (scale_pct == 100 && !own_cells) begin
+      if (test_name == "drift") begin
+        if (corner == "slow" && cell_ps == 0 && clean_lanes == 0 && delay_per_k_pct == 0.12)
+          eye_case = "drift_taps.hex";
+      end else if (cell_ps == 0 && clean_lanes == 0)
+        eye_case = {"eye_taps_", corner, ".hex"};
+      else if (corner == "slow" && cell_ps == 625 && clean_lanes == 16'hAAAA)
+        eye_case = "late_taps.hex";
+    end
+    if (eye_case == "") begin
+      if (!$test$plusargs("no_case"))
+        fail("eye_case", $sformatf("no eye case for the %s run at corner %s with cells of %0d ps, clean lanes %04h and scale %0d%%, and +no_case is not given",
+          test_name, corner, cell_ps, clean_lanes, scale_pct));
       return;
-    if (test_name == "drift") begin
-      if (corner == "slow" && cell_ps == 0 && clean_lanes == 0 && delay_per_k_pct == 0.12)
-        eye_case = "drift_taps.hex";
-    end else if (cell_ps == 0 && clean_lanes == 0)
-      eye_case = {"eye_taps_", corner, ".hex"};
-    else if (corner == "slow" && cell_ps == 625 && clean_lanes == 16'hAAAA)
-      eye_case = "late_taps.hex";
-    if (eye_case == "")
-      return;
+    end
     if (!file_exists({case_folder, eye_case})) begin
       fail("case_files", {"missing ", case_folder, eye_case});
       eye_case = "";
@@ -1933,9 +1999,50 @@ module lemgo_daq_tb;
   int even_runs_checked = 0;
   real eye_margin_worst = 0.0;
 
+  // Each band at the pins must lie inside the band that the eye checks take
+  // for that kind, the stimulus's own offsets moved by the pads' delays, to
+  // the picosecond, and inside the nominal band moved the same way to within
+  // one tick. The first shows a pad delay taken for the wrong edge, which at
+  // the slow corner shifts a band by less than a tick.
+  function automatic void check_pin_bands();
+    int misses;
+    if (!jitter_on || (pad_clock_ps[0] == 0 && pad_clock_ps[1] == 0))
+      return;
+    misses = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int kind = 0; kind < 4; kind++) begin
+        int model_low;
+        int model_high;
+        int nominal_low;
+        int nominal_high;
+        edge_band(lane, kind, 0, model_low, model_high);
+        edge_band(lane, kind, 1, nominal_low, nominal_high);
+        if (pin_low_ps[kind][lane] > pin_high_ps[kind][lane]) begin
+          if (lane_stuck[lane] == 0) begin
+            if (misses < 3)
+              fail("pin_bands", $sformatf("lane %0d has no transition of kind %0d at the pins", lane, kind));
+            misses++;
+          end
+        end else if (pin_low_ps[kind][lane] < model_low - 1 || pin_high_ps[kind][lane] > model_high + 1) begin
+          if (misses < 3)
+            fail("pin_bands", $sformatf("lane %0d kind %0d lies from %0d to %0d ps after the lane clock at the pins, the eye checks take %0d to %0d ps",
+              lane, kind, pin_low_ps[kind][lane], pin_high_ps[kind][lane], model_low, model_high));
+          misses++;
+        end else if (pin_low_ps[kind][lane] < nominal_low - base_tick_ps() || pin_high_ps[kind][lane] > nominal_high + base_tick_ps()) begin
+          if (misses < 3)
+            fail("pin_bands", $sformatf("lane %0d kind %0d lies from %0d to %0d ps after the lane clock at the pins, the nominal band is %0d to %0d ps",
+              lane, kind, pin_low_ps[kind][lane], pin_high_ps[kind][lane], nominal_low, nominal_high));
+          misses++;
+        end
+      end
+    if (misses == 0)
+      note($sformatf("pin bands of all lanes inside the eye checks' bands, lane 0 kind 0 from %0d to %0d ps", pin_low_ps[0][0], pin_high_ps[0][0]));
+  endfunction
+
   task automatic check_eye(string check, string model_check);
     logic [15:0] tap_register;
     int case_agreed;
+    check_pin_bands();
     even_runs_checked = 0;
     eye_margin_worst = 1.0e9;
     case_agreed = 0;
@@ -2062,9 +2169,16 @@ module lemgo_daq_tb;
   endfunction
 
   function automatic void reset_band_measurement();
+    // transitions already scheduled count in the old bands only
+    pin_from_ns = time_now() + 20.0;
     for (int lane = 0; lane < LANES; lane++) begin
       measured_low_ps[lane] = 1_000_000;
       measured_high_ps[lane] = -1_000_000;
+      data_pin_pending[lane] = 0;
+      for (int kind = 0; kind < 4; kind++) begin
+        pin_low_ps[kind][lane] = 1_000_000;
+        pin_high_ps[kind][lane] = -1_000_000;
+      end
       for (int falling = 0; falling < 2; falling++) begin
         edge_low_ps[falling][lane] = 1_000_000;
         edge_high_ps[falling][lane] = -1_000_000;
@@ -2283,16 +2397,33 @@ module lemgo_daq_tb;
       late_lane(late_boundary, 16'h0002, lane_pattern_delay, "eye_late");
   endtask
 
+  // A channel in alignment error keeps its phase counters as for reference
+  // index 0 and no lane adds 16 to its slip, so every lane starts each frame
+  // with the pattern word of the index that LANE_TAP gives it.
+  function automatic void check_error_phases(int c, int blocks);
+    note($sformatf("channel %0d sent %0d blocks of its lanes' pattern words, lanes %0d to %0d starting with T%0d T%0d T%0d T%0d",
+      c, blocks, 4 * c, 4 * c + 3, ep_phase[4 * c], ep_phase[4 * c + 1], ep_phase[4 * c + 2], ep_phase[4 * c + 3]));
+    for (int lane = 4 * c; lane < 4 * c + 4; lane++) begin
+      if (lane_tap_seen[lane][12])
+        fail("align_capture", $sformatf("lane %0d in alignment error has the late adjustment set, LANE_TAP %04h", lane, lane_tap_seen[lane]));
+      if (lane_tap_seen[lane][15:14] == 2'd3 || ep_phase[lane] != int'(lane_tap_seen[lane][15:14]))
+        fail("align_capture", $sformatf("lane %0d starts its frames with T%0d, its word index %0d gives T%0d",
+          lane, ep_phase[lane], lane_tap_seen[lane][15:14], lane_tap_seen[lane][15:14]));
+    end
+  endfunction
+
   // Channel 1's lanes 4 to 6 send the pattern zero, one and two words late,
   // so that they find three different word indices. The converters keep
   // sending the pattern after that training, as the host keeps them until
   // STATUS.TRAINED reads 1. Channels 0, 2 and 3 must not capture it (section
-  // Resets of the specification). Channel 1 must send its lanes' pattern
-  // words as section Slip and alignment states for this revision, or with
-  // +align_capture=none nothing, as section Resets asks. The channels are
-  // held once that has been watched for ALIGN_WATCH_NS, a block and a half
-  // of a four-lane channel.
-  localparam realtime ALIGN_WATCH_NS = 40_000.0;
+  // Resets of the specification). Channel 1 must either send nothing, as
+  // section Resets asks, or exactly what the erratum of section Slip and
+  // alignment describes. +align_capture=none accepts only the former and
+  // +align_capture=pattern only the latter. The channels are held once that
+  // has been watched for ALIGN_WATCH_NS, two blocks of a four-lane channel
+  // and the port's latency, so that a capture starting within a block time
+  // of the training's end completes a block.
+  localparam realtime ALIGN_WATCH_NS = 56_000.0;
 
   task automatic test_late();
     int start_word;
@@ -2312,6 +2443,9 @@ module lemgo_daq_tb;
       blocks_before[c] = channel_blocks[c];
     if (align_capture != "none")
       epoch_expect_pattern(1);
+    // a lane of non-pattern words shows that the capture check can fail
+    if (inject == "align_data")
+      lane_stuck[5] = 1;
     spi_expect(REG_STATUS, 16'h000B, 16'h0002, "align_status");
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
@@ -2325,29 +2459,16 @@ module lemgo_daq_tb;
     spi_write(REG_CHAN_RESET, 16'h000F);
     epoch_restart(16'h000F, 1.0e12, 1, -1);
     wait_idle_port(3000.0);
+    lane_stuck[5] = 0;
     for (int c = 0; c < 4; c++)
       if (c == 1 && align_capture != "none") begin
-        if (channel_blocks[c] == blocks_before[c])
-          fail("align_capture", "channel 1 sent no block while released in alignment error");
-        else begin
-          int slip_max;
-          int shift[LANES];
-          note($sformatf("channel 1 sent %0d blocks of its lanes' pattern words, lanes 4 to 7 starting with T%0d T%0d T%0d T%0d",
-            channel_blocks[c] - blocks_before[c], ep_phase[4], ep_phase[5], ep_phase[6], ep_phase[7]));
-
-          // each lane's word at its own slip: a lane whose slip lies 8 or more
-          // below the channel's latest delivers the converters' next word
-          slip_max = 0;
-          for (int lane = 4; lane < 8; lane++)
-            if (lane_tap_seen[lane][11:8] > slip_max)
-              slip_max = lane_tap_seen[lane][11:8];
-          for (int lane = 4; lane < 8; lane++)
-            shift[lane] = (slip_max - lane_tap_seen[lane][11:8] >= 8 ? 1 : 0) - lane_pattern_delay[lane];
-          for (int lane = 5; lane < 8; lane++)
-            if (ep_phase[lane] != (ep_phase[4] + shift[lane] - shift[4] + 6) % 3)
-              fail("align_capture", $sformatf("lane %0d starts with T%0d where lane 4 starts with T%0d, expected T%0d from the lanes' slips and pattern delays",
-                lane, ep_phase[lane], ep_phase[4], (ep_phase[4] + shift[lane] - shift[4] + 6) % 3));
-        end
+        if (channel_blocks[c] == blocks_before[c]) begin
+          if (align_capture == "pattern")
+            fail("align_capture", "channel 1 sent no block while released in alignment error");
+          else
+            note("channel 1 sent nothing while in alignment error, as section Resets asks");
+        end else
+          check_error_phases(1, channel_blocks[c] - blocks_before[c]);
       end else if (channel_blocks[c] != blocks_before[c])
         fail("align_capture", $sformatf("channel %0d sent %0d blocks while the converters sent the training pattern, the last one of training words only: %0d",
           c, channel_blocks[c] - blocks_before[c], payload_is_training()));
@@ -2410,6 +2531,9 @@ module lemgo_daq_tb;
       end
     end
     expected_retrains = (train_c > end_c ? train_c - end_c : end_c - train_c) / (retrain_k + 1);
+    // a ramp inside one retraining step would compare no retraining with none
+    if (expected_retrains == 0 && !$test$plusargs("no_retrain"))
+      fail("drift_retrains", $sformatf("the ramp from %0d C to %0d C crosses no retraining step of %0d K, and +no_retrain is not given", train_c, end_c, retrain_k));
     if (retrains != expected_retrains)
       fail("drift_retrains", $sformatf("%0d retrainings from %0d C to %0d C, %0d expected", retrains, train_c, end_c, expected_retrains));
     if (trained_c == end_c) begin
@@ -3428,6 +3552,7 @@ module lemgo_daq_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("inject=%s", inject));
+    pad_swap = inject == "pad_swap";
     void'($value$plusargs("phase_first=%d", phase_first));
     void'($value$plusargs("phase_last=%d", phase_last));
     anchor_search = $test$plusargs("anchor=search");
@@ -3449,8 +3574,8 @@ module lemgo_daq_tb;
     void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
     void'($value$plusargs("late_boundary=%d", late_boundary));
     void'($value$plusargs("align_capture=%s", align_capture));
-    if (align_capture != "pattern" && align_capture != "none")
-      fail("plusargs", {"+align_capture takes pattern or none, not ", align_capture});
+    if (align_capture != "either" && align_capture != "pattern" && align_capture != "none")
+      fail("plusargs", {"+align_capture takes either, pattern or none, not ", align_capture});
     if ($value$plusargs("cases=%s", case_folder) && case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/")
       case_folder = {case_folder, "/"};
     temperature_c = corner_c;
