@@ -9,9 +9,7 @@ REGRESS_BIN = $(REGRESS_DIR)/verilator/Vlemgo_daq_tb
 # cycles of a word transfer each, which run side by side. Three runs hold
 # checks that left the sign-off list for its time: the slow eye run's late
 # lane check, the late run's indices 1 and 2, and the drift run's
-# retrainings at -29 and -18 C. The late run with +align_capture=none
-# expects nothing from a channel in alignment error while the pattern lasts,
-# as the specification's section Resets asks, and fails on the chip's fault.
+# retrainings at -29 and -18 C.
 REGRESS_RUNS = \
   test=requests,seed=21 \
   test=reset_sweep,phase_first=0,phase_last=4,seed=22 \
@@ -22,10 +20,16 @@ REGRESS_RUNS = \
   test=drift,corner=slow,seed=31 \
   test=eye,corner=slow,late_boundary=0,seed=11 \
   test=late,corner=slow,cell_ps=625,clean_lanes=aaaa,late_boundary=32,seed=12 \
-  test=drift,corner=slow,end_c=-15,seed=3 \
+  test=drift,corner=slow,end_c=-15,seed=3
+
+# The late run with +align_capture=none expects nothing from a channel in
+# alignment error while the pattern lasts, as the specification's section
+# Resets asks. It fails on the chip's listed fault, so it runs apart from
+# the regression and regress-faults fails while the fault lasts.
+REGRESS_FAULT_RUNS = \
   test=late,corner=slow,cell_ps=625,clean_lanes=aaaa,align_capture=none,seed=12
 
-.PHONY: regress regress-build
+.PHONY: regress regress-faults regress-build
 
 regress-build:
 	mkdir -p $(REGRESS_DIR)
@@ -33,18 +37,28 @@ regress-build:
 	  -j $(REGRESS_BUILD_JOBS) -f tb/bench.f --top lemgo_daq_tb -Mdir $(REGRESS_DIR)/verilator \
 	  > $(REGRESS_DIR)/build.log 2>&1 || { tail -20 $(REGRESS_DIR)/build.log; exit 1; }
 
-# Each run passes when its log holds BENCH PASS and no BENCH FAIL or error. The
-# summary gives the simulated end, the wall time and the result of every run.
-regress: regress-build
-	rm -f $(REGRESS_DIR)/*.run.log $(REGRESS_DIR)/summary.txt
-	printf '%s\n' $(REGRESS_RUNS) | xargs -P $(REGRESS_JOBS) -I{} sh -c \
+# A run passes as a sign-off bench run does, with BENCH PASS as the bench's
+# last line, before the simulator's own closing lines that start with a
+# dash, and with no BENCH FAIL and no error of the simulator. The summary
+# gives the simulated end, the wall time and the result of every run.
+define regress_runs
+	rm -f $(addprefix $(REGRESS_DIR)/,$(addsuffix .run.log,$(1))) $(REGRESS_DIR)/$(2)
+	printf '%s\n' $(1) | xargs -P $(REGRESS_JOBS) -I{} sh -c \
 	  'args=$$(echo {} | sed "s/^/+/; s/,/ +/g"); start=$$(date +%s.%N); \
 	  $(REGRESS_BIN) $$args +period_ns=10 > $(REGRESS_DIR)/{}.run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  result=$$(grep -qx "BENCH PASS" $(REGRESS_DIR)/{}.run.log && ! grep -q "BENCH FAIL\|%Error" $(REGRESS_DIR)/{}.run.log \
-	    && echo pass || echo FAIL); \
+	  result=$$(test "$$(grep -v "^- " $(REGRESS_DIR)/{}.run.log | tail -n 1)" = "BENCH PASS" \
+	    && ! grep -q "BENCH FAIL\|%Error" $(REGRESS_DIR)/{}.run.log && echo pass || echo FAIL); \
 	  ended=$$(grep -o "ended at [0-9.]* us" $(REGRESS_DIR)/{}.run.log | head -1); \
-	  printf "%s %s %s wall %.1f s\n" {} $$result "$$ended" $$(echo "$$end - $$start" | bc) >> $(REGRESS_DIR)/summary.txt'
-	@sort $(REGRESS_DIR)/summary.txt
+	  printf "%s %s %s wall %.1f s\n" {} $$result "$$ended" $$(echo "$$end - $$start" | bc) >> $(REGRESS_DIR)/$(2)'
+	@sort $(REGRESS_DIR)/$(2)
+endef
+
+regress: regress-build
+	$(call regress_runs,$(REGRESS_RUNS),summary.txt)
 	@grep -h "^COVER" $(REGRESS_DIR)/test=requests,seed=21.run.log || true
 	@test $$(grep -c " pass " $(REGRESS_DIR)/summary.txt) -eq $(words $(REGRESS_RUNS))
+
+regress-faults: regress-build
+	$(call regress_runs,$(REGRESS_FAULT_RUNS),faults.txt)
+	@test $$(grep -c " pass " $(REGRESS_DIR)/faults.txt) -eq $(words $(REGRESS_FAULT_RUNS))
