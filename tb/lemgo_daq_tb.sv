@@ -2002,21 +2002,31 @@ module lemgo_daq_tb;
   // Each band at the pins must lie inside the band that the eye checks take
   // for that kind, the stimulus's own offsets moved by the pads' delays, to
   // the picosecond, and inside the nominal band moved the same way to within
-  // one tick. The first shows a pad delay taken for the wrong edge, which at
-  // the slow corner shifts a band by less than a tick.
+  // one move of the data edge, one tick or two for the slower edge. The first
+  // shows a pad delay taken for the wrong edge, which at the slow corner
+  // shifts a band by less than a tick. On the tick grid a transition reaches
+  // its pin half a tick after its effective instant.
   function automatic void check_pin_bands();
     int misses;
+    int grid_ps;
     if (!jitter_on || (pad_clock_ps[0] == 0 && pad_clock_ps[1] == 0))
       return;
     misses = 0;
+    grid_ps = tick_grid ? base_tick_ps() / 2 : 0;
     for (int lane = 0; lane < LANES; lane++)
       for (int kind = 0; kind < 4; kind++) begin
         int model_low;
         int model_high;
         int nominal_low;
         int nominal_high;
+        int move_ps;
+        move_ps = (edge_is_slow(kind[0]) ? 2 : 1) * base_tick_ps();
         edge_band(lane, kind, 0, model_low, model_high);
         edge_band(lane, kind, 1, nominal_low, nominal_high);
+        model_low += grid_ps;
+        model_high += grid_ps;
+        nominal_low += grid_ps;
+        nominal_high += grid_ps;
         if (pin_low_ps[kind][lane] > pin_high_ps[kind][lane]) begin
           if (lane_stuck[lane] == 0) begin
             if (misses < 3)
@@ -2028,7 +2038,7 @@ module lemgo_daq_tb;
             fail("pin_bands", $sformatf("lane %0d kind %0d lies from %0d to %0d ps after the lane clock at the pins, the eye checks take %0d to %0d ps",
               lane, kind, pin_low_ps[kind][lane], pin_high_ps[kind][lane], model_low, model_high));
           misses++;
-        end else if (pin_low_ps[kind][lane] < nominal_low - base_tick_ps() || pin_high_ps[kind][lane] > nominal_high + base_tick_ps()) begin
+        end else if (pin_low_ps[kind][lane] < nominal_low - move_ps || pin_high_ps[kind][lane] > nominal_high + move_ps) begin
           if (misses < 3)
             fail("pin_bands", $sformatf("lane %0d kind %0d lies from %0d to %0d ps after the lane clock at the pins, the nominal band is %0d to %0d ps",
               lane, kind, pin_low_ps[kind][lane], pin_high_ps[kind][lane], nominal_low, nominal_high));
