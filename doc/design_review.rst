@@ -217,8 +217,8 @@ S23       high         The sign-off late run failed unless channel 1, in   The l
                        the chip's behaviour.                               workaround.                                         stays the fault's failing
                                                                                                                                run (regress-2)
 S24       high         make regress could never pass, since the run of     The fault's run moves to make regress-faults,       make regress exits 0 on the
-                       the alignment fault failed in it, so a new failure  which fails while the fault lasts. Both targets     design and 1 on a copy
-                       among the checks that left the sign-off list for    take a run's result from BENCH PASS as the          whose lane_ctrl takes
+                       the alignment fault failed in it, so a new failure  which fails while the fault lasts. Both targets     design and fails with a
+                       among the checks that left the sign-off list for    take a run's result from BENCH PASS as the          copy whose lane_ctrl takes
                        make regress showed no change in its exit status.   testbench's last line with no BENCH FAIL, as sign-  reference 2 for indices 1
                        A run's result came from a BENCH PASS line          off does.                                           and 2 (regress-2)
                        anywhere in its log.

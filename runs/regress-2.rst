@@ -95,11 +95,89 @@ The request run printed the counts of regress-1::
     COVER bank_conflict 53
     COVER payload_meets_tag 12
 
+The review of the release 1.3 bench
+-----------------------------------
+
+A fresh review of the bench, model and run list found six weaknesses (design
+review S23 to S28). The fixes are in the testbench and the regression's make
+include, and each was shown with its test on the sign-off command's build of
+the fixed bench (``build/signoff/r3``, commit 7f81104, runs in
+``build/review-tests``) unless named otherwise.
+
+The sign-off late run had come to require the chip's fault. It now accepts
+either nothing from channel 1 or the fault's exact blocks, every lane
+starting each frame with the pattern word of its own word index in LANE_TAP
+and none with the late adjustment, and the specification keeps the Resets
+rule, stating the capture as a known fault of this revision. The fault's
+run moved from ``regress`` to ``regress-faults``, so that ``regress`` exits 0
+when its own runs pass, and both take a run's result from ``BENCH PASS`` as
+the testbench's last line, as sign-off does. The sign-off drift run now ends
+at −29 °C and retrains once, and a ramp that crosses no retraining step
+fails unless ``+no_retrain`` is given. A monitor on the pins checks each
+lane's bands against the lane clock edge of the same bit, and a run with
+delay cells and no eye case fails unless ``+no_case`` is given.
+
+======================================================  ===================================  ======================================
+case                                                    before the fix (86c1100)              after the fix
+======================================================  ===================================  ======================================
+sign-off late run on the design                         pass, channel 1 must send blocks     pass, T0 T2 T1 T0 from indices 0 2 1 0
+late run, ``+inject=pattern``                           fail                                 fail, ``align_capture``
+late run, ``+inject=align_data``                        no such input                        fail, ``align_capture`` on lane 5
+late run, ``+align_capture=pattern``                    the sign-off default                 pass
+lane_ctrl mutant ``3'b111`` to reference 1, late run    pass (the review's run)              fail, lanes 4 to 7 T2 T1 T0 T2 against
+                                                                                             T0 T2 T1 T0 (``build/tree-m3``)
+drift run with ``+inject=retrain``                      pass at −30 °C (``build/rv-base``)   fail at −29 °C, 0 of 1 retrainings
+drift run to −30 °C                                     pass, no retraining                  fail unless ``+no_retrain``
+slow eye run, ``+inject=pad_swap``                      no such input                        fail, ``pin_bands`` lane 0 at
+                                                                                             −1126 to −510 ps against −1718 to
+                                                                                             −1102 ps
+slow eye run with ``+cell_ps=600``                      pass without a case                  fail ``eye_case``, pass with
+                                                                                             ``+no_case``
+======================================================  ===================================  ======================================
+
+``make -f tools/regress.mk regress -o regress-build REGRESS_DIR=build/rv-new
+REGRESS_JOBS=2`` on the regression's build of commit 7f81104 passed all ten
+runs and exited 0 (12:46 to 12:48 UTC, load 2.6). The drift run to −15 °C
+ended at 890.8 µs and the whole range at 4,697.6 µs as before, and the late
+run at word boundary 32 at 535.4 µs, 7 µs later for the longer watch. The
+same target on a copied tree whose ``rtl/lane_ctrl.sv`` takes reference 2
+for indices 1 and 2 (``build/tree-m2``, ``rtl/`` untouched) failed that late
+run and exited with make's error status 2::
+
+    FAILED block_payload at 498587.850 ns: channel 0 block 0 payload word 0 is 6464, expected 4422
+    test=late,corner=slow,cell_ps=625,clean_lanes=aaaa,late_boundary=32,seed=12 FAIL ended at 539.9 us wall 12.2 s
+
+``make -f tools/regress.mk regress-faults`` on the design's build failed the
+fault's run with the three lines above, its ``align_capture`` now at
+258277.850 ns after the longer watch, and exited 2.
+
+The first pin band check failed the design's slow eye and late runs in
+``build/signoff/r2`` for two reasons of the bench, not of the pads. On the
+tick grid a transition reaches its pin half a tick after the instant that
+the eye checks take, 309 ps at the slow corner and 312 ps in the late run,
+and the slower data edge lies up to 0.93 ns past its nominal band, beyond
+one tick, as row ``bench_eye_tolerance`` of the open items says. The check
+now adds the half tick and allows the slower edge two ticks.
+
+What the fixes cost, side by side on the sign-off command's builds (the
+before binary of ``build/signoff/merged3``, the after binary of
+``build/signoff/r3``, ``build/side``, load 2.9 to 3.4)::
+
+    drift   before 5.02 s (to -30 C)   after 8.92 s (to -29 C, one retraining)
+    late    before 8.67 s              after 8.77 s
+    eye     fast 9.69 against 7.51 s, slow 4.76 against 4.51 s
+
+The same drift run to −30 °C on the after binary took 4.86 and 6.20 s in two
+passes, so only the drift run's retraining, about 4 s, stands out of the
+noise. ``build/signoff/r3`` passed all twelve runs with ``rtl_simulation_s``
+56.6 s at a load of 3.4 to 4.9, against 45.4 s in ``build/signoff/merged3``.
+
 What failed or was not checked
 ------------------------------
 
-The regression cannot pass while the chip keeps the fault, and make regress
-exits with an error for that run alone. The late run at the typical corner
+make regress-faults cannot pass while the chip keeps the fault. make
+regress and make regress-faults were run on commit 7f81104, before the merge
+of the bench's shared wait triggers, and not again on the merged bench. The late run at the typical corner
 needs a repeated training to meet its plan, as the specification leaves the
 strobe at which the word index counts open. The windows of the request run
 and the reset sweep's seeds are those of regress-1. The regression ran on
