@@ -151,6 +151,11 @@ run and exited with make's error status 2::
 fault's run with the three lines above, its ``align_capture`` now at
 258277.850 ns after the longer watch, and exited 2.
 
+After the merge of the bench's shared wait triggers (commit f0e4288) the
+ten cases of the table gave the same results and the same first failure on
+the build of ``build/signoff/review`` (``build/review-tests-merged``), and
+that sign-off run passed all twelve runs.
+
 The first pin band check failed the design's slow eye and late runs in
 ``build/signoff/r2`` for two reasons of the bench, not of the pads. On the
 tick grid a transition reaches its pin half a tick after the instant that
