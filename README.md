@@ -71,6 +71,78 @@ named.
 The clock row's figures are slacks at the slow corner. The lockup latch
 borrows time in both modes, so its path ends at 0.000 ns.
 
+## Release 1.3
+
+Release 1.3 changes the bench, the model, the netlist simulations and the
+documents. Its RTL and layout are release 1.2's.
+
+- **Layout** (gds-1). A clean `make gds` gives release 1.2's layout.
+  `make layout-compare` holds the final DEF and GDS to a digest of release
+  1.2's, each DEF section, cell and layer hashed after sorting. The DEF of a
+  clean build equals signoff-9's byte for byte, and the GDS differs only in
+  its creation dates.
+- **Pads' edge delays** (bench-eye-1, design review S15). The runs at each
+  corner drive lane_d and lane_clk through the input pad's rise and fall
+  delays from the kit's pad Liberty, so the pulse narrowing and the lane
+  clock pad's skew between its two edges reach the capture registers. Both
+  eye runs, the late run and the drift run pass with them.
+- **Model and cases** (bench-eye-1). The model follows the bench's eye model,
+  with rise and fall delays and the pads, and writes each corner's expected
+  taps. The bench checks every lane against these cases and its own copy of
+  the rule against the model, and `make eye-cases-bad` shows it failing on
+  cases from a deliberately wrong rule.
+- **Eye margins** (eye-2). On release 1.2's layout the lanes keep 1.39 and
+  1.03 ns at training at the slow corner and 0.52 ns after a 10 K change, so
+  the retraining step stays 10 K. All twelve cells on the lane paths now have
+  SPICE runs of their own.
+- **Survivors** (proofs-1). Control mutant 93 fails the spi run's shaped eyes.
+  Mutants 6, 13, 18, 21 and 103 and the 44 TAP probe ties are proved equal to
+  the design at every pin from reset, each proof failing on its bad inputs.
+- **Netlist simulations** (sdf-1, xprop-2). The 410 SDF entries that were
+  left unapplied are wires to antenna diodes and zero-delay wires to bond
+  pads, and the TAP and scan shift benches now apply all of them. The
+  reset-tie probe with traffic catches 159 of 573 ties and argues the rest by
+  class.
+- **Alignment error** (regress-2). A channel whose lanes find three word
+  indices is released at the end of training and sends the training pattern
+  as data, against the specification's Resets section. This is an RTL fault of
+  this revision, listed as `rtl_alignment_capture` with its failing
+  regression run, and the host's workaround is in the specification.
+- **Review** (design review S23 to S28). A fresh review of the changed bench,
+  model and run list found six weaknesses, each now fixed and shown failing
+  on its bad input. The late run accepts either a held channel or the
+  fault's exact blocks at each lane's specified phase, the fault's strict run
+  stands alone in `make regress-faults`, the sign-off drift run retrains, the
+  pads' edges are checked at the pins, and a delay cell run without a case
+  fails.
+- **Bench time** (bench-time-1). The sign-off list's twelve runs took 76.4 s
+  of CPU together on release 1.2's bench, on a loaded machine, and 38.5 s on
+  the final bench with no other run on the machine, against the 40 s that
+  sign-off allows. The bench's task waits share one trigger per
+  variable, the lane pins follow the converter model through one process,
+  and the runs with delay cells hold five trainings where they held eight.
+  The checks that left the list for its time run in `make regress`.
+
+Still open, each with its row in `tb/pending`:
+
+- the RTL fault above (`rtl_alignment_capture`), whose run fails in
+  `make regress-faults`, and the late run's watch of 56 us after training,
+- the clock trunk width, after release 1.2's three attempts, with no new one,
+- the retraining step of 10 K, which keeps 0.52 ns against the 0.5 ns needed,
+  and the eye margin model's remaining limits (fixed cell loads, wires and
+  setup and hold at their corner values, no jitter),
+- the bench's limits: the list under 40 s only on a quiet machine, three
+  checks that run in `make regress` only, one Liberty slew and load for all
+  data pads, a lane near the eighth tap switching eyes between trainings,
+- `make proofs`, which ends on the earlier attempts at mutant 18 and on a bad
+  input decided only on a shorter delay line,
+- the 414 reset ties that pass the probe, argued by class, and the netlist
+  simulations' model limits.
+
+The release runs of release 1.3, `make gds` with the layout comparison,
+`make signoff`, `make handoff` and the release run from a clean checkout of
+the release commit, are not yet recorded.
+
 ## Release 1.2
 
 Release 1.2 changes the layout only.
@@ -159,6 +231,11 @@ go to `build/`, which may be a link to a cache folder.
     make check-floorplan
     make model         # regenerate tests/cases and run the model's tests
     make regress       # reset sweep, request collisions, late lane at the typical corner, whole-range drift
+    make regress-faults   # the listed RTL fault's run, which fails while the fault lasts
+    make eye-cases-bad # the bench on cases from a deliberately wrong selection rule, which must fail
+    make proofs        # the argued survivors and TAP probe ties against the design, from reset
+    make xprop-probe   # the reset-tie probe with traffic on the final netlist
+    make layout-compare   # build/flow's final DEF and GDS against release 1.2's layout
     make eye-margins   # lane eye margins and retraining step from a sign-off run's layout
     make handoff       # GDS, LEF, Liberty per corner, netlists, SPEF, SDC into build/handoff
     make datasheet-tables   # the data sheet's pinout and I/O timing from a sign-off run
