@@ -274,18 +274,21 @@ it from 2.9 s in t4 to 9.8 s. The list holds 1.5 s under the bar on a quiet
 machine, and a loaded machine has given the same list 50.6 s.
 
 The gate-level and mutants groups ran with four threads on the same build,
-each with the coverage group, before the change and after it.
+each with the coverage group, before the change and after it. Each group's
+time is its wall time inside one run of all five groups, so the loads differ
+and the figures compare only roughly. In after13 the bench group's own figure
+is 43.9 s, since the other groups ran beside it.
 
 =========  ================  ================  ================
 group      before13          mid13             after13
 =========  ================  ================  ================
 commit     40f8e9b           86c1100           7738b31
-load       9.8 to 14.3       3.9 to 6.6        AFTERLOAD
-bench      76.4 s            47.7 s            AFTERSIM
-gatesim    1,792 s           1,530 s           AFTERGATE
-mutants    2,346 s           1,912 s           AFTERMUT
-mutants    26 of 30, 18/20   26 of 30, 19/20   AFTERCOUNT
-coverage   493 s             586 s             AFTERCOV
+load       9.8 to 14.3       3.9 to 6.6        0.8 to 3.9
+bench      76.4 s            47.7 s            43.9 s
+gatesim    1,792 s           1,530 s           1,603 s
+mutants    2,346 s           1,912 s           1,947 s
+mutants    26 of 30, 18/20   26 of 30, 19/20   26 of 30, 19/20
+coverage   493 s             586 s             663 s
 =========  ================  ================  ================
 
 What failed or was not checked
@@ -302,5 +305,5 @@ check, the late run's indices 1 and 2 and the drift run's retraining at
 -18 C run in make regress only, so the list's coverage is 99.0% of lines and
 97.9% of branches against 99.2% and 98.1% before (``bench_coverage``). The
 mutant runs of the Changes section were made on the bench before the pads,
-and control mutant 93 was seen again on the final bench only in the sign-off
-mutants group of after13.
+and on the final bench control mutant 93 was seen in the sign-off mutants
+group of after13, caught by the spi run.

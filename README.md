@@ -50,8 +50,8 @@ named.
 | utilization | 52% within one percentage point on the routed layout | 52.98%, 983,058 um² of cells and 2,111,569 um² of memories | own check on signoff-9 |
 | die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-9 |
 | throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-9 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-9 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff-9 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20, the survivors proved equivalent | after13 in bench-time-1, proofs-1 |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | after13 in bench-time-1 |
 | routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-9 |
 | DRC | clean, no waiver | 0 markers on 863 rules with the kit's extra rules | signoff-9 |
 | LVS | clean | 25 of 25 items | signoff-9 |
