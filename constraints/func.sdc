@@ -127,7 +127,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_cells *u_fifo*word_q*
 set_false_path -hold -from [get_cells *u_fifo*word_q*] -to [get_clocks clk]
 
 # tap, slip and error read-back, lane_clk to clk
-# Static. They change only during training and are read after STATUS.TRAINED.
+# Static. They change only during a training or a flush's alignment, while
+# every lane is held, and are read after STATUS.TRAINED or FLUSH_BUSY.
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells {*u_lane_rx*tap_q* *u_lane_rx*slip_q* *u_lane_rx*index_q* *u_lane_rx*error_q* *u_lane_ctrl*align_error_q*}] -to [get_clocks clk]
 # static, no hold relation
 set_false_path -hold -from [get_cells {*u_lane_rx*tap_q* *u_lane_rx*slip_q* *u_lane_rx*index_q* *u_lane_rx*error_q* *u_lane_ctrl*align_error_q*}] -to [get_clocks clk]
@@ -138,11 +139,11 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 # synchronized, no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_pins *u_fifo*u_read_sync*stage1_q*/D]
 
-# run and train requests, clk to lane_clk
+# run, train and scan requests, clk to lane_clk
 # levels held until acknowledged, into two-stage synchronizers
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_lane_ctrl*g_run*u_sync*stage1_q*/D *u_lane_ctrl*u_train_sync*stage1_q*/D}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_lane_ctrl*g_run*u_sync*stage1_q*/D *u_lane_ctrl*u_train_sync*stage1_q*/D *u_lane_ctrl*u_scan_sync*stage1_q*/D}]
 # synchronized, no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_lane_ctrl*g_run*u_sync*stage1_q*/D *u_lane_ctrl*u_train_sync*stage1_q*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_lane_ctrl*g_run*u_sync*stage1_q*/D *u_lane_ctrl*u_train_sync*stage1_q*/D *u_lane_ctrl*u_scan_sync*stage1_q*/D}]
 
 # active mode, clk to lane_clk
 # Static. The mode changes only through a flush, while every lane is held.

@@ -14,6 +14,7 @@ module dp_ctrl (
   output logic [15:0] run_request,
   input  logic [15:0] lane_held_raw,
   output logic        train_request,
+  output logic        scan_request,
   input  logic        train_ack_raw,
   input  logic [15:0] lane_error,
   output logic [15:0] lane_read_clear,
@@ -29,8 +30,8 @@ module dp_ctrl (
   localparam logic [2:0] SEQ_STOP = 3'd1;
   localparam logic [2:0] SEQ_MODE = 3'd2;
   localparam logic [2:0] SEQ_CLEAR = 3'd3;
-  localparam logic [2:0] SEQ_TRAIN = 3'd4;
-  localparam logic [2:0] SEQ_TRAIN_END = 3'd5;
+  localparam logic [2:0] SEQ_ALIGN = 3'd4;
+  localparam logic [2:0] SEQ_ALIGN_END = 3'd5;
   localparam logic [2:0] SEQ_RELEASE = 3'd6;
 
   // A held flag is trusted only once the dropped run request has had time to
@@ -172,17 +173,25 @@ module dp_ctrl (
           seq_state_q <= SEQ_CLEAR;
         end
         SEQ_CLEAR: begin
-          seq_state_q <= training_q ? SEQ_TRAIN : SEQ_RELEASE;
+          seq_state_q <= SEQ_ALIGN;
         end
-        SEQ_TRAIN: begin
+
+        // A flush asks the lane side to align the channels of the new mode,
+        // a training to scan and align. The status then describes the lanes
+        // as the active mode groups them, once a training has ended.
+        SEQ_ALIGN: begin
           if (train_ack) begin
-            trained_q <= ~(|lane_error);
-            train_error_q <= |lane_error;
-            lanes_enabled_q <= 1'b1;
-            seq_state_q <= SEQ_TRAIN_END;
+            if (training_q | trained_q | train_error_q) begin
+              trained_q <= ~(|lane_error);
+              train_error_q <= |lane_error;
+            end
+            if (training_q) begin
+              lanes_enabled_q <= 1'b1;
+            end
+            seq_state_q <= SEQ_ALIGN_END;
           end
         end
-        SEQ_TRAIN_END: begin
+        SEQ_ALIGN_END: begin
           if (!train_ack) begin
             seq_state_q <= SEQ_RELEASE;
           end
@@ -222,6 +231,7 @@ module dp_ctrl (
   logic        flush_busy_q;
   logic        train_busy_q;
   logic        train_request_q;
+  logic        scan_request_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,6 +245,7 @@ module dp_ctrl (
       flush_busy_q <= 1'b0;
       train_busy_q <= 1'b0;
       train_request_q <= 1'b0;
+      scan_request_q <= 1'b0;
     end else begin
       run_request_q <= chan_running;
       asm_hold_q <= ~chan_running;
@@ -245,18 +256,21 @@ module dp_ctrl (
       chan_busy_q <= chan_present & (chan_reset | chan_stop_q);
       flush_busy_q <= ~seq_idle & ~training_q;
       train_busy_q <= ~seq_idle & training_q;
-      train_request_q <= seq_state_q == SEQ_TRAIN;
+      train_request_q <= seq_state_q == SEQ_ALIGN;
+      scan_request_q <= training_q;
     end
   end
 
   assign active_mode = active_mode_q;
   assign flush_busy = flush_busy_q;
   assign train_busy = train_busy_q;
-  assign trained = trained_q;
-  assign train_error = train_error_q;
+  // status flags wait for TRAIN_BUSY to fall
+  assign trained = trained_q & ~train_busy_q;
+  assign train_error = train_error_q & ~train_busy_q;
   assign chan_busy = chan_busy_q;
   assign run_request = run_request_q;
   assign train_request = train_request_q;
+  assign scan_request = scan_request_q;
   assign lane_read_clear = lane_read_clear_q;
   assign asm_hold = asm_hold_q;
   assign ring_clear = ring_clear_q;

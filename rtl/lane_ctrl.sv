@@ -6,6 +6,7 @@ module lane_ctrl (
   output logic        strobe_frame,
   input  logic [2:0]  active_mode,
   input  logic        train_request,
+  input  logic        scan_request,
   output logic        train_ack,
   output logic [15:0] lane_train_start,
   input  logic [15:0] lane_train_done,
@@ -42,14 +43,18 @@ module lane_ctrl (
   logic        four_lanes;
   logic        two_lanes;
   logic        train_request_sync;
+  logic        scan_request_sync;
   logic [15:0] run_sync;
   logic [15:0] lane_run;
   logic [15:0] channel_first_word;
   logic [15:0] channel_pattern_word;
+  logic [15:0] lane_failed;
+  logic [15:0] channel_failed;
 
   train_state_t state_q;
   logic        start_q;
   logic        training_q;
+  logic        scanning_q;
   logic        trained_q;
   logic        ack_q;
   logic        all_done;
@@ -107,6 +112,13 @@ module lane_ctrl (
     .q     (train_request_sync)
   );
 
+  sync_2ff u_scan_sync (
+    .clk   (lane_clock),
+    .rst_n (lane_rst_n),
+    .d     (scan_request),
+    .q     (scan_request_sync)
+  );
+
   for (genvar c = 0; c < 16; c++) begin : g_run
     sync_2ff u_sync (
       .clk   (lane_clock),
@@ -129,7 +141,10 @@ module lane_ctrl (
                                    : lane_pattern_word[i];
   end
 
-  // training sequence
+  // training and alignment sequence
+  // A request without scan_request, which every flush makes, skips the eye
+  // scan and aligns the channels of the active mode anew from the word
+  // indices of the last training.
   assign all_done = &lane_train_done;
 
   always_ff @(posedge lane_clock or negedge lane_rst_n) begin
@@ -137,17 +152,23 @@ module lane_ctrl (
       state_q <= IDLE;
       start_q <= 1'b0;
       training_q <= 1'b0;
+      scanning_q <= 1'b0;
       trained_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
       start_q <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (train_request_sync) begin
+          if (train_request_sync && scan_request_sync) begin
             state_q <= SCAN;
             start_q <= 1'b1;
             training_q <= 1'b1;
+            scanning_q <= 1'b1;
             trained_q <= 1'b0;
+          end else if (train_request_sync) begin
+            state_q <= GROUP;
+            training_q <= 1'b1;
+            scanning_q <= 1'b0;
           end
         end
         SCAN: begin
@@ -165,7 +186,7 @@ module lane_ctrl (
           if (phase_load_en_q) begin
             state_q <= DONE;
             training_q <= 1'b0;
-            trained_q <= 1'b1;
+            trained_q <= trained_q || scanning_q;
             ack_q <= 1'b1;
           end
         end
@@ -185,7 +206,7 @@ module lane_ctrl (
   assign train_ack = ack_q;
   assign lane_train_start = {16{start_q}};
 
-  // alignment clock, stopped outside training
+  // alignment clock, stopped outside the sequence
   clk_gate u_align_gate (
     .clk         (lane_clock),
     .enable      (training_q),
@@ -195,8 +216,10 @@ module lane_ctrl (
 
   // strobes since the last search strobe
   // train_done rises between the last search strobe and the next one, so the
-  // first strobe after it is one word past the lanes' word_index.
-  always_ff @(posedge align_clock or negedge lane_rst_n) begin
+  // first strobe after it is one word past the lanes' word_index. The count
+  // runs on the ungated clock, since a flush aligns the lanes again long
+  // after the training.
+  always_ff @(posedge lane_clock or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       offset_q <= 2'd0;
     end else if (state_q == SCAN) begin
@@ -294,10 +317,19 @@ module lane_ctrl (
   assign lane_phase_load = phase_load_q;
   assign lane_phase_load_en = {16{phase_load_en_q}};
 
+  // channels with a failed lane
+  for (genvar i = 0; i < 16; i++) begin : g_lane_failed
+    assign lane_failed[i] = lane_train_error[i] || align_error_q[i];
+    assign channel_failed[i] = four_lanes ? |lane_failed[i&~3 +: 4]
+                             : two_lanes ? |lane_failed[i&~1 +: 2]
+                             : lane_failed[i];
+  end
+
   // write release and hold per lane
   // A channel starts with the first frame word that is not T0 on all of its
   // lanes, judged in the cycle after the strobe, while the lanes still hold
-  // that word for the FIFO.
+  // that word for the FIFO. A channel with a lane error stays held until a
+  // training or a mode change clears the error.
   always_ff @(posedge lane_clock or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       write_clear_q <= 16'hFFFF;
@@ -305,7 +337,7 @@ module lane_ctrl (
     end else begin
       held_q <= write_clear_q;
       for (int i = 0; i < 16; i++) begin
-        if (!lane_run[i] || training_q || !trained_q) begin
+        if (!lane_run[i] || training_q || !trained_q || channel_failed[i]) begin
           write_clear_q[i] <= 1'b1;
         end else if (word_cycle && channel_first_word[i] && !channel_pattern_word[i]) begin
           write_clear_q[i] <= 1'b0;

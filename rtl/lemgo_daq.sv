@@ -194,6 +194,7 @@ module lemgo_daq (
   logic [15:0] run_request;
   logic [15:0] lane_held;
   logic        train_request;
+  logic        scan_request;
   logic        train_ack;
   logic [15:0] lane_read_clear;
   logic [15:0] asm_hold;
@@ -219,6 +220,7 @@ module lemgo_daq (
     .run_request     (run_request),
     .lane_held_raw   (lane_held),
     .train_request   (train_request),
+    .scan_request    (scan_request),
     .train_ack_raw   (train_ack),
     .lane_error      (lane_error),
     .lane_read_clear (lane_read_clear),
@@ -262,6 +264,7 @@ module lemgo_daq (
     .strobe_frame       (strobe_frame),
     .active_mode        (active_mode),
     .train_request      (train_request),
+    .scan_request       (scan_request),
     .train_ack          (train_ack),
     .lane_train_start   (lane_train_start),
     .lane_train_done    (lane_train_done),

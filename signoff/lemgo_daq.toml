@@ -85,8 +85,8 @@ reason = "lane FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dp_ctrl.run_request_q*", "u_dp_ctrl.train_request_q*"]
-reason = "run and train requests, levels held until acknowledged"
+from = ["u_dp_ctrl.run_request_q*", "u_dp_ctrl.train_request_q*", "u_dp_ctrl.scan_request_q*"]
+reason = "run, train and scan requests, levels held until acknowledged; scan_request is set 26 clk cycles or more before train_request rises and holds until the acknowledge falls"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,7 +101,7 @@ reason = "active mode, changes only through a flush while every lane is held"
 [[crossing]]
 scheme = "static"
 from = ["*u_lane_rx.tap_q*", "*u_lane_rx.slip_q*", "*u_lane_rx.index_q*", "*u_lane_rx.error_q*", "u_lane_ctrl.align_error_q*"]
-reason = "tap, slip, word index and error, written during training and read after STATUS.TRAINED"
+reason = "tap, slip, word index and error, written during a training or a flush's alignment while every lane is held, and read after STATUS.TRAINED or FLUSH_BUSY"
 
 [[crossing]]
 scheme = "synchroniser"
