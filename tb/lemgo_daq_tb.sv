@@ -3068,6 +3068,7 @@ module lemgo_daq_tb;
 
   task automatic test_flush();
     int start_word;
+    realtime flush_edge;
     logic [15:0] mode;
     mode = 16'h0002;
     out_ready = 1;
@@ -3096,11 +3097,18 @@ module lemgo_daq_tb;
         spi_write(REG_CTRL, 16'h0001);
         begin
           #(SPI_TO_LAST_EDGE);
-          set_active_mode(mode);
-          epoch_restart(16'hFFFF, time_now() + 8 * period_ns, 1, -1);
+          flush_edge = time_now();
         end
       join
+
+      // The block that the packetizer has read ahead can start on the wire
+      // after the request, so the old data end where the flush ends. New
+      // data need a whole block time of a lane word stream first.
       wait_not_busy("flush_time", 100_000.0);
+      set_active_mode(mode);
+      epoch_restart(16'hFFFF, time_now(), 1, -1);
+      for (int c = 0; c < CHANNELS_MAX; c++)
+        epoch_search_from(c, flush_edge + 8 * period_ns - 800.0);
       spi_expect(REG_ACTIVE, 16'h0007, mode, "flush_active");
     end
     wait_ns(40_000.0);
