@@ -69,8 +69,8 @@ requirement, which the chip meets.
 pins                timing
 ==================  ====================================================================
 lane_d              each transition within −2.0 to +5.0 ns of a lane_clk edge
-out_d, out_valid    valid from 1.0 ns after an out_clk rising edge to 4.0 ns before the
-                    next one, into 10 pF
+out_d, out_valid    change 1.0 to 6.0 ns after an out_clk rising edge, so they are stable
+                    from 4.0 ns before to 1.0 ns after each rising edge, into 10 pF
 tdi, tms            sampled on TCK rising, valid 30 ns after TCK rising at the latest
 tdo                 valid 5 ns before TCK rising
 spi_*, out_ready    asynchronous, synchronized inside
@@ -120,8 +120,10 @@ STATUS.TRAINED is 1 when the last training ended with no lane error. It is 0
 after rst_n and while training runs. It stays 1 however far the junction
 temperature moves, so the host retrains by the rule of the specification's
 Retraining section. LANE_TAP gives the tap that the Eye scan section's rule
-chose, the earlier of the two middle taps of an even run. Channels beyond the active channel count
-ignore their CHAN_RESET bits, and their LOST registers read zero.
+chose, the earlier of the two middle taps of an even run. LANE_TAP and
+LANE_ERROR are not defined while STATUS.TRAIN_BUSY is 1. Channels beyond the
+active channel count ignore their CHAN_RESET bits, and their LOST registers
+read zero.
 
 When requests meet
 ------------------

@@ -645,9 +645,12 @@ read pointers alone.
 
 The first loss comes when all 8,192 words are in use, which is 65,024
 payload bytes over the channels, or 0.406 ms at 160 MB/s in every mode. A
-stall of the output that starts with every ring empty therefore lasts up to
-0.406 ms without loss. Each whole block still waiting in a ring at the start
-shortens it by the time the channel takes to deliver its 1,024 stream bytes.
+stall of the output that starts with every ring empty lasts without loss up
+to 0.406 ms less one block time of 5.22 µs for each channel after the first,
+0.32 ms with 16 channels, 0.36 ms with 8 and 0.38 ms with 4, since the
+packetizer then frees the rings one block at a time. Each whole block still
+waiting in a ring at the start shortens it by the time the channel takes to
+deliver its 1,024 stream bytes.
 
 ================  ========  ==========  ======================
 lanes             channels  ring words  time per waiting block
