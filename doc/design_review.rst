@@ -212,9 +212,9 @@ S22       high         Sign-off's antenna check counts the stacks and      Relea
 S23       high         The sign-off late run failed unless channel 1, in   The late run accepts either nothing from channel 1  ``+test=late``; it fails
                        alignment error, sent blocks of the training        or the fault's exact blocks (rows S25 and S28) and  with ``+inject=pattern``
                        pattern, so a chip that holds the channel as the    fails on anything else. The specification keeps     and with
-                       Resets section asks would fail sign-off, and the    the Resets rule and states the capture as a known   ``+inject=align_data``, and
-                       Slip and alignment section stated the capture as    fault of this revision, with the host's CHAN_RESET  ``+align_capture=none``
-                       the chip's behaviour.                               workaround.                                         stays the fault's failing
+                       Resets section asks would fail sign-off, and the    the Resets rule.                                    ``+inject=align_data``, and
+                       Slip and alignment section stated the capture as                                                        ``+align_capture=none``
+                       the chip's behaviour.                                                                                   stays the fault's failing
                                                                                                                                run (regress-2)
 S24       high         make regress could never pass, since the run of     The fault's run moves to make regress-faults,       make regress exits 0 on the
                        the alignment fault failed in it, so a new failure  which fails while the fault lasts. Both targets     design and fails with a

@@ -74,16 +74,15 @@ Training and retraining
 The board keeps each lane_d transition within the window of the I/O timing
 section of the interface description, and inside it each lane finds its own
 sampling tap. The host keeps the converters sending the training pattern,
-writes CTRL.TRAIN and waits for STATUS.TRAINED, as the Training pattern and
-Retraining sections of the specification describe. The eye scan alone takes
-56 taps of 128 lane clock cycles, 179 µs at 40 MHz, and the slip search and
-alignment add a few strobes. STATUS.TRAIN_ERROR flags a failed training,
-and LANE_ERROR names the lanes that caused it. A channel whose lanes found
-three word indices should capture nothing, but this revision releases it and
-sends the training pattern as data, a known fault that the specification's
-section Slip and alignment describes. The host therefore holds every channel
-that LANE_ERROR names through CHAN_RESET until a training ends without the
-error.
+writes CTRL.TRAIN and waits until STATUS reads TRAINED or TRAIN_ERROR, as the
+Training pattern and Retraining sections of the specification describe. The
+eye scan alone takes 56 taps of 128 lane clock cycles, 179 µs at 40 MHz, and
+the slip search and alignment add a few strobes. STATUS.TRAIN_ERROR flags a
+failed training, and LANE_ERROR names the lanes that caused it. A channel
+with such a lane stays held and sends no block until the error is cleared, as
+the specification's section Slip and alignment describes. A change of MODE
+through CTRL.FLUSH needs no training, since each flush aligns the channels of
+the new mode, and STATUS then gives the lane errors of the new grouping.
 
 The host retrains after a lane error, after a change of supply, and
 whenever the junction temperature has moved by more than the retraining step

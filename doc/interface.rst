@@ -103,7 +103,8 @@ address   name        access  fields
                               TRAIN_BUSY
 0x06      CHAN_BUSY   R       bit c: channel c is in reset or its ring clear is pending
 0x07      LANE_ERROR  R       bit i: lane i found no passing tap or no training word,
-                              or its channel's lanes found three different words
+                              or the lanes of its channel in the active mode found
+                              three different word indices
 0x08      TS_LOAD0    R/W     timestamp load value, bits 15:0
 0x09      TS_LOAD1    R/W     bits 31:16
 0x0A      TS_LOAD2    R/W     bits 47:32
@@ -111,19 +112,22 @@ address   name        access  fields
 0x0D      TS1         R       captured bits 31:16
 0x0E      TS2         R       captured bits 47:32
 0x10-1F   LANE_TAP i  R       bits 5:0 tap, bits 12:8 slip, bits 15:14 word index of
-                              lane i, from the last training
+                              lane i; tap and word index from the last training, the
+                              slip as the last training or flush aligned the lane
 0x20-2F   LOST c      R/W     lost-block count of channel c, wraps at 16 bits; a write
                               sets it, a flush or a reset of channel c clears it
 ========  ==========  ======  =========================================================
 
-STATUS.TRAINED is 1 when the last training ended with no lane error. It is 0
-after rst_n and while training runs. It stays 1 however far the junction
-temperature moves, so the host retrains by the rule of the specification's
-Retraining section. LANE_TAP gives the tap that the Eye scan section's rule
-chose, the earlier of the two middle taps of an even run. LANE_TAP and
-LANE_ERROR are not defined while STATUS.TRAIN_BUSY is 1. Channels beyond the
-active channel count ignore their CHAN_RESET bits, and their LOST registers
-read zero.
+STATUS.TRAINED is 1 when no lane has an error after the last training, and
+TRAIN_ERROR is 1 when one has. Once a training has ended, each flush sets both
+again from the lane errors of the active mode's grouping. Both read 0 until
+the first training ends and while TRAIN_BUSY is 1. TRAINED stays 1 however far
+the junction temperature moves, so the host retrains by the rule of the
+specification's Retraining section. LANE_TAP gives the tap that the Eye scan
+section's rule chose, the earlier of the two middle taps of an even run.
+LANE_TAP and LANE_ERROR are not defined while STATUS.TRAIN_BUSY or FLUSH_BUSY
+is 1. Channels beyond the active channel count ignore their CHAN_RESET bits,
+and their LOST registers read zero.
 
 When requests meet
 ------------------

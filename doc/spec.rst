@@ -269,8 +269,10 @@ block on the wire therefore ends intact, and the ring restarts empty.
 
 A flush stops all input at once, lets the block on the wire finish with its
 CRC, together with the next block if the packetizer has already started to
-read it ahead, clears the datapath, copies the MODE register into the active mode and
-releases the lanes. A mode change takes effect only through a flush.
+read it ahead, clears the datapath, copies the MODE register into the active
+mode, aligns the channels of that mode as the section Slip and alignment
+describes and releases the lanes. A mode change takes effect only through a
+flush and needs no training.
 
 Minimum lengths are set by the lane clock. rst_n must stay low for at least
 4 lane_clk cycles and 4 clk cycles (100 ns with both clocks running). The
@@ -492,27 +494,22 @@ channel's reference, which is the index that precedes the other modulo 3
 (2 when the lanes found 2 and 0), and every lane that found
 the next index adds 16 to its slip, which selects the previous word. A
 channel whose lanes found three different indices reports an alignment
-error. After alignment every lane of a channel delivers the same frame word
-at each strobe, and a per-lane phase counter, loaded from the reference index,
-marks the first word of each three-word group.
+error. A lane that finds no training word reports a training error, and a
+lane with a training error takes no part in its channel's reference. After
+alignment every lane of a channel delivers the same frame word at each
+strobe, and a per-lane phase counter, loaded from the reference index, marks
+the first word of each three-word group.
+
+The lanes keep their word indices until the next training, and every flush
+aligns the channels of the new active mode from them anew, with the
+reference, the 16 added to a slip and the phase counters that the new
+grouping gives.
 
 An alignment error sets the LANE_ERROR bits of every lane of the channel and
-STATUS.TRAIN_ERROR. The channel then captures nothing while the converters
-send the pattern, as for any channel by the rule of section Resets, and the
-host retrains it.
-
-This revision has a known fault here. It releases a channel in alignment
-error at the end of the training like the others, loads its phase counters
-as for reference index 0, and adds 16 to the slip of none of its lanes. A
-lane that found word index j therefore delivers Tj as the first word of each
-frame. While the converters send the pattern, the lanes of such a channel
-hold different pattern words at every frame boundary, so capture starts at
-once. The channel sends its lanes' pattern words as data, in blocks with
-valid headers, sequence numbers, timestamps and CRC, until CHAN_RESET holds
-it or a training without the error releases it again. The host works round
-the fault. As soon as it reads STATUS.TRAIN_ERROR, it sets CHAN_RESET for
-every channel that LANE_ERROR names, and clears those bits only after a
-training that ends without the error.
+STATUS.TRAIN_ERROR. A channel in which any lane has a training error or an
+alignment error is held. It captures nothing and sends no block, not even
+the data of its other lanes, until a training, or a flush that regroups the
+lanes, clears the error.
 
 Retraining
 ~~~~~~~~~~
@@ -786,12 +783,13 @@ signal                                scheme          reason
 ====================================  ==============  ==========================================
 lane FIFO write and read pointers     synchronizer    Gray code, one bit changes at a time
 lane FIFO words                       qualified       read only behind the synchronized pointer
-run request, train request (core to   synchronizer    levels held until acknowledged
-lane)
+run, train and scan requests (core    synchronizer    levels held until acknowledged
+to lane)
 held and trained flags (lane to       synchronizer    levels
 core)
 active mode (core to lane)            static          changes only while every lane is held
-tap, slip and error (lane to core)    static          read after STATUS.TRAINED
+tap, slip and error (lane to core)    static          change only in a training or flush before
+                                                      its acknowledge, read behind it
 spi_sclk, spi_cs_n, spi_mosi,         synchronizer    outside pins
 out_ready
 test mode, mode reset (tck to core)   static, reset   change only while both domains are reset
