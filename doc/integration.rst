@@ -62,9 +62,10 @@ tck        20 MHz      1.5 ns        tester or host, asynchronous to clk
 
 The uncertainty is the setup allowance for jitter and margin that the
 constraints of mode func reserve, and a source with more jitter eats into
-the timing of the data sheet. Hold is closed with 0.05 ns on every clock. The constraints model
-clk with an even duty cycle, and no figure bounds the duty cycle of lane_clk,
-whose two edges share one delay line tap. out_clk is clk forwarded through
+the timing of the data sheet. Hold is closed with 0.05 ns on every clock. The
+constraints model clk with an even duty cycle. The two edges of lane_clk share
+one delay line tap, so lane_clk keeps the high and low times of the I/O timing
+section of the interface description. out_clk is clk forwarded through
 the same pad type as the data, so the host clocks the output port with it
 and needs no clock of its own.
 
@@ -84,18 +85,17 @@ the specification's section Slip and alignment describes. A change of MODE
 through CTRL.FLUSH needs no training, since each flush aligns the channels of
 the new mode, and STATUS then gives the lane errors of the new grouping.
 
-The host retrains after a lane error, after a change of supply, and
-whenever the junction temperature has moved by more than the retraining step
-from its value at the last training (the Retraining section of the
-specification, and the data sheet's lane inputs). The part has no
-temperature sensor, so the board places one beside it, and the host
-estimates the junction temperature from that reading plus the part's power,
-about 118 mW at the peak workload, times the thermal resistance between
-junction and sensor. The host retrains once its estimate has moved by the
-step less the error of the estimate.
-Each training stops capture for about 0.2 ms and needs the converters to
-send the training pattern again, so the board lets the host switch them to
-the pattern while it retrains.
+The host retrains after a lane error, after a change of supply, once lane_clk
+runs again after a stop, and whenever the junction temperature has moved by
+more than the retraining step from its value at the last training (the
+Retraining section of the specification, and the data sheet's lane inputs).
+The part has no temperature sensor, so the board places one beside it, and the
+host estimates the junction temperature from that reading plus the part's
+power, about 118 mW at the peak workload, times the thermal resistance between
+junction and sensor. The host retrains once its estimate has moved by the step
+less the error of the estimate. Each training stops capture for about 0.2 ms
+and needs the converters to send the training pattern again, so the board lets
+the host switch them to the pattern while it retrains.
 
 Board loads
 -----------

@@ -68,6 +68,8 @@ requirement, which the chip meets.
 ==================  ====================================================================
 pins                timing
 ==================  ====================================================================
+lane_clk            high and low for at least 12.5 ns each, the half period that the
+                    margins of the specification's Retraining section count (run eye-2)
 lane_d              each transition within −2.0 to +5.0 ns of a lane_clk edge
 out_d, out_valid    change 1.0 to 6.0 ns after an out_clk rising edge, so they are stable
                     from 4.0 ns before to 1.0 ns after each rising edge, into 10 pF
@@ -96,12 +98,14 @@ address   name        access  fields
                               the action, reads give 1 while FLUSH or TRAIN is busy and
                               0 for TS_LOAD
 0x02      MODE        R/W     bits 1:0 LANES (0 one, 1 two, 2 four lanes per channel;
-                              3 acts as 2), bit 2 WIDE (24-bit samples); reset 0
+                              3 acts as 2, ACTIVE keeps 3, and block headers carry
+                              lanes code 2), bit 2 WIDE (24-bit samples); reset 0
 0x03      ACTIVE      R       the mode in force, same fields as MODE
 0x04      CHAN_RESET  R/W     bit c holds channel c in reset; reset 0
 0x05      STATUS      R       bit 0 TRAINED, bit 1 TRAIN_ERROR, bit 2 FLUSH_BUSY, bit 3
                               TRAIN_BUSY
-0x06      CHAN_BUSY   R       bit c: channel c is in reset or its ring clear is pending
+0x06      CHAN_BUSY   R       bit c: channel c is in reset or its ring clear is
+                              pending; a flush's clear does not show here
 0x07      LANE_ERROR  R       bit i: lane i found no passing tap or no training word,
                               or the lanes of its channel in the active mode found
                               three different word indices
@@ -109,14 +113,23 @@ address   name        access  fields
 0x09      TS_LOAD1    R/W     bits 31:16
 0x0A      TS_LOAD2    R/W     bits 47:32
 0x0C      TS0         R       timestamp bits 15:0; reading it captures all 48 bits
+                              at the access's eighth SCLK rising edge, within three
+                              clk cycles of it at the pin; TS1 and TS2 take the
+                              capture once the read has run its 24 bits
 0x0D      TS1         R       captured bits 31:16
 0x0E      TS2         R       captured bits 47:32
 0x10-1F   LANE_TAP i  R       bits 5:0 tap, bits 12:8 slip, bits 15:14 word index of
-                              lane i; tap and word index from the last training, the
-                              slip as the last training or flush aligned the lane
+                              lane i. Tap and index come from the last training. The
+                              index is that of the lane's word at the last strobe of
+                              the slip search, which all lanes share. The slip
+                              includes the 16 that the lane adds, as the last training
+                              or flush aligned the lane.
 0x20-2F   LOST c      R/W     lost-block count of channel c, wraps at 16 bits; a write
-                              sets it, a flush or a reset of channel c clears it
+                              sets it, a flush clears it, and a channel reset clears
+                              it when it clears the ring
 ========  ==========  ======  =========================================================
+
+Bits that no field names read 0, and writes to them are ignored.
 
 STATUS.TRAINED is 1 when no lane has an error after the last training, and
 TRAIN_ERROR is 1 when one has. Once a training has ended, each flush sets both
@@ -139,6 +152,8 @@ SPI write to LOST c in the cycle the    the written value is kept and the increm
 channel loses a block                   is lost
 CTRL.TS_LOAD in the cycle a tag takes   the tag takes the value before the load
 the timestamp
+CTRL.TS_LOAD in the cycle of a TS0      the capture takes the value before the load
+capture
 buffer read and write on one bank in    the write goes ahead, the read is retried in
 one cycle                               the next cycle from the read-ahead buffer
 tag request of a channel whose ring is  the new block is dropped and counted, the
@@ -150,12 +165,16 @@ flush while a block is on the wire      the block ends with its CRC, and so does
                                         clears the datapath
 flush or TRAIN written while one is     ignored
 busy
+FLUSH and TRAIN in one write            a training
+a LOST write during a flush             cleared if it lands before the flush clears
+                                        the datapath, kept after
 CHAN_RESET set while a block of that    the block ends intact, then the ring is cleared
 channel is on the wire                  and the channel restarts empty
 CHAN_RESET bit set during a flush       the flush completes, the channel stays held
                                         until its bit is cleared
 MODE written during a flush             takes effect at that flush if written before
                                         the datapath is cleared, else at the next one
+MODE written during a training          as during a flush
 out_ready falls during a header         at most 8 more words follow, the block resumes
                                         at the next word when ready returns
 TRAIN while data flows                  a flush first, so the block on the wire ends

@@ -226,9 +226,10 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously and is released through ``rst_sync`` in the
-core and lane domains. It also resets the TAP, which has no TRST pin. In test
-mode the outputs of both ``rst_sync`` instances are held inactive, because
-rst_n resets the TAP and cannot be pulsed during test.
+core and lane domains. Each domain leaves reset at the second rising edge of
+its own clock after rst_n rises. rst_n also resets the TAP, which has no TRST
+pin. In test mode the outputs of both ``rst_sync`` instances are held
+inactive, because rst_n resets the TAP and cannot be pulsed during test.
 
 =====================  =====================  ==============================================
 reset                  source                 clears
@@ -279,7 +280,8 @@ Minimum lengths are set by the lane clock. rst_n must stay low for at least
 CHAN_RESET and FLUSH sequences time themselves and have no minimum. While the
 lane clock is stopped, the lane side cannot acknowledge a clear, so a channel
 reset, flush or training request stays busy until the lane clock runs again.
-The core side and the output port are unaffected.
+The core side and the output port are unaffected. Lane words around a stop of
+lane_clk can be wrong, so the host retrains once the lane clock runs again.
 
 A test mode change is sequenced by the TAP on tck. The TAP first asserts the
 mode reset for two tck cycles, then changes test mode, then holds the reset
@@ -612,14 +614,15 @@ divided by the channel count (512, 1,024 or 2,048 words). A block occupies
 follow each other around the ring with no gap.
 
 The tag word holds the block's timestamp in bits 47 to 0 and the channel's
-lost-block count in bits 63 to 48. The timestamp is the timestamp counter's
-value in the cycle the assembler reads the lane word that holds the block's
-first stream byte (for several lanes, the channel's first lane). Because the
-assembler serves the channels in turn, that read can follow the lane word's
-strobe by up to one lane word period of 20 core cycles, so the timestamps of
-two blocks of a channel differ by the time between their first lane words
-within 20 cycles either way. A payload
-word holds eight stream bytes, the first in bits 63 to 56.
+lost-block count in bits 63 to 48. The timestamp counter counts clk cycles
+from 0 after rst_n or a test mode change. The timestamp is the timestamp
+counter's value in the cycle the assembler reads the lane word that holds the
+block's first stream byte (for several lanes, the channel's first lane).
+Because the assembler serves the channels in turn, that read can follow the
+lane word's strobe by up to one lane word period of 20 core cycles, so the
+timestamps of two blocks of a channel differ by the time between their first
+lane words within 20 cycles either way. A payload word holds eight stream
+bytes, the first in bits 63 to 56.
 
 The assembler issues the tag request of a block before any of its payload
 words. When a lane word ends one block and starts the next, the assembler
@@ -670,8 +673,10 @@ word       content
 =========  ===================================================================
 0          sync code 0xA5 in bits 15 to 8, channel in bits 7 to 4, lanes code
            in bits 3 to 2, MODE.WIDE in bit 1, bit 0 zero
-1          channel sequence number, counting this channel's blocks sent since
-           the last power-on reset, flush or channel reset
+1          channel sequence number, 0 for the first block after power-on
+           reset, flush or channel reset, counting this channel's blocks sent
+           since the last power-on reset, or since a flush or channel reset
+           cleared the channel's ring
 2 to 4     timestamp, bits 47 to 32, 31 to 16 and 15 to 0
 5          lost-block count from the tag word
 6          stream bytes in the payload, 1,024 or 1,023
@@ -720,10 +725,10 @@ Register port
 
 The SPI target works in mode 0. The three pins are sampled by clk through
 two-stage synchronizers, so SCLK must stay high and low for at least 40 ns
-each (12.5 MHz at the most; the requirement is 10 MHz). An access is 24 bits,
-a read/write bit (1 for read), a 7-bit address, and 16 data bits, all most
-significant bit first. Registers, fields and conflicts are in the interface
-description.
+each (12.5 MHz at the most; the requirement is 10 MHz). spi_cs_n stays high
+for at least 40 ns between accesses. An access is 24 bits, a read/write bit (1
+for read), a 7-bit address, and 16 data bits, all most significant bit first.
+Registers, fields and conflicts are in the interface description.
 
 Test access
 -----------
