@@ -226,9 +226,10 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously and is released through ``rst_sync`` in the
-core and lane domains. It also resets the TAP, which has no TRST pin. In test
-mode the outputs of both ``rst_sync`` instances are held inactive, because
-rst_n resets the TAP and cannot be pulsed during test.
+core and lane domains. Each domain leaves reset at the second rising edge of
+its own clock after rst_n rises. rst_n also resets the TAP, which has no TRST
+pin. In test mode the outputs of both ``rst_sync`` instances are held
+inactive, because rst_n resets the TAP and cannot be pulsed during test.
 
 =====================  =====================  ==============================================
 reset                  source                 clears
@@ -269,15 +270,18 @@ block on the wire therefore ends intact, and the ring restarts empty.
 
 A flush stops all input at once, lets the block on the wire finish with its
 CRC, together with the next block if the packetizer has already started to
-read it ahead, clears the datapath, copies the MODE register into the active mode and
-releases the lanes. A mode change takes effect only through a flush.
+read it ahead, clears the datapath, copies the MODE register into the active
+mode, aligns the channels of that mode as the section Slip and alignment
+describes and releases the lanes. A mode change takes effect only through a
+flush and needs no training.
 
 Minimum lengths are set by the lane clock. rst_n must stay low for at least
 4 lane_clk cycles and 4 clk cycles (100 ns with both clocks running). The
 CHAN_RESET and FLUSH sequences time themselves and have no minimum. While the
 lane clock is stopped, the lane side cannot acknowledge a clear, so a channel
 reset, flush or training request stays busy until the lane clock runs again.
-The core side and the output port are unaffected.
+The core side and the output port are unaffected. Lane words around a stop of
+lane_clk can be wrong, so the host retrains once the lane clock runs again.
 
 A test mode change is sequenced by the TAP on tck. The TAP first asserts the
 mode reset for two tck cycles, then changes test mode, then holds the reset
@@ -492,27 +496,22 @@ channel's reference, which is the index that precedes the other modulo 3
 (2 when the lanes found 2 and 0), and every lane that found
 the next index adds 16 to its slip, which selects the previous word. A
 channel whose lanes found three different indices reports an alignment
-error. After alignment every lane of a channel delivers the same frame word
-at each strobe, and a per-lane phase counter, loaded from the reference index,
-marks the first word of each three-word group.
+error. A lane that finds no training word reports a training error, and a
+lane with a training error takes no part in its channel's reference. After
+alignment every lane of a channel delivers the same frame word at each
+strobe, and a per-lane phase counter, loaded from the reference index, marks
+the first word of each three-word group.
+
+The lanes keep their word indices until the next training, and every flush
+aligns the channels of the new active mode from them anew, with the
+reference, the 16 added to a slip and the phase counters that the new
+grouping gives.
 
 An alignment error sets the LANE_ERROR bits of every lane of the channel and
-STATUS.TRAIN_ERROR. The channel then captures nothing while the converters
-send the pattern, as for any channel by the rule of section Resets, and the
-host retrains it.
-
-This revision has a known fault here. It releases a channel in alignment
-error at the end of the training like the others, loads its phase counters
-as for reference index 0, and adds 16 to the slip of none of its lanes. A
-lane that found word index j therefore delivers Tj as the first word of each
-frame. While the converters send the pattern, the lanes of such a channel
-hold different pattern words at every frame boundary, so capture starts at
-once. The channel sends its lanes' pattern words as data, in blocks with
-valid headers, sequence numbers, timestamps and CRC, until CHAN_RESET holds
-it or a training without the error releases it again. The host works round
-the fault. As soon as it reads STATUS.TRAIN_ERROR, it sets CHAN_RESET for
-every channel that LANE_ERROR names, and clears those bits only after a
-training that ends without the error.
+STATUS.TRAIN_ERROR. A channel in which any lane has a training error or an
+alignment error is held. It captures nothing and sends no block, not even
+the data of its other lanes, until a training, or a flush that regroups the
+lanes, clears the error.
 
 Retraining
 ~~~~~~~~~~
@@ -615,14 +614,15 @@ divided by the channel count (512, 1,024 or 2,048 words). A block occupies
 follow each other around the ring with no gap.
 
 The tag word holds the block's timestamp in bits 47 to 0 and the channel's
-lost-block count in bits 63 to 48. The timestamp is the timestamp counter's
-value in the cycle the assembler reads the lane word that holds the block's
-first stream byte (for several lanes, the channel's first lane). Because the
-assembler serves the channels in turn, that read can follow the lane word's
-strobe by up to one lane word period of 20 core cycles, so the timestamps of
-two blocks of a channel differ by the time between their first lane words
-within 20 cycles either way. A payload
-word holds eight stream bytes, the first in bits 63 to 56.
+lost-block count in bits 63 to 48. The timestamp counter counts clk cycles
+from 0 after rst_n or a test mode change. The timestamp is the timestamp
+counter's value in the cycle the assembler reads the lane word that holds the
+block's first stream byte (for several lanes, the channel's first lane).
+Because the assembler serves the channels in turn, that read can follow the
+lane word's strobe by up to one lane word period of 20 core cycles, so the
+timestamps of two blocks of a channel differ by the time between their first
+lane words within 20 cycles either way. A payload word holds eight stream
+bytes, the first in bits 63 to 56.
 
 The assembler issues the tag request of a block before any of its payload
 words. When a lane word ends one block and starts the next, the assembler
@@ -645,9 +645,12 @@ read pointers alone.
 
 The first loss comes when all 8,192 words are in use, which is 65,024
 payload bytes over the channels, or 0.406 ms at 160 MB/s in every mode. A
-stall of the output that starts with every ring empty therefore lasts up to
-0.406 ms without loss. Each whole block still waiting in a ring at the start
-shortens it by the time the channel takes to deliver its 1,024 stream bytes.
+stall of the output that starts with every ring empty lasts without loss up
+to 0.406 ms less one block time of 5.22 µs for each channel after the first,
+0.32 ms with 16 channels, 0.36 ms with 8 and 0.38 ms with 4, since the
+packetizer then frees the rings one block at a time. Each whole block still
+waiting in a ring at the start shortens it by the time the channel takes to
+deliver its 1,024 stream bytes.
 
 ================  ========  ==========  ======================
 lanes             channels  ring words  time per waiting block
@@ -670,8 +673,10 @@ word       content
 =========  ===================================================================
 0          sync code 0xA5 in bits 15 to 8, channel in bits 7 to 4, lanes code
            in bits 3 to 2, MODE.WIDE in bit 1, bit 0 zero
-1          channel sequence number, counting this channel's blocks sent since
-           the last power-on reset, flush or channel reset
+1          channel sequence number, 0 for the first block after power-on
+           reset, flush or channel reset, counting this channel's blocks sent
+           since the last power-on reset, or since a flush or channel reset
+           cleared the channel's ring
 2 to 4     timestamp, bits 47 to 32, 31 to 16 and 15 to 0
 5          lost-block count from the tag word
 6          stream bytes in the payload, 1,024 or 1,023
@@ -720,10 +725,10 @@ Register port
 
 The SPI target works in mode 0. The three pins are sampled by clk through
 two-stage synchronizers, so SCLK must stay high and low for at least 40 ns
-each (12.5 MHz at the most; the requirement is 10 MHz). An access is 24 bits,
-a read/write bit (1 for read), a 7-bit address, and 16 data bits, all most
-significant bit first. Registers, fields and conflicts are in the interface
-description.
+each (12.5 MHz at the most; the requirement is 10 MHz). spi_cs_n stays high
+for at least 40 ns between accesses. An access is 24 bits, a read/write bit (1
+for read), a 7-bit address, and 16 data bits, all most significant bit first.
+Registers, fields and conflicts are in the interface description.
 
 Test access
 -----------
@@ -783,12 +788,13 @@ signal                                scheme          reason
 ====================================  ==============  ==========================================
 lane FIFO write and read pointers     synchronizer    Gray code, one bit changes at a time
 lane FIFO words                       qualified       read only behind the synchronized pointer
-run request, train request (core to   synchronizer    levels held until acknowledged
-lane)
+run, train and scan requests (core    synchronizer    levels held until acknowledged
+to lane)
 held and trained flags (lane to       synchronizer    levels
 core)
 active mode (core to lane)            static          changes only while every lane is held
-tap, slip and error (lane to core)    static          read after STATUS.TRAINED
+tap, slip and error (lane to core)    static          change only in a training or flush before
+                                                      its acknowledge, read behind it
 spi_sclk, spi_cs_n, spi_mosi,         synchronizer    outside pins
 out_ready
 test mode, mode reset (tck to core)   static, reset   change only while both domains are reset
