@@ -97,7 +97,6 @@ module lemgo_daq_tb;
   real delay_per_k_pct = 0.12;
   real drift_ns_per_k = 100.0;
   int late_boundary = -1;
-  string align_capture = "either";
   int temperature_c = 0;
   int corner_c = 25;
   bit start_t0 = 0;
@@ -905,9 +904,6 @@ module lemgo_daq_tb;
   int ep_blocks[CHANNELS_MAX];
   int channel_blocks[CHANNELS_MAX];
   int lost_seen[CHANNELS_MAX];
-  int ep_phase[LANES];
-  localparam int PATTERN_ANCHOR = -3;
-  localparam logic [15:0] PATTERN[3] = '{T0, T1, T2};
 
   // Restarts wait in a queue per channel, ordered by the instant from which
   // they hold. A block takes the latest one that held when it started.
@@ -1213,10 +1209,6 @@ module lemgo_daq_tb;
       fail("block_word7", $sformatf("channel %0d header word 7 is %04h", c, block_words[7]));
     block = longint'(seq) + longint'(lost - ep_lost_base[c]);
 
-    if (ep_anchor[c] == PATTERN_ANCHOR) begin
-      check_pattern_payload(c, block, bytes);
-      return;
-    end
     if (ep_anchor[c] == -1 && anchor_search && payload_is_training()) begin
       note($sformatf("channel %0d block %0d carries training words only", c, block));
       return;
@@ -1299,67 +1291,6 @@ module lemgo_daq_tb;
       if (timestamp_check && (delta - expected_delta > timestamp_tolerance || expected_delta - delta > timestamp_tolerance))
         fail("block_timestamp", $sformatf("channel %0d block %0d timestamp %0d cycles after the epoch's first, expected %0.1f", c, block, timestamp - ep_ts_first[c], expected_delta));
     end
-  endfunction
-
-  // A channel released in alignment error delivers each lane's own pattern
-  // word at every strobe (specification, section Slip and alignment). Its
-  // first block sets each lane's phase in the pattern from the lane's first
-  // word, and every later payload byte of the epoch must continue it.
-  function automatic void check_pattern_payload(int c, longint block, int bytes);
-    int lanes;
-    int mismatches;
-    lanes = ep_lanes[c];
-    if (ep_blocks[c] == 0) begin
-      if (block != 0) begin
-        fail("align_capture", $sformatf("channel %0d starts its pattern blocks at block %0d", c, block));
-        return;
-      end
-      for (int k = 0; k < lanes; k++) begin
-        logic [15:0] word;
-        int lane;
-        lane = c * lanes + k;
-        word = {block_words[8 + k / 2][k % 2 ? 7 : 15 -: 8], block_words[8 + (lanes + k) / 2][(lanes + k) % 2 ? 7 : 15 -: 8]};
-        ep_phase[lane] = word === T0 ? 0 : word === T1 ? 1 : word === T2 ? 2 : -1;
-        if (ep_phase[lane] < 0) begin
-          fail("align_capture", $sformatf("channel %0d lane %0d starts its first block with %04h, no pattern word", c, lane, word));
-          return;
-        end
-        if (inject == "pattern" && k == 1)
-          ep_phase[lane] = (ep_phase[lane] + 1) % 3;
-      end
-    end
-    mismatches = 0;
-    for (int r = 0; r < 2 * 512; r++) begin
-      longint position;
-      longint strobe;
-      int index;
-      int lane;
-      logic [15:0] word;
-      logic [7:0] expected;
-      if (bytes % 2 == 1 && r == 2 * 511 + 1)
-        continue;
-      position = block * bytes + r;
-      strobe = position / (2 * lanes);
-      index = int'(position % (2 * lanes));
-      lane = c * lanes + index % lanes;
-      word = PATTERN[(ep_phase[lane] + int'(strobe % 3)) % 3];
-      expected = index < lanes ? word[15:8] : word[7:0];
-      if (block_words[8 + r / 2][r % 2 ? 7 : 15 -: 8] !== expected) begin
-        if (mismatches < 3)
-          fail("align_capture", $sformatf("channel %0d block %0d payload byte %0d is %02h, lane %0d's pattern gives %02h", c, block, r,
-            block_words[8 + r / 2][r % 2 ? 7 : 15 -: 8], lane, expected));
-        mismatches++;
-      end
-    end
-    check_timestamp(c, block, int'(block * bytes / (2 * lanes)));
-    ep_blocks[c]++;
-  endfunction
-
-  function automatic void epoch_expect_pattern(int c);
-    if (nx_count[c] > 0)
-      nx_anchor[c][nx_count[c] - 1] = PATTERN_ANCHOR;
-    else
-      ep_anchor[c] = PATTERN_ANCHOR;
   endfunction
 
   // completed blocks of a channel that the converters have delivered by now
@@ -2413,32 +2344,15 @@ module lemgo_daq_tb;
       late_lane(late_boundary, 16'h0002, lane_pattern_delay, "eye_late");
   endtask
 
-  // A channel in alignment error keeps its phase counters as for reference
-  // index 0 and no lane adds 16 to its slip, so every lane starts each frame
-  // with the pattern word of the index that LANE_TAP gives it.
-  function automatic void check_error_phases(int c, int blocks);
-    note($sformatf("channel %0d sent %0d blocks of its lanes' pattern words, lanes %0d to %0d starting with T%0d T%0d T%0d T%0d",
-      c, blocks, 4 * c, 4 * c + 3, ep_phase[4 * c], ep_phase[4 * c + 1], ep_phase[4 * c + 2], ep_phase[4 * c + 3]));
-    for (int lane = 4 * c; lane < 4 * c + 4; lane++) begin
-      if (lane_tap_seen[lane][12])
-        fail("align_capture", $sformatf("lane %0d in alignment error has the late adjustment set, LANE_TAP %04h", lane, lane_tap_seen[lane]));
-      if (lane_tap_seen[lane][15:14] == 2'd3 || ep_phase[lane] != int'(lane_tap_seen[lane][15:14]))
-        fail("align_capture", $sformatf("lane %0d starts its frames with T%0d, its word index %0d gives T%0d",
-          lane, ep_phase[lane], lane_tap_seen[lane][15:14], lane_tap_seen[lane][15:14]));
-    end
-  endfunction
-
   // Channel 1's lanes 4 to 6 send the pattern zero, one and two words late,
   // so that they find three different word indices. The converters keep
   // sending the pattern after that training, as the host keeps them until
-  // STATUS.TRAINED reads 1. Channels 0, 2 and 3 must not capture it (section
-  // Resets of the specification). Channel 1 must either send nothing, as
-  // section Resets asks, or exactly what the erratum of section Slip and
-  // alignment describes. +align_capture=none accepts only the former and
-  // +align_capture=pattern only the latter. The channels are held once that
-  // has been watched for ALIGN_WATCH_NS, two blocks of a four-lane channel
-  // and the port's latency, so that a capture starting within a block time
-  // of the training's end completes a block.
+  // STATUS.TRAINED reads 1, and no channel may capture it, channel 1 in
+  // alignment error included (specification, sections Resets and Slip and
+  // alignment). The channels are held once that has been watched for
+  // ALIGN_WATCH_NS, two blocks of a four-lane channel and the port's
+  // latency, so that a capture starting within a block time of the
+  // training's end completes a block.
   localparam realtime ALIGN_WATCH_NS = 56_000.0;
 
   task automatic test_late();
@@ -2457,11 +2371,6 @@ module lemgo_daq_tb;
     trained_at = time_now();
     for (int c = 0; c < 4; c++)
       blocks_before[c] = channel_blocks[c];
-    if (align_capture != "none")
-      epoch_expect_pattern(1);
-    // a lane of non-pattern words shows that the capture check can fail
-    if (inject == "align_data")
-      lane_stuck[5] = 1;
     spi_expect(REG_STATUS, 16'h000B, 16'h0002, "align_status");
     expected_error = inject == "align" ? 16'h0070 : 16'h00F0;
     spi_expect(REG_LANE_ERROR, 16'hFFFF, expected_error, "align_lane_error");
@@ -2475,17 +2384,8 @@ module lemgo_daq_tb;
     spi_write(REG_CHAN_RESET, 16'h000F);
     epoch_restart(16'h000F, 1.0e12, 1, -1);
     wait_idle_port(3000.0);
-    lane_stuck[5] = 0;
     for (int c = 0; c < 4; c++)
-      if (c == 1 && align_capture != "none") begin
-        if (channel_blocks[c] == blocks_before[c]) begin
-          if (align_capture == "pattern")
-            fail("align_capture", "channel 1 sent no block while released in alignment error");
-          else
-            note("channel 1 sent nothing while in alignment error, as section Resets asks");
-        end else
-          check_error_phases(1, channel_blocks[c] - blocks_before[c]);
-      end else if (channel_blocks[c] != blocks_before[c])
+      if (channel_blocks[c] != blocks_before[c])
         fail("align_capture", $sformatf("channel %0d sent %0d blocks while the converters sent the training pattern, the last one of training words only: %0d",
           c, channel_blocks[c] - blocks_before[c], payload_is_training()));
     shifted = lane_pattern_delay;
@@ -3120,10 +3020,14 @@ module lemgo_daq_tb;
   // search clear, with 37 cycles to spare on either side.
   localparam realtime BIT_ERRORS_NS = 178_900.0;
 
+  // a block of a two-lane channel and the port's latency
+  localparam realtime ERROR_WATCH_NS = 60_000.0;
+
   task automatic test_spi();
     logic [6:0] unlisted[6] = '{7'h0B, 7'h0F, 7'h30, 7'h4D, 7'h66, 7'h7F};
     int start_word;
     int held_blocks;
+    int held_before[8];
     int block_channel_at_flush;
     realtime flush_edge;
     logic [15:0] data;
@@ -3214,8 +3118,24 @@ module lemgo_daq_tb;
       fail("spi_train_error", $sformatf("STATUS %04h with a silent lane 5", data));
     spi_expect(REG_LANE_ERROR, 16'h0030, 16'h0020, "spi_lane_error");
     spi_expect(REG_LANE_ERROR, 16'hFFCF, 16'hFFCF, "spi_eye_bit_errors");
-    lane_stuck = '0;
+
+    // channels with a failed lane stay held while the converters send data
+    // Lane 5 of channel 2 found no training word, and every other channel
+    // has lanes without a passing tap. Lane 4 and the lanes past their bit
+    // errors carry clean data, and still no channel may capture.
     lane_bit_errors = '0;
+    for (int c = 0; c < 8; c++)
+      held_before[c] = channel_blocks[c];
+    converters_to_data(-1, start_word);
+    wait_ns(ERROR_WATCH_NS);
+    for (int c = 0; c < 8; c++)
+      if (channel_blocks[c] != held_before[c]) begin
+        string cause;
+        cause = c == 2 ? "lane 5 found no training word" : "its lanes have no passing tap";
+        fail("spi_error_held", $sformatf("channel %0d sent %0d blocks while held, %s", c, channel_blocks[c] - held_before[c], cause));
+      end
+    converters_to_pattern();
+    lane_stuck = '0;
 
     // TRAIN written again during training is ignored, and so is a flush
     // The training also shapes every lane's eye with failing taps (section
@@ -3602,9 +3522,6 @@ module lemgo_daq_tb;
     void'($value$plusargs("delay_per_k_pct=%f", delay_per_k_pct));
     void'($value$plusargs("drift_ns_per_k=%f", drift_ns_per_k));
     void'($value$plusargs("late_boundary=%d", late_boundary));
-    void'($value$plusargs("align_capture=%s", align_capture));
-    if (align_capture != "either" && align_capture != "pattern" && align_capture != "none")
-      fail("plusargs", {"+align_capture takes either, pattern or none, not ", align_capture});
     if ($value$plusargs("cases=%s", case_folder) && case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/")
       case_folder = {case_folder, "/"};
     temperature_c = corner_c;
