@@ -258,6 +258,7 @@ module lemgo_daq_tb;
   bit lane_clk_stopped = 0;
   int lane_clk_skip = 0;
   int lane_clk_skips_done = 0;
+  int lane_clk_pause = 0;
 
   // runs without pads keep release 1.2's half-period step and event order
   initial begin
@@ -276,7 +277,9 @@ module lemgo_daq_tb;
           lane_clk_skips_done++;
         lane_clk_skip = 0;
       end
-      if (skip_left > 0)
+      if (lane_clk_pause > 0)
+        lane_clk_pause--;
+      else if (skip_left > 0)
         skip_left--;
       else if (!lane_clk_stopped)
         lane_clk = ~lane_clk;
@@ -321,6 +324,19 @@ module lemgo_daq_tb;
   task automatic start_lane_clock();
     lane_clk_hold = 0;
     wait (!lane_clk_stopped);
+  endtask
+
+  // The lane clock makes the given number of cycles and then stays low for
+  // whole frames, which keeps the strobe's phase to the converters' words,
+  // while a STATUS read samples the core's answer to the frozen lane side.
+  // Runs with pads have no such pause.
+  task automatic step_lane_clock(int cycles, int frames, output logic [15:0] status);
+    repeat (cycles) @(posedge lane_clk);
+    @(negedge lane_clk);
+    lane_clk_pause = 48 * frames;
+    spi_read(REG_STATUS, status);
+    while (lane_clk_pause > 0)
+      @(lane_clk_pause);
   endtask
 
   // The lane clock leaves out the given number of edges at the next frame
@@ -649,8 +665,8 @@ module lemgo_daq_tb;
   initial begin
     int slot;
     wait (lane_t0 > 0.0);
-    if (!jitter_on) begin
-      #(lane_t0 + common_offset_ps / 1000.0 + 6.25);
+    if (!delay_cells) begin
+      #(lane_t0 + (jitter_on ? 8.0 : common_offset_ps / 1000.0 + 6.25));
       slot = 0;
       forever begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -1504,7 +1520,26 @@ module lemgo_daq_tb;
     spi_expect(REG_LOST, 16'hFFFF, 16'h0000, check);
   endtask
 
+  // TRAINED and TRAIN_ERROR read 0 while TRAIN_BUSY is 1 (interface
+  // description, Registers)
+  function automatic void check_status_flags(logic [15:0] status, string check);
+    if (status[3] && status[1:0] != 2'b00)
+      fail(check, $sformatf("STATUS %04h: TRAINED or TRAIN_ERROR set with TRAIN_BUSY", status));
+  endfunction
+
+  // The gaps between the reads near a training's end come from a generator
+  // of their own, so that the run's other draws stay as they were.
+  int unsigned poll_state = 1;
+
+  function automatic realtime poll_gap_ns();
+    poll_state = poll_state * 1664525 + 1013904223;
+    return real'((poll_state >> 8) % 701);
+  endfunction
+
   // write MODE, train, and start the converters' data
+  // The eye scan alone takes 179.2 us, so the reads come at gaps of 0 to
+  // 700 ns from TRAIN_POLL_NS after CTRL.TRAIN on, across the training's end.
+  localparam realtime TRAIN_POLL_NS = 175_000.0;
   realtime train_edge = 0.0;
 
   task automatic train(logic [15:0] mode, int case_id, output int start_word, input bit expect_success = 1, input logic [15:0] release_held = '0, input realtime train_at = 0.0);
@@ -1523,8 +1558,9 @@ module lemgo_daq_tb;
     done = 0;
     start_word = -1;
     while (!done) begin
-      #(5000.0);
+      wait_ns(time_now() - train_edge < TRAIN_POLL_NS ? 5000.0 : poll_gap_ns());
       spi_read(REG_STATUS, status);
+      check_status_flags(status, "train_status_busy");
       if (status[0])
         done = 1;
       else if (status[1] && !status[3])
@@ -2459,6 +2495,121 @@ module lemgo_daq_tb;
     end
   endtask
 
+  // Lanes 12 and 14 change their pins 1.9 to 0.4 ns before each lane_clk
+  // edge and lanes 13 and 15 2.5 to 3.9 ns after it, so that the odd lanes
+  // take each bit one edge later than the even ones. A training in one-lane
+  // mode gives their word positions, and the lane clock then skips edges so
+  // that a second training, a whole number of frames after the first,
+  // finds the even lanes at slip 0 and index 0 and the odd lanes at slip 15
+  // and index 2. Each lane is its own channel, so none adds 16. Flushes to
+  // two and four lanes per channel, with the converters streaming, must
+  // align the new channels from those indices (specification, sections
+  // Resets and Slip and alignment).
+  localparam realtime STEP_FROM_NS = 179_000.0;
+
+  task automatic mode_realign();
+    logic [15:0] status;
+    logic [15:0] taps[LANES];
+    logic [15:0] modes[2] = '{16'h0001, 16'h0006};
+    int positions[LANES];
+    int edges;
+    int offset;
+    int steps;
+    int start_word;
+    realtime first_edge;
+    realtime train_at;
+    realtime flush_edge;
+
+    // first training, its end stepped
+    // The eye scan ends 7,168 lane clock cycles after CTRL.TRAIN at the
+    // earliest. From just before, the lane clock runs three cycles at a time
+    // and STATUS is read in each pause. The lane side's acknowledge stays
+    // high for four cycles at the least, since the core drops its request
+    // four clk cycles after the acknowledge rises and the lane side takes
+    // the fall through two registers, so every acknowledge stands in a pause.
+    spi_write(REG_MODE, 16'h0000);
+    set_active_mode(16'h0000);
+    spi_write(REG_CTRL, 16'h0002);
+    train_edge = spi_last_edge;
+    first_edge = train_edge;
+    epoch_restart(16'hFFFF, spi_last_edge + 8 * period_ns, 0, -1);
+    wait_until(train_edge + STEP_FROM_NS);
+    steps = 0;
+    do begin
+      step_lane_clock(3, 5, status);
+      check_status_flags(status, "realign_status_busy");
+      steps++;
+    end while (status[3] && steps < 400);
+    note($sformatf("training in one-lane mode ended within %0d steps of three lane clock cycles, STATUS %04h", steps, status));
+    if (status !== 16'h0001)
+      fail("realign_status", $sformatf("STATUS %04h after the stepped training", status));
+
+    // plan the skip from lane 12's word position
+    for (int lane = 12; lane < LANES; lane++) begin
+      spi_read(REG_LANE_TAP + lane, taps[lane]);
+      positions[lane] = word_position(taps[lane]);
+    end
+    if (positions[14] != positions[12] || positions[13] != (positions[12] + 47) % 48 || positions[15] != positions[13])
+      fail("realign_plan", $sformatf("lanes 12 to 15 at word positions %0d %0d %0d %0d, expected the odd lanes one bit before the even ones",
+        positions[12], positions[13], positions[14], positions[15]));
+    edges = (48 - positions[12]) % 48;
+    note($sformatf("lanes 12 to 15 at word positions %0d %0d %0d %0d, the lane clock skips %0d edges", positions[12], positions[13], positions[14], positions[15], edges));
+    spi_write(REG_CHAN_RESET, 16'hFFFF);
+    epoch_restart(16'hFFFF, 1.0e12, 1, -1);
+    wait_idle_port(3000.0);
+    if (edges > 0)
+      skip_lane_edges(edges);
+
+    // second training, the indices as planned up to a common offset
+    train_at = first_edge + 12.5 * edges;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      while (train_at < time_now() + 2 * SPI_TO_LAST_EDGE + 500.0)
+        train_at += 600.0;
+      train(16'h0000, -1, start_word, 1, 16'hFFFF, train_at);
+      for (int lane = 12; lane < LANES; lane++)
+        spi_read(REG_LANE_TAP + lane, taps[lane]);
+      offset = taps[12][15:14];
+      for (int lane = 12; lane < LANES; lane++)
+        if (taps[lane][12:8] != (lane % 2 == 0 ? 0 : 15) || taps[lane][15:14] != (lane % 2 == 0 ? offset : (offset + 2) % 3))
+          fail("realign_slip", $sformatf("lane %0d LANE_TAP %04h, slip %0d index %0d, expected slip %0d index %0d", lane, taps[lane],
+            taps[lane][12:8], taps[lane][15:14], lane % 2 == 0 ? 0 : 15, lane % 2 == 0 ? offset : (offset + 2) % 3));
+      if (offset == 0)
+        break;
+      if (attempt == 1) begin
+        fail("realign_index", $sformatf("lane 12 found index %0d, planned 0", offset));
+        break;
+      end
+      note($sformatf("the indices came out %0d above the plan, so the training is repeated %0d strobes later", offset, 3 - offset));
+      train_at = train_edge + 200.0 * (3 - offset);
+      converters_to_pattern();
+      spi_write(REG_CHAN_RESET, 16'hFFFF);
+      epoch_restart(16'hFFFF, 1.0e12, 1, -1);
+      wait_idle_port(3000.0);
+    end
+    note($sformatf("lanes 12 to 15 LANE_TAP %04h %04h %04h %04h", taps[12], taps[13], taps[14], taps[15]));
+    // the port sends the sixteen first blocks one after another
+    wait_blocks(16, 1, 260_000.0, "realign_one_lane");
+
+    // new modes through flushes while the converters stream
+    foreach (modes[i]) begin
+      spi_write(REG_MODE, modes[i]);
+      fork
+        spi_write(REG_CTRL, 16'h0001);
+        begin
+          #(SPI_TO_LAST_EDGE);
+          flush_edge = time_now();
+        end
+      join
+      wait_not_busy("realign_flush_time", 100_000.0);
+      set_active_mode(modes[i]);
+      epoch_restart(16'hFFFF, time_now(), 1, -1);
+      for (int c = 0; c < CHANNELS_MAX; c++)
+        epoch_search_from(c, flush_edge + 8 * period_ns - 800.0);
+      spi_expect(REG_ACTIVE, 16'h0007, modes[i], "realign_active");
+      wait_blocks(active_channels, 1, 150_000.0, $sformatf("realign_mode_%04h", modes[i]));
+    end
+  endtask
+
   task automatic test_modes();
     int start_word;
     int order[CASE_COUNT];
@@ -2467,6 +2618,7 @@ module lemgo_daq_tb;
       load_case(i);
     power_on_reset(200.0);
     spi_after_reset("reset_first_access");
+    mode_realign();
     for (int i = 0; i < CASE_COUNT; i++)
       order[i] = i;
     for (int i = CASE_COUNT - 1; i > 0; i--) begin
@@ -2489,10 +2641,7 @@ module lemgo_daq_tb;
       k = case_params[id][3];
       channels = case_params[id][2];
       note($sformatf("mode %s", case_names[id]));
-      if (i == 0)
-        train(mode, id, start_word);
-      else
-        flush_to_mode(mode, id, start_word);
+      flush_to_mode(mode, id, start_word);
       // the 24-bit cases with two or four lanes carry a lane word shared by two blocks
       if (!mode[2] || mode[1:0] == 2'b00)
         k = 1;
@@ -3173,9 +3322,10 @@ module lemgo_daq_tb;
     spi_write(REG_CTRL, 16'h0001);
     forever begin
       spi_read(REG_STATUS, data);
+      check_status_flags(data, "spi_status_busy");
       if (data[0] || time_now() - trained_at > 400_000.0)
         break;
-      wait_ns(4000.0);
+      wait_ns(time_now() - trained_at < TRAIN_POLL_NS ? 4000.0 : poll_gap_ns());
     end
     note($sformatf("training with ignored requests ended after %0.1f us", (time_now() - trained_at) / 1000.0));
     if (time_now() - trained_at > 225_000.0)
@@ -3508,6 +3658,7 @@ module lemgo_daq_tb;
     trace_epochs = $test$plusargs("trace_epochs");
     tck_run = test_name != "tap";
     prng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
+    poll_state = seed * 32'h9E3779B9 + 1;
     void'(random_word());
     if ($value$plusargs("corner=%s", corner)) begin
       delay_cells = 1;
@@ -3556,6 +3707,14 @@ module lemgo_daq_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_band_low_ps[lane] = common_offset_ps;
         lane_band_high_ps[lane] = common_offset_ps;
+      end
+      // lanes of the modes run's realignment
+      if (test_name == "modes") begin
+        jitter_on = 1;
+        for (int lane = 12; lane < LANES; lane++) begin
+          lane_band_low_ps[lane] = lane % 2 == 0 ? -1900 : 2500;
+          lane_band_high_ps[lane] = lane % 2 == 0 ? -400 : 3900;
+        end
       end
     end
     lane_t0 = 3.0 + (random_word() % 25000) / 1000.0;
@@ -3612,7 +3771,7 @@ module lemgo_daq_tb;
       "requests": watchdog_ns = 6_000_000.0;
       "drift": watchdog_ns = 600_000.0 + 350_000.0 * ((end_c == 999 ? (train_c > 42 ? train_c + 40 : 125 - train_c)
                                                       : (end_c > train_c ? end_c - train_c : train_c - end_c)) / (retrain_k + 1));
-      "modes": watchdog_ns = 2_500_000.0;
+      "modes": watchdog_ns = 3_500_000.0;
       "overflow": watchdog_ns = 3_500_000.0;
       "ready": watchdog_ns = 800_000.0;
       "resets": watchdog_ns = 4_000_000.0;
