@@ -209,24 +209,23 @@ S22       high         Sign-off's antenna check counts the stacks and      Relea
                        On a trial layout 209 loads of 63 drawn trunks
                        broke it, such as an inv_4 input at 215 against
                        200 on TopMetal1.
-S23       high         The sign-off late run failed unless channel 1, in   The late run accepts either nothing from channel 1  ``+test=late``; it fails
-                       alignment error, sent blocks of the training        or the fault's exact blocks (rows S25 and S28) and  with ``+inject=pattern``
-                       pattern, so a chip that holds the channel as the    fails on anything else. The specification keeps     and with
-                       Resets section asks would fail sign-off, and the    the Resets rule.                                    ``+inject=align_data``, and
-                       Slip and alignment section stated the capture as                                                        ``+align_capture=none``
-                       the chip's behaviour.                                                                                   stays the fault's failing
-                                                                                                                               run (regress-2)
-S24       high         make regress could never pass, since the run of     The fault's run moves to make regress-faults,       make regress exits 0 on the
-                       the alignment fault failed in it, so a new failure  which fails while the fault lasts. Both targets     design and fails with a
-                       among the checks that left the sign-off list for    take a run's result from BENCH PASS as the          copy whose lane_ctrl takes
-                       make regress showed no change in its exit status.   testbench's last line with no BENCH FAIL, as sign-  reference 2 for indices 1
-                       A run's result came from a BENCH PASS line          off does.                                           and 2 (regress-2)
+S23       high         The sign-off late run failed unless channel 1, in   The late run fails on any block of channel 1 while  ``+test=late``; it fails on
+                       alignment error, sent blocks of the training        the converters send the pattern, as the Resets      the RTL without the hold
+                       pattern, so a chip that holds the channel as the    section asks, and the chip holds a channel in       (rtl-1)
+                       Resets section asks would fail sign-off, and the    alignment error (Slip and alignment).
+                       Slip and alignment section stated the capture as
+                       the chip's behaviour.
+S24       high         make regress could never pass, since the run of     make regress takes a run's result from BENCH PASS   make regress exits 0 on the
+                       the alignment fault failed in it, so a new failure  as the testbench's last line with no BENCH FAIL,    design and fails with a
+                       among the checks that left the sign-off list for    as sign-off does.                                   copy whose lane_ctrl takes
+                       make regress showed no change in its exit status.                                                       reference 2 for indices 1
+                       A run's result came from a BENCH PASS line                                                              and 2 (regress-2)
                        anywhere in its log.
-S25       medium-high  The late run compared lanes 5 to 7 of the channel   Every lane of the channel must start each frame     ``+test=late``; the mutant
-                       in alignment error only with lane 4, took the       with the pattern word of its own word index in      fails align_capture
-                       phase from the chip's own first block and read the  LANE_TAP, as the fault's phase counters for         (regress-2)
-                       slip without its bit 4. A lane_ctrl mutant that     reference index 0 give, and no lane may have the
-                       takes reference 1 for three indices passed, its     late adjustment set.
+S25       medium-high  The late run compared lanes 5 to 7 of the channel   The late run accepts no block of the channel in     ``+test=late`` fails on any
+                       in alignment error only with lane 4, took the       alignment error at all, so no phase or slip of its  block of the channel
+                       phase from the chip's own first block and read the  lanes can pass.                                     (rtl-1)
+                       slip without its bit 4. A lane_ctrl mutant that
+                       takes reference 1 for three indices passed, its
                        lanes 4 to 7 starting T2 T1 T0 T2 against T0 T2 T1
                        T0.
 S26       medium       The sign-off drift run ended at -30 C, inside the   The run ends at -29 C and retrains once. A ramp     ``+test=drift``; it fails
