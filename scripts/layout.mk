@@ -1,11 +1,11 @@
-# layout against release 1.2's, by a digest of the final DEF and GDS
+# layout against the released one, by a digest of the final DEF and GDS
 # The digest sorts every statement and shape before hashing, so it is
 # independent of the order in which the layout was written.
 SHELL := bash
 FLOW_DIR ?= build/flow
 PYTHON_EXE ?= python3
 LAYOUT_DIR := build/layout
-LAYOUT_REFERENCE := tests/cases/release_1_2_layout.digest
+LAYOUT_REFERENCE ?= tests/cases/release_1_4_layout.digest
 
 .PHONY: layout-compare layout-compare-bad layout-reference
 
@@ -14,7 +14,7 @@ layout-compare:
 	nice $(PYTHON_EXE) scripts/layout_digest.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
 	  --out $(LAYOUT_DIR)/final.digest --against $(LAYOUT_REFERENCE) | tail -20
 
-# writes the reference from a build of the release 1.2 commit
+# writes the reference from a build of the release commit
 layout-reference:
 	nice $(PYTHON_EXE) scripts/layout_digest.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
 	  --out $(LAYOUT_REFERENCE)
