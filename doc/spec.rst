@@ -533,9 +533,9 @@ that the selection rule can choose, and the drift between the training
 temperature and any other junction temperature from -40 to 125 °C.
 
 The table gives the margins of the rule at each corner, from the routed
-delays of signoff-9, the layout of release 1.2 with the ECO's second route of
-the delay line, without derates, the kit's Liberty and the kit's device
-models of every cell on the lane paths (run eye-2). The lanes' transitions
+delays of signoff-10, the layout of release 1.4, without derates, the kit's
+Liberty and the kit's device models of every cell on the lane paths (run
+eye-3). The lanes' transitions
 sweep every band inside the input window up to its full 7 ns, which leaves a
 5.5 ns eye. Early and late are
 the least margins to the eye's earlier and later edge at training over all
@@ -543,8 +543,8 @@ lanes and bands, at the corner's own temperature. The narrowing is the
 falling edge's lag behind the rising edge at the latest tap, the input pad's
 0.64 ns at the slow corner included (design review S15). Both capture
 registers sample the same tap, and the lane clock pad delays the falling
-clock edge 0.65 ns more than the rising one at the slow corner, so that the
-falling edge reaches its capture register up to 0.58 ns later than half a
+clock edge 0.66 ns more than the rising one at the slow corner, so that the
+falling edge reaches its capture register up to 0.57 ns later than half a
 lane clock period after the rising edge reaches the other. The margins also
 count this. The step is the largest change of junction temperature after
 training that keeps 0.5 ns to both edges.
@@ -552,9 +552,9 @@ training that keeps 0.5 ns to both edges.
 ===============  ==========  =========  ==========  ======================  ===========  ========
 corner           latest tap  lag there  narrowing   early and late margin   loss per 1%  step
 ===============  ==========  =========  ==========  ======================  ===========  ========
-slow             21          20.8 ns    1.86 ns     1.39 ns, 1.03 ns        0.208 ns     10 K
-typical          34          18.0 ns    1.24 ns     1.52 ns, 1.55 ns        0.180 ns     35 K
-fast             21          8.7 ns     0.53 ns     2.11 ns, 2.57 ns        0.087 ns     150 K
+slow             21          20.7 ns    1.86 ns     1.43 ns, 1.02 ns        0.207 ns     10 K
+typical          34          18.0 ns    1.24 ns     1.52 ns, 1.59 ns        0.180 ns     35 K
+fast             21          8.6 ns     0.52 ns     2.12 ns, 2.63 ns        0.086 ns     155 K
 ===============  ==========  =========  ==========  ======================  ===========  ========
 
 The delay cell is the only cell in these paths whose delay changes much with
@@ -563,9 +563,9 @@ and supply, 30% at the typical and 34% at the fast, while the multiplexers
 and the clock tree's buffers and inverters change by 12% or less. The lag of
 a late tap is mostly delay cells, so a lane loses about 0.2 ns of margin for
 each 1% of delay change. The worst lane of the slow process, trained at
--25 °C, keeps 0.78 ns at training, 0.52 ns after cooling by 10 K and 0.38 ns
-after 15 K. Without retraining, the full change from -40 to 125 °C leaves
--2.69 ns, so the eye is lost.
+-30 °C, keeps 0.81 ns at training and 0.55 ns after cooling by 10 K, and one
+trained at -25 °C keeps 0.45 ns after cooling by 15 K. Without retraining,
+the full change from -40 to 125 °C leaves -2.62 ns, so the eye is lost.
 
 The retraining step is therefore 10 K at any corner. The slow corner sets it
 with little to spare, so the error of the host's temperature estimate below
