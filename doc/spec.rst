@@ -859,48 +859,49 @@ must stay under the same limit.
 Layout as built
 ---------------
 
-The figures below are those of signoff-7, the whole sign-off run of release
-1.2 (commit 56ead2c) on a clean build, from sign-off's reports, the project's
-own checks and sign-off's timing facts of the run.
+The figures below are those of signoff-10, the whole sign-off run of release
+1.4 (commit d644daf), from sign-off's reports, the project's own checks and
+sign-off's timing facts of the run.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================
-figure                                 signoff-7
+figure                                 signoff-10
 =====================================  ==================================
 die                                    4,140 x 2,284 µm, the outline at freeze
 core                                   3,519.84 x 1,659.42 µm
-utilization at the floorplan           51.96%
-utilization of the routed layout       52.98%, 982,931 µm² of cells
-cells of the routed layout             52,317 without fill
+utilization at the floorplan           52.03%
+utilization of the routed layout       53.03%, 985,764 µm² of cells
+cells of the routed layout             52,675 without fill
 =====================================  ==================================
 
 Clock tree
 ~~~~~~~~~~
 
 The router routes every trunk on TopMetal1 and TopMetal2 at twice the minimum
-width and spacing wherever it finds room, 93,777 of their 101,759 µm of wire,
-and the leaf nets on Metal2 to Metal5. TopMetal2 keeps 5 µm free beside the
-core ring's lines, which are wider than 5 µm. The memories take their clock
-from four buf_16 beside the clk tree's root buffer, one for each column of
-two. Latency is the clock arrival at the registers' clock pins from the
-clock's port, as sign-off's timing facts give it for each register.
+width and spacing wherever it finds room, 94,897 of their 101,760 µm of wire,
+and the leaf nets on Metal2 to Metal5. Of the 355 trunk nets, 189 keep some
+wire below the top metals or at the minimum width. TopMetal2 keeps 5 µm free
+beside the core ring's lines, which are wider than 5 µm. The memories take
+their clock from four buf_16 beside the clk tree's root buffer, one for each
+column of two. Latency is the clock arrival at the registers' clock pins from
+the clock's port, as sign-off's timing facts give it for each register.
 
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-lane capture registers, rising edge    2.15 to 2.25 ns     0.85 to 0.89 ns
-lane capture registers, falling edge   2.67 to 2.69 ns     1.10 to 1.11 ns
-output registers                       2.16 to 2.24 ns     0.87 to 0.91 ns
-output port skew, registers            84 ps               42 ps
-worst clock pin or tree input slew     274 ps              131 ps
+lane capture registers, rising edge    2.11 to 2.25 ns     0.86 to 0.89 ns
+lane capture registers, falling edge   2.64 to 2.65 ns     1.08 ns
+output registers                       2.11 to 2.24 ns     0.85 to 0.91 ns
+output port skew, registers            139 ps              62 ps
+worst clock pin or tree input slew     271 ps              110 ps
 =====================================  ==================  ==================
 
 Power grid
 ~~~~~~~~~~
 
-A core ring of 10 µm on TopMetal1 and TopMetal2 sits 4 µm inside the core's
+A core ring of 10 µm on TopMetal1 and TopMetal2 sits 4 µm outside the core's
 edge with 6 µm between its rails, and straps from each supply pad join it.
 TopMetal1 straps of 2.2 µm run every 37.8 µm over the cells and every 75.6 µm
 over the memories, TopMetal2 straps of 2.2 µm every 75.6 µm, and Metal5
@@ -913,8 +914,8 @@ Delay line
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-longest step, capture register         0.806 ns
-shortest span, 55 steps                                    13.382 ns
-span with the lead-in                                      16.674 ns
-hold at tap 0, worst lane                                  0.315 ns
+longest step, capture register         0.752 ns
+shortest span, 55 steps                                    13.378 ns
+span with the lead-in                                      16.681 ns
+hold at tap 0, worst lane                                  0.301 ns
 =====================================  ==================  ==================
