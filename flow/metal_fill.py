@@ -32,7 +32,9 @@ inside = rows.enlarged(60.0, 60.0)
 # The kit's fill leaves gaps under 4.4 um empty, and a logic area routed at a
 # moderate density has few wider ones, so its 800 um windows stay under 25%.
 # This fill goes after the kit's, into the gaps that remain, with bars along
-# the layer's wires first and squares after, 0.42 um from everything.
+# the layer's wires first and squares after, 0.42 um from everything. Each
+# pass fills what the passes before left of a gap, not only the gaps they
+# could not use at all.
 metals = [(8, "horizontal"), (10, "vertical"), (30, "horizontal"), (50, "vertical"), (67, "horizontal")]
 space = 0.42
 half = space / 2
@@ -82,13 +84,15 @@ def fill_tile(corner):
                 top_probe = layout.create_cell("metal_fill_holder")
                 top_probe.fill_region(free, cell.cell_index(), fill_box, row_step, column_step,
                                       db.Point(um(shift[0]), um(shift[1])), left, db.Vector(0, 0), None)
+                taken = db.Region()
                 for instance in top_probe.each_inst():
                     for item in instance.cell_inst.each_trans():
                         point = item.disp
                         placed.append((layer, point.x, point.y, point.x + um(width), point.y + um(height)))
+                        taken.insert(db.Box(point.x, point.y, point.x + um(width), point.y + um(height)))
                 layout.delete_cell(top_probe.cell_index())
                 layout.delete_cell(cell.cell_index())
-                free = left
+                free = free - taken.sized(um(half))
     return placed
 
 
