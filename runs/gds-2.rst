@@ -37,6 +37,25 @@ final GDS                   dates differ only      dates differ only
 layout-compare-bad          not run                fails, as it must
 ==========================  =====================  =====================
 
+The metal fill changed after signoff-10 (commit 8a04d20, signoff-10's record
+gives the cause). The new fill changes the filler shapes of Metal1 to Metal5
+in the GDS and nothing else, five lines of the digest, and the digest was
+written again from the rebuilt GDS stage of the same build (commit a750586).
+Metal2 with its fill then covers 25.156% of the window that failed, against
+24.774%, by the same area sum as the rule's over layers 10/0 and 10/22. The
+clean clone, moved to commit a750586, rebuilt its GDS stage alone and
+matched the new digest in all 2063 lines.
+
+=========  ===================  ===================
+layer      fill shapes before   fill shapes after
+=========  ===================  ===================
+Metal1     190,666              228,275
+Metal2     170,468              201,958
+Metal3     185,702              251,928
+Metal4     341,967              438,635
+Metal5     302,586              424,852
+=========  ===================  ===================
+
 The clean build of 3ce144f ran beside the whole sign-off of signoff-10, which
 explains most of its longer time. The GDS files were compared by their bytes
 only at the first difference, which lies in the library's creation date, and
