@@ -8,7 +8,8 @@ without fill. WNS and TNS are setup at the slow corner in func, hold is the
 worst hold slack over both modes and corners, both from sign-off where a
 sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
-signoff-1 and signoff-2, where it is the markers of the kit's DRC decks.
+signoff-1, signoff-2, signoff-10 and drc-1, where it is the markers of the
+kit's DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
 from signoff-2 on, with the IR and EM maps of signoff-6, and ``signoff.csv``
 holds the figures that sign-off recorded from signoff-4, the whole sign-off
@@ -41,7 +42,13 @@ applies the SDF entries that the netlist simulations left unapplied,
 bench, ``eye-2`` derives the eye margins and the retraining step again on
 release 1.2's layout, ``bench-time-1`` and ``regress-2`` record the bench's
 time and the regression, ``proofs-1`` the proofs of the argued survivors and
-TAP probe ties, and ``xprop-2`` the reset-tie probe with traffic.
+TAP probe ties, and ``xprop-2`` the reset-tie probe with traffic. Release 1.4
+mends the RTL: ``rtl-1`` records the three mends and the bench's checks of
+them, ``gds-2`` the new layout and its clean rebuild, signoff-10 the whole
+sign-off of that layout with the project's own checks, ``eye-3`` the eye
+margins on it, ``drc-1`` the DRC of the metal fill that mends signoff-10's one
+marker, and release-6 and ``handoff-6`` the release run and the hand-off
+views of the release commit.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -74,9 +81,13 @@ signoff-8      sign-off, stopped   0.000     0.00     0.085   0         n/a    9
 eco-1          sign-off, own       0.000     0.00     0.069   0         0      983,058
 signoff-9      whole sign-off      0.000     0.00     0.069   0         0      983,058
 release-5      release run         0.000     0.00     0.069   0         0      983,058
+gds-2          final stage         0.000     0.00     0.050   n/a       n/a    985,764
+signoff-10     whole sign-off      0.000     0.00     0.071   0         1      985,764
+drc-1          DRC, 8 of 10 jobs   n/a       n/a      n/a     n/a       0      985,764
+release-6      release run         0.000     0.00     0.071   0         0      985,764
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of signoff-9 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-10 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 

@@ -14,62 +14,123 @@ and the design review of the plan are in `doc/`.
 
 ## Status
 
-The RTL was frozen at commit d31395d with a die of 4,140 x 2,284 um
-(9,455,760 um², the locked goal on die_area_um2) and a core of
-3,519.84 x 1,659.42 um. The seal ring adds 62 um on each side, for a chip of
-4,264 x 2,408 um. Two functional changes followed, each for findings of the
-design review: each tap of the delay line drives one load (S7, S8, commit
-b61778c), and the eye scan takes the first usable eye with a retraining step
-of 10 K (S9, S10, commit f37c0ba). The RTL stands in the locked sign-off
-set, and from release 1.3 on the testbench, the test cases and `design.json`
-are the project's again.
+The die is 4,140 x 2,284 um (9,455,760 um², the locked goal on
+die_area_um2) with a core of 3,519.84 x 1,659.42 um, fixed when the RTL was
+first frozen at commit d31395d. The seal ring adds 62 um on each side, for a
+chip of 4,264 x 2,408 um. Two functional changes followed for findings of the
+design review, each tap of the delay line driving one load (S7, S8, commit
+b61778c) and the eye scan taking the first usable eye with a retraining step
+of 10 K (S9, S10, commit f37c0ba). Release 1.4 mends three faults of the lane
+and datapath control (rtl-1). The sign-off limits are locked, and the RTL,
+the testbench, the test cases and `design.json` are the project's.
 
-Release 1.2 is commit ca8acc1, a change of the layout only; its function
-is release 1.1's. A clean clone of it beside the locked set, with an empty
-build, ran `make gds` and then `make signoff`, which runs
+Release 1.4 is commit a750586. Its layout was built from synthesis, and a
+clean clone of the release commit with an empty build gives the same layout
+(gds-2). `make signoff` on that layout ran
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
-at every corner, and then the project's own checks (signoff-9). It gave
-SIGNOFF PASS. `signoff run signoff/lemgo_daq.toml --release` on the same
-build gave SIGNOFF PASS too (release-5), as it did again against signoff-9's
-own figures at commit 05f2444, and `make handoff` with its
-cross-check passed all 17 items (handoff-5). The run records are in `runs/`,
-and every open item stands in `tb/pending` with its figure.
-
-Release 1.3 changes the bench, the model, the netlist simulations and the
-documents, and keeps release 1.2's RTL and layout. Its work is described
-below under Release 1.3. The release runs of its clean checkout are not yet
-recorded, so the figures of the table are release 1.2's where no other run is
-named.
+at every corner, and then the project's own checks (signoff-10). It gave
+SIGNOFF FAIL on one DRC marker, Metal2 with its fill at 24.774% of an
+800 um window against the rule's 25% (M2Fil.h), and passed every other
+group. The metal fill now also fills what earlier passes left of a gap
+(commit 8a04d20), which brings that window to 25.156%. On the new fill,
+`signoff run signoff/lemgo_daq.toml --release` on a clean clone of commit
+a750586 gave SIGNOFF PASS with 591 DRC rules and the density deck
+(release-6). `signoff run --only drc` with the kit's extra rules found no
+counted marker in the eight of its ten jobs that had ended when the release
+landed, and two jobs of the extra rules were still running then (drc-1), so
+the DRC verdict on the new fill stays open. `make handoff` with its
+cross-check passed all 17 items (handoff-6). The run records are in `runs/`, and every open item
+stands in `tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-9 |
-| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.069 ns | signoff-9 |
-| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-9 |
-| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.03 ns at training (slow corner) on release 1.2's layout, 0.52 ns after a 10 K change of temperature | eye-2 |
-| utilization | 52% within one percentage point on the routed layout | 52.98%, 983,058 um² of cells and 2,111,569 um² of memories | own check on signoff-9 |
-| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-9 |
-| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-9 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20, the survivors proved equivalent | after13 in bench-time-1, proofs-1 |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | after13 in bench-time-1 |
-| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-9 |
-| DRC | clean, no waiver | 0 markers on 863 rules with the kit's extra rules | signoff-9 |
-| LVS | clean | 25 of 25 items | signoff-9 |
-| static IR drop | under 1.6% at the workload | 0.66% (7.93 mV) on VDD, 0.52% (6.29 mV) on VSS | signoff-9 |
-| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 74.5% of that limit, worst via 48.5% | own check on signoff-9 |
-| delay line span | at least 13.0 ns at the fast corner | 13.378 ns (lane 15) | own check on signoff-9 |
-| delay line step | under 0.8 ns at the slow corner | 0.744 ns (lane 5, tap 48 fall) | own check on signoff-9 |
-| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-9 gatesim |
-| output port skew | within 300 ps | 147 ps slow, 78 ps fast | own check on signoff-9 |
-| clock slew | at most 250 ps at every clock pin and clock tree input | 239 ps slow at clkbuf_5_1_0__000643_/A, 145 ps fast | own check on signoff-9 |
-| clock trunks | TopMetal, twice minimum width | 96,247 of 104,313 um, 175 of 348 trunk nets short, open | own check on signoff-9 |
-| clock trunk current | under 50% of DC current density | worst 26.9% of that limit | own check on signoff-9 |
-| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-9 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | all pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | sdf-1 on signoff-9's layout |
-| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.015 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-5 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-10 |
+| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.071 ns | signoff-10 |
+| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-10 |
+| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.02 ns at training (slow corner), 0.55 ns after a 10 K change of temperature | eye-3 |
+| utilization | 52% within one percentage point on the routed layout | 53.03%, 985,764 um² of cells and 2,111,569 um² of memories, open | own check on signoff-10 |
+| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-10 |
+| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-10 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the survivors proved equivalent on release 1.3's RTL | rtl-1, proofs-1 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | rtl-1 |
+| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-10 |
+| DRC | clean, no waiver | 1 marker on signoff-10's fill (M2Fil.h, 24.774% against 25%); 0 markers on the new fill with 591 rules and density, and in the extra rules' jobs that ended, open | signoff-10, release-6, drc-1 |
+| LVS | clean | 25 of 25 items | signoff-10 |
+| static IR drop | under 1.6% at the workload | 0.66% (7.87 mV) on VDD, 0.53% (6.41 mV) on VSS | signoff-10 |
+| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 76.6% of that limit, worst via 48.7% | own check on signoff-10 |
+| delay line span | at least 13.0 ns at the fast corner | 13.378 ns (lane 7) | own check on signoff-10 |
+| delay line step | under 0.8 ns at the slow corner | 0.752 ns (lane 10, tap 24 fall) | own check on signoff-10 |
+| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-10 gatesim |
+| output port skew | within 300 ps | 139 ps slow, 62 ps fast | own check on signoff-10 |
+| clock slew | at most 250 ps at every clock pin and clock tree input | 271 ps slow at u_lane_clock_mux.u_cell/A0, 110 ps fast, open | own check on signoff-10 |
+| clock trunks | TopMetal, twice minimum width | 94,897 of 101,760 um, 189 of 355 trunk nets short, open | own check on signoff-10 |
+| clock trunk current | under 50% of DC current density | worst 27.9% of that limit | own check on signoff-10 |
+| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-10 |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | all 24 targets pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | signoff-10 |
+| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.015 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-6 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
 borrows time in both modes, so its path ends at 0.000 ns.
+
+## Release 1.4
+
+Release 1.4 mends three faults of the lane and datapath control, lays the
+design out again and updates the documents. The sign-off limits stay locked,
+and the RTL is the project's again.
+
+- **Mode change** (rtl-1). Every flush now aligns the channels of the new
+  mode on the lane side, from the word indices kept since the training, so a
+  flush that joins lanes of different indices into one channel delivers one
+  frame per sample. The modes run trains in one-lane mode with lanes at
+  indices 0 and 2 and then flushes to two and to four lanes with the
+  converters streaming.
+- **Channel in error** (rtl-1). A channel with a lane in training error or
+  alignment error is held and sends nothing. The late run fails on any block
+  of its channel in alignment error, and the spi run watches data on every
+  lane after a training in which every channel has a lane in error.
+- **STATUS at a training's end** (rtl-1). TRAINED and TRAIN_ERROR read 0
+  while TRAIN_BUSY is 1. The modes run reads STATUS in steps across its first
+  training's end.
+- **Layout** (gds-2). The flow, constraints and floorplan are release
+  1.2's, with the new request crossing in the SDC, and the design was laid
+  out again from synthesis. The flow has no ECO or metal change tied to one layout, so
+  no script was left behind. `make layout-compare` now holds a build to
+  release 1.4's layout, and release 1.2's digest matches a build of commit
+  03d7108.
+- **Metal fill** (signoff-10, drc-1). signoff-10's one DRC marker, a window
+  of Metal2 density at 24.774%, came from a fill that dropped what a partly
+  used gap still held. Each fill pass now takes the free area less the
+  shapes already placed, and that window holds 25.156%.
+- **Eye margins** (eye-3). On the new layout the lanes keep 1.43 and 1.02 ns
+  at training at the slow corner and 0.55 ns after a 10 K change, so the
+  retraining step stays 10 K.
+- **Documents.** The specification, the interface description, the data
+  sheet and the integration notes state the held channel, the flush's
+  alignment and the STATUS flags, the stall that loses no block, the output
+  window, the lane clock's duty cycle and the gaps that a reader of the
+  interface could not close.
+
+Still open, each with its row in `tb/pending`:
+
+- the DRC verdict on the new fill, whose two longest jobs of the kit's extra
+  rules had not ended when the release landed,
+- the clock trunk width, after release 1.2's three attempts, with no new one,
+- the slew at the lane clock multiplexer's input, 271 ps against 250 ps, and
+  the routed utilization, 53.03% against the 52% target's 53%, both on the
+  new layout, which the release does not lay out again,
+- the retraining step of 10 K, which keeps 0.55 ns against the 0.5 ns
+  needed, the lane clock's duty cycle, counted at exactly 12.5 ns high and
+  low, and the eye margin model's remaining limits,
+- the bench's limits: the sign-off list near its 40 s, the STATUS window met
+  for certain in one run only, the streamed mode change in two modes, the
+  watches of held channels, three checks that run in `make regress` only,
+  one Liberty slew and load for all data pads, and a lane near the eighth tap
+  switching eyes between trainings,
+- `make proofs`, not run again on release 1.4, which ends on the earlier
+  attempts at mutant 18 and on a bad input decided only on a shorter delay
+  line,
+- the 414 reset ties that pass the probe, argued by class, and the netlist
+  simulations' model limits.
 
 ## Release 1.3
 
@@ -103,18 +164,10 @@ documents. Its RTL and layout are release 1.2's.
   pads, and the TAP and scan shift benches now apply all of them. The
   reset-tie probe with traffic catches 159 of 573 ties and argues the rest by
   class.
-- **Alignment error** (regress-2). A channel whose lanes find three word
-  indices is released at the end of training and sends the training pattern
-  as data, against the specification's Resets section. This is an RTL fault of
-  this revision, listed as `rtl_alignment_capture` with its failing
-  regression run, and the host's workaround is in the specification.
 - **Review** (design review S23 to S28). A fresh review of the changed bench,
   model and run list found six weaknesses, each now fixed and shown failing
-  on its bad input. The late run accepts either a held channel or the
-  fault's exact blocks at each lane's specified phase, the fault's strict run
-  stands alone in `make regress-faults`, the sign-off drift run retrains, the
-  pads' edges are checked at the pins, and a delay cell run without a case
-  fails.
+  on its bad input. The sign-off drift run retrains, the pads' edges are
+  checked at the pins, and a delay cell run without a case fails.
 - **Bench time** (bench-time-1). The sign-off list's twelve runs took 76.4 s
   of CPU together on release 1.2's bench, on a loaded machine, and 38.5 s on
   the final bench with no other run on the machine, against the 40 s that
@@ -123,29 +176,12 @@ documents. Its RTL and layout are release 1.2's.
   and the runs with delay cells hold five trainings where they held eight.
   The checks that left the list for its time run in `make regress`.
 
-Still open, each with its row in `tb/pending`:
-
-- the RTL fault above (`rtl_alignment_capture`), whose run fails in
-  `make regress-faults`, and the late run's watch of 56 us after training,
-- the clock trunk width, after release 1.2's three attempts, with no new one,
-- the retraining step of 10 K, which keeps 0.52 ns against the 0.5 ns needed,
-  and the eye margin model's remaining limits (fixed cell loads, wires and
-  setup and hold at their corner values, no jitter),
-- the bench's limits: the list under 40 s only on a quiet machine, three
-  checks that run in `make regress` only, one Liberty slew and load for all
-  data pads, a lane near the eighth tap switching eyes between trainings,
-- `make proofs`, which ends on the earlier attempts at mutant 18 and on a bad
-  input decided only on a shorter delay line,
-- the 414 reset ties that pass the probe, argued by class, and the netlist
-  simulations' model limits.
-
-The release runs of release 1.3, `make gds` with the layout comparison,
-`make signoff`, `make handoff` and the release run from a clean checkout of
-the release commit, are not yet recorded.
+Release 1.3 had no release runs of its own, since release 1.4 followed it.
 
 ## Release 1.2
 
-Release 1.2 changes the layout only.
+Release 1.2 is commit ca8acc1, recorded in `runs/signoff-9.rst`,
+`runs/release-5.rst` and `runs/handoff-5.rst`. It changes the layout only.
 
 - **Cell area** (area-3). Placement no longer buffers scan_en, which the scan
   stage rebuilds anyway, and gives both domain resets trees of eight sinks a
@@ -231,11 +267,10 @@ go to `build/`, which may be a link to a cache folder.
     make check-floorplan
     make model         # regenerate tests/cases and run the model's tests
     make regress       # reset sweep, request collisions, late lane at the typical corner, whole-range drift
-    make regress-faults   # the listed RTL fault's run, which fails while the fault lasts
     make eye-cases-bad # the bench on cases from a deliberately wrong selection rule, which must fail
     make proofs        # the argued survivors and TAP probe ties against the design, from reset
     make xprop-probe   # the reset-tie probe with traffic on the final netlist
-    make layout-compare   # build/flow's final DEF and GDS against release 1.2's layout
+    make layout-compare   # build/flow's final DEF and GDS against the released layout
     make eye-margins   # lane eye margins and retraining step from a sign-off run's layout
     make handoff       # GDS, LEF, Liberty per corner, netlists, SPEF, SDC into build/handoff
     make datasheet-tables   # the data sheet's pinout and I/O timing from a sign-off run
@@ -259,19 +294,20 @@ Each target prints its PASS and FAIL lines and then
 
 `make signoff` exits with an error, make's exit 2, when the sign-off command
 fails or when any own check fails, so it fails even when the verdict is
-SIGNOFF PASS. In release 1.2 one own check fails, listed in `tb/pending`:
-the clock trunk width (`FAIL trunk_width` in `build/own/clock_trunks.log`),
-which prints its FAIL line in the output of `make own-checks`, a few lines
-above `own check clock-trunks: FAILED`, and the summary
-`own check own-checks: FAILED` follows. The sign-off verdict is printed
-before it. In signoff-9 the sign-off command took 3 hours 11 minutes, most of it in
-DRC with the kit's extra rules.
+SIGNOFF PASS. In release 1.4 three own checks fail, each listed in
+`tb/pending`: the clock trunk width (`FAIL trunk_width`), the slew at the
+lane clock multiplexer's input (`FAIL clock_slew` in `make own-port-clock`)
+and the routed utilization (`FAIL utilization`). Each prints its FAIL line
+in the output of `make own-checks`, a few lines above
+`own check NAME: FAILED`, and the summary `own check own-checks: FAILED`
+follows. The sign-off verdict is printed before them. In signoff-10 the
+sign-off command took 2 hours 9 minutes, most of it in DRC with the kit's extra rules.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
-after `make gds`. It took 44.8 minutes in release-5, since a release
-of this size leaves out the kit's extra DRC rules. It compares its figures
-with `runs/signoff.csv`, which a whole sign-off of the same layout must have
+after `make gds`. It took 52 minutes in release-6, since a release of this
+size leaves out the kit's extra DRC rules. It compares its figures with
+`runs/signoff.csv`, which a whole sign-off of the same layout must have
 written first.
 
 ## Layout of the repository
