@@ -83,7 +83,7 @@ signoff-9      whole sign-off      0.000     0.00     0.069   0         0      9
 release-5      release run         0.000     0.00     0.069   0         0      983,058
 gds-2          final stage         0.000     0.00     0.050   n/a       n/a    985,764
 signoff-10     whole sign-off      0.000     0.00     0.071   0         1      985,764
-drc-1          DRC, 8 of 10 jobs   n/a       n/a      n/a     n/a       0      985,764
+drc-1          DRC, 9 of 10 jobs   n/a       n/a      n/a     n/a       0      985,764
 release-6      release run         0.000     0.00     0.071   0         0      985,764
 =============  ==================  ========  =======  ======  ========  =====  =========
 

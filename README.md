@@ -24,9 +24,9 @@ of 10 K (S9, S10, commit f37c0ba). Release 1.4 mends three faults of the lane
 and datapath control (rtl-1). The sign-off limits are locked, and the RTL,
 the testbench, the test cases and `design.json` are the project's.
 
-Release 1.4 is commit a750586. Its layout was built from synthesis, and a
-clean clone of the release commit with an empty build gives the same layout
-(gds-2). `make signoff` on that layout ran
+Release 1.4 is commit a750586. Its layout was built from synthesis, a clean
+clone with an empty build gives the same layout, and at the release commit
+the same GDS (gds-2). `make signoff` on that layout ran
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
 at every corner, and then the project's own checks (signoff-10). It gave
 SIGNOFF FAIL on one DRC marker, Metal2 with its fill at 24.774% of an
@@ -36,11 +36,11 @@ group. The metal fill now also fills what earlier passes left of a gap
 `signoff run signoff/lemgo_daq.toml --release` on a clean clone of commit
 a750586 gave SIGNOFF PASS with 591 DRC rules and the density deck
 (release-6). `signoff run --only drc` with the kit's extra rules found no
-counted marker in the eight of its ten jobs that had ended when the release
-landed, and two jobs of the extra rules were still running then (drc-1), so
+counted marker in the nine of its ten jobs that had ended when the release
+landed, and one job of the extra rules was still running then (drc-1), so
 the DRC verdict on the new fill stays open. `make handoff` with its
-cross-check passed all 17 items (handoff-6). The run records are in `runs/`, and every open item
-stands in `tb/pending` with its figure.
+cross-check passed all 17 items (handoff-6). The run records are in
+`runs/`, and every open item stands in `tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -112,7 +112,7 @@ and the RTL is the project's again.
 
 Still open, each with its row in `tb/pending`:
 
-- the DRC verdict on the new fill, whose two longest jobs of the kit's extra
+- the DRC verdict on the new fill, whose longest job of the kit's extra
   rules had not ended when the release landed,
 - the clock trunk width, after release 1.2's three attempts, with no new one,
 - the slew at the lane clock multiplexer's input, 271 ps against 250 ps, and
