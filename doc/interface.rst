@@ -69,7 +69,7 @@ requirement, which the chip meets.
 pins                timing
 ==================  ====================================================================
 lane_clk            high and low for at least 12.5 ns each, the half period that the
-                    margins of the specification's Retraining section count (run eye-2)
+                    margins of the specification's Retraining section count
 lane_d              each transition within −2.0 to +5.0 ns of a lane_clk edge
 out_d, out_valid    change 1.0 to 6.0 ns after an out_clk rising edge, so they are stable
                     from 4.0 ns before to 1.0 ns after each rising edge, into 10 pF
