@@ -123,6 +123,44 @@ if {[llength $split_nets] > 0} {
 }
 puts "eco: [llength $split_nets] tree nets split"
 
+# tree cells too weak for a single load
+# A tree cell that drives one load alone, such as the lane clock's last
+# inverter before its multiplexer, cannot be split, so it takes the next
+# drives up until its output meets the limit.
+set sized_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getName] in $split_nets} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![string match sg13g2_antenna* [load_cell $iterm]]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [[$driver getInst] isDoNotTouch]
+      || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [load_cell $driver] -> kind drive]} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  set pin [get_pins $name/[[$driver getMTerm] getName]]
+  set before [get_property $pin slew_max]
+  if {$before <= $tree_slew_limit} {
+    continue
+  }
+  while {[get_property $pin slew_max] > $tree_slew_limit && $drive < 16} {
+    set drive [expr {2 * $drive}]
+    replace_cell [get_cells $name] sg13g2_${kind}_$drive
+  }
+  lappend sized_drivers $name
+  puts [format "eco: %s sized up to sg13g2_%s_%d, %.0f ps to %.0f ps at its output" $name $kind $drive \
+    [expr {$before * 1000}] [expr {[get_property $pin slew_max] * 1000}]]
+}
+puts "eco: [llength $sized_drivers] tree cells with one load sized up"
+
 # weak buffers in the output registers' own clock branches
 # The output port keeps tens of ps of setup at the slow corner, and a buffer
 # of the smallest drives in a register's branch can take them. Buffers that
