@@ -258,6 +258,12 @@ slack_line "cts: tree built:"
 set hold_margin 0.05
 repair_design
 repair_timing -setup -setup_margin 0.05
+
+# area back from paths with slack to spare
+# The routed layout must hold the utilization target within one point, and
+# the tree and repairs grow the cells after the die is set. Recovery sizes
+# cells down only where setup keeps the margin of the repair above.
+repair_timing -recover_power 100 -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -68,6 +68,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
