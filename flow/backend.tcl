@@ -110,7 +110,7 @@ proc drawn_trunks {} {
 
 proc rule_trunks {trunks} {
   foreach name $trunks {
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk_routed -net $name
   }
 }
 

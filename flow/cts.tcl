@@ -232,9 +232,13 @@ foreach leaf $leaves {
 }
 
 # trunks on the top metals
-# The rule of twice the width and spacing is defined here and given to the
-# trunks before the detailed route (flow/backend.tcl).
+# Both rules give twice the width. The drawing keeps twice the spacing as well.
+# The router's rule keeps the layers' own spacing, since only supply straps and
+# other trunks run on the top metals, and twice the spacing to the straps left
+# one wide track in each gap between two TopMetal1 straps. The router's rule
+# is given to the trunks before the detailed route (flow/backend.tcl).
 create_ndr -name clock_trunk -width {TopMetal1 *2 TopMetal2 *2} -spacing {TopMetal1 *2 TopMetal2 *2}
+create_ndr -name clock_trunk_routed -width {TopMetal1 *2 TopMetal2 *2}
 set trunk_nets [clock_trunks]
 set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
 puts "cts: [llength $trunk_nets] clock trunk nets on the top metals"
