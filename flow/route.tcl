@@ -68,7 +68,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -recover_power 100 -setup_margin $setup_margin
+
+# area back on global routes
+# Recovery leaves each path it sizes down at its margin. With the repair's
+# 0.3 ns a path of slow edges read at least 0.45 ns worse at sign-off than in
+# the flow, so recovery keeps a tenth of the period.
+set recovery_margin 1.0
+repair_timing -recover_power 100 -setup_margin $recovery_margin
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
