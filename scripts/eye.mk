@@ -11,7 +11,7 @@ EYE_CORNERS = slow typ fast
 EYE_JOBS ?= 3
 EYE_PYTHON = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3
 EYE_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
-  sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2
+  sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2
 EYE_MARGIN_ARGS = --coefficients $(EYE_DIR)/cells/cell_temperature.csv --additive sg13g2_IOPadIn
 
 # eye-1's estimates, for the clock tree cells that it had no SPICE run of
