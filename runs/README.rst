@@ -8,8 +8,8 @@ without fill. WNS and TNS are setup at the slow corner in func, hold is the
 worst hold slack over both modes and corners, both from sign-off where a
 sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
-signoff-1, signoff-2, signoff-10 and drc-1, where it is the markers of the
-kit's DRC decks.
+signoff-1, signoff-2, signoff-10, drc-1 and signoff-11, where it is the
+markers of the kit's DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
 from signoff-2 on, with the IR and EM maps of signoff-6, and ``signoff.csv``
 holds the figures that sign-off recorded from signoff-4, the whole sign-off
@@ -48,7 +48,11 @@ them, ``gds-2`` the new layout and its clean rebuild, signoff-10 the whole
 sign-off of that layout with the project's own checks, ``eye-3`` the eye
 margins on it, ``drc-1`` the DRC of the metal fill that mends signoff-10's one
 marker, and release-6 and ``handoff-6`` the release run and the hand-off
-views of the release commit.
+views of the release commit. Release 1.5 lays the same RTL out again:
+closure-3 records the trial layouts that mend the lane clock's slew, the
+utilization and the trunk rule, signoff-11 the whole sign-off of the new
+layout on a clean clone with the project's own checks, ``eye-4`` the eye
+margins on it and ``handoff-7`` its hand-off views.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -85,9 +89,11 @@ gds-2          final stage         0.000     0.00     0.050   n/a       n/a    9
 signoff-10     whole sign-off      0.000     0.00     0.071   0         1      985,764
 drc-1          DRC, 9 of 10 jobs   n/a       n/a      n/a     n/a       0      985,764
 release-6      release run         0.000     0.00     0.071   0         0      985,764
+closure-3      trial E2, slack     0.000     0.00     0.078   0         0      978,364
+signoff-11     whole sign-off      0.000     0.00     0.078   0         0      978,364
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of signoff-10 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-11 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 
