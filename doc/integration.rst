@@ -157,7 +157,7 @@ the interface description states.
 Open items
 ----------
 
-As of signoff-10, the whole sign-off run of release 1.4, these items stand
+As of signoff-11, the whole sign-off run of release 1.5, these items stand
 open in the Status section of the Lemgo-DAQ overview and in the testbench's
 list of pending rows, which give each one's figure.
 
@@ -165,15 +165,11 @@ list of pending rows, which give each one's figure.
 item                          effect on integration
 ============================  ======================================================================
 clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
-                              the width; 189 of 355 trunk nets keep some wire below them
-lane clock slew               the lane clock reaches its multiplexer's input with 271 ps of slew at
-                              the slow corner, above the 250 ps that the specification allows at a
-                              clock pin
-utilization                   the routed layout fills 53.03% of the core, 0.03 points above the
-                              target's band
+                              the width; 151 of 355 trunk nets keep some wire below them
 retraining step               the eye keeps its margin only within the retraining step of the
                               specification's Retraining section, so the host retrains at every
-                              step; the chip cannot see the step itself
+                              step; the chip cannot see the step itself, and at the slow corner
+                              the margin after a whole step is 2 ps short
 lane clock duty cycle         the margins hold for high and low times of 12.5 ns each, with no
                               tolerance counted
 testbench limits              three surviving mutants and one in control logic, one seed for the

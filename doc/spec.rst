@@ -116,7 +116,10 @@ about 4 mm of trunk, a load that takes its output past the clock slew limit.
 The ECO stage places a copy of that buffer beside it on the same input net,
 which takes the two western loads and the diodes beside them, and doubles
 the drive of the buffer ahead of both. Each half then stays within the limit
-and the tree keeps its number of levels.
+and the tree keeps its number of levels. A tree cell with one load cannot be
+split, and the ECO stage gives it the next larger drives until its output
+meets the limit. The lane clock's last inverter ahead of ``clk_mux`` stands
+about 660 µm from it and so becomes an inv_4.
 
 Trunks as drawn
 ~~~~~~~~~~~~~~~
@@ -128,8 +131,10 @@ but sign-off's antenna check counts the stacks of all of a trunk's pins
 against each small load's gate and fails 209 loads of 63 trunks (clock-2).
 Release 1.2 therefore leaves every trunk to the router, which keeps them on
 the top metals at twice the width as far as it finds room, and the drawing
-stays in the flow, switched off, until it allows for that count. This section
-gives the trunks as drawn.
+stays in the flow, switched off, until it allows for that count. The router's
+rule gives twice the width at the layers' own spacing, since twice the
+spacing to the supply straps left room for one wide wire between two
+TopMetal1 straps (closure-3). This section gives the trunks as drawn.
 
 Each drawn trunk has one spine and one branch for each pin.
 
@@ -533,9 +538,9 @@ that the selection rule can choose, and the drift between the training
 temperature and any other junction temperature from -40 to 125 °C.
 
 The table gives the margins of the rule at each corner, from the routed
-delays of signoff-10, the layout of release 1.4, without derates, the kit's
+delays of signoff-11 without derates, the kit's
 Liberty and the kit's device models of every cell on the lane paths (run
-eye-3). The lanes' transitions
+eye-4). The lanes' transitions
 sweep every band inside the input window up to its full 7 ns, which leaves a
 5.5 ns eye. Early and late are
 the least margins to the eye's earlier and later edge at training over all
@@ -544,7 +549,7 @@ falling edge's lag behind the rising edge at the latest tap, the input pad's
 0.64 ns at the slow corner included (design review S15). Both capture
 registers sample the same tap, and the lane clock pad delays the falling
 clock edge 0.66 ns more than the rising one at the slow corner, so that the
-falling edge reaches its capture register up to 0.57 ns later than half a
+falling edge reaches its capture register up to 0.62 ns later than half a
 lane clock period after the rising edge reaches the other. The margins also
 count this. The step is the largest change of junction temperature after
 training that keeps 0.5 ns to both edges.
@@ -552,9 +557,9 @@ training that keeps 0.5 ns to both edges.
 ===============  ==========  =========  ==========  ======================  ===========  ========
 corner           latest tap  lag there  narrowing   early and late margin   loss per 1%  step
 ===============  ==========  =========  ==========  ======================  ===========  ========
-slow             21          20.7 ns    1.86 ns     1.43 ns, 1.02 ns        0.207 ns     10 K
-typical          34          18.0 ns    1.24 ns     1.52 ns, 1.59 ns        0.180 ns     35 K
-fast             21          8.6 ns     0.52 ns     2.12 ns, 2.63 ns        0.086 ns     155 K
+slow             21          20.7 ns    1.86 ns     1.37 ns, 1.14 ns        0.207 ns     5 K
+typical          34          18.1 ns    1.24 ns     1.51 ns, 1.66 ns        0.181 ns     35 K
+fast             21          8.7 ns     0.53 ns     2.06 ns, 2.44 ns        0.087 ns     150 K
 ===============  ==========  =========  ==========  ======================  ===========  ========
 
 The delay cell is the only cell in these paths whose delay changes much with
@@ -562,15 +567,17 @@ temperature. Its delay grows by 24% from -40 to 125 °C at the slow process
 and supply, 30% at the typical and 34% at the fast, while the multiplexers
 and the clock tree's buffers and inverters change by 12% or less. The lag of
 a late tap is mostly delay cells, so a lane loses about 0.2 ns of margin for
-each 1% of delay change. The worst lane of the slow process, trained at
--30 °C, keeps 0.81 ns at training and 0.55 ns after cooling by 10 K, and one
-trained at -25 °C keeps 0.45 ns after cooling by 15 K. Without retraining,
-the full change from -40 to 125 °C leaves -2.62 ns, so the eye is lost.
+each 1% of delay change. At the slow process the worst lane keeps 0.58 ns
+after a change of 5 K, 0.498 ns after cooling by 10 K from -15 °C and
+0.37 ns after cooling by 15 K from -15 °C. Without retraining, the full
+change from -40 to 125 °C leaves -2.49 ns, so the eye is lost.
 
-The retraining step is therefore 10 K at any corner. The slow corner sets it
-with little to spare, so the error of the host's temperature estimate below
-counts in full. The bench's drift run holds the rule to account at the slow
-corner.
+The retraining step is 10 K at any corner. At the slow corner one lane keeps
+2 ps less than the 0.5 ns after 10 K, an open item, and the margin after the
+step moves by some tens of ps with each new routing of the delay lines. The
+slow corner sets the step with little to spare, so the error of the host's
+temperature estimate below counts in full. The bench's drift run holds the
+rule to account at the slow corner.
 
 The part has no temperature sensor. The host takes the junction temperature
 from a board sensor beside the part, adds the part's power times the thermal
@@ -814,7 +821,10 @@ area of the standard cells, filler, decap and I/O cells left out, plus the
 area of the eight SRAMs, over the core's area. The one definition serves at
 the floorplan and on the routed layout. Clock tree, scan and timing repair add
 cells after the height is set, and the routed layout must still hold the
-target within one percentage point.
+target within one percentage point. The clock tree stage and the global route
+stage therefore size cells down again after their setup repair wherever a
+path keeps the stage's setup margin, 0.05 ns at the tree and 1 ns on global
+routes.
 
 At RTL freeze the die is 4,140 µm wide and 2,284 µm high (9,455,760 µm²),
 with a core of 3,519.84 by 1,659.42 µm. The seal ring lies outside the die,
@@ -859,30 +869,30 @@ must stay under the same limit.
 Layout as built
 ---------------
 
-The figures below are those of signoff-10, the whole sign-off run of release
-1.4 (commit d644daf), from sign-off's reports, the project's own checks and
-sign-off's timing facts of the run.
+The figures below are those of signoff-11, the whole sign-off run of release
+1.5 on a clean checkout of commit f67c0fb, from sign-off's reports, the
+project's own checks and sign-off's timing facts of the run.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================
-figure                                 signoff-10
+figure                                 signoff-11
 =====================================  ==================================
 die                                    4,140 x 2,284 µm, the outline at freeze
 core                                   3,519.84 x 1,659.42 µm
 utilization at the floorplan           52.03%
-utilization of the routed layout       53.03%, 985,764 µm² of cells
-cells of the routed layout             52,675 without fill
+utilization of the routed layout       52.90%, 978,364 µm² of cells
+cells of the routed layout             51,845 without fill
 =====================================  ==================================
 
 Clock tree
 ~~~~~~~~~~
 
 The router routes every trunk on TopMetal1 and TopMetal2 at twice the minimum
-width and spacing wherever it finds room, 94,897 of their 101,760 µm of wire,
-and the leaf nets on Metal2 to Metal5. Of the 355 trunk nets, 189 keep some
-wire below the top metals or at the minimum width. TopMetal2 keeps 5 µm free
+width and the layers' own spacing wherever it finds room, 96,911 of their
+106,346 µm of wire, and the leaf nets on Metal2 to Metal5. Of the 355 trunk
+nets, 151 keep some wire below the top metals or at the minimum width. TopMetal2 keeps 5 µm free
 beside the core ring's lines, which are wider than 5 µm. The memories take
 their clock from four buf_16 beside the clk tree's root buffer, one for each
 column of two. Latency is the clock arrival at the registers' clock pins from
@@ -891,11 +901,11 @@ the clock's port, as sign-off's timing facts give it for each register.
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-lane capture registers, rising edge    2.11 to 2.25 ns     0.86 to 0.89 ns
-lane capture registers, falling edge   2.64 to 2.65 ns     1.08 ns
-output registers                       2.11 to 2.24 ns     0.85 to 0.91 ns
-output port skew, registers            139 ps              62 ps
-worst clock pin or tree input slew     271 ps              110 ps
+lane capture registers, rising edge    1.99 to 2.20 ns     0.81 to 0.88 ns
+lane capture registers, falling edge   2.56 to 2.57 ns     1.05 to 1.06 ns
+output registers                       2.13 to 2.28 ns     0.87 to 0.96 ns
+output port skew, registers            150 ps              94 ps
+worst clock pin or tree input slew     223 ps              113 ps
 =====================================  ==================  ==================
 
 Power grid
@@ -914,8 +924,8 @@ Delay line
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-longest step, capture register         0.752 ns
-shortest span, 55 steps                                    13.378 ns
-span with the lead-in                                      16.681 ns
-hold at tap 0, worst lane                                  0.301 ns
+longest step, capture register         0.747 ns
+shortest span, 55 steps                                    13.379 ns
+span with the lead-in                                      16.645 ns
+hold at tap 0, worst lane                                  0.331 ns
 =====================================  ==================  ==================
