@@ -24,53 +24,91 @@ of 10 K (S9, S10, commit f37c0ba). Release 1.4 mends three faults of the lane
 and datapath control (rtl-1). The sign-off limits are locked, and the RTL,
 the testbench, the test cases and `design.json` are the project's.
 
-Release 1.4 is commit a750586. Its layout was built from synthesis, a clean
-clone with an empty build gives the same layout, and at the release commit
-the same GDS (gds-2). `make signoff` on that layout ran
+Release 1.5 lays release 1.4's RTL out again. Its layout is built from
+synthesis by the flow of commit f67c0fb, and a clean clone of that commit
+with an empty build gave the same final DEF as the trial that decided the
+flow (closure-3). `make signoff` on that clean clone ran
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
-at every corner, and then the project's own checks (signoff-10). It gave
-SIGNOFF FAIL on one DRC marker, Metal2 with its fill at 24.774% of an
-800 um window against the rule's 25% (M2Fil.h), and passed every other
-group. The metal fill now also fills what earlier passes left of a gap
-(commit 8a04d20), which brings that window to 25.156%. On the new fill,
-`signoff run signoff/lemgo_daq.toml --release` on a clean clone of commit
-a750586 gave SIGNOFF PASS with 591 DRC rules and the density deck
-(release-6). `signoff run --only drc` with the kit's extra rules found no
-counted marker in the nine of its ten jobs that had ended when the release
-landed, and one job of the extra rules was still running then (drc-1), so
-the DRC verdict on the new fill stays open. `make handoff` with its
-cross-check passed all 17 items (handoff-6). The run records are in
-`runs/`, and every open item stands in `tb/pending` with its figure.
+at every corner, with every DRC job and the kit's extra rules run to its end,
+and then the project's own checks (signoff-11). It gave SIGNOFF PASS with 29
+groups passed, and DRC counted no marker on 863 rules and the density deck.
+Of the project's own checks only the clock trunk width fails, as listed.
+`make handoff` with its cross-check passed all 17 items (handoff-7). The run
+records are in `runs/`, and every open item stands in `tb/pending` with its
+figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-10 |
-| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.071 ns | signoff-10 |
-| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-10 |
-| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.02 ns at training (slow corner), 0.55 ns after a 10 K change of temperature | eye-3 |
-| utilization | 52% within one percentage point on the routed layout | 53.03%, 985,764 um² of cells and 2,111,569 um² of memories, open | own check on signoff-10 |
-| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-10 |
-| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-10 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the survivors proved equivalent on release 1.3's RTL | rtl-1, proofs-1 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-11 |
+| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.078 ns | signoff-11 |
+| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-11 |
+| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.14 ns at training (slow corner), 0.498 ns after a 10 K change of temperature, open | eye-4 |
+| utilization | 52% within one percentage point on the routed layout | 52.90%, 978,364 um² of cells and 2,111,569 um² of memories | own check on signoff-11 |
+| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-11 |
+| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-11 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the survivors proved equivalent on release 1.3's RTL | signoff-11, proofs-1 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | rtl-1 |
-| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-10 |
-| DRC | clean, no waiver | 1 marker on signoff-10's fill (M2Fil.h, 24.774% against 25%); 0 markers on the new fill with 591 rules and density, and in the extra rules' jobs that ended, open | signoff-10, release-6, drc-1 |
-| LVS | clean | 25 of 25 items | signoff-10 |
-| static IR drop | under 1.6% at the workload | 0.66% (7.87 mV) on VDD, 0.53% (6.41 mV) on VSS | signoff-10 |
-| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 76.6% of that limit, worst via 48.7% | own check on signoff-10 |
-| delay line span | at least 13.0 ns at the fast corner | 13.378 ns (lane 7) | own check on signoff-10 |
-| delay line step | under 0.8 ns at the slow corner | 0.752 ns (lane 10, tap 24 fall) | own check on signoff-10 |
-| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-10 gatesim |
-| output port skew | within 300 ps | 139 ps slow, 62 ps fast | own check on signoff-10 |
-| clock slew | at most 250 ps at every clock pin and clock tree input | 271 ps slow at u_lane_clock_mux.u_cell/A0, 110 ps fast, open | own check on signoff-10 |
-| clock trunks | TopMetal, twice minimum width | 94,897 of 101,760 um, 189 of 355 trunk nets short, open | own check on signoff-10 |
-| clock trunk current | under 50% of DC current density | worst 27.9% of that limit | own check on signoff-10 |
-| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-10 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | all 24 targets pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | signoff-10 |
-| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.015 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-6 |
+| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-11 |
+| DRC | clean, no waiver | 0 markers on 863 rules and the density deck, the kit's extra rules included | signoff-11 |
+| LVS | clean | 25 of 25 items | signoff-11 |
+| static IR drop | under 1.6% at the workload | 0.65% (7.82 mV) on VDD, 0.53% (6.39 mV) on VSS | signoff-11 |
+| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 75.8% of that limit, worst via 48.7% | own check on signoff-11 |
+| delay line span | at least 13.0 ns at the fast corner | 13.379 ns (lane 7) | own check on signoff-11 |
+| delay line step | under 0.8 ns at the slow corner | 0.747 ns (lane 1, tap 24 fall) | own check on signoff-11 |
+| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-11 gatesim |
+| output port skew | within 300 ps | 150 ps slow, 94 ps fast | own check on signoff-11 |
+| clock slew | at most 250 ps at every clock pin and clock tree input | 223 ps slow, 113 ps fast | own check on signoff-11 |
+| clock trunks | TopMetal, twice minimum width | 96,911 of 106,346 um, 151 of 355 trunk nets short, open | own check on signoff-11 |
+| clock trunk current | under 50% of DC current density | worst 27.7% of that limit | own check on signoff-11 |
+| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-11 |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | all 24 targets pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | signoff-11 |
+| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.016 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-7 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
 borrows time in both modes, so its path ends at 0.000 ns.
+
+## Release 1.5
+
+Release 1.5 lays release 1.4's RTL out again so that the layout meets what
+release 1.2's layout met, with no RTL change.
+
+- **Lane clock slew** (closure-3). The ECO stage now sizes up a tree cell that
+  drives one load alone and misses the clock slew limit at its output, until
+  it meets it. The lane clock's last inverter before its multiplexer becomes
+  an inv_4, and the worst clock or tree pin is at 223 ps at the slow corner.
+- **Utilization** (closure-3). Area recovery runs after setup repair at the
+  tree stage and on global routes, keeping 0.05 ns and 1 ns of setup, and the
+  routed layout fills 52.90% of the core.
+- **Clock trunks** (closure-3). The router's trunk rule is twice the minimum
+  width at the layers' own spacing, so a wide trunk fits between two
+  TopMetal1 straps. 151 of 355 trunk nets stay short, against release 1.2's
+  listed 175 of 348.
+- **Sign-off** (signoff-11). One whole `make signoff` on a clean clone of
+  commit f67c0fb ran every DRC job with the kit's extra rules to its end, with
+  no marker, and gave SIGNOFF PASS.
+- **Eye margins** (eye-4). The lanes keep 1.37 and 1.14 ns at training at the
+  slow corner and 0.498 ns after a 10 K change. The retraining step stays
+  10 K and the 2 ps are listed.
+- **Layout digest.** `make layout-compare` now holds a build to release
+  1.5's layout. The flow has no ECO or metal change tied to one layout, so no
+  script was left behind.
+
+Still open, each with its row in `tb/pending`:
+
+- the clock trunk width, after five attempts,
+- the retraining step of 10 K, which keeps 0.498 ns against the 0.5 ns
+  needed on this layout, the lane clock's duty cycle, counted at exactly
+  12.5 ns high and low, and the eye margin model's remaining limits,
+- the bench's limits: the sign-off list near its 40 s, the STATUS window met
+  for certain in one run only, the streamed mode change in two modes, the
+  watches of held channels, three checks that run in `make regress` only,
+  one Liberty slew and load for all data pads, and a lane near the eighth tap
+  switching eyes between trainings,
+- `make proofs`, not run again since release 1.3, which ends on the earlier
+  attempts at mutant 18 and on a bad input decided only on a shorter delay
+  line,
+- the 414 reset ties that pass the probe, argued by class, and the netlist
+  simulations' model limits.
 
 ## Release 1.4
 
@@ -294,14 +332,14 @@ Each target prints its PASS and FAIL lines and then
 
 `make signoff` exits with an error, make's exit 2, when the sign-off command
 fails or when any own check fails, so it fails even when the verdict is
-SIGNOFF PASS. In release 1.4 three own checks fail, each listed in
-`tb/pending`: the clock trunk width (`FAIL trunk_width`), the slew at the
-lane clock multiplexer's input (`FAIL clock_slew` in `make own-port-clock`)
-and the routed utilization (`FAIL utilization`). Each prints its FAIL line
-in the output of `make own-checks`, a few lines above
-`own check NAME: FAILED`, and the summary `own check own-checks: FAILED`
-follows. The sign-off verdict is printed before them. In signoff-10 the
-sign-off command took 2 hours 9 minutes, most of it in DRC with the kit's extra rules.
+SIGNOFF PASS. In release 1.5 one own check fails, the clock trunk width
+(`FAIL trunk_width`), listed in `tb/pending`. It prints its FAIL line in the
+output of `make own-checks`, a few lines above
+`own check clock-trunks: FAILED`, and the summary
+`own check own-checks: FAILED` follows. The sign-off verdict is printed
+before them. In signoff-11 the whole target took 3 hours 7 minutes on a clean
+clone, 34 minutes of it for the layout and 2 hours 19 minutes for the
+sign-off command, most of that in DRC with the kit's extra rules.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
