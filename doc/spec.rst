@@ -892,11 +892,12 @@ Clock tree
 The router routes every trunk on TopMetal1 and TopMetal2 at twice the minimum
 width and the layers' own spacing wherever it finds room, 96,911 of their
 106,346 µm of wire, and the leaf nets on Metal2 to Metal5. Of the 355 trunk
-nets, 151 keep some wire below the top metals or at the minimum width. TopMetal2 keeps 5 µm free
-beside the core ring's lines, which are wider than 5 µm. The memories take
-their clock from four buf_16 beside the clk tree's root buffer, one for each
-column of two. Latency is the clock arrival at the registers' clock pins from
-the clock's port, as sign-off's timing facts give it for each register.
+nets, 151 keep some wire below the top metals or at the minimum width.
+TopMetal2 keeps 5 µm free beside the core ring's lines, which are wider than
+5 µm. The memories take their clock from four buf_16 beside the clk tree's
+root buffer, one for each column of two. Latency is the clock arrival at the
+registers' clock pins from the clock's port, as sign-off's timing facts give
+it for each register.
 
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
