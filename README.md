@@ -33,6 +33,8 @@ at every corner, with every DRC job and the kit's extra rules run to its end,
 and then the project's own checks (signoff-11). It gave SIGNOFF PASS with 29
 groups passed, and DRC counted no marker on 863 rules and the density deck.
 Of the project's own checks only the clock trunk width fails, as listed.
+`signoff run signoff/lemgo_daq.toml --release` on the same layout gave
+SIGNOFF PASS with 30 groups, its figures equal to the record (release-7).
 `make handoff` with its cross-check passed all 17 items (handoff-7). The run
 records are in `runs/`, and every open item stands in `tb/pending` with its
 figure.
@@ -85,7 +87,8 @@ release 1.2's layout met, with no RTL change.
   listed 175 of 348.
 - **Sign-off** (signoff-11). One whole `make signoff` on a clean clone of
   commit f67c0fb ran every DRC job with the kit's extra rules to its end, with
-  no marker, and gave SIGNOFF PASS.
+  no marker, and gave SIGNOFF PASS. The release run on that layout passed
+  too (release-7).
 - **Eye margins** (eye-4). The lanes keep 1.37 and 1.14 ns at training at the
   slow corner and 0.498 ns after a 10 K change. The retraining step stays
   10 K and the 2 ps are listed.
@@ -343,7 +346,7 @@ sign-off command, most of that in DRC with the kit's extra rules.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
-after `make gds`. It took 52 minutes in release-6, since a release of this
+after `make gds`. It took 37 minutes in release-7, since a release of this
 size leaves out the kit's extra DRC rules. It compares its figures with
 `runs/signoff.csv`, which a whole sign-off of the same layout must have
 written first.
