@@ -8,8 +8,8 @@ without fill. WNS and TNS are setup at the slow corner in func, hold is the
 worst hold slack over both modes and corners, both from sign-off where a
 sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
-signoff-1, signoff-2, signoff-10, drc-1, signoff-11 and release-7, where it is the
-markers of the kit's DRC decks.
+signoff-1, signoff-2, signoff-10, drc-1, signoff-11, release-7 and
+signoff-12, where it is the markers of the kit's DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
 from signoff-2 on, with the IR and EM maps of signoff-6, and ``signoff.csv``
 holds the figures that sign-off recorded from signoff-4, the whole sign-off
@@ -52,8 +52,8 @@ views of the release commit. Release 1.5 lays the same RTL out again:
 closure-3 records the trial layouts that mend the lane clock's slew, the
 utilization and the trunk rule, signoff-11 the whole sign-off of the new
 layout on a clean clone with the project's own checks, ``eye-4`` the eye
-margins on it, ``handoff-7`` its hand-off views and release-7 the release
-run.
+margins on it, ``handoff-7`` its hand-off views, release-7 the release run
+and signoff-12 the whole sign-off of the final commit.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -93,6 +93,7 @@ release-6      release run         0.000     0.00     0.071   0         0      9
 closure-3      trial E2, slack     0.000     0.00     0.078   0         0      978,364
 signoff-11     whole sign-off      0.000     0.00     0.078   0         0      978,364
 release-7      release run         0.000     0.00     0.078   0         0      978,364
+signoff-12     whole sign-off      0.000     0.00     0.078   0         0      978,364
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of signoff-11 is in ``route_final.png``. Cells are grey, signal

@@ -33,6 +33,8 @@ at every corner, with every DRC job and the kit's extra rules run to its end,
 and then the project's own checks (signoff-11). It gave SIGNOFF PASS with 29
 groups passed, and DRC counted no marker on 863 rules and the density deck.
 Of the project's own checks only the clock trunk width fails, as listed.
+A clean clone of the final commit 9ea5606 repeated `make signoff` with the
+same layout, SIGNOFF PASS and the same record (signoff-12).
 `signoff run signoff/lemgo_daq.toml --release` on the same layout gave
 SIGNOFF PASS with 30 groups, its figures equal to the record (release-7).
 `make handoff` with its cross-check passed all 17 items (handoff-7). The run
@@ -87,8 +89,9 @@ release 1.2's layout met, with no RTL change.
   listed 175 of 348.
 - **Sign-off** (signoff-11). One whole `make signoff` on a clean clone of
   commit f67c0fb ran every DRC job with the kit's extra rules to its end, with
-  no marker, and gave SIGNOFF PASS. The release run on that layout passed
-  too (release-7).
+  no marker, and gave SIGNOFF PASS. A clean clone of commit 9ea5606 gave
+  the same layout and verdict (signoff-12), and the release run passed too
+  (release-7).
 - **Eye margins** (eye-4). The lanes keep 1.37 and 1.14 ns at training at the
   slow corner and 0.498 ns after a 10 K change. The retraining step stays
   10 K and the 2 ps are listed.
