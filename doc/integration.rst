@@ -141,14 +141,18 @@ step  action
 ====  ==================================================================================
 1     reset the TAP with TMS high for five TCK cycles, or through rst_n
 2     shift the SCAN_MODE code into the instruction register and pass Update-IR, which
-      enters test mode with the mode reset of the Resets section of the specification
+      enters test mode with the mode reset of the Resets section of the specification,
+      and run TCK for at least six rising edges from the one that enters Update-IR, in
+      Run-Test/Idle for example, before the next step
 3     hold lane_d low, which the shift constraints assume, and run clk at 25 MHz
 4     with scan_en high, shift each chain from scan_in[3:0] to scan_out[3:0], 2,304 or
       2,305 clk cycles per load on signoff-2
 5     drop scan_en for one clk cycle to capture, then shift out while the next pattern
       shifts in
 6     leave test mode by an Update-IR of another instruction, a TAP reset or rst_n,
-      each of which resets the core and lane domains
+      each of which resets the core and lane domains, and after an Update-IR or a TAP
+      reset, run TCK as in step 2, counting from the edge that enters Update-IR or
+      Test-Logic-Reset, before the first SPI access
 ====  ==================================================================================
 
 In functional use scan_en and scan_in are held low, as the Pins section of

@@ -288,10 +288,12 @@ reset, flush or training request stays busy until the lane clock runs again.
 The core side and the output port are unaffected. Lane words around a stop of
 lane_clk can be wrong, so the host retrains once the lane clock runs again.
 
-A test mode change is sequenced by the TAP on tck. The TAP first asserts the
-mode reset for two tck cycles, then changes test mode, then holds the reset
-for two more tck cycles. ``clk_mux`` therefore switches only while both
-domains behind it are held in reset.
+A test mode change is sequenced by the TAP on tck. Counted from the tck
+rising edge that enters Update-IR or Test-Logic-Reset, the TAP asserts the
+mode reset at the second rising edge, changes test mode at the fourth and
+releases the reset at the sixth. Both domains stay in reset while tck stops
+before the sixth edge, so the host runs tck for those six edges. ``clk_mux``
+therefore switches only while both domains behind it are held in reset.
 
 Lane receiver
 -------------
