@@ -4,6 +4,8 @@
 # cells on the lane paths. The input pad is shifted by its change of delay,
 # since its rise delay from the pad's 50% point is near zero. The slow and
 # fast lags must match the delay line check on the same run, which runs first.
+# eye-margins fails where a corner's largest step that keeps the required
+# margin is under the specification's retraining step.
 # eye-margins-bad passes only if the generator fails on lags with a tap left out
 # and the lags fail against a delay line check with one lane's step moved.
 EYE_DIR ?= build/eye
@@ -33,9 +35,11 @@ eye-margins:
 	    > $(EYE_DIR)/eye_delays_$$corner.log 2>&1 || { tail -20 $(EYE_DIR)/eye_delays_$$corner.log; exit 1; }; \
 	done
 	$(EYE_PYTHON) scripts/eye_margin.py $(foreach corner,$(EYE_CORNERS),$(EYE_DIR)/eye_delays_$(corner).csv) \
-	  $(EYE_MARGIN_ARGS) --report $(EYE_DIR)/eye_margin_report.txt > $(EYE_DIR)/eye_margin.log 2>&1 \
-	  || { tail -20 $(EYE_DIR)/eye_margin.log; exit 1; }
-	@sed -n '/^New rule/,/^Old rule/p;/all corners and lanes/p' $(EYE_DIR)/eye_margin_report.txt
+	  $(EYE_MARGIN_ARGS) --report $(EYE_DIR)/eye_margin_report.txt > $(EYE_DIR)/eye_margin.log 2>&1; status=$$?; \
+	  if [ -f $(EYE_DIR)/eye_margin_report.txt ]; then \
+	    sed -n '/^New rule/,/^Old rule/p;/all corners and lanes/p;/retraining step:/p' $(EYE_DIR)/eye_margin_report.txt; \
+	  else tail -20 $(EYE_DIR)/eye_margin.log; fi; \
+	  exit $$status
 
 eye-margins-estimated:
 	$(EYE_PYTHON) scripts/eye_margin.py $(foreach corner,$(EYE_CORNERS),$(EYE_DIR)/eye_delays_$(corner).csv) \

@@ -31,17 +31,19 @@ def project_figures(spec_file, rtl_file, sdc_file):
     spec = read_text(spec_file)
     bit = re.search(r"must\s+span\s+one\s+([0-9.]+)\s+ns\s+bit", spec)
     margin = re.search(r"leaves\s+at\s+least\s+([0-9.]+)\s+ns\s+to\s+both\s+edges", spec)
+    step = re.search(r"The\s+retraining\s+step\s+is\s+([0-9.]+)\s+K\s+at\s+any\s+corner", spec)
     taps = re.search(r"localparam int LANE_TAPS = (\d+);", read_text(rtl_file))
     sdc = read_text(sdc_file)
     late = re.search(r"set_input_delay -clock lane_clk -max ([-0-9.]+) \[get_ports \{lane_d\[\*\]\}\]", sdc)
     early = re.search(r"set_input_delay -clock lane_clk -min ([-0-9.]+) \[get_ports \{lane_d\[\*\]\}\]", sdc)
-    for name, found in (("bit", bit), ("eye margin", margin), ("LANE_TAPS", taps),
+    for name, found in (("bit", bit), ("eye margin", margin), ("retraining step", step), ("LANE_TAPS", taps),
                         ("latest lane input delay", late), ("earliest lane input delay", early)):
         if not found:
             raise InputError(f"no {name} in the project's files")
     return {
         "bit": float(bit.group(1)),
         "margin": float(margin.group(1)),
+        "step": float(step.group(1)),
         "taps": int(taps.group(1)),
         "window": (float(early.group(1)), float(late.group(1))),
     }
@@ -402,6 +404,7 @@ def main():
     out.append("")
 
     summary = {}
+    short = []
     lane_rows = {"new": [], "old": []}
     split_rows = []
     for data, ratio in corners:
@@ -478,6 +481,8 @@ def main():
             for key, value in state["worst"].items():
                 combined[key] = min(combined.get(key, np.inf), value)
             step = allowed_step(state["worst"], temperatures, need)
+            if rule == "new" and (step is None or step < figures["step"] - 1e-9):
+                short.append(f"{data['corner']} allows {'no step' if step is None else f'{step:.0f} K'}")
             full = min(state["worst"][(-40.0, 125.0)], state["worst"][(125.0, -40.0)])
             rows[rule].append([data["corner"], fmt(state["early"]), fmt(state["late"]), state["latest"],
                                fmt(state["tau"]), fmt(state["narrowing"]), fmt(state["loss"]),
@@ -537,11 +542,19 @@ def main():
                           "loss ns/%", "worst band", "errors", "allowed step", "margin -40<>125"],
                          lane_rows[rule]))
         out.append("")
+    # the specification's retraining step at every corner
+    if short:
+        out.append(f"FAIL retraining step: {', '.join(short)} against the specification's {figures['step']:.0f} K.")
+    else:
+        out.append(f"PASS retraining step: every corner allows the specification's {figures['step']:.0f} K.")
     out.append(f"Run time {time.time() - began:.0f} s.")
     text = "\n".join(out)
     print(text)
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text(text + "\n", encoding="utf-8")
+    if short:
+        print(f"eye_margin: the retraining step misses at {', '.join(short)}", file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":
