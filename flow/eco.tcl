@@ -225,6 +225,75 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
 }
 puts "eco: [llength $leaves] leaf buffers sized up for the clock slew at the typical corner"
 
+# rising capture clocks held to the lanes' least skew
+# Each lane samples its tap with a rising-edge and a falling-edge register.
+# The falling register's clock comes later than half a lane clock period after
+# the rising one's, since the lane clock pad delays the falling edge more, and
+# every ps beyond that narrows the lane's eye and the margin left after a
+# change of temperature. The tree reaches the rising registers 0.2 ns apart,
+# so a lane whose skew passes the least skew of all lanes by more than half a
+# buffer gets buffers in series at its rising register's clock pin.
+set capture_buffer sg13g2_buf_2
+set capture_buffers_most 4
+proc capture_required {lane edge} {
+  set register [get_cells "g_lane?$lane?.u_lane_rx.capture_${edge}_q*"]
+  set data [get_pins -of_objects $register -filter "direction == input && name == D"]
+  return [get_property [find_timing_paths -to $data -scenes func_slow -path_delay max] required]
+}
+proc capture_skews {} {
+  global lane_count
+  set skews {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lappend skews [expr {[capture_required $lane fall] - [capture_required $lane rise]}]
+  }
+  return $skews
+}
+set lane_count [llength [get_ports lane_d*]]
+set skews [capture_skews]
+set least [tcl::mathfunc::min {*}$skews]
+set added {}
+set delays [dict create]
+global_route -start_incremental
+for {set round 0} {$round < $capture_buffers_most} {incr round} {
+  set inserted 0
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set excess [expr {[lindex [capture_skews] $lane] - $least}]
+    set step [expr {[dict exists $delays $lane] ? [dict get $delays $lane] : 0.1}]
+    if {$excess <= $step / 2} {
+      continue
+    }
+    set register [$block findInst [get_full_name [get_cells "g_lane?$lane?.u_lane_rx.capture_rise_q*"]]]
+    set clock_pin [lindex [lmap iterm [$register getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}] 0]
+    set clock_net [$clock_pin getNet]
+    set name "capture_clock_buffer_${lane}_$round"
+    set buffer [odb::dbInst_create $block [$db findMaster $capture_buffer] $name]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    if {[$clock_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$clock_net getWire]
+    }
+    dict set delays $lane [expr {$excess - ([lindex [capture_skews] $lane] - $least)}]
+    lappend added $name
+    incr inserted
+    puts [format "eco: lane %d rising capture clock %.3f ns past the least skew, %s takes %.3f ns" $lane $excess $name [dict get $delays $lane]]
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+detailed_placement
+global_route -end_incremental
+set after [capture_skews]
+puts [format "eco: %d buffers at rising capture clocks, skews from %.3f to %.3f ns against the least before, which were up to %.3f ns" \
+  [llength $added] [expr {[tcl::mathfunc::min {*}$after] - $least}] [expr {[tcl::mathfunc::max {*}$after] - $least}] \
+  [expr {[tcl::mathfunc::max {*}$skews] - $least}]]
+
 repair_design {*}$design_margins
 detailed_placement
 
