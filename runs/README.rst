@@ -8,8 +8,9 @@ without fill. WNS and TNS are setup at the slow corner in func, hold is the
 worst hold slack over both modes and corners, both from sign-off where a
 sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
-signoff-1, signoff-2, signoff-10, drc-1, signoff-11, release-7 and
-signoff-12, where it is the markers of the kit's DRC decks.
+signoff-1, signoff-2, signoff-10, drc-1, signoff-11, release-7,
+signoff-12, signoff-13 and signoff-14, where it is the markers of the kit's
+DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
 from signoff-2 on, with the IR and EM maps of signoff-6, and ``signoff.csv``
 holds the figures that sign-off recorded from signoff-4, the whole sign-off
@@ -53,7 +54,12 @@ closure-3 records the trial layouts that mend the lane clock's slew, the
 utilization and the trunk rule, signoff-11 the whole sign-off of the new
 layout on a clean clone with the project's own checks, ``eye-4`` the eye
 margins on it, ``handoff-7`` its hand-off views, release-7 the release run
-and signoff-12 the whole sign-off of the final commit.
+and signoff-12 the whole sign-off of the final commit. Release 1.6 changes
+the ECO stage: closure-4 records the cause of the slow corner's margin after
+10 K and the two trials that weighed its mends, signoff-13 the whole
+sign-off of the new layout on a clean clone of the flow's commit, ``eye-5``
+the eye margins on it, and signoff-14 the whole sign-off of the final
+commit.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -94,9 +100,10 @@ closure-3      trial E2, slack     0.000     0.00     0.078   0         0      9
 signoff-11     whole sign-off      0.000     0.00     0.078   0         0      978,364
 release-7      release run         0.000     0.00     0.078   0         0      978,364
 signoff-12     whole sign-off      0.000     0.00     0.078   0         0      978,364
+closure-4      capture ECO, slack  0.000     0.00     0.078   0         0      978,578
 =============  ==================  ========  =======  ======  ========  =====  =========
 
-The layout of signoff-11 is in ``route_final.png``. Cells are grey, signal
+The layout of signoff-13 is in ``route_final.png``. Cells are grey, signal
 wires on Metal2 to Metal5 and the clock trunks on TopMetal1 and TopMetal2 in
 colour, supply wires are left out.
 

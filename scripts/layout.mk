@@ -5,7 +5,7 @@ SHELL := bash
 FLOW_DIR ?= build/flow
 PYTHON_EXE ?= python3
 LAYOUT_DIR := build/layout
-LAYOUT_REFERENCE ?= tests/cases/release_1_5_layout.digest
+LAYOUT_REFERENCE ?= tests/cases/release_1_6_layout.digest
 
 .PHONY: layout-compare layout-compare-bad layout-reference
 
