@@ -161,7 +161,7 @@ the interface description states.
 Open items
 ----------
 
-As of signoff-11, the whole sign-off run of release 1.5, these items stand
+As of signoff-13, the whole sign-off run of release 1.6, these items stand
 open in the Status section of the Lemgo-DAQ overview and in the testbench's
 list of pending rows, which give each one's figure.
 
@@ -169,11 +169,10 @@ list of pending rows, which give each one's figure.
 item                          effect on integration
 ============================  ======================================================================
 clock trunks                  about nine tenths of the trunk wire runs on the top metals at twice
-                              the width; 151 of 355 trunk nets keep some wire below them
+                              the width; 148 of 362 trunk nets keep some wire below them
 retraining step               the eye keeps its margin only within the retraining step of the
                               specification's Retraining section, so the host retrains at every
-                              step; the chip cannot see the step itself, and at the slow corner
-                              the margin after a whole step is 2 ps short
+                              step; the chip cannot see the step itself
 lane clock duty cycle         the margins hold for high and low times of 12.5 ns each, with no
                               tolerance counted
 testbench limits              three surviving mutants and one in control logic, one seed for the

@@ -121,6 +121,15 @@ split, and the ECO stage gives it the next larger drives until its output
 meets the limit. The lane clock's last inverter ahead of ``clk_mux`` stands
 about 660 µm from it and so becomes an inv_4.
 
+Each lane's rising-edge capture register takes its clock from a leaf of the
+lane tree that differs from lane to lane, while the falling-edge registers
+share a branch that arrives alike in every lane. The ECO stage measures each
+lane's skew between its falling and its rising capture register at the slow
+corner, and where it passes the least skew of all lanes by more than half a
+buffer, puts buf_2 cells in series at the rising register's clock pin, up to
+four, until it no longer does. This keeps the sampling points of the two
+registers as close as the best lane's (section Retraining).
+
 Trunks as drawn
 ~~~~~~~~~~~~~~~
 
@@ -540,9 +549,9 @@ that the selection rule can choose, and the drift between the training
 temperature and any other junction temperature from -40 to 125 °C.
 
 The table gives the margins of the rule at each corner, from the routed
-delays of signoff-11 without derates, the kit's
+delays of signoff-13 without derates, the kit's
 Liberty and the kit's device models of every cell on the lane paths (run
-eye-4). The lanes' transitions
+eye-5). The lanes' transitions
 sweep every band inside the input window up to its full 7 ns, which leaves a
 5.5 ns eye. Early and late are
 the least margins to the eye's earlier and later edge at training over all
@@ -551,35 +560,33 @@ falling edge's lag behind the rising edge at the latest tap, the input pad's
 0.64 ns at the slow corner included (design review S15). Both capture
 registers sample the same tap, and the lane clock pad delays the falling
 clock edge 0.66 ns more than the rising one at the slow corner, so that the
-falling edge reaches its capture register up to 0.62 ns later than half a
+falling edge reaches its capture register 0.25 to 0.41 ns later than half a
 lane clock period after the rising edge reaches the other. The margins also
-count this. The step is the largest change of junction temperature after
-training that keeps 0.5 ns to both edges.
+count this. The largest step is the largest change of junction temperature
+after training that keeps 0.5 ns to both edges.
 
-===============  ==========  =========  ==========  ======================  ===========  ========
-corner           latest tap  lag there  narrowing   early and late margin   loss per 1%  step
-===============  ==========  =========  ==========  ======================  ===========  ========
-slow             21          20.7 ns    1.86 ns     1.37 ns, 1.14 ns        0.207 ns     5 K
-typical          34          18.1 ns    1.24 ns     1.51 ns, 1.66 ns        0.181 ns     35 K
-fast             21          8.7 ns     0.53 ns     2.06 ns, 2.44 ns        0.087 ns     150 K
-===============  ==========  =========  ==========  ======================  ===========  ========
+===============  ==========  =========  ==========  ======================  ===========  ============
+corner           latest tap  lag there  narrowing   early and late margin   loss per 1%  largest step
+===============  ==========  =========  ==========  ======================  ===========  ============
+slow             21          20.6 ns    1.86 ns     1.52 ns, 1.14 ns        0.206 ns     15 K
+typical          34          18.0 ns    1.24 ns     1.51 ns, 1.66 ns        0.180 ns     35 K
+fast             21          8.6 ns     0.53 ns     2.12 ns, 2.65 ns        0.086 ns     150 K
+===============  ==========  =========  ==========  ======================  ===========  ============
 
 The delay cell is the only cell in these paths whose delay changes much with
 temperature. Its delay grows by 24% from -40 to 125 °C at the slow process
 and supply, 30% at the typical and 34% at the fast, while the multiplexers
 and the clock tree's buffers and inverters change by 12% or less. The lag of
 a late tap is mostly delay cells, so a lane loses about 0.2 ns of margin for
-each 1% of delay change. At the slow process the worst lane keeps 0.58 ns
-after a change of 5 K, 0.498 ns after cooling by 10 K from -15 °C and
-0.37 ns after cooling by 15 K from -15 °C. Without retraining, the full
-change from -40 to 125 °C leaves -2.49 ns, so the eye is lost.
+each 1% of delay change. At the slow process the worst lane keeps 0.82 ns
+after a change of 5 K, 0.69 ns after cooling by 10 K from -25 °C and
+0.56 ns after cooling by 15 K from -25 °C. Without retraining, the full
+change from -40 to 125 °C leaves -2.35 ns, so the eye is lost.
 
-The retraining step is 10 K at any corner. At the slow corner one lane keeps
-2 ps less than the 0.5 ns after 10 K, an open item, and the margin after the
-step moves by some tens of ps with each new routing of the delay lines. The
-slow corner sets the step with little to spare, so the error of the host's
-temperature estimate below counts in full. The bench's drift run holds the
-rule to account at the slow corner.
+The retraining step is 10 K at any corner. The slow corner sets it, and its
+largest step of 15 K leaves 5 K for the error of the host's temperature
+estimate below. The bench's drift run holds the rule to account at the slow
+corner.
 
 The part has no temperature sensor. The host takes the junction temperature
 from a board sensor beside the part, adds the part's power times the thermal
@@ -871,30 +878,30 @@ must stay under the same limit.
 Layout as built
 ---------------
 
-The figures below are those of signoff-11, the whole sign-off run of release
-1.5 on a clean checkout of commit f67c0fb, from sign-off's reports, the
+The figures below are those of signoff-13, the whole sign-off run of release
+1.6 on a clean checkout of commit 25de7b2, from sign-off's reports, the
 project's own checks and sign-off's timing facts of the run.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================
-figure                                 signoff-11
+figure                                 signoff-13
 =====================================  ==================================
 die                                    4,140 x 2,284 µm, the outline at freeze
 core                                   3,519.84 x 1,659.42 µm
 utilization at the floorplan           52.03%
-utilization of the routed layout       52.90%, 978,364 µm² of cells
-cells of the routed layout             51,845 without fill
+utilization of the routed layout       52.91%, 978,571 µm² of cells
+cells of the routed layout             51,869 without fill
 =====================================  ==================================
 
 Clock tree
 ~~~~~~~~~~
 
 The router routes every trunk on TopMetal1 and TopMetal2 at twice the minimum
-width and the layers' own spacing wherever it finds room, 96,911 of their
-106,346 µm of wire, and the leaf nets on Metal2 to Metal5. Of the 355 trunk
-nets, 151 keep some wire below the top metals or at the minimum width.
+width and the layers' own spacing wherever it finds room, 98,379 of their
+106,670 µm of wire, and the leaf nets on Metal2 to Metal5. Of the 362 trunk
+nets, 148 keep some wire below the top metals or at the minimum width.
 TopMetal2 keeps 5 µm free beside the core ring's lines, which are wider than
 5 µm. The memories take their clock from four buf_16 beside the clk tree's
 root buffer, one for each column of two. Latency is the clock arrival at the
@@ -904,7 +911,7 @@ it for each register.
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-lane capture registers, rising edge    1.99 to 2.20 ns     0.81 to 0.88 ns
+lane capture registers, rising edge    2.20 to 2.35 ns     0.88 to 0.97 ns
 lane capture registers, falling edge   2.56 to 2.57 ns     1.05 to 1.06 ns
 output registers                       2.13 to 2.28 ns     0.87 to 0.96 ns
 output port skew, registers            150 ps              94 ps
@@ -927,8 +934,8 @@ Delay line
 =====================================  ==================  ==================
 figure                                 slow corner         fast corner
 =====================================  ==================  ==================
-longest step, capture register         0.747 ns
-shortest span, 55 steps                                    13.379 ns
-span with the lead-in                                      16.645 ns
+longest step, capture register         0.745 ns
+shortest span, 55 steps                                    13.377 ns
+span with the lead-in                                      16.647 ns
 hold at tap 0, worst lane                                  0.331 ns
 =====================================  ==================  ==================

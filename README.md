@@ -24,30 +24,24 @@ of 10 K (S9, S10, commit f37c0ba). Release 1.4 mends three faults of the lane
 and datapath control (rtl-1). The sign-off limits are locked, and the RTL,
 the testbench, the test cases and `design.json` are the project's.
 
-Release 1.5 lays release 1.4's RTL out again. Its layout is built from
-synthesis by the flow of commit f67c0fb, and a clean clone of that commit
-with an empty build gave the same final DEF as the trial that decided the
-flow (closure-3). `make signoff` on that clean clone ran
+Release 1.6 lays release 1.5's design out again with a new ECO step, so that
+every lane keeps 0.5 ns after the retraining step of 10 K at the slow
+corner. Its layout is built from synthesis by the flow of commit 25de7b2.
+`make signoff` on a clean clone of that commit with an empty build ran
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
-at every corner, with every DRC job and the kit's extra rules run to its end,
-and then the project's own checks (signoff-11). It gave SIGNOFF PASS with 29
-groups passed, and DRC counted no marker on 863 rules and the density deck.
-Of the project's own checks only the clock trunk width fails, as listed.
-A clean clone of the final commit 9ea5606 repeated `make signoff` with the
-same layout, SIGNOFF PASS and the same record (signoff-12).
-`signoff run signoff/lemgo_daq.toml --release` on the same layout gave
-SIGNOFF PASS with 30 groups, its figures equal to the record (release-7).
-`make handoff` with its cross-check passed all 17 items (handoff-7). The run
-records are in `runs/`, and every open item stands in `tb/pending` with its
-figure.
+at every corner, with every DRC job and the kit's extra rules, and then the
+project's own checks (signoff-13). `make eye-margins` on that run's layout
+passed (eye-5), and `make handoff` with its cross-check passed all 17 items
+(handoff-8). The run records are in `runs/`, and every open item stands in
+`tb/pending` with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-11 |
 | hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.078 ns | signoff-11 |
 | output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-11 |
-| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.14 ns at training (slow corner), 0.498 ns after a 10 K change of temperature, open | eye-4 |
-| utilization | 52% within one percentage point on the routed layout | 52.90%, 978,364 um² of cells and 2,111,569 um² of memories | own check on signoff-11 |
+| lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.14 ns at training (slow corner), 0.693 ns after a 10 K change of temperature | eye-5 |
+| utilization | 52% within one percentage point on the routed layout | 52.91%, 978,571 um² of cells and 2,111,569 um² of memories | own check on signoff-13 |
 | die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-11 |
 | throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-11 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the survivors proved equivalent on release 1.3's RTL | signoff-11, proofs-1 |
@@ -57,19 +51,54 @@ figure.
 | LVS | clean | 25 of 25 items | signoff-11 |
 | static IR drop | under 1.6% at the workload | 0.65% (7.82 mV) on VDD, 0.53% (6.39 mV) on VSS | signoff-11 |
 | supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 75.8% of that limit, worst via 48.7% | own check on signoff-11 |
-| delay line span | at least 13.0 ns at the fast corner | 13.379 ns (lane 7) | own check on signoff-11 |
-| delay line step | under 0.8 ns at the slow corner | 0.747 ns (lane 1, tap 24 fall) | own check on signoff-11 |
+| delay line span | at least 13.0 ns at the fast corner | 13.377 ns (lane 14) | own check on signoff-13 |
+| delay line step | under 0.8 ns at the slow corner | 0.745 ns (lane 1, tap 24 fall) | own check on signoff-13 |
 | gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-11 gatesim |
 | output port skew | within 300 ps | 150 ps slow, 94 ps fast | own check on signoff-11 |
 | clock slew | at most 250 ps at every clock pin and clock tree input | 223 ps slow, 113 ps fast | own check on signoff-11 |
-| clock trunks | TopMetal, twice minimum width | 96,911 of 106,346 um, 151 of 355 trunk nets short, open | own check on signoff-11 |
+| clock trunks | TopMetal, twice minimum width | 98,379 of 106,670 um, 148 of 362 trunk nets short, open | own check on signoff-13 |
 | clock trunk current | under 50% of DC current density | worst 27.7% of that limit | own check on signoff-11 |
 | TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-11 |
 | netlist simulations | scan shift, TAP, four-state on the final netlist | all 24 targets pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | signoff-11 |
-| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.016 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-7 |
+| hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.016 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-8 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
 borrows time in both modes, so its path ends at 0.000 ns.
+
+## Release 1.6
+
+Release 1.6 changes the ECO stage and lays release 1.5's design out again,
+with no RTL change, so that every lane keeps 0.5 ns after the retraining
+step of 10 K at the slow corner.
+
+- **Rising capture clocks** (closure-4). On release 1.5's layout lane 1 kept
+  0.498 ns after 10 K. The worst lanes were those whose rising-edge capture
+  register took its clock earliest from the lane tree, up to 0.62 ns ahead of
+  half a period before the falling-edge register's. The ECO stage now puts
+  buffers in series at a rising register's clock pin where its lane's skew
+  passes the least skew of all lanes by more than half a buffer, 21 buffers
+  on 14 lanes, and the skews come to 0.25 to 0.41 ns.
+- **Eye margins** (eye-5). The slow corner keeps 0.69 ns after 10 K and
+  allows 15 K, so the retraining step stays 10 K with 5 K to spare.
+  `make eye-margins` now fails where a corner allows less than the
+  specification's retraining step, as it did on release 1.5's layout.
+- **Attempt not kept** (closure-4). A placement of the multiplexer tree with
+  each level over the middle of its inputs evened the delay line's steps but
+  moved the clock tree, kept 0.421 ns after 10 K and missed setup. The flow
+  does not use it.
+- **Layout digest.** `make layout-compare` now holds a build to release
+  1.6's layout. The flow has no ECO or metal change tied to one layout, so no
+  script was left behind.
+
+Still open, each with its row in `tb/pending`:
+
+- the clock trunk width, 148 of 362 trunk nets short, after five attempts,
+- the retraining step itself, which the host must keep since the chip
+  cannot see it, the lane clock's duty cycle, counted at exactly 12.5 ns high
+  and low, and the eye margin model's remaining limits,
+- the bench's limits, `make proofs` not run again since release 1.3, the
+  414 reset ties that pass the probe, argued by class, and the netlist
+  simulations' model limits, as in release 1.5.
 
 ## Release 1.5
 
@@ -338,7 +367,7 @@ Each target prints its PASS and FAIL lines and then
 
 `make signoff` exits with an error, make's exit 2, when the sign-off command
 fails or when any own check fails, so it fails even when the verdict is
-SIGNOFF PASS. In release 1.5 one own check fails, the clock trunk width
+SIGNOFF PASS. In release 1.6 one own check fails, the clock trunk width
 (`FAIL trunk_width`), listed in `tb/pending`. It prints its FAIL line in the
 output of `make own-checks`, a few lines above
 `own check clock-trunks: FAILED`, and the summary
