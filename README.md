@@ -30,36 +30,43 @@ corner. Its layout is built from synthesis by the flow of commit 25de7b2.
 `make signoff` on a clean clone of that commit with an empty build ran
 `signoff run signoff/lemgo_daq.toml --record` in both modes, func and shift,
 at every corner, with every DRC job and the kit's extra rules, and then the
-project's own checks (signoff-13). `make eye-margins` on that run's layout
-passed (eye-5), and `make handoff` with its cross-check passed all 17 items
-(handoff-8). The run records are in `runs/`, and every open item stands in
-`tb/pending` with its figure.
+project's own checks (signoff-13). It gave SIGNOFF PASS with 29 groups
+passed, and DRC counted no marker on 863 rules and the density deck. Of the
+project's own checks only the clock trunk width fails, as listed.
+`make eye-margins` on that run's layout passed (eye-5), and `make handoff`
+with its cross-check passed all 17 items (handoff-8). A clean clone of the
+final commit 36c4f12 repeated `make signoff` with the same layout, SIGNOFF
+PASS and the same record (signoff-14).
+`signoff run signoff/lemgo_daq.toml --release` on signoff-13's layout gave
+SIGNOFF PASS with 30 groups, its figures equal to the record (release-8).
+The run records are in `runs/`, and every open item stands in `tb/pending`
+with its figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-11 |
-| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.078 ns | signoff-11 |
-| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-11 |
+| clock | 100 MHz at 1.08 V, 125 C | worst setup slack 0.000 ns | signoff-13 |
+| hold | 50 ps uncertainty, both modes and corners | worst hold slack 0.078 ns | signoff-13 |
+| output port | lag of 1.0 to 6.0 ns into 10 pF | setup and hold of out_d, out_valid against out_clk met in both modes | signoff-13 |
 | lane inputs | 0.5 ns from the chosen tap to each edge of the eye | at least 1.14 ns at training (slow corner), 0.693 ns after a 10 K change of temperature | eye-5 |
 | utilization | 52% within one percentage point on the routed layout | 52.91%, 978,571 um² of cells and 2,111,569 um² of memories | own check on signoff-13 |
-| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-11 |
-| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-11 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the survivors proved equivalent on release 1.3's RTL | signoff-11, proofs-1 |
+| die | 4,140 x 2,284 um, the locked goal | 4,140 x 2,284 um | signoff-13 |
+| throughput | one block per 522 cycles | `FIGURE block_cycles 522` | signoff-13 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20, the survivors proved equivalent on release 1.3's RTL | signoff-13, proofs-1 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | rtl-1 |
-| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-11 |
-| DRC | clean, no waiver | 0 markers on 863 rules and the density deck, the kit's extra rules included | signoff-11 |
-| LVS | clean | 25 of 25 items | signoff-11 |
-| static IR drop | under 1.6% at the workload | 0.65% (7.82 mV) on VDD, 0.53% (6.39 mV) on VSS | signoff-11 |
-| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 75.8% of that limit, worst via 48.7% | own check on signoff-11 |
+| routing | no overflow, no router violation | routing group 4 of 4, 0 router violations | signoff-13 |
+| DRC | clean, no waiver | 0 markers on 863 rules and the density deck, the kit's extra rules included | signoff-13 |
+| LVS | clean | 25 of 25 items | signoff-13 |
+| static IR drop | under 1.6% at the workload | 0.65% (7.83 mV) on VDD, 0.53% (6.40 mV) on VSS | signoff-13 |
+| supply EM | under 50% of DC current density at 1.25 times the workload | worst Metal1 rail at 75.9% of that limit, worst via 48.7% | own check on signoff-13 |
 | delay line span | at least 13.0 ns at the fast corner | 13.377 ns (lane 14) | own check on signoff-13 |
 | delay line step | under 0.8 ns at the slow corner | 0.745 ns (lane 1, tap 24 fall) | own check on signoff-13 |
-| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-11 gatesim |
-| output port skew | within 300 ps | 150 ps slow, 94 ps fast | own check on signoff-11 |
-| clock slew | at most 250 ps at every clock pin and clock tree input | 223 ps slow, 113 ps fast | own check on signoff-11 |
+| gate-level eye and drift | taps within one step of the model | the eye runs at both corners, the late run and the drift run with its retrainings pass on the synthesized and the final netlist, 24 of 24 items | signoff-13 gatesim |
+| output port skew | within 300 ps | 150 ps slow, 94 ps fast | own check on signoff-13 |
+| clock slew | at most 250 ps at every clock pin and clock tree input | 223 ps slow, 113 ps fast | own check on signoff-13 |
 | clock trunks | TopMetal, twice minimum width | 98,379 of 106,670 um, 148 of 362 trunk nets short, open | own check on signoff-13 |
-| clock trunk current | under 50% of DC current density | worst 27.7% of that limit | own check on signoff-11 |
-| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-11 |
-| netlist simulations | scan shift, TAP, four-state on the final netlist | all 24 targets pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | signoff-11 |
+| clock trunk current | under 50% of DC current density | worst 27.7% of that limit | own check on signoff-13 |
+| TM2.bR | 5 um beside wide TopMetal2 lines | no violation | own check on signoff-13 |
+| netlist simulations | scan shift, TAP, four-state on the final netlist | all 24 targets pass, the TAP and scan shift tests with the kit's models at the slow and fast SDF with every entry applied | signoff-13 |
 | hand-off views | arcs within 10 ps or 1% of the netlist's timing | 17 of 17 items, worst arc +0.016 ns (slow), +0.006 ns (typical), -0.002 ns (fast) | handoff-8 |
 
 The clock row's figures are slacks at the slow corner. The lockup latch
@@ -73,11 +80,12 @@ step of 10 K at the slow corner.
 
 - **Rising capture clocks** (closure-4). On release 1.5's layout lane 1 kept
   0.498 ns after 10 K. The worst lanes were those whose rising-edge capture
-  register took its clock earliest from the lane tree, up to 0.62 ns ahead of
-  half a period before the falling-edge register's. The ECO stage now puts
-  buffers in series at a rising register's clock pin where its lane's skew
-  passes the least skew of all lanes by more than half a buffer, 21 buffers
-  on 14 lanes, and the skews come to 0.25 to 0.41 ns.
+  register took its clock earliest from the lane tree, so that the
+  falling-edge register sampled up to 0.62 ns later than half a lane clock
+  period after it. The ECO stage now puts buffers in series at a rising
+  register's clock pin where its lane's skew passes the least skew of all
+  lanes by more than half a buffer, 21 buffers on 14 lanes, and the skews
+  come to 0.25 to 0.41 ns.
 - **Eye margins** (eye-5). The slow corner keeps 0.69 ns after 10 K and
   allows 15 K, so the retraining step stays 10 K with 5 K to spare.
   `make eye-margins` now fails where a corner allows less than the
@@ -89,6 +97,10 @@ step of 10 K at the slow corner.
 - **Layout digest.** `make layout-compare` now holds a build to release
   1.6's layout. The flow has no ECO or metal change tied to one layout, so no
   script was left behind.
+- **Sign-off** (signoff-13). One whole `make signoff` on a clean clone of
+  commit 25de7b2 ran every DRC job with the kit's extra rules to its end,
+  with no marker, and gave SIGNOFF PASS. A clean clone of commit 36c4f12 gave the same layout and
+  verdict (signoff-14), and the release run passed too (release-8).
 
 Still open, each with its row in `tb/pending`:
 
@@ -372,14 +384,14 @@ SIGNOFF PASS. In release 1.6 one own check fails, the clock trunk width
 output of `make own-checks`, a few lines above
 `own check clock-trunks: FAILED`, and the summary
 `own check own-checks: FAILED` follows. The sign-off verdict is printed
-before them. In signoff-11 the whole target took 3 hours 7 minutes on a clean
-clone, 34 minutes of it for the layout and 2 hours 19 minutes for the
-sign-off command, most of that in DRC with the kit's extra rules.
+before them. In signoff-13 the whole target took 2 hours 4 minutes on a clean
+clone, 25 minutes of it for the layout and its GDS and 1 hour 30 minutes for
+the sign-off command, most of that in DRC with the kit's extra rules.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
-after `make gds`. It took 37 minutes in release-7, since a release of this
-size leaves out the kit's extra DRC rules. It compares its figures with
+after `make gds`. It took 50 minutes with four cores in release-8, since a
+release of this size leaves out the kit's extra DRC rules. It compares its figures with
 `runs/signoff.csv`, which a whole sign-off of the same layout must have
 written first.
 
