@@ -38,3 +38,12 @@ the six bad inputs failed as they must::
   FAIL trunk_width      98379 of 106670 um of trunk wire on TopMetal1 or TopMetal2 at twice the minimum width, 148 of 362 trunk nets short of it, such as _000643_, _000648_, _000651_
 
 ``make signoff`` exited with make's 2 for that own check alone.
+
+``make eye-margins`` ran afterwards in the same clone on this run's layout
+and parasitics, with four jobs, and took 15 minutes. It passed, and its
+report equals eye-5's line for line from the new rule's table on::
+
+  slow_1p08V_125C  1.524     1.139    21          20.607  1.862         0.206      15 C          -2.351           0
+  PASS retraining step: every corner allows the specification's 10 K.
+
+The release run on this layout is release-8, which read signoff-13's build.
