@@ -16,8 +16,10 @@ OWN_SLOW_LIBS = $(call OWN_CONFIG,set slow_libs)
 OWN_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 OWN_SUPPLY_ARGS = --def $(SIGNOFF_OUT)/layout/final.def --tech-lef $(OWN_TECH_LEF) --cell-lef $(OWN_CELL_LEFS) \
   --spec doc/spec.rst
-OWN_LINES = grep -E '^(PASS|FAIL|SKIP|Error)'
+OWN_LINES = grep -E '^(PASS|FAIL|SKIP|Error|check_[a-z_]+: )'
 OWN_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OWN_PENDING = tb/pending
+OWN_MISSES = $(OWN_DIR)/listed_misses.txt
 
 # timing checks, one openroad session per corner
 # run_timing_check: script, corner, log, sign-off run, constraints, specification
@@ -26,22 +28,42 @@ define run_timing_check
 	  nice openroad -threads 2 -no_splash -exit $(1) > $(3) 2>&1
 endef
 
-.PHONY: own-checks own-checks-bad own-maps $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
+.PHONY: own-checks own-checks-bad own-verdict own-maps $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
 
 # An item with nothing to judge prints SKIP, and it is counted apart from the passes.
+# A check whose FAIL items all stand in tb/pending as own: rows, and whose runs
+# all reached their verdict, fails on listed misses only and fails no target.
 own-checks:
-	@passed=0; failed=0; unjudged=0; for check in $(OWN_CHECKS); do \
+	@rm -f $(OWN_MISSES); passed=0; missed=0; failed=0; unjudged=0; for check in $(OWN_CHECKS); do \
 	  output=$$($(OWN_SUBMAKE) own-$$check 2>&1); status=$$?; echo "$$output"; \
 	  skips=$$(grep -c '^SKIP' <<< "$$output"); unjudged=$$((unjudged + skips)); \
-	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	  runs=1; case $$check in delay-line) runs=2;; port-clock) runs=4;; esac; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); result=passed; \
+	  elif $(PYTHON_EXE) scripts/own_verdict.py --pending $(OWN_PENDING) --check $$check --runs $$runs \
+	    --misses $(OWN_MISSES) <<< "$$output"; then missed=$$((missed + 1)); result="failed on listed misses only"; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
 	  echo "own check $$check: $$result, $$skips items not judged"; \
-	done; echo "own checks: $$passed passed, $$failed failed, $$unjudged items not judged"; [ $$failed -eq 0 ]
+	done; echo "own checks: $$passed passed, $$missed failed on listed misses only, $$failed failed, $$unjudged items not judged"; \
+	[ $$failed -eq 0 ]
 
 own-checks-bad:
-	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
-	  if $(OWN_SUBMAKE) own-$$check-bad; then passed=$$((passed + 1)); echo "bad input of $$check: failed as it must"; \
-	  else failed=$$((failed + 1)); echo "bad input of $$check: NOT caught"; fi; \
+	@mkdir -p $(OWN_DIR)/bad; passed=0; failed=0; for check in $(OWN_CHECKS); do \
+	  if $(OWN_SUBMAKE) own-$$check-bad > $(OWN_DIR)/bad/$$check.out 2>&1; then passed=$$((passed + 1)); \
+	    echo "bad input of $$check: failed as it must (output in $(OWN_DIR)/bad/$$check.out)"; \
+	  else failed=$$((failed + 1)); echo "bad input of $$check: NOT caught"; cat $(OWN_DIR)/bad/$$check.out; fi; \
 	done; echo "own checks on bad inputs: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# the judgement of listed misses on the inputs of tests/cases/own_verdict
+OWN_VERDICT_CASES = tests/cases/own_verdict
+
+own-verdict:
+	@status=0; for file in $(OWN_VERDICT_CASES)/*.pass $(OWN_VERDICT_CASES)/*.fail; do \
+	  name=$$(basename $$file); runs=$$(cut -d. -f2 <<< "$$name"); expected=$${name##*.}; \
+	  if $(PYTHON_EXE) scripts/own_verdict.py --pending $(OWN_VERDICT_CASES)/pending --check $${name%%.*} --runs $$runs \
+	    < $$file > /dev/null; then judged=pass; else judged=fail; fi; \
+	  if [ $$judged = $$expected ]; then echo "own verdict $$name: $$judged as it must"; \
+	  else echo "own verdict $$name: judged $$judged, NOT as it must"; status=1; fi; \
+	done; [ $$(ls $(OWN_VERDICT_CASES)/*.pass $(OWN_VERDICT_CASES)/*.fail | wc -l) -ge 2 ] && exit $$status
 
 # delay line span at the fast corner and step at the slow corner
 own-delay-line:
