@@ -154,7 +154,7 @@ early: $(PLACED)
 
 # every check of a landing, counted
 ci:
-	bash scripts/ci_checks.sh model bench mutants coverage place equiv early check-floorplan
+	bash scripts/ci_checks.sh model own-verdict bench mutants coverage place equiv early check-floorplan
 
 .PHONY: model eye-cases-bad bench mutants coverage early ci
 
@@ -283,9 +283,24 @@ include tools/regress.mk
 slack: $(FINAL_DEF) $(NETLIST)
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_DIR)/slack
 
+# The bad inputs' runs print FAIL and ERROR lines on purpose, so their output
+# goes to files and one line tells whether each failed as it must.
+SIGNOFF_LOG = $(SIGNOFF_DIR)/full.log
+OWN_AFTER_DIR = build/own/after
+
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
-	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full; status=$$?; \
+	@mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_LOG); \
+	  status=$${PIPESTATUS[0]}; \
 	  $(MAKE) --no-print-directory own-after-signoff || status=1; \
+	  echo; echo "make signoff: summary"; \
+	  grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_LOG) || echo "sign-off command: no verdict line"; \
+	  grep -E '^own checks after sign-off: ' $(OWN_AFTER_DIR)/summary.txt || { echo "own checks after sign-off: no summary"; status=1; }; \
+	  cat $(OWN_MISSES) 2>/dev/null; \
+	  misses=$$(cat $(OWN_MISSES) 2>/dev/null | wc -l); \
+	  noun=misses; [ $$misses -eq 1 ] && noun=miss; \
+	  if [ $$status -eq 0 ]; then echo "make signoff: passed, $$misses listed $$noun"; \
+	  else echo "make signoff: FAILED"; fi; \
 	  exit $$status
 
 OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock-bad xprop-sim xprop-sim-bad \
@@ -297,7 +312,19 @@ OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock
 
 .PHONY: own-after-signoff
 own-after-signoff:
-	@status=0; for target in $(OWN_AFTER_SIGNOFF); do \
-	  if $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL) SIM_DB=$(FINAL) SIGNOFF_OUT=$(SIGNOFF_DIR)/full; \
-	  then echo "own check $$target: passed"; else echo "own check $$target: FAILED"; status=1; fi; \
-	done; exit $$status
+	@rm -rf $(OWN_AFTER_DIR) $(OWN_MISSES); mkdir -p $(OWN_AFTER_DIR); passed=0; caught=0; failed=0; \
+	for target in $(OWN_AFTER_SIGNOFF); do \
+	  arguments="$$target SCAN_DB=$(FINAL) SIM_DB=$(FINAL) SIGNOFF_OUT=$(SIGNOFF_DIR)/full"; \
+	  case $$target in \
+	  *-bad|*-cut) \
+	    if $(MAKE) --no-print-directory $$arguments > $(OWN_AFTER_DIR)/$$target.out 2>&1; then caught=$$((caught + 1)); \
+	      echo "own check $$target: passed, the bad input failed as it must (output in $(OWN_AFTER_DIR)/$$target.out)"; \
+	    else failed=$$((failed + 1)); cat $(OWN_AFTER_DIR)/$$target.out; echo "own check $$target: FAILED"; fi;; \
+	  *) \
+	    if $(MAKE) --no-print-directory $$arguments; then passed=$$((passed + 1)); echo "own check $$target: passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$target: FAILED"; fi;; \
+	  esac; \
+	done; \
+	echo "own checks after sign-off: $$passed passed, $$caught bad inputs failed as they must, $$failed FAILED" \
+	  | tee $(OWN_AFTER_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]

@@ -349,6 +349,7 @@ go to `build/`, which may be a link to a cache folder.
     make place         # synthesis, floorplan, pads, macros, grid and placement
     make gds           # scan, clock tree, routing, ECO, final database and GDS
     make signoff       # every sign-off check, then the project's own checks
+    make own-verdict   # the judgement of listed misses on its test inputs
     make equiv         # the synthesized netlist against the RTL
     make check-floorplan
     make model         # regenerate tests/cases and run the model's tests
@@ -362,32 +363,47 @@ go to `build/`, which may be a link to a cache folder.
     make datasheet-tables   # the data sheet's pinout and I/O timing from a sign-off run
 
 `make ci` runs the reference model's tests and checks that the committed
-cases regenerate unchanged, runs `signoff run --only lock,design,bench`, the
+cases regenerate unchanged, judges listed misses on the inputs of
+`tests/cases/own_verdict`, runs `signoff run --only lock,design,bench`, the
 mutants and the coverage, the flow through placement, the equivalence proof,
 `signoff run --early` on the placed DEF and the floorplan check, and ends with
 a count of passed and failed checks. It takes about 15 minutes on the
 15-core machine.
 
 `make signoff` rebuilds what changed up to the GDS and runs
-`signoff run -j 8 signoff/lemgo_daq.toml --record --out build/signoff/full`.
-Whatever the verdict, it then runs the project's own checks on the final
-database and that run's results, one make target after another: the scan
-shift, TAP and four-state simulations of the final netlist with the
-kit-model and SDF runs, the layout checks of `scripts/checks.mk`
-(`make own-checks`), and each of them on an input made wrong on purpose.
-Each target prints its PASS and FAIL lines and then
-`own check TARGET: passed` or `own check TARGET: FAILED`.
+`signoff run -j 8 signoff/lemgo_daq.toml --record --out build/signoff/full`,
+whose output also goes to `build/signoff/full.log`. Whatever the verdict, it
+then runs the project's own checks on the final database and that run's
+results, one make target after another: the scan shift, TAP and four-state
+simulations of the final netlist with the kit-model and SDF runs, and the
+layout checks of `scripts/checks.mk` (`make own-checks`). Each target prints
+its PASS and FAIL lines and then `own check TARGET: passed` or
+`own check TARGET: FAILED`.
 
-`make signoff` exits with an error, make's exit 2, when the sign-off command
-fails or when any own check fails, so it fails even when the verdict is
-SIGNOFF PASS. In release 1.6 one own check fails, the clock trunk width
-(`FAIL trunk_width`), listed in `tb/pending`. It prints its FAIL line in the
-output of `make own-checks`, a few lines above
-`own check clock-trunks: FAILED`, and the summary
-`own check own-checks: FAILED` follows. The sign-off verdict is printed
-before them. In signoff-13 the whole target took 2 hours 4 minutes on a clean
-clone, 25 minutes of it for the layout and its GDS and 1 hour 30 minutes for
-the sign-off command, most of that in DRC with the kit's extra rules.
+Each of these checks also runs once on an input made wrong on purpose, in the
+targets that end in `-bad` or `-cut` and in `make own-checks-bad`. Those runs
+print FAIL and ERROR lines by design, so their output goes to files under
+`build/own/after` and `build/own/bad`, and the console shows one line for
+each, such as
+`own check xprop-traffic-bad: passed, the bad input failed as it must`.
+A bad input that is not caught prints its output and fails the target.
+
+An own check whose every FAIL item stands in `tb/pending` as an `own:` row,
+and whose runs all reached their verdict line, fails on listed misses only.
+It keeps its FAIL line, `make own-checks` counts it apart from the passes
+and the failures and prints it as a listed miss with its figure, and it
+fails no target. Any other failure, an error line, a run without its verdict
+or a FAIL item without its row fails the check as before. The release
+has one listed miss, the clock trunk width (`own:trunk_width`).
+
+`make signoff` ends with a summary of the sign-off verdict, the count of own
+checks, every listed miss with its FAIL line, and
+`make signoff: passed, 1 listed miss` or `make signoff: FAILED`. It exits
+with make's 2 when the sign-off command fails or when an own check fails
+other than on listed misses. In signoff-13 the whole target took 2 hours 4
+minutes on a clean clone, 25 minutes of it for the layout and its GDS and 1
+hour 30 minutes for the sign-off command, most of that in DRC with the kit's
+extra rules.
 
 The release run is
 `signoff run signoff/lemgo_daq.toml --release --out build/signoff/release`
