@@ -292,16 +292,27 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
 	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/full 2>&1 | tee $(SIGNOFF_LOG); \
 	  status=$${PIPESTATUS[0]}; \
-	  $(MAKE) --no-print-directory own-after-signoff || status=1; \
-	  echo; echo "make signoff: summary"; \
-	  grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_LOG) || echo "sign-off command: no verdict line"; \
-	  grep -E '^own checks after sign-off: ' $(OWN_AFTER_DIR)/summary.txt || { echo "own checks after sign-off: no summary"; status=1; }; \
-	  cat $(OWN_MISSES) 2>/dev/null; \
-	  misses=$$(cat $(OWN_MISSES) 2>/dev/null | wc -l); \
-	  noun=misses; [ $$misses -eq 1 ] && noun=miss; \
-	  if [ $$status -eq 0 ]; then echo "make signoff: passed, $$misses listed $$noun"; \
-	  else echo "make signoff: FAILED"; fi; \
-	  exit $$status
+	  $(MAKE) --no-print-directory own-after-signoff; \
+	  $(MAKE) --no-print-directory signoff-summary SIGNOFF_STATUS=$$status
+
+# verdict, own checks and listed misses of the last make signoff
+SIGNOFF_STATUS ?=
+
+.PHONY: signoff-summary
+signoff-summary:
+	@status=0; echo; echo "make signoff: summary"; \
+	case "$(SIGNOFF_STATUS)" in 0|"") ;; *) echo "sign-off command: exit $(SIGNOFF_STATUS)"; status=1;; esac; \
+	grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_LOG) || echo "sign-off command: no verdict line in $(SIGNOFF_LOG)"; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) 2>/dev/null || status=1; \
+	grep -E '^own checks after sign-off: ' $(OWN_AFTER_DIR)/summary.txt 2>/dev/null \
+	  || echo "own checks after sign-off: no summary in $(OWN_AFTER_DIR)"; \
+	grep -qE '^own checks after sign-off: .*, 0 FAILED$$' $(OWN_AFTER_DIR)/summary.txt 2>/dev/null || status=1; \
+	cat $(OWN_MISSES) 2>/dev/null; \
+	misses=$$(cat $(OWN_MISSES) 2>/dev/null | wc -l); \
+	noun=misses; [ $$misses -eq 1 ] && noun=miss; \
+	if [ $$status -eq 0 ]; then echo "make signoff: passed, $$misses listed $$noun"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
 
 OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock-bad xprop-sim xprop-sim-bad \
   xprop-traffic-bad xprop-tck-sim xprop-tck-sim-bad xprop-sim-kit xprop-sim-kit-bad \

@@ -349,6 +349,7 @@ go to `build/`, which may be a link to a cache folder.
     make place         # synthesis, floorplan, pads, macros, grid and placement
     make gds           # scan, clock tree, routing, ECO, final database and GDS
     make signoff       # every sign-off check, then the project's own checks
+    make signoff-summary   # verdict, own checks and listed misses of the last make signoff
     make own-verdict   # the judgement of listed misses on its test inputs
     make equiv         # the synthesized netlist against the RTL
     make check-floorplan
@@ -396,11 +397,12 @@ fails no target. Any other failure, an error line, a run without its verdict
 or a FAIL item without its row fails the check as before. The release
 has one listed miss, the clock trunk width (`own:trunk_width`).
 
-`make signoff` ends with a summary of the sign-off verdict, the count of own
-checks, every listed miss with its FAIL line, and
-`make signoff: passed, 1 listed miss` or `make signoff: FAILED`. It exits
-with make's 2 when the sign-off command fails or when an own check fails
-other than on listed misses. In signoff-13 the whole target took 2 hours 4
+`make signoff` ends with `make signoff-summary`, which prints the sign-off
+verdict, the count of own checks, every listed miss with its FAIL line, and
+`make signoff: passed, 1 listed miss` or `make signoff: FAILED`, and which
+runs alone on the results of the last `make signoff`. The target exits with
+make's 2 when the sign-off command fails or prints no SIGNOFF PASS, or when
+an own check fails other than on listed misses. In signoff-13 the whole target took 2 hours 4
 minutes on a clean clone, 25 minutes of it for the layout and its GDS and 1
 hour 30 minutes for the sign-off command, most of that in DRC with the kit's
 extra rules.
