@@ -38,6 +38,9 @@ with its cross-check passed all 17 items (handoff-8). A clean clone of the
 final commit 36c4f12 repeated `make signoff` with the same layout, SIGNOFF
 PASS and the same record (signoff-14), and `make eye-margins` on that run's
 layout passed with eye-5's figures.
+signoff-15 repeated `make signoff` on a clean clone of 9d8310e with the
+same layout and record, and the summary of commit 5f56a0c on its results
+ended `make signoff: passed, 1 listed miss`, the clock trunk width.
 `signoff run signoff/lemgo_daq.toml --release` on signoff-13's layout gave
 SIGNOFF PASS with 30 groups, its figures equal to the record (release-8).
 The run records are in `runs/`, and every open item stands in `tb/pending`
