@@ -68,15 +68,19 @@ The one make error line left is the clock trunk check's own, printed inside
 The figures of the own checks are signoff-13's, the trunk width among them,
 148 of 362 trunk nets short of twice the minimum width.
 
+A second clean clone, of d34eca1, with an empty build and an empty HOME ran
+the whole ``make signoff`` beside this run, from 22:09 to 02:45. Its code
+differs from 5f56a0c only in keeping the summary inside the ``signoff``
+recipe. Its final DEF equals this run's byte for byte, its record equals the
+committed one, and it ended with the same summary lines,
+``make signoff: passed, 1 listed miss``, and exit 0.
+
 Not checked
 -----------
 
-The whole target of 5f56a0c was not run from a clean clone to its end. A
-second clean clone, of d34eca1, which holds the same own checks and a
-summary inside the ``signoff`` recipe, ran beside this one and was stopped
-in DRC's extra rules before the landing. The DRC group took 12,208 s here,
-against 5,972 s in signoff-14, with that second run beside it. The
-rule that judges listed misses was seen on the eight inputs of
-``make own-verdict`` (two pass, six fail as they must), and
+The whole target of 5f56a0c itself was not run from a clean clone. Beside
+the second run the DRC group took 12,208 s here and 11,693 s there, against
+5,972 s in signoff-14. The rule that judges listed misses was seen on the
+eight inputs of ``make own-verdict`` (two pass, six fail as they must), and
 ``make signoff-summary`` was seen to fail on a failed sign-off command, a
 SIGNOFF FAIL line, an own failure and a missing log.
