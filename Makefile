@@ -154,7 +154,7 @@ early: $(PLACED)
 
 # every check of a landing, counted
 ci:
-	bash scripts/ci_checks.sh model own-verdict bench mutants coverage place equiv early check-floorplan
+	bash scripts/ci_checks.sh model own-verdict signoff-summary-cases bench mutants coverage place equiv early check-floorplan
 
 .PHONY: model eye-cases-bad bench mutants coverage early ci
 
@@ -296,23 +296,47 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST)
 	  $(MAKE) --no-print-directory signoff-summary SIGNOFF_STATUS=$$status
 
 # verdict, own checks and listed misses of the last make signoff
+# Only SIGNOFF PASS with every own check passed signs the design off. A run
+# whose own checks fail on listed misses only is not signed off, yet it exits
+# 0 as the sign-off command does for SIGNOFF OPEN.
 SIGNOFF_STATUS ?=
 
-.PHONY: signoff-summary
+.PHONY: signoff-summary signoff-summary-cases
 signoff-summary:
 	@status=0; echo; echo "make signoff: summary"; \
 	case "$(SIGNOFF_STATUS)" in 0|"") ;; *) echo "sign-off command: exit $(SIGNOFF_STATUS)"; status=1;; esac; \
-	grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_LOG) || echo "sign-off command: no verdict line in $(SIGNOFF_LOG)"; \
+	grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) || echo "sign-off command: no verdict line in $(SIGNOFF_LOG)"; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) 2>/dev/null || status=1; \
 	grep -E '^own checks after sign-off: ' $(OWN_AFTER_DIR)/summary.txt 2>/dev/null \
 	  || echo "own checks after sign-off: no summary in $(OWN_AFTER_DIR)"; \
 	grep -qE '^own checks after sign-off: .*, 0 FAILED$$' $(OWN_AFTER_DIR)/summary.txt 2>/dev/null || status=1; \
 	cat $(OWN_MISSES) 2>/dev/null; \
 	misses=$$(cat $(OWN_MISSES) 2>/dev/null | wc -l); \
+	missed=$$(grep -oE '[0-9]+ failed on listed misses only' $(OWN_AFTER_DIR)/summary.txt 2>/dev/null | cut -d' ' -f1); \
+	if [ "$${missed:-0}" -gt 0 ] && [ $$misses -eq 0 ]; then \
+	  echo "own checks after sign-off: listed misses counted, none in $(OWN_MISSES)"; status=1; fi; \
+	names=$$(sed -nE 's/^listed miss ([^ ]+) .*/\1/p' $(OWN_MISSES) 2>/dev/null | paste -sd, - | sed 's/,/, /g'); \
 	noun=misses; [ $$misses -eq 1 ] && noun=miss; \
-	if [ $$status -eq 0 ]; then echo "make signoff: passed, $$misses listed $$noun"; \
-	else echo "make signoff: FAILED"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; \
+	elif [ $$misses -gt 0 ]; then echo "make signoff: not signed off, $$misses listed $$noun ($$names)"; \
+	else echo "make signoff: passed, signed off"; fi; \
 	exit $$status
+
+# the closing line and exit of make signoff-summary on the inputs of
+# tests/cases/signoff_summary
+SUMMARY_CASES = tests/cases/signoff_summary
+
+signoff-summary-cases:
+	@status=0; for folder in $(SUMMARY_CASES)/*/; do \
+	  name=$$(basename $$folder); \
+	  output=$$($(MAKE) --no-print-directory signoff-summary SIGNOFF_LOG=$${folder}full.log \
+	    OWN_AFTER_DIR=$${folder%/} OWN_MISSES=$${folder}listed_misses.txt \
+	    SIGNOFF_STATUS=$$(cat $${folder}status 2>/dev/null) 2>/dev/null); result="exit $$?"; \
+	  closing=$$(tail -n 1 <<< "$$output"); \
+	  if [ "$$result" = "$$(sed -n 1p $${folder}expected)" ] && [ "$$closing" = "$$(sed -n 2p $${folder}expected)" ]; then \
+	    echo "signoff summary $$name: $$result, $$closing, as it must"; \
+	  else echo "signoff summary $$name: $$result, $$closing, NOT as it must"; status=1; fi; \
+	done; [ $$(ls -d $(SUMMARY_CASES)/*/ | wc -l) -ge 2 ] && exit $$status
 
 OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock-bad xprop-sim xprop-sim-bad \
   xprop-traffic-bad xprop-tck-sim xprop-tck-sim-bad xprop-sim-kit xprop-sim-kit-bad \
@@ -323,7 +347,7 @@ OWN_AFTER_SIGNOFF = scan-shift scan-shift-cut tap-sim tap-sim-bad tap-lane-clock
 
 .PHONY: own-after-signoff
 own-after-signoff:
-	@rm -rf $(OWN_AFTER_DIR) $(OWN_MISSES); mkdir -p $(OWN_AFTER_DIR); passed=0; caught=0; failed=0; \
+	@rm -rf $(OWN_AFTER_DIR) $(OWN_MISSES); mkdir -p $(OWN_AFTER_DIR); passed=0; missed=0; caught=0; failed=0; \
 	for target in $(OWN_AFTER_SIGNOFF); do \
 	  arguments="$$target SCAN_DB=$(FINAL) SIM_DB=$(FINAL) SIGNOFF_OUT=$(SIGNOFF_DIR)/full"; \
 	  case $$target in \
@@ -332,10 +356,13 @@ own-after-signoff:
 	      echo "own check $$target: passed, the bad input failed as it must (output in $(OWN_AFTER_DIR)/$$target.out)"; \
 	    else failed=$$((failed + 1)); cat $(OWN_AFTER_DIR)/$$target.out; echo "own check $$target: FAILED"; fi;; \
 	  *) \
-	    if $(MAKE) --no-print-directory $$arguments; then passed=$$((passed + 1)); echo "own check $$target: passed"; \
-	    else failed=$$((failed + 1)); echo "own check $$target: FAILED"; fi;; \
+	    before=$$(cat $(OWN_MISSES) 2>/dev/null | wc -l); \
+	    if ! $(MAKE) --no-print-directory $$arguments; then failed=$$((failed + 1)); echo "own check $$target: FAILED"; \
+	    elif [ $$(cat $(OWN_MISSES) 2>/dev/null | wc -l) -gt $$before ]; then missed=$$((missed + 1)); \
+	      echo "own check $$target: failed on listed misses only"; \
+	    else passed=$$((passed + 1)); echo "own check $$target: passed"; fi;; \
 	  esac; \
 	done; \
-	echo "own checks after sign-off: $$passed passed, $$caught bad inputs failed as they must, $$failed FAILED" \
+	echo "own checks after sign-off: $$passed passed, $$missed failed on listed misses only, $$caught bad inputs failed as they must, $$failed FAILED" \
 	  | tee $(OWN_AFTER_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
