@@ -9,7 +9,7 @@ worst hold slack over both modes and corners, both from sign-off where a
 sign-off run is named and from the flow's own reports otherwise. Overflow is
 counted against the routing capacity, DRC by the router's checker, except for
 signoff-1, signoff-2, signoff-10, drc-1, signoff-11, release-7,
-signoff-12, signoff-13, release-8, signoff-14 and signoff-15, where it is the markers of the kit's
+signoff-12, signoff-13, release-8, signoff-14, signoff-15 and signoff-16, where it is the markers of the kit's
 DRC decks.
 ``own-checks.rst`` and ``netlist-sims.rst`` record the project's own checks
 from signoff-2 on, with the IR and EM maps of signoff-6, and ``signoff.csv``
@@ -62,6 +62,8 @@ the eye margins on it, ``handoff-8`` its hand-off views, release-8 the
 release run and signoff-14 the whole sign-off of the final commit.
 signoff-15 repeats the whole sign-off of release 1.6 on a clean clone and
 records how ``make signoff`` reports the bad inputs and the listed misses.
+signoff-16 repeats it once more and records the closing line that tells a
+signed-off run from one with listed misses.
 
 =============  ==================  ========  =======  ======  ========  =====  =========
 run            stage reached       WNS       TNS      hold    overflow  DRC    area
@@ -107,6 +109,7 @@ signoff-13     whole sign-off      0.000     0.00     0.078   0         0      9
 release-8      release run         0.000     0.00     0.078   0         0      978,571
 signoff-14     whole sign-off      0.000     0.00     0.078   0         0      978,571
 signoff-15     whole sign-off      0.000     0.00     0.078   0         0      978,571
+signoff-16     whole sign-off      0.000     0.00     0.078   0         0      978,571
 =============  ==================  ========  =======  ======  ========  =====  =========
 
 The layout of signoff-13 is in ``route_final.png``. Cells are grey, signal

@@ -33,14 +33,16 @@ at every corner, with every DRC job and the kit's extra rules, and then the
 project's own checks (signoff-13). It gave SIGNOFF PASS with 29 groups
 passed, and DRC counted no marker on 863 rules and the density deck. Of the
 project's own checks only the clock trunk width fails, as listed.
+Release 1.6 is not signed off, because the clock trunk width misses its
+target after five attempts (`own:trunk_width` in `tb/pending`).
 `make eye-margins` on that run's layout passed (eye-5), and `make handoff`
 with its cross-check passed all 17 items (handoff-8). A clean clone of the
 final commit 36c4f12 repeated `make signoff` with the same layout, SIGNOFF
 PASS and the same record (signoff-14), and `make eye-margins` on that run's
 layout passed with eye-5's figures.
-signoff-15 repeated `make signoff` on a clean clone of 9d8310e with the
-same layout and record, and the summary of commit 5f56a0c on its results
-ended `make signoff: passed, 1 listed miss`, the clock trunk width.
+signoff-16 repeated `make signoff` on a clean clone of ce483b7 with the
+same layout and record, and the summary of the present rule on its results
+ends `make signoff: not signed off, 1 listed miss (trunk_width)`.
 `signoff run signoff/lemgo_daq.toml --release` on signoff-13's layout gave
 SIGNOFF PASS with 30 groups, its figures equal to the record (release-8).
 The run records are in `runs/`, and every open item stands in `tb/pending`
@@ -353,6 +355,7 @@ go to `build/`, which may be a link to a cache folder.
     make gds           # scan, clock tree, routing, ECO, final database and GDS
     make signoff       # every sign-off check, then the project's own checks
     make signoff-summary   # verdict, own checks and listed misses of the last make signoff
+    make signoff-summary-cases   # the summary's closing line and exit on its test inputs
     make own-verdict   # the judgement of listed misses on its test inputs
     make equiv         # the synthesized netlist against the RTL
     make check-floorplan
@@ -368,7 +371,8 @@ go to `build/`, which may be a link to a cache folder.
 
 `make ci` runs the reference model's tests and checks that the committed
 cases regenerate unchanged, judges listed misses on the inputs of
-`tests/cases/own_verdict`, runs `signoff run --only lock,design,bench`, the
+`tests/cases/own_verdict`, holds the summary of `make signoff` to the
+inputs of `tests/cases/signoff_summary`, runs `signoff run --only lock,design,bench`, the
 mutants and the coverage, the flow through placement, the equivalence proof,
 `signoff run --early` on the placed DEF and the floorplan check, and ends with
 a count of passed and failed checks. It takes about 15 minutes on the
@@ -381,7 +385,8 @@ then runs the project's own checks on the final database and that run's
 results, one make target after another: the scan shift, TAP and four-state
 simulations of the final netlist with the kit-model and SDF runs, and the
 layout checks of `scripts/checks.mk` (`make own-checks`). Each target prints
-its PASS and FAIL lines and then `own check TARGET: passed` or
+its PASS and FAIL lines and then `own check TARGET: passed`,
+`own check TARGET: failed on listed misses only` or
 `own check TARGET: FAILED`.
 
 Each of these checks also runs once on an input made wrong on purpose, in the
@@ -401,11 +406,21 @@ or a FAIL item without its row fails the check as before. The release
 has one listed miss, the clock trunk width (`own:trunk_width`).
 
 `make signoff` ends with `make signoff-summary`, which prints the sign-off
-verdict, the count of own checks, every listed miss with its FAIL line, and
-`make signoff: passed, 1 listed miss` or `make signoff: FAILED`, and which
-runs alone on the results of the last `make signoff`. The target exits with
-make's 2 when the sign-off command fails or prints no SIGNOFF PASS, or when
-an own check fails other than on listed misses. In signoff-13 the whole target took 2 hours 4
+verdict, the count of own checks and every listed miss with its FAIL line,
+and which runs alone on the results of the last `make signoff`. Its last
+line is one of three.
+
+| closing line | when | exit |
+|---|---|---|
+| `make signoff: passed, signed off` | SIGNOFF PASS and every own check passed | 0 |
+| `make signoff: not signed off, N listed misses (NAMES)` | SIGNOFF PASS and own checks failed on listed misses only | 0 |
+| `make signoff: FAILED` | any other result | 2 |
+
+Only the first signs the design off. The second exits 0 as the sign-off
+command does for SIGNOFF OPEN, where all that failed is listed. The target
+fails when the sign-off command exits non-zero or prints no SIGNOFF PASS,
+when an own check fails other than on listed misses, and when the own
+checks' summary or its listed misses are missing. In signoff-13 the whole target took 2 hours 4
 minutes on a clean clone, 25 minutes of it for the layout and its GDS and 1
 hour 30 minutes for the sign-off command, most of that in DRC with the kit's
 extra rules.
